@@ -1,0 +1,396 @@
+..
+   --------------------------------------------------------------------------
+   specification.rst : Olongapo-FSE engine specification
+   --------------------------------------------------------------------------
+
+==========================================
+Olongapo-FSE flow-state engine
+==========================================
+
+1. Design
+=========
+
+The engine keeps the state of up to 32,768 IPv4 flows for one 400GbE port.
+A lookup hashes its 104-bit 5-tuple, reads four counters of a counting Bloom
+filter and, unless one of them is zero, probes four d-left subtables for the
+flow's 3-bit state and 20-bit flow index. An update port inserts, tears down
+or modifies flows, one every four cycles, while lookups run at one every two
+cycles. The engine is built in ASAP7 for a core clock of 1,190.48 MHz (840 ps)
+at SS, 0.63 V, 100 C.
+
+The engine has two levels. The top, ``fse_engine``, holds the lookup input,
+the hash, the filter, the bus controller, the update sequencer, the result
+merge and the APB registers. The partition, ``fse_subtable``, holds one
+subtable of 256 buckets by 8 ways and is placed four times as
+``u_subtable0`` to ``u_subtable3``, west to east.
+
+The main figures are given below.
+
+=========================  ==========================================
+Item                       Value
+=========================  ==========================================
+Lookup rate                one every 2 cycles (595 M/s)
+Update rate                one every 4 cycles
+Lookup latency             11 cycles, equal for every subtable
+Capacity                   4 subtables x 256 buckets x 8 ways
+Filter                     4 banks x 16,384 counters of 4 bits
+SRAMs                      8 in the top, 8 in each partition (40)
+=========================  ==========================================
+
+2. Function
+===========
+
+2.1 Keys and hashes
+-------------------
+
+A key is the 104-bit 5-tuple as presented on ``lkp_key`` or ``upd_key``. The
+engine computes 88 H3 hash bits from it. Hash bit r is the parity of the key
+bits selected by mask r::
+
+    mask(r) = (splitmix64(2r + 1) << 64 | splitmix64(2r)) mod 2^104
+
+where ``splitmix64(x)`` is the usual 64-bit finalizer applied to
+``x + 0x9E3779B97F4A7C15`` (shifts 30, 27, 31; multipliers
+``0xBF58476D1CE4E5B9`` and ``0x94D049BB133111EB``). Bits 0 to 55 form the four
+14-bit filter indices (index b is bits 14b to 14b+13, LSB first), and bits 56
+to 87 the four 8-bit bucket indices (bucket s is bits 56+8s to 63+8s).
+
+2.2 Filter
+----------
+
+Filter bank b holds 16,384 saturating 4-bit counters, addressed by filter
+index b. A flow that is present has raised exactly one counter in each bank.
+A counter at 15 never changes again. A lookup is screened when any of its
+four counters is zero.
+
+2.3 Table
+---------
+
+Subtable s has 256 buckets of 8 ways, and a flow lives in bucket s of its key,
+in one way of one subtable. A table word holds the key, a valid bit, the
+state and the flow index.
+
+2.4 Lookups
+-----------
+
+A lookup presented in cycle 0 gives its result in cycle 11.
+
+- Screened: ``res_screened`` = 1, ``res_hit`` = 0. No subtable is probed.
+- Not screened: the four subtables are probed. ``res_hit`` = 1 with the
+  flow's state and index when one of them holds the key, else ``res_hit`` = 0.
+- ``res_state`` and ``res_flow`` are 0 unless ``res_hit`` is 1, and every
+  ``res_*`` field is 0 in a cycle without ``res_valid``.
+- A lookup presented in the cycle right after an accepted lookup is ignored
+  and gives no result. The source must keep lookups at least two cycles apart.
+- A lookup presented while the core is in reset gives no result. A lookup
+  presented while the engine clears its tables after reset is screened.
+
+A present flow is never screened: for every flow in a subtable, all four of
+its counters are nonzero for every lookup that could probe it.
+
+2.5 Updates
+-----------
+
+An update is accepted in a cycle where ``upd_valid`` and ``upd_ready`` are
+both 1. Updates take effect in the order of acceptance and each returns one
+status, in the same order, on ``sts_valid`` and ``sts_code``.
+
+The operations and their outcomes are listed below.
+
+=============  ====  =============================  ==========  ============================
+Operation      Code  Condition                      Status      Effect
+=============  ====  =============================  ==========  ============================
+insert         0     key present                    EXISTS      none
+insert         0     all four buckets full          FULL        none
+insert         0     otherwise                      OK          entry written, counters +1
+teardown       1     key present                    OK          entry cleared, counters -1
+teardown       1     key absent                     ABSENT      none
+modify         2     key present                    OK          state and flow rewritten
+modify         2     key absent                     ABSENT      none
+(reserved)     3     always                         REJECTED    none
+=============  ====  =============================  ==========  ============================
+
+Status codes are: OK 0, EXISTS 1, FULL 2, ABSENT 3, REJECTED 4.
+
+An insert places the flow in the candidate bucket with the most free ways
+(the least loaded), ties going to the lowest subtable, and in the lowest free
+way of that bucket. The state and flow index of a teardown are ignored.
+
+Updates follow these ordering rules.
+
+- Every update sees the outcome of every update accepted before it, whether
+  or not that one has finished. Two updates of one key four cycles apart
+  (insert then modify, insert then teardown, teardown then insert) behave as
+  if the first had finished before the second was accepted.
+- A status is returned only once every table and counter write of its update
+  has taken effect. A lookup presented in any cycle after the cycle in which
+  a status is returned sees that update and every earlier one.
+- A lookup presented before an update's status may see the table and filter
+  before or after that update, but never a flow that is in the table and
+  screened by the filter.
+- Counter changes are applied in acceptance order, so that a counter shared
+  by a teardown and a later insert never saturates on the way.
+
+2.6 Rates
+---------
+
+With lookups every second cycle and updates offered every fourth, every
+update is accepted within four cycles of the previous one and every lookup
+returns its result. ``upd_ready`` is 0 only while the in-flight table is full,
+the core is in reset or the tables are being cleared.
+
+3. Interfaces
+=============
+
+3.1 Engine ports
+----------------
+
+The engine's ports are listed below. Timing is given against ``clk`` in the
+``func`` mode, except for the APB ports, which belong to ``pclk``.
+
+======================  ====  =====  ========================================  =========
+Port                    Dir   Width  Function                                  Budget
+======================  ====  =====  ========================================  =========
+``clk``                 in    1      core clock, 840 ps
+``rst_n``               in    1      core reset, asynchronous, active low
+``lkp_valid``           in    1      lookup request, no back-pressure          in 336 ps
+``lkp_key``             in    104    5-tuple                                   in 336 ps
+``lkp_tag``             in    16     returned with the result                  in 336 ps
+``res_valid``           out   1      lookup result                             out 378 ps
+``res_tag``             out   16     the lookup's tag                          out 378 ps
+``res_hit``             out   1      flow found                                out 378 ps
+``res_screened``        out   1      lookup screened by the filter             out 378 ps
+``res_state``           out   3      flow state, on a hit                      out 378 ps
+``res_flow``            out   20     flow index, on a hit                      out 378 ps
+``upd_valid``           in    1      update request                            in 420 ps
+``upd_op``              in    2      operation code                            in 420 ps
+``upd_key``             in    104    5-tuple                                   in 420 ps
+``upd_state``           in    3      new state (insert, modify)                in 420 ps
+``upd_flow``            in    20     new flow index (insert, modify)           in 420 ps
+``upd_ready``           out   1      update accepted when valid                out 420 ps
+``sts_valid``           out   1      update status, in request order           out 420 ps
+``sts_code``            out   3      status code                               out 420 ps
+``pclk``                in    1      APB clock, 10 ns, asynchronous to clk
+``presetn``             in    1      APB reset, asynchronous, active low
+``paddr``               in    12     APB3 slave                                5 ns
+``psel``, ``penable``   in    1                                                5 ns
+``pwrite``              in    1                                                5 ns
+``pwdata``              in    32                                               5 ns
+``prdata``              out   32                                               5 ns
+``pready``, ``pslverr`` out   1                                                5 ns
+``scan_en``             in    1      scan shift enable
+``test_mode``           in    1      scan test: reset synchronizers bypassed
+``scan_in``             in    8      chains 0 to 6 core, chain 7 APB
+``scan_out``            out   8
+======================  ====  =====  ========================================  =========
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+
+3.2 Registers
+-------------
+
+The APB registers are listed below. Accesses are 32 bits wide. An access to
+an address not listed, a write to a read-only register or an address with
+``paddr[1:0]`` other than 0 completes with ``pslverr`` = 1 and ``prdata`` = 0.
+
+========  ==========  ====  =====================================================
+Address   Name        Type  Content
+========  ==========  ====  =====================================================
+0x000     ID          RO    0x0F5E0108: engine 0x0F5E, version 1, 8 ways
+0x004     STATUS      RO    bit 0 READY: core out of reset and tables cleared
+0x008     COMMAND     WO    bit 0 CLEAR_COUNTS: 1 clears the five statistics
+0x010     LOOKUPS     RO    lookup results given
+0x014     HITS        RO    lookup results with ``res_hit``
+0x018     SCREENED    RO    lookup results with ``res_screened``
+0x01C     UPDATES     RO    statuses returned
+0x020     FAILURES    RO    statuses other than OK
+0x024     FLOWS       RO    flows present in the table
+========  ==========  ====  =====================================================
+
+The statistics count in the core domain and wrap at 2^32. FLOWS is not
+cleared by CLEAR_COUNTS. ID, STATUS and error accesses complete without wait
+states. A read of a statistic or FLOWS, or a write of COMMAND, is handed to
+the core domain by a request and acknowledge handshake and completes when the
+core acknowledges, after about four ``pclk`` cycles. The value read is the
+count at the moment the core takes the request. CLEAR_COUNTS takes effect at
+the moment the core takes it, so an event in that cycle is lost. While the
+core is in reset such an access waits.
+
+3.3 Resets
+----------
+
+Each clock domain has one reset, asserted asynchronously and released
+synchronously by a two-flop synchronizer. Their effects are listed below.
+
+==========  ===========  ====================================================
+Reset       Minimum      Effect
+==========  ===========  ====================================================
+``rst_n``   4 clk        Lookups in flight are dropped and give no result.
+                         Updates in flight are dropped and give no status.
+                         The tables and the filter are cleared after release
+                         (264 cycles), while lookups are screened and
+                         ``upd_ready`` is 0. Statistics and FLOWS return to 0.
+                         APB accesses to the core wait for its end.
+``presetn`` 4 pclk       The APB interface returns to idle. An access in
+                         progress is dropped and the core's tables, filter,
+                         statistics and traffic are unaffected.
+==========  ===========  ====================================================
+
+``upd_ready``, ``res_valid``, ``sts_valid`` and ``pready`` are 0 from the
+moment their domain's reset is asserted, so no transfer is accepted or given
+at the edge where a reset takes effect. The first cycle after release is
+an ordinary cycle for the APB port. The first update can be accepted 264
+cycles after ``rst_n`` is released, when ``upd_ready`` rises.
+
+In ``test_mode`` the synchronizers are bypassed and the reset pins drive the
+domains directly.
+
+4. Architecture
+===============
+
+4.1 Lookup pipeline
+-------------------
+
+The lookup pipeline is listed below. Each row is one cycle and ends in the
+register named.
+
+=====  ====================  ========================================================
+Cycle  Unit                  Work and register
+=====  ====================  ========================================================
+0      ``fse_lookup_in``     port register
+1      ``fse_hash``          88 hash bits, hash register
+2      ``fse_filter_bank``   filter address at the SRAM pins
+3      ``fse_filter_bank``   SRAM read, counter select, nonzero flag register
+4      ``fse_bus_ctrl``      screen decision, request launch register
+5      request bus           flight to all four subtables, partition input register
+6      ``fse_subtable``      table SRAMs read all ways, key to the pair registers
+7      ``fse_way``           key compare per way, compare register
+8      ``fse_way_select``    hit select, free mask, result register
+9      result bus            flight to the top, capture register
+10     ``fse_merge``         merge of four lanes, output register
+=====  ====================  ========================================================
+
+A screened lookup puts no operation on the bus, and its tag travels the same
+delay, so the latency is fixed. The request launch register is the bus slot of
+a lookup in its cycle 4, whether it is screened or not. Lookups are at least
+two cycles apart, so at least every second bus slot and every second filter
+cycle is left to updates.
+
+4.2 Request bus and result lanes
+--------------------------------
+
+One operation goes on the request bus each cycle. Its fields at
+``u_subtable0`` are listed below.
+
+==========  =====  =========================================================
+Field       Width  Content
+==========  =====  =========================================================
+op          2      0 none, 1 probe, 2 write, 3 clear
+key         104    probe key, or key to write
+bucket      32     four 8-bit lanes, lane i for the i-th subtable from here
+target      4      one-hot lanes: write and clear target; all ones on an
+                   update probe, all zeros on a lookup probe
+way         3      way to write or clear
+state       3      state to write
+flow        20     flow index to write
+==========  =====  =========================================================
+
+A subtable consumes lane 0 of bucket and target, and passes lanes 1 to 3 on as
+lanes 0 to 2, so one netlist serves every position. It returns a 31-bit result
+lane four cycles after the operation reaches it (at the end of cycle 8 for a
+lookup), on lane 0 of ``rsp_out_lanes``, and passes lanes 0 to 2 of the
+subtable to its east on as lanes 1 to 3.
+
+The result lane is laid out as listed below.
+
+=======  =====================  =====================================
+Bits     Lookup probe           Update probe
+=======  =====================  =====================================
+30       hit                    hit
+29:27    0                      0
+26:23    hit way                hit way
+22:20    state, on a hit        0
+19:0     flow, on a hit         bits 7:0: free-way mask
+=======  =====================  =====================================
+
+Every other operation, and a cycle without one, returns a lane of zeros. An
+update probe always returns the bucket's free-way mask, also on a hit, so that
+the sequencer can correct the bucket's load for updates still in flight.
+
+4.3 Table writes in flight
+--------------------------
+
+A probe reads all ways at once in the cycle after it reaches the partition's
+input register. A write or clear is first registered next to the SRAMs and
+commits in the next cycle without a probe. One pending write waits behind a
+probe, and a probe that reads a bucket and way with a pending write takes the
+pending word instead of the SRAM's. A probe therefore sees every write or
+clear that went on the bus before it.
+
+4.4 Filter read-modify-write
+----------------------------
+
+The four banks work in step. Each cycle a bank's SRAMs serve one of, in this
+order: the clear sweep, a lookup read, the write of a modified word, or the
+read of a counter operation. A counter operation's word is read, one counter
+is incremented or decremented (unchanged at 15) and the word is written back
+in a later free cycle. A read may be issued while the previous word still
+waits to be written, when the next cycle is known to be free. The modified
+word is then forwarded to the new read in place of the SRAM's data, since
+the SRAM read it before the write.
+
+4.5 Update sequencer
+--------------------
+
+The sequencer keeps every accepted update in an in-flight table of eight
+entries, in acceptance order, until its status is returned. Each entry passes
+these steps in order, and each step serves the entries in acceptance order:
+
+#. acceptance: the key is compared with every entry in flight, and the
+   youngest one with the same key is recorded;
+#. hash, in a cycle when no lookup uses the hash;
+#. probe of all four subtables, on a bus slot left by the lookups;
+#. decision, in the cycle after the probe's result is captured;
+#. counter operation (insert and teardown with status OK);
+#. table operation (write or clear, status OK);
+#. status, once the entry is the oldest and its writes have taken effect.
+
+The decision starts from the probe's result. When an earlier entry has the
+same key, its outcome replaces the probe's hit. Every earlier entry whose
+table operation had not gone on the bus when this probe did corrects the
+probe's free-way masks: an insert claims its way, and a teardown frees it,
+applied in acceptance order.
+
+An insert's table write goes on the bus no earlier than three cycles after
+its last counter write is captured, so that a lookup that was screened by the
+old counter has already taken its bus slot. A teardown's counter operation is
+read no earlier than the cycle after its clear goes on the bus, so that a
+lookup screened by the lowered counter probes after the clear. An entry
+stays in the table six cycles after its table operation, so that every probe
+that went on the bus before that operation is decided while the entry can
+still correct it.
+
+5. Clocks, modes and test
+=========================
+
+The clocks and modes are listed below.
+
+========  ==========  ==========  ==============================================
+Mode      ``clk``     ``pclk``    Setting
+========  ==========  ==========  ==============================================
+func      840 ps      10 ns       ``scan_en`` = 0, ``test_mode`` = 0
+shift     10 ns       10 ns       ``scan_en`` = 1, ``test_mode`` = 1
+========  ==========  ==========  ==============================================
+
+``clk`` and ``pclk`` are asynchronous. Setup uncertainty is 25 ps and hold
+uncertainty 8 ps. On-chip variation is 5% early and late, and the SRAMs'
+typical-only view gets 10%.
+
+APB to core control crosses by a request and acknowledge handshake on two-flop
+synchronizers, and the core's STATUS bit by a two-flop synchronizer.
+
+Every flip-flop is scanned except the four of the two reset synchronizers.
+The partitions have two chains each. The top has seven core chains and one
+APB chain (chain 7). Chains 0 and 1 run through the four subtables, west to
+east, before the top's own flip-flops. Clock gates take their test enable
+from ``scan_en``.

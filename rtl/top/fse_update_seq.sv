@@ -1,0 +1,691 @@
+// ----------------------------------------------------------------------------
+// fse_update_seq.sv : update sequencer and in-flight table
+// ----------------------------------------------------------------------------
+module fse_update_seq
+  import fse_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             test_enable,
+
+  // Update port
+  input  logic                             upd_valid,
+  input  logic [1:0]                       upd_op,
+  input  logic [KEY_W-1:0]                 upd_key,
+  input  logic [STATE_W-1:0]               upd_state,
+  input  logic [FLOW_W-1:0]                upd_flow,
+  output logic                             upd_ready,
+  output logic                             sts_valid,
+  output logic [STATUS_W-1:0]              sts_code,
+
+  // Clear sweep
+  output logic                             clearing,
+  output logic                             clear_write,
+  output logic [ADDR_W-1:0]                clear_address,
+  output logic                             engine_ready,
+
+  // Hash
+  input  logic                             port_valid,
+  output logic [KEY_W-1:0]                 hash_key,
+  input  logic [FILTER_BANKS*FILTER_W-1:0] hash_filter_index,
+  input  logic [SUBTABLES*BUCKET_W-1:0]    hash_bucket,
+
+  // Filter counters
+  output logic                             counter_op_valid,
+  output logic                             counter_op_decrement,
+  output logic [FILTER_BANKS*FILTER_W-1:0] counter_op_index,
+  input  logic                             counter_op_ready,
+  input  logic                             counter_write_done,
+
+  // Request bus
+  output logic                             bus_op_valid,
+  output logic [1:0]                       bus_op,
+  output logic [KEY_W-1:0]                 bus_key,
+  output logic [SUBTABLES*BUCKET_W-1:0]    bus_bucket,
+  output logic [SUBTABLES-1:0]             bus_target,
+  output logic [WAY_W-1:0]                 bus_way,
+  output logic [STATE_W-1:0]               bus_state,
+  output logic [FLOW_W-1:0]                bus_flow,
+  input  logic                             bus_op_taken,
+
+  // Probe results
+  input  logic                             probe_result_valid,
+  input  logic [SUBTABLES*LANE_W-1:0]      result_lanes,
+
+  // Statistics
+  output logic                             update_done,
+  output logic                             update_failed,
+  output logic                             flow_added,
+  output logic                             flow_removed
+);
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+  localparam int ENTRIES      = 12;
+  localparam int INDEX_W      = 4;
+  localparam int CLEAR_CYCLES = 264;
+  localparam int WRITE_GAP    = 2;
+  localparam int HOLD_CYCLES  = 6;
+
+  localparam logic [INDEX_W-1:0] LAST_ENTRY = INDEX_W'(ENTRIES - 1);
+
+  function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
+    return (index == LAST_ENTRY) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [INDEX_W-1:0] index_after(input logic [INDEX_W-1:0] base, input int steps);
+    logic [INDEX_W:0] sum;
+    sum = {1'b0, base} + (INDEX_W+1)'(steps);
+    return (sum >= (INDEX_W+1)'(ENTRIES)) ? INDEX_W'(sum - (INDEX_W+1)'(ENTRIES)) : INDEX_W'(sum);
+  endfunction
+
+  // ==========================================================================
+  // Clear sweep after reset
+  // ==========================================================================
+  logic [8:0] clear_count;
+  logic       clear_last;
+
+  assign clear_last = (clear_count == 9'(CLEAR_CYCLES - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing    <= 1'b1;
+      clear_count <= '0;
+    end else if (clearing) begin
+      clear_count <= clear_count + 1'b1;
+      clearing    <= !clear_last;
+    end
+  end
+
+  assign clear_write   = clearing & ~clear_count[8];
+  assign clear_address = clear_count[ADDR_W-1:0];
+  assign engine_ready  = ~clearing;
+
+  // ==========================================================================
+  // Port register
+  // ==========================================================================
+  logic               ready_q;
+  logic               new_valid;
+  logic [1:0]         new_op;
+  logic [KEY_W-1:0]   new_key;
+  logic [STATE_W-1:0] new_state;
+  logic [FLOW_W-1:0]  new_flow;
+  logic               accept;
+  logic               allocate;
+
+  // No update is taken at the edge where a core reset starts
+  assign upd_ready = ready_q & rst_n;
+  assign accept    = upd_valid & upd_ready;
+
+  // The update is hashed and enters the table in a cycle without a lookup in
+  // the hash, which is never two cycles in a row.
+  assign allocate  = new_valid & ~port_valid;
+  assign hash_key  = new_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      new_valid <= 1'b0;
+    else
+      new_valid <= accept | (new_valid & port_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      new_op    <= upd_op;
+      new_key   <= upd_key;
+      new_state <= upd_state;
+      new_flow  <= upd_flow;
+    end
+  end
+
+  // ==========================================================================
+  // In-flight table
+  // ==========================================================================
+  logic [ENTRIES-1:0]               valid;
+  logic [ENTRIES-1:0]               hashed;
+  logic [ENTRIES-1:0]               probed;
+  logic [ENTRIES-1:0]               decided;
+  logic [ENTRIES-1:0]               counter_written;
+  logic [ENTRIES-1:0]               table_launched;
+  logic [ENTRIES-1:0]               latest;
+  logic [ENTRIES-1:0]               prev_valid;
+  logic [ENTRIES-1:0]               present;
+  logic [ENTRIES-1:0]               needs_counter;
+  logic [ENTRIES-1:0]               needs_table;
+  logic [ENTRIES-1:0]               claims_way;
+  logic [ENTRIES-1:0]               frees_way;
+
+  logic [1:0]                       entry_op     [ENTRIES];
+  logic [KEY_W-1:0]                 entry_key    [ENTRIES];
+  logic [STATE_W-1:0]               entry_state  [ENTRIES];
+  logic [FLOW_W-1:0]                entry_flow   [ENTRIES];
+  logic [FILTER_BANKS*FILTER_W-1:0] entry_index  [ENTRIES];
+  logic [SUBTABLES*BUCKET_W-1:0]    entry_bucket [ENTRIES];
+  logic [INDEX_W-1:0]               prev_index   [ENTRIES];
+  logic [ENTRIES-1:0]               pending      [ENTRIES];
+  logic [SUBTABLES-1:0]             same_bucket  [ENTRIES][ENTRIES];
+  logic [STATUS_W-1:0]              entry_status [ENTRIES];
+  logic [1:0]                       entry_sub    [ENTRIES];
+  logic [WAY_W-1:0]                 entry_way    [ENTRIES];
+  logic [1:0]                       write_gap    [ENTRIES];
+  logic [2:0]                       hold         [ENTRIES];
+
+  logic [INDEX_W-1:0]               head;
+  logic [INDEX_W-1:0]               tail;
+  logic [INDEX_W-1:0]               probe_ptr;
+  logic [INDEX_W-1:0]               decide_ptr;
+  logic [INDEX_W-1:0]               counter_ptr;
+  logic [INDEX_W-1:0]               table_ptr;
+  logic [INDEX_W:0]                 occupancy;
+
+  logic                             hash_capture;
+  logic [INDEX_W-1:0]               hash_entry;
+
+  // ==========================================================================
+  // Acceptance: same-key link and pending set
+  // ==========================================================================
+  logic [ENTRIES-1:0]               key_match;
+  logic [INDEX_W-1:0]               key_match_index;
+  logic                             retire;
+  logic [ENTRIES-1:0]               retire_onehot;
+
+  always_comb begin
+    key_match_index = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      key_match[entry] = valid[entry] & latest[entry] & ~retire_onehot[entry] & (entry_key[entry] == new_key);
+      if (key_match[entry])
+        key_match_index = INDEX_W'(entry);
+    end
+  end
+
+  // ==========================================================================
+  // Hash capture: indices and bucket matches against older entries
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hash_capture <= 1'b0;
+    else
+      hash_capture <= allocate;
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate)
+      hash_entry <= tail;
+  end
+
+  logic [SUBTABLES-1:0] bucket_match [ENTRIES];
+
+  always_comb begin
+    for (int other = 0; other < ENTRIES; other++) begin
+      for (int sub = 0; sub < SUBTABLES; sub++)
+        bucket_match[other][sub] = (entry_bucket[other][sub*BUCKET_W +: BUCKET_W] == hash_bucket[sub*BUCKET_W +: BUCKET_W]);
+    end
+  end
+
+  // ==========================================================================
+  // Probe launch and table operations on the bus
+  // ==========================================================================
+  logic               probe_offer;
+  logic               table_offer;
+  logic               table_skip;
+  logic [INDEX_W-1:0] bus_entry;
+  logic               probe_taken;
+  logic               table_taken;
+
+  assign probe_offer = valid[probe_ptr] & hashed[probe_ptr] & ~probed[probe_ptr];
+
+  // An insert's write waits until its counters have been written for three
+  // cycles, so that a lookup screened by the old counters has used its slot.
+  assign table_offer = valid[table_ptr] & decided[table_ptr] & needs_table[table_ptr] & ~table_launched[table_ptr]
+                     & (~claims_way[table_ptr] | (counter_written[table_ptr] & (write_gap[table_ptr] == 2'd0)));
+  assign table_skip  = valid[table_ptr] & decided[table_ptr] & ~needs_table[table_ptr];
+
+  assign bus_entry    = table_offer ? table_ptr : probe_ptr;
+  assign bus_op_valid = table_offer | probe_offer;
+  assign bus_op       = table_offer ? (frees_way[table_ptr] ? OP_CLEAR : OP_WRITE) : OP_PROBE;
+  assign bus_key      = entry_key[bus_entry];
+  assign bus_bucket   = entry_bucket[bus_entry];
+  assign bus_state    = entry_state[bus_entry];
+  assign bus_flow     = entry_flow[bus_entry];
+  assign bus_way      = table_offer ? entry_way[table_ptr] : '0;
+
+  always_comb begin
+    bus_target = '1;
+    if (table_offer) begin
+      bus_target = '0;
+      bus_target[entry_sub[table_ptr]] = 1'b1;
+    end
+  end
+
+  assign table_taken = bus_op_taken & table_offer;
+  assign probe_taken = bus_op_taken & ~table_offer;
+
+  logic [ENTRIES-1:0] launch_onehot;
+
+  always_comb begin
+    launch_onehot = '0;
+    launch_onehot[table_ptr] = table_taken;
+  end
+
+  // ==========================================================================
+  // Counter operations
+  // ==========================================================================
+  logic               counter_skip;
+  logic               counter_taken;
+  logic [INDEX_W-1:0] written_queue [2];
+  logic [1:0]         written_count;
+  logic [INDEX_W-1:0] written_entry;
+
+  // A teardown lowers its counters only once its clear is on the bus
+  assign counter_op_valid     = valid[counter_ptr] & decided[counter_ptr] & needs_counter[counter_ptr]
+                              & (~frees_way[counter_ptr] | table_launched[counter_ptr]);
+  assign counter_skip         = valid[counter_ptr] & decided[counter_ptr] & ~needs_counter[counter_ptr];
+  assign counter_op_decrement = frees_way[counter_ptr];
+  assign counter_op_index     = entry_index[counter_ptr];
+  assign counter_taken        = counter_op_valid & counter_op_ready;
+  assign written_entry        = written_queue[0];
+
+  // The filter finishes operations in order, at most two at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_count <= '0;
+    end else begin
+      written_count <= written_count + 2'(counter_taken) - 2'(counter_write_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_write_done)
+      written_queue[0] <= written_queue[1];
+    if (counter_taken) begin
+      if (written_count == 2'd0 || (written_count == 2'd1 && counter_write_done))
+        written_queue[0] <= counter_ptr;
+      else
+        written_queue[1] <= counter_ptr;
+    end
+  end
+
+  // ==========================================================================
+  // Decision
+  // ==========================================================================
+  logic                         result_valid;
+  logic [SUBTABLES*LANE_W-1:0]  result_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      result_valid <= 1'b0;
+    else
+      result_valid <= probe_result_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_result_valid)
+      result_held <= result_lanes;
+  end
+
+  logic [SUBTABLES-1:0]        lane_hit;
+  logic [WAY_W-1:0]            lane_way  [SUBTABLES];
+  logic [WAYS-1:0]             free_ways [SUBTABLES];
+  logic [3:0]                  free_count [SUBTABLES];
+  logic                        found;
+  logic [1:0]                  found_sub;
+  logic [WAY_W-1:0]            found_way;
+  logic [1:0]                  best_sub;
+  logic [WAY_W-1:0]            best_way;
+  logic                        table_full;
+  logic [INDEX_W-1:0]          age_entry;
+  logic [INDEX_W-1:0]          decide_prev;
+  logic [ENTRIES-1:0]          decide_pending;
+  logic [1:0]                  decide_op;
+  logic [STATUS_W-1:0]         decision_status;
+  logic                        decision_present;
+  logic [1:0]                  decision_sub;
+  logic [WAY_W-1:0]            decision_way;
+  logic                        decision_counter;
+  logic                        decision_table;
+  logic                        decision_claims;
+  logic                        decision_frees;
+
+  assign decide_prev    = prev_index[decide_ptr];
+  assign decide_pending = pending[decide_ptr];
+  assign decide_op      = entry_op[decide_ptr];
+
+  always_comb begin
+    // Probe result
+    found_sub = '0;
+    found_way = '0;
+    for (int sub = SUBTABLES - 1; sub >= 0; sub--) begin
+      lane_hit[sub]  = result_held[sub*LANE_W + LANE_HIT];
+      lane_way[sub]  = result_held[sub*LANE_W + LANE_WAY_LSB +: WAY_W];
+      free_ways[sub] = result_held[sub*LANE_W +: WAYS];
+      if (lane_hit[sub]) begin
+        found_sub = 2'(sub);
+        found_way = lane_way[sub];
+      end
+    end
+    found = |lane_hit;
+
+    // An earlier update of the same key decides presence
+    if (prev_valid[decide_ptr]) begin
+      found     = present[decide_prev];
+      found_sub = entry_sub[decide_prev];
+      found_way = entry_way[decide_prev];
+    end
+
+    // Ways claimed or freed by earlier updates not yet on the bus, oldest first
+    for (int age = 0; age < ENTRIES; age++) begin
+      age_entry = index_after(head, age);
+      for (int sub = 0; sub < SUBTABLES; sub++) begin
+        if (decide_pending[age_entry] & (claims_way[age_entry] | frees_way[age_entry])
+            & (entry_sub[age_entry] == 2'(sub)) & same_bucket[decide_ptr][age_entry][sub])
+          free_ways[sub][entry_way[age_entry]] = frees_way[age_entry];
+      end
+    end
+
+    // Least-loaded bucket, ties to the lowest subtable
+    for (int sub = 0; sub < SUBTABLES; sub++) begin
+      free_count[sub] = '0;
+      for (int way = 0; way < WAYS; way++)
+        free_count[sub] = free_count[sub] + 4'(free_ways[sub][way]);
+    end
+    best_sub = '0;
+    for (int sub = 1; sub < SUBTABLES; sub++) begin
+      if (free_count[sub] > free_count[best_sub])
+        best_sub = 2'(sub);
+    end
+    table_full = (free_count[best_sub] == 4'd0);
+    best_way = '0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (free_ways[best_sub][way])
+        best_way = WAY_W'(way);
+    end
+
+    // Outcome
+    decision_status  = STS_OK;
+    decision_present = found;
+    decision_sub     = found_sub;
+    decision_way     = found_way;
+    decision_counter = 1'b0;
+    decision_table   = 1'b0;
+    decision_claims  = 1'b0;
+    decision_frees   = 1'b0;
+    case (decide_op)
+      UPD_INSERT: begin
+        if (found) begin
+          decision_status = STS_EXISTS;
+        end else if (table_full) begin
+          decision_status = STS_FULL;
+        end else begin
+          decision_present = 1'b1;
+          decision_sub     = best_sub;
+          decision_way     = best_way;
+          decision_counter = 1'b1;
+          decision_table   = 1'b1;
+          decision_claims  = 1'b1;
+        end
+      end
+      UPD_TEARDOWN: begin
+        decision_present = 1'b0;
+        if (found) begin
+          decision_counter = 1'b1;
+          decision_table   = 1'b1;
+          decision_frees   = 1'b1;
+        end else begin
+          decision_status = STS_ABSENT;
+        end
+      end
+      UPD_MODIFY: begin
+        if (found)
+          decision_table = 1'b1;
+        else
+          decision_status = STS_ABSENT;
+      end
+      default: begin
+        decision_status = STS_REJECTED;
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Retirement and status
+  // ==========================================================================
+  assign retire = valid[head] & decided[head]
+                & (~needs_counter[head] | counter_written[head])
+                & (~needs_table[head] | (table_launched[head] & (hold[head] == 3'd0)));
+
+  always_comb begin
+    retire_onehot = '0;
+    retire_onehot[head] = retire;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_valid     <= 1'b0;
+      sts_code      <= '0;
+      update_done   <= 1'b0;
+      update_failed <= 1'b0;
+      flow_added    <= 1'b0;
+      flow_removed  <= 1'b0;
+    end else begin
+      sts_valid     <= retire;
+      sts_code      <= retire ? entry_status[head] : '0;
+      update_done   <= retire;
+      update_failed <= retire & (entry_status[head] != STS_OK);
+      flow_added    <= retire & claims_way[head];
+      flow_removed  <= retire & frees_way[head];
+    end
+  end
+
+  // ==========================================================================
+  // Pointers and ready
+  // ==========================================================================
+  logic [INDEX_W:0] occupancy_next;
+  logic             new_valid_next;
+
+  assign occupancy_next = occupancy + (INDEX_W+1)'(allocate) - (INDEX_W+1)'(retire);
+  assign new_valid_next = accept | (new_valid & port_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head        <= '0;
+      tail        <= '0;
+      probe_ptr   <= '0;
+      decide_ptr  <= '0;
+      counter_ptr <= '0;
+      table_ptr   <= '0;
+      occupancy   <= '0;
+      ready_q     <= 1'b0;
+    end else begin
+      if (retire)
+        head <= next_index(head);
+      if (allocate)
+        tail <= next_index(tail);
+      if (probe_taken)
+        probe_ptr <= next_index(probe_ptr);
+      if (result_valid)
+        decide_ptr <= next_index(decide_ptr);
+      if (counter_taken | counter_skip)
+        counter_ptr <= next_index(counter_ptr);
+      if (table_taken | table_skip)
+        table_ptr <= next_index(table_ptr);
+      occupancy <= occupancy_next;
+      ready_q   <= clearing ? clear_last : (~new_valid_next & (occupancy_next < (INDEX_W+1)'(ENTRIES)));
+    end
+  end
+
+  // ==========================================================================
+  // Entry flags
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid           <= '0;
+      hashed          <= '0;
+      probed          <= '0;
+      decided         <= '0;
+      counter_written <= '0;
+      table_launched  <= '0;
+      latest          <= '0;
+      prev_valid      <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (retire_onehot[entry]) begin
+          valid[entry]  <= 1'b0;
+          latest[entry] <= 1'b0;
+        end
+
+        if (key_match[entry] & allocate)
+          latest[entry] <= 1'b0;
+
+        // A retired entry's outcome is on the bus and in the probes by now
+        if (retire & (prev_index[entry] == head))
+          prev_valid[entry] <= 1'b0;
+
+        if (allocate && tail == INDEX_W'(entry)) begin
+          valid[entry]           <= 1'b1;
+          hashed[entry]          <= 1'b0;
+          probed[entry]          <= 1'b0;
+          decided[entry]         <= 1'b0;
+          counter_written[entry] <= 1'b0;
+          table_launched[entry]  <= 1'b0;
+          latest[entry]          <= 1'b1;
+          prev_valid[entry]      <= |key_match;
+        end
+
+        if (hash_capture && hash_entry == INDEX_W'(entry))
+          hashed[entry] <= 1'b1;
+
+        if (probe_taken && probe_ptr == INDEX_W'(entry))
+          probed[entry] <= 1'b1;
+
+        if (result_valid && decide_ptr == INDEX_W'(entry))
+          decided[entry] <= 1'b1;
+
+        if (counter_write_done && written_entry == INDEX_W'(entry))
+          counter_written[entry] <= 1'b1;
+
+        if (table_taken && table_ptr == INDEX_W'(entry))
+          table_launched[entry] <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry contents
+  // ==========================================================================
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic load_request;
+    logic load_hash;
+    logic request_clk;
+    logic hash_clk;
+
+    assign load_request = allocate & (tail == INDEX_W'(entry));
+    assign load_hash    = hash_capture & (hash_entry == INDEX_W'(entry));
+
+    fse_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (load_request),
+      .test_enable (test_enable),
+      .gated_clk   (request_clk)
+    );
+
+    fse_clock_gate u_hash_gate (
+      .clk         (clk),
+      .enable      (load_hash),
+      .test_enable (test_enable),
+      .gated_clk   (hash_clk)
+    );
+
+    // Request fields
+    logic [1:0]                       op_q;
+    logic [KEY_W-1:0]                 key_q;
+    logic [STATE_W-1:0]               state_q;
+    logic [FLOW_W-1:0]                flow_q;
+    logic [INDEX_W-1:0]               prev_q;
+
+    always_ff @(posedge request_clk) begin
+      op_q    <= new_op;
+      key_q   <= new_key;
+      state_q <= new_state;
+      flow_q  <= new_flow;
+      prev_q  <= key_match_index;
+    end
+
+    assign entry_op[entry]    = op_q;
+    assign entry_key[entry]   = key_q;
+    assign entry_state[entry] = state_q;
+    assign entry_flow[entry]  = flow_q;
+    assign prev_index[entry]  = prev_q;
+
+    // Hash fields and bucket matches
+    logic [FILTER_BANKS*FILTER_W-1:0] index_q;
+    logic [SUBTABLES*BUCKET_W-1:0]    bucket_q;
+    logic [SUBTABLES-1:0]             same_q [ENTRIES];
+
+    always_ff @(posedge hash_clk) begin
+      index_q  <= hash_filter_index;
+      bucket_q <= hash_bucket;
+      same_q   <= bucket_match;
+    end
+
+    assign entry_index[entry]  = index_q;
+    assign entry_bucket[entry] = bucket_q;
+    for (genvar other = 0; other < ENTRIES; other++) begin : g_same
+      assign same_bucket[entry][other] = same_q[other];
+    end
+
+    // Older updates whose table operation has not gone on the bus
+    always_ff @(posedge clk) begin
+      if (load_request)
+        pending[entry] <= valid & ~table_launched & ~launch_onehot & ~retire_onehot;
+      else if (!probed[entry])
+        pending[entry] <= pending[entry] & ~launch_onehot & ~retire_onehot;
+      else
+        pending[entry] <= pending[entry] & ~retire_onehot;
+    end
+
+    // Outcome
+    always_ff @(posedge clk) begin
+      if (result_valid && decide_ptr == INDEX_W'(entry)) begin
+        entry_status[entry]  <= decision_status;
+        present[entry]       <= decision_present;
+        entry_sub[entry]     <= decision_sub;
+        entry_way[entry]     <= decision_way;
+        needs_counter[entry] <= decision_counter;
+        needs_table[entry]   <= decision_table;
+        claims_way[entry]    <= decision_claims;
+        frees_way[entry]     <= decision_frees;
+      end
+    end
+
+    // Timers after the counter write and the table operation
+    always_ff @(posedge clk) begin
+      if (counter_write_done && written_entry == INDEX_W'(entry))
+        write_gap[entry] <= 2'(WRITE_GAP);
+      else if (write_gap[entry] != 2'd0)
+        write_gap[entry] <= write_gap[entry] - 1'b1;
+
+      if (table_taken && table_ptr == INDEX_W'(entry))
+        hold[entry] <= 3'(HOLD_CYCLES);
+      else if (hold[entry] != 3'd0)
+        hold[entry] <= hold[entry] - 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (allocate)
+        assert (!valid[tail]) else $error("allocation into a live entry");
+      if (result_valid)
+        assert (valid[decide_ptr] & probed[decide_ptr] & !decided[decide_ptr]) else $error("probe result without a probed entry");
+      if (result_valid & prev_valid[decide_ptr])
+        assert (valid[decide_prev] & decided[decide_prev]) else $error("same-key entry gone before the decision");
+      if (counter_write_done)
+        assert (written_count != 2'd0) else $error("counter write without an operation");
+    end
+  end
+
+endmodule
