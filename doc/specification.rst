@@ -10,7 +10,7 @@ Olongapo-FSE flow-state engine
 1. Design
 =========
 
-The engine keeps the state of up to 32,768 IPv4 flows for one 400GbE port.
+The engine keeps the state of up to 8,192 IPv4 flows for one 400GbE port.
 A lookup hashes its 104-bit 5-tuple, reads four counters of a counting Bloom
 filter and, unless one of them is zero, probes four d-left subtables for the
 flow's 3-bit state and 20-bit flow index. An update port inserts, tears down
@@ -136,8 +136,10 @@ Updates follow these ordering rules.
 
 With lookups every second cycle and updates offered every fourth, every
 update is accepted within four cycles of the previous one and every lookup
-returns its result. ``upd_ready`` is 0 only while the in-flight table is full,
-the core is in reset or the tables are being cleared.
+returns its result. ``upd_ready`` is 0 only while the in-flight table holds twelve
+updates or the core is in reset or clearing its tables. It can also be 0 in
+the cycle after two updates were accepted in consecutive cycles, when the
+second waits for the hash.
 
 3. Interfaces
 =============
@@ -207,7 +209,9 @@ Address   Name        Type  Content
 0x024     FLOWS       RO    flows present in the table
 ========  ==========  ====  =====================================================
 
-The statistics count in the core domain and wrap at 2^32. FLOWS is not
+A read of COMMAND returns 0 without an error, and a write of COMMAND with bit
+0 at 0 completes the handshake and has no effect. The statistics count in the
+core domain and wrap at 2^32. FLOWS is not
 cleared by CLEAR_COUNTS. ID, STATUS and error accesses complete without wait
 states. A read of a statistic or FLOWS, or a write of COMMAND, is handed to
 the core domain by a request and acknowledge handshake and completes when the
@@ -342,13 +346,13 @@ the SRAM read it before the write.
 4.5 Update sequencer
 --------------------
 
-The sequencer keeps every accepted update in an in-flight table of eight
+The sequencer keeps every accepted update in an in-flight table of twelve
 entries, in acceptance order, until its status is returned. Each entry passes
 these steps in order, and each step serves the entries in acceptance order:
 
-#. acceptance: the key is compared with every entry in flight, and the
-   youngest one with the same key is recorded;
-#. hash, in a cycle when no lookup uses the hash;
+#. acceptance into the intake, then into the table in a cycle when no lookup
+   uses the hash, where the key is hashed and compared with every entry in
+   flight, and the youngest one with the same key is recorded;
 #. probe of all four subtables, on a bus slot left by the lookups;
 #. decision, in the cycle after the probe's result is captured;
 #. counter operation (insert and teardown with status OK);
@@ -394,3 +398,87 @@ The partitions have two chains each. The top has seven core chains and one
 APB chain (chain 7). Chains 0 and 1 run through the four subtables, west to
 east, before the top's own flip-flops. Clock gates take their test enable
 from ``scan_en``.
+
+An update takes about 25 cycles from acceptance to status at full load: a
+probe slot within two cycles, six cycles of bus round trip, the counter
+read-modify-write in two free filter cycles, three cycles before the table
+write and six cycles of hold. At one update every four cycles that keeps six
+or seven entries busy, and twelve entries leave room for the cycles lost when
+a teardown's counter operation waits for its clear. Two of the twelve places
+form an intake where an accepted update waits for a cycle in which no lookup
+uses the hash, which is never more than one cycle.
+
+6. Floorplan
+============
+
+The engine is a strip about five times as wide as it is tall. The top's
+region is at the west end and the four partitions follow to the east, all in
+the same orientation (R0), with 10 um vertical channels between regions, a
+10 um channel along the south edge below the partitions and a 4 um strip
+east of ``u_subtable3`` for the tie cells of its result inputs.
+
+The figures of the floorplan are derived below for eight ways.
+
+=======================================  ===========  ============================================
+Figure                                   Value        Derivation
+=======================================  ===========  ============================================
+SRAM row of a partition                  157.8 um     8 x 16.72 um plus four 6 um pair channels
+Partition width                          about 162    the row plus the edge clearance
+Partition height                         about 150    84 um SRAMs plus a logic band of about 66 um
+Strip width                              about 855    top 162, four partitions, four channels, 4
+Strip height                             about 160    partition height plus the south channel
+Aspect                                   about 5.3    width over height
+=======================================  ===========  ============================================
+
+Inside a partition the SRAMs form one row along the north edge in facing
+pairs. The west SRAM of a pair is turned R180 (pins east) and the east one
+MX (pins west), so that clock, enable and address pins lie at the south end
+of the pair's 6 um channel, where the pair's stage register, key compare and
+payload logic are placed. The south band holds the input register, the
+result register, the pending write and the feed-through buffers. Request
+and result pins lie on the west and east edges at equal heights, so that a
+wire crosses each channel straight. Clock, reset and scan pins lie on the
+south edge on M5.
+
+A third of M6 is reserved for the chip's descriptor buses in three bands of
+equal height, each a ninth of the partition's height and centred in one of
+its thirds, at the same heights in every partition, in the channels and in
+the top's region. No shape of the engine lies on M6 inside the bands.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M7 is a vertical layer
+in this kit, so no bus runs east to west over a partition. M8 and M9 carry
+power only.
+
+7. Power
+========
+
+Each partition has M1 and M2 rails, M5 straps and M6 straps outside the
+reserved bands, with its supply pins on M6. The top adds an M8 and M9 mesh
+over the whole strip, joined to the partitions' M6 pins through M7. The
+supplies are fed at the chip's bumps, 50 um apart per rail, each given as
+the points on the M9 straps under its 16 um pad. Static drop is shared as
+0.5% inside a partition and 2.5% in the top, 3% in all, at 4 mW per SRAM.
+
+8. Timing budgets
+=================
+
+Every bus segment is a single-cycle path. One partition netlist serves four
+positions, so its port budgets are taken at the worst one and each
+feed-through gets its own bound of 170 ps, uncertainty and derates included.
+The budgets of the partition's ports are derived below.
+
+===============================  =========  ===============================================
+Port group                       Budget     Derivation
+===============================  =========  ===============================================
+``req_in_*`` input               662 ps     120 clock-to-output + 4 x 8 channel + 3 x 170
+``req_out_*`` output             -17 ps     840 - 25 - 662 - 170, so the feed-through has 170
+``rsp_in_lanes`` input           570 ps     230 from the far result register + 2 x 170
+``rsp_out_lanes`` lanes 1 to 3   75 ps      840 - 25 - 570 - 170
+``rsp_out_lanes`` lane 0         585 ps     the result leaves its register within 230 ps
+``rst_n`` input                  400 ps     registered in the top, one station from the pin
+===============================  =========  ===============================================
+
+Port budgets of the engine count from the mean clock arrival at the port
+registers, as the sign-off measures them. The insertion delay from ``clk`` to
+those registers is given in the integration notes, so that the chip's tree
+can balance it.

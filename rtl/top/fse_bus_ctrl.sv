@@ -44,7 +44,7 @@ module fse_bus_ctrl
   output logic                          merge_screened
 );
 
-  // Launch to capture register, in cycles
+  // History stages behind the launch register, up to the result cycle
   localparam int DEPTH = 5;
 
   logic             screened;

@@ -20,12 +20,11 @@ module fse_filter_bank
   output logic                write_done
 );
 
-  localparam int COUNTERS = WORD_W / COUNTER_W;
-  localparam int OFFSET_W = $clog2(COUNTERS);
-
   // Index fields: SRAM select, word address, counter offset
   localparam int SELECT   = FILTER_W - 1;
+  localparam int OFFSET_W = FILTER_W - 1 - ADDR_W;
   localparam int ADDR_LSB = OFFSET_W;
+  localparam int COUNTERS = WORD_W / COUNTER_W;
 
   logic                  op_fire;
   logic                  write_fire;
@@ -43,7 +42,7 @@ module fse_filter_bank
   logic                  read_valid;
   logic                  read_select;
   logic [ADDR_W-1:0]     read_address;
-  logic [COUNTERS-1:0]  read_counter;
+  logic [COUNTERS-1:0]   read_counter;
   logic                  read_decrement;
 
   logic                  write_valid;
@@ -126,6 +125,7 @@ module fse_filter_bank
     end
   end
 
+  // The counter is held one-hot, so that its decode stays off the modify path
   always_ff @(posedge clk) begin
     if (op_fire) begin
       read_select    <= op_index[SELECT];
@@ -143,7 +143,9 @@ module fse_filter_bank
   // previous operation's word, which allows the address compare to be made a
   // cycle early and kept off the modify path.
   always_ff @(posedge clk) begin
-    forward <= read_valid & (read_select == op_index[SELECT]) & (read_address == op_index[SELECT-1:ADDR_LSB]);
+    forward <= read_valid
+             & (read_select == op_index[SELECT])
+             & (read_address == op_index[SELECT-1:ADDR_LSB]);
   end
 
   assign base_word = forward ? write_word : ram_read_data[read_select];
@@ -167,7 +169,9 @@ module fse_filter_bank
 
   always_comb begin
     for (int index = 0; index < COUNTERS; index++) begin
-      modified_word[index*COUNTER_W +: COUNTER_W] = read_counter[index] ? counter_next : base_word[index*COUNTER_W +: COUNTER_W];
+      modified_word[index*COUNTER_W +: COUNTER_W] = read_counter[index]
+                                                  ? counter_next
+                                                  : base_word[index*COUNTER_W +: COUNTER_W];
     end
   end
 

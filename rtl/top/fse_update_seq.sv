@@ -103,39 +103,66 @@ module fse_update_seq
   assign engine_ready  = ~clearing;
 
   // ==========================================================================
-  // Port register
+  // Intake
   // ==========================================================================
+  // Two updates wait here for a cycle in which no lookup uses the hash, which
+  // is never two cycles in a row. They count as entries of the table.
   logic               ready_q;
+  logic [1:0]         intake_count;
   logic               new_valid;
   logic [1:0]         new_op;
   logic [KEY_W-1:0]   new_key;
   logic [STATE_W-1:0] new_state;
   logic [FLOW_W-1:0]  new_flow;
+  logic [1:0]         spare_op;
+  logic [KEY_W-1:0]   spare_key;
+  logic [STATE_W-1:0] spare_state;
+  logic [FLOW_W-1:0]  spare_flow;
   logic               accept;
   logic               allocate;
+  logic [1:0]         intake_next;
+  logic               load_head;
+  logic               load_spare;
 
   // No update is taken at the edge where a core reset starts
   assign upd_ready = ready_q & rst_n;
   assign accept    = upd_valid & upd_ready;
 
-  // The update is hashed and enters the table in a cycle without a lookup in
-  // the hash, which is never two cycles in a row.
-  assign allocate  = new_valid & ~port_valid;
-  assign hash_key  = new_key;
+  assign new_valid   = (intake_count != 2'd0);
+  assign allocate    = new_valid & ~port_valid;
+  assign hash_key    = new_key;
+  assign intake_next = intake_count + 2'(accept) - 2'(allocate);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      new_valid <= 1'b0;
+      intake_count <= '0;
     else
-      new_valid <= accept | (new_valid & port_valid);
+      intake_count <= intake_next;
   end
 
+  assign load_head  = accept & ((intake_count == 2'd0) | ((intake_count == 2'd1) & allocate));
+  assign load_spare = accept & ~load_head;
+
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (load_head) begin
       new_op    <= upd_op;
       new_key   <= upd_key;
       new_state <= upd_state;
       new_flow  <= upd_flow;
+    end else if (allocate) begin
+      new_op    <= spare_op;
+      new_key   <= spare_key;
+      new_state <= spare_state;
+      new_flow  <= spare_flow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_spare) begin
+      spare_op    <= upd_op;
+      spare_key   <= upd_key;
+      spare_state <= upd_state;
+      spare_flow  <= upd_flow;
     end
   end
 
@@ -481,10 +508,8 @@ module fse_update_seq
   // Pointers and ready
   // ==========================================================================
   logic [INDEX_W:0] occupancy_next;
-  logic             new_valid_next;
 
   assign occupancy_next = occupancy + (INDEX_W+1)'(allocate) - (INDEX_W+1)'(retire);
-  assign new_valid_next = accept | (new_valid & port_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -510,7 +535,7 @@ module fse_update_seq
       if (table_taken | table_skip)
         table_ptr <= next_index(table_ptr);
       occupancy <= occupancy_next;
-      ready_q   <= clearing ? clear_last : (~new_valid_next & (occupancy_next < (INDEX_W+1)'(ENTRIES)));
+      ready_q   <= clearing ? clear_last : ((intake_next != 2'd2) & ((occupancy_next + (INDEX_W+1)'(intake_next)) < (INDEX_W+1)'(ENTRIES)));
     end
   end
 

@@ -1,0 +1,93 @@
+..
+   --------------------------------------------------------------------------
+   design_review.rst : faults found in the plan and their fixes
+   --------------------------------------------------------------------------
+
+==============================
+Olongapo-FSE design review
+==============================
+
+1. Method
+=========
+
+The plan was read against the requirements by readers who had no part in it,
+each looking for one kind of failure: ordinary operation, limits and mode
+changes, and budgets. A finding names a concrete failing case. Later findings
+came from a second reading of the plan and from writing the specification and
+the update sequencer. Each row below gives the failing case, its severity, the
+fix or the reason for none, and the bench run, model or flow run that covers
+it. Bench runs are named by their ``+test`` argument.
+
+2. Findings
+===========
+
+The findings of the first reading are listed below.
+
+====  ================================================================  ========  ======================================================  ==============================================
+No.   Failing case                                                      Severity  Fix                                                     Covered by
+====  ================================================================  ========  ======================================================  ==============================================
+R1    Insert A takes the lowest free way of a bucket. Insert B of the   serious   Update probes return the bucket's free-way mask, and    ``collide``, ``random``; the pipeline
+      same bucket probes before A's write is on the bus, sees the                 the decision corrects it for every earlier update       ordering model
+      same way free and overwrites A, whose counters stay raised.                 whose table operation was not on the bus at the probe
+R2    ``upd_ready`` low on a key equal to one in flight would depend    serious   ``upd_ready`` is a flip-flop output. A same-key         ``same_key``; sign-off setup of
+      on ``upd_key`` in the same cycle, with -25 ps left for a                    update starts from the earlier one's outcome            ``upd_ready`` at SS
+      104-bit compare.
+R3    A transfer is taken at the edge where a reset takes effect and    serious   ``upd_ready``, ``res_valid``, ``sts_valid`` and         ``core_reset``, ``apb_reset``,
+      is never answered.                                                          ``pready`` are gated by their domain's reset, which is  ``both_reset``
+                                                                                  asserted asynchronously
+R4    With one feed point per bump the top's drop exceeds its share.    serious   Each bump is fed at the points under its 16 um pad.     sign-off ``ir`` at both levels, summed in
+                                                                                  Drop is shared as 0.5% in a partition and 2.5% in the   the README
+                                                                                  top
+R5    A feed-through budgeted inside the port delays is left about      serious   Feed-throughs have their own bound of 170 ps, set by    partition sign-off timing; flat timing
+      100 ps at the worst position.                                               the output delays. Register paths are budgeted at the
+                                                                                  worst position
+R6    Cell estimates were off by a factor of two.                       serious   WAYS is chosen from placed cells and SRAMs taken        run record of the first synthesis and
+                                                                                  together. The planned size is corrected, not padded     placement
+R7    With 8 um pair channels the strip was 5.6 to 6 to 1.              serious   Pair channels of 6 um. The outline is set at RTL        floorplan check
+                                                                                  freeze from measured utilization
+R8    ``req_out`` was counted as 163 bits.                              minor     It is 159 bits.                                         floorplan check of the partition's pins
+R9    The tie-offs of ``u_subtable3``'s result inputs had no place.     minor     A 4 um strip east of ``u_subtable3`` holds them.        top routing; sign-off ``structure``
+R10   Clock taps on M4 cannot reach south-edge clock pins.              minor     Taps on M5 to M5 pins.                                  top clock tree and routing
+R11   The SRAM hold after derate is 55 ps, and the pipeline has room    minor     Both corrected.                                         timing runs
+      for one station each way, not two.
+====  ================================================================  ========  ======================================================  ==============================================
+
+The findings of the second reading are listed below.
+
+====  ================================================================  ========  ======================================================  ==============================================
+No.   Failing case                                                      Severity  Fix                                                     Covered by
+====  ================================================================  ========  ======================================================  ==============================================
+S1    Flow K is torn down and inserted again four cycles later. Both    serious   An update probe carries the hit, the hit way and the    ``same_key``; the pipeline ordering model
+      probes hit, so no free-way mask exists for K's bucket and the               free-way mask, also on a hit. The re-insert starts
+      re-insert can overwrite another flow.                                       from the teardown's outcome (K absent), and the
+                                                                                  pending clear frees K's way in the mask
+S2    The clock insertion that matches the far partition leaves the     serious   Port budgets count from the mean clock arrival at the   sign-off ``sdc`` and ``clocks``; insertion
+      outputs no budget if it is counted from the clock pin.                      port registers, and the insertion to them is given to   in the integration notes
+                                                                                  the chip in the integration notes
+S3    An insert's OK can precede its counter and table writes, so a     serious   A status is returned only after every write of its      ``random``, ``workload`` (every lookup
+      lookup presented after the status is screened.                              update has taken effect                                 after a status is checked against it)
+S4    A later insert saturates a shared counter at 15 before an         serious   Counter changes are applied in acceptance order. A      ``counter``
+      earlier teardown lowers it, so the counter stays at 15.                     teardown's decrement follows its clear, and later
+                                                                                  increments wait behind it
+====  ================================================================  ========  ======================================================  ==============================================
+
+The findings made while writing the specification and the sequencer are
+listed below.
+
+====  ================================================================  ========  ======================================================  ==============================================
+No.   Failing case                                                      Severity  Fix                                                     Covered by
+====  ================================================================  ========  ======================================================  ==============================================
+D1    An update spends about 25 cycles in flight at full load, so an    serious   The in-flight table has 12 entries.                     ``workload`` (update interval)
+      eight-entry table fills and ``upd_ready`` falls below one
+      update every four cycles.
+D2    An entry that leaves the table as soon as its write is on the     serious   An entry stays six cycles after its table operation,    ``collide``, ``random``; the pipeline
+      bus cannot correct a younger probe that went on the bus just                which covers the probe's round trip to its decision     ordering model
+      before that write, and R1 returns.
+D3    The snapshot of pending updates taken at a probe must leave out   serious   The snapshot is taken as the table operation of the     ``collide``, ``random``
+      a table operation launched in the same cycle as the entry is                same cycle is removed from it
+      allocated, or a freed way is freed twice against a later claim.
+D4    A command from the APB domain sent as a toggle is repeated when   minor     A four-phase request and acknowledge handshake, which   ``apb_reset``, ``both_reset``
+      the APB reset alone clears the toggle.                                      acts only on a rising request
+D5    The lookup rate is a rule of the source, with no stated outcome   minor     A lookup in the cycle right after an accepted lookup    ``gaps``
+      when it is broken.                                                          is ignored and gives no result
+====  ================================================================  ========  ======================================================  ==============================================
