@@ -276,9 +276,9 @@ Cycle  Unit                  Work and register
 
 A screened lookup puts no operation on the bus, and its tag travels the same
 delay, so the latency is fixed. The request launch register is the bus slot of
-a lookup in its cycle 4, whether it is screened or not. Lookups are at least
-two cycles apart, so at least every second bus slot and every second filter
-cycle is left to updates.
+a lookup in its cycle 4, and a screened lookup leaves that slot to the update
+sequencer. Lookups are at least two cycles apart, so at least every second bus
+slot and every second filter cycle is left to updates.
 
 4.2 Request bus and result lanes
 --------------------------------
@@ -347,17 +347,29 @@ the SRAM read it before the write.
 --------------------
 
 The sequencer keeps every accepted update in an in-flight table of twelve
-entries, in acceptance order, until its status is returned. Each entry passes
-these steps in order, and each step serves the entries in acceptance order:
+entries, in acceptance order, until its status is returned. Each entry is
+accepted into the intake, then enters the table in a cycle when no lookup uses
+the hash, where its key is hashed and compared with every entry in flight and
+the youngest one with the same key is recorded. Its probe of all four
+subtables goes on a bus slot left by the lookups, and it is decided in the
+cycle after the probe's result is captured. The steps after the decision
+depend on the outcome, as listed below.
 
-#. acceptance into the intake, then into the table in a cycle when no lookup
-   uses the hash, where the key is hashed and compared with every entry in
-   flight, and the youngest one with the same key is recorded;
-#. probe of all four subtables, on a bus slot left by the lookups;
-#. decision, in the cycle after the probe's result is captured;
-#. counter operation (insert and teardown with status OK);
-#. table operation (write or clear, status OK);
-#. status, once the entry is the oldest and its writes have taken effect.
+=================  ===============================================================
+Outcome            Steps after the decision
+=================  ===============================================================
+insert OK          counter increment, then the table write, then the status
+teardown OK        table clear, then the counter decrement, then the status
+modify OK          table write, then the status
+any other status   the status
+=================  ===============================================================
+
+Probes, decisions and counter operations each serve the entries in acceptance
+order, and so do statuses. Table writes of inserts go on the bus in acceptance
+order. A clear or a modify's write whose key has no earlier update in flight
+may pass inserts that wait for their counters, since no pending insert can
+touch its way. This keeps a teardown's counter operation from waiting behind
+an insert.
 
 The decision starts from the probe's result. When an earlier entry has the
 same key, its outcome replaces the probe's hit. Every earlier entry whose

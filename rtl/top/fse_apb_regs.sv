@@ -121,16 +121,19 @@ module fse_apb_regs
     end
   end
 
+  // The acknowledge and READY synchronizers are never reset: after a reset of
+  // the APB domain alone they must still show the core's true state, or a new
+  // request could start against an old acknowledge.
   fse_sync u_ack_sync (
     .clk   (pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (ack),
     .q     (ack_sync)
   );
 
   fse_sync u_ready_sync (
     .clk   (pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (engine_ready),
     .q     (engine_ready_sync)
   );

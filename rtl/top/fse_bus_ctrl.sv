@@ -48,6 +48,7 @@ module fse_bus_ctrl
   localparam int DEPTH = 5;
 
   logic             screened;
+  logic             lookup_probe;
   logic             launch_lookup;
   logic             launch_probe;
   logic [TAG_W-1:0] launch_lookup_tag;
@@ -61,14 +62,16 @@ module fse_bus_ctrl
   // --------------------------------------------------------------------------
   // Launch register
   // --------------------------------------------------------------------------
+  // A screened lookup leaves its bus slot to the sequencer
   assign screened     = launch_forced_screen | ~&filter_nonzero;
-  assign seq_op_taken = seq_op_valid & ~launch_stage_valid;
+  assign lookup_probe = launch_stage_valid & ~screened;
+  assign seq_op_taken = seq_op_valid & ~lookup_probe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_op <= OP_NONE;
-    end else if (launch_stage_valid) begin
-      req_op <= screened ? OP_NONE : OP_PROBE;
+    end else if (lookup_probe) begin
+      req_op <= OP_PROBE;
     end else if (seq_op_valid) begin
       req_op <= seq_op;
     end else begin
@@ -78,7 +81,7 @@ module fse_bus_ctrl
 
   // Without an operation the fields hold, so the long bus does not toggle
   always_ff @(posedge clk) begin
-    if (launch_stage_valid) begin
+    if (lookup_probe) begin
       req_key    <= launch_key;
       req_bucket <= launch_bucket;
       req_target <= '0;

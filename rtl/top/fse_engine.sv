@@ -83,7 +83,6 @@ module fse_engine
   logic                              port_valid;
   logic [KEY_W-1:0]                  port_key;
   logic                              hash_stage_valid;
-  logic                              filter_stage_valid;
   logic                              launch_stage_valid;
   logic                              launch_forced_screen;
   logic [KEY_W-1:0]                  launch_key;
@@ -107,7 +106,7 @@ module fse_engine
     .port_valid           (port_valid),
     .port_key             (port_key),
     .hash_stage_valid     (hash_stage_valid),
-    .filter_stage_valid   (filter_stage_valid),
+    .filter_stage_valid   (),
     .launch_stage_valid   (launch_stage_valid),
     .launch_forced_screen (launch_forced_screen),
     .launch_key           (launch_key),
@@ -175,6 +174,8 @@ module fse_engine
   logic                              flow_added;
   logic                              flow_removed;
   logic                              engine_ready;
+  logic                              status_valid;
+  logic [STATUS_W-1:0]               status_code;
 
   fse_update_seq u_update_seq (
     .clk                  (clk),
@@ -186,8 +187,8 @@ module fse_engine
     .upd_state            (upd_state),
     .upd_flow             (upd_flow),
     .upd_ready            (upd_ready),
-    .sts_valid            (sts_valid),
-    .sts_code             (sts_code),
+    .sts_valid            (status_valid),
+    .sts_code             (status_code),
     .clearing             (clearing),
     .clear_write          (clear_write),
     .clear_address        (clear_address),
@@ -270,6 +271,11 @@ module fse_engine
   // Result merge
   // --------------------------------------------------------------------------
   logic                              merged_valid;
+  logic [TAG_W-1:0]                  merged_tag;
+  logic                              merged_hit;
+  logic                              merged_screened;
+  logic [STATE_W-1:0]                merged_state;
+  logic [FLOW_W-1:0]                 merged_flow;
 
   fse_merge u_merge (
     .clk            (clk),
@@ -279,15 +285,23 @@ module fse_engine
     .merge_screened (merge_screened),
     .result_lanes   (result_lanes),
     .res_valid      (merged_valid),
-    .res_tag        (res_tag),
-    .res_hit        (res_hit),
-    .res_screened   (res_screened),
-    .res_state      (res_state),
-    .res_flow       (res_flow)
+    .res_tag        (merged_tag),
+    .res_hit        (merged_hit),
+    .res_screened   (merged_screened),
+    .res_state      (merged_state),
+    .res_flow       (merged_flow)
   );
 
-  // No result leaves while the core is in reset, from the edge that starts it
-  assign res_valid = merged_valid & core_rst_n;
+  // No result or status leaves while the core is in reset, from the moment
+  // that the reset is asserted
+  assign res_valid    = merged_valid & core_rst_n;
+  assign res_tag      = merged_tag & {TAG_W{core_rst_n}};
+  assign res_hit      = merged_hit & core_rst_n;
+  assign res_screened = merged_screened & core_rst_n;
+  assign res_state    = merged_state & {STATE_W{core_rst_n}};
+  assign res_flow     = merged_flow & {FLOW_W{core_rst_n}};
+  assign sts_valid    = status_valid & core_rst_n;
+  assign sts_code     = status_code & {STATUS_W{core_rst_n}};
 
   // --------------------------------------------------------------------------
   // APB registers
@@ -307,8 +321,8 @@ module fse_engine
     .core_rst_n     (core_rst_n),
     .engine_ready   (engine_ready),
     .lookup_done    (merged_valid),
-    .lookup_hit     (res_hit),
-    .lookup_screened(res_screened),
+    .lookup_hit     (merged_hit),
+    .lookup_screened(merged_screened),
     .update_done    (update_done),
     .update_failed  (update_failed),
     .flow_added     (flow_added),

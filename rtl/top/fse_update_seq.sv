@@ -264,24 +264,53 @@ module fse_update_seq
 
   // An insert's write waits until its counters have been written for three
   // cycles, so that a lookup screened by the old counters has used its slot.
-  assign table_offer = valid[table_ptr] & decided[table_ptr] & needs_table[table_ptr] & ~table_launched[table_ptr]
-                     & (~claims_way[table_ptr] | (counter_written[table_ptr] & (write_gap[table_ptr] == 2'd0)));
-  assign table_skip  = valid[table_ptr] & decided[table_ptr] & ~needs_table[table_ptr];
+  // Inserts go on the bus in acceptance order.
+  logic               ordered_offer;
+  logic               early_any;
+  logic [INDEX_W-1:0] early_entry;
+  logic [INDEX_W-1:0] table_entry;
+  logic [ENTRIES-1:0] early_ready;
+  logic [INDEX_W-1:0] early_age_entry;
 
-  assign bus_entry    = table_offer ? table_ptr : probe_ptr;
+  assign ordered_offer = valid[table_ptr] & decided[table_ptr] & needs_table[table_ptr] & ~table_launched[table_ptr]
+                       & (~claims_way[table_ptr] | (counter_written[table_ptr] & (write_gap[table_ptr] == 2'd0)));
+  assign table_skip    = valid[table_ptr] & decided[table_ptr] & (~needs_table[table_ptr] | table_launched[table_ptr]);
+
+  // A clear or a modify with no earlier update of its key in flight touches a
+  // way that no older pending write can touch, so it may pass waiting inserts.
+  // This keeps a teardown's clear, and so its counter operation, from queueing
+  // behind an insert that waits for its counters.
+  always_comb begin
+    early_any   = 1'b0;
+    early_entry = '0;
+    for (int entry = 0; entry < ENTRIES; entry++)
+      early_ready[entry] = valid[entry] & decided[entry] & needs_table[entry] & ~table_launched[entry]
+                         & ~claims_way[entry] & ~prev_valid[entry];
+    for (int age = 0; age < ENTRIES; age++) begin
+      early_age_entry = index_after(head, age);
+      if (early_ready[early_age_entry] & ~early_any) begin
+        early_any   = 1'b1;
+        early_entry = early_age_entry;
+      end
+    end
+  end
+
+  assign table_offer  = ordered_offer | early_any;
+  assign table_entry  = ordered_offer ? table_ptr : early_entry;
+  assign bus_entry    = table_offer ? table_entry : probe_ptr;
   assign bus_op_valid = table_offer | probe_offer;
-  assign bus_op       = table_offer ? (frees_way[table_ptr] ? OP_CLEAR : OP_WRITE) : OP_PROBE;
+  assign bus_op       = table_offer ? (frees_way[table_entry] ? OP_CLEAR : OP_WRITE) : OP_PROBE;
   assign bus_key      = entry_key[bus_entry];
   assign bus_bucket   = entry_bucket[bus_entry];
   assign bus_state    = entry_state[bus_entry];
   assign bus_flow     = entry_flow[bus_entry];
-  assign bus_way      = table_offer ? entry_way[table_ptr] : '0;
+  assign bus_way      = table_offer ? entry_way[table_entry] : '0;
 
   always_comb begin
     bus_target = '1;
     if (table_offer) begin
       bus_target = '0;
-      bus_target[entry_sub[table_ptr]] = 1'b1;
+      bus_target[entry_sub[table_entry]] = 1'b1;
     end
   end
 
@@ -292,7 +321,7 @@ module fse_update_seq
 
   always_comb begin
     launch_onehot = '0;
-    launch_onehot[table_ptr] = table_taken;
+    launch_onehot[table_entry] = table_taken;
   end
 
   // ==========================================================================
@@ -532,7 +561,7 @@ module fse_update_seq
         decide_ptr <= next_index(decide_ptr);
       if (counter_taken | counter_skip)
         counter_ptr <= next_index(counter_ptr);
-      if (table_taken | table_skip)
+      if ((table_taken & ordered_offer) | table_skip)
         table_ptr <= next_index(table_ptr);
       occupancy <= occupancy_next;
       ready_q   <= clearing ? clear_last : ((intake_next != 2'd2) & ((occupancy_next + (INDEX_W+1)'(intake_next)) < (INDEX_W+1)'(ENTRIES)));
@@ -589,7 +618,7 @@ module fse_update_seq
         if (counter_write_done && written_entry == INDEX_W'(entry))
           counter_written[entry] <= 1'b1;
 
-        if (table_taken && table_ptr == INDEX_W'(entry))
+        if (table_taken && table_entry == INDEX_W'(entry))
           table_launched[entry] <= 1'b1;
       end
     end
@@ -690,7 +719,7 @@ module fse_update_seq
       else if (write_gap[entry] != 2'd0)
         write_gap[entry] <= write_gap[entry] - 1'b1;
 
-      if (table_taken && table_ptr == INDEX_W'(entry))
+      if (table_taken && table_entry == INDEX_W'(entry))
         hold[entry] <= 3'(HOLD_CYCLES);
       else if (hold[entry] != 3'd0)
         hold[entry] <= hold[entry] - 1'b1;

@@ -1,0 +1,564 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# fse_model.py : reference model and test case generator
+# ----------------------------------------------------------------------------
+"""Timing-free reference model of the Olongapo-FSE engine."""
+
+import argparse
+import os
+import random
+import sys
+
+# ----------------------------------------------------------------------------
+# Sizes and encodings
+# ----------------------------------------------------------------------------
+KEY_BITS = 104
+KEY_MASK = (1 << KEY_BITS) - 1
+SUBTABLES = 4
+BUCKETS = 256
+WAYS = 8
+BUCKET_BITS = 8
+FILTER_BANKS = 4
+FILTER_BITS = 14
+FILTER_SIZE = 1 << FILTER_BITS
+COUNTER_MAX = 15
+HASH_ROWS = FILTER_BANKS * FILTER_BITS + SUBTABLES * BUCKET_BITS
+BUCKET_ROW_BASE = FILTER_BANKS * FILTER_BITS
+
+INSERT = 0
+TEARDOWN = 1
+MODIFY = 2
+RESERVED = 3
+
+OK = 0
+EXISTS = 1
+FULL = 2
+ABSENT = 3
+REJECTED = 4
+
+STATUS_NAMES = {OK: "OK", EXISTS: "EXISTS", FULL: "FULL", ABSENT: "ABSENT", REJECTED: "REJECTED"}
+
+MASK64 = (1 << 64) - 1
+
+
+# ----------------------------------------------------------------------------
+# H3 hash
+# ----------------------------------------------------------------------------
+def splitmix64(seed):
+    z = (seed + 0x9E3779B97F4A7C15) & MASK64
+    z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+    z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & MASK64
+    return z ^ (z >> 31)
+
+
+def hash_mask(row):
+    word = (splitmix64(2 * row + 1) << 64) | splitmix64(2 * row)
+    return word & KEY_MASK
+
+
+MASKS = [hash_mask(row) for row in range(HASH_ROWS)]
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def hash_bits(key):
+    """All 88 hash bits of a key, bit r at position r."""
+    bits = 0
+    for row, mask in enumerate(MASKS):
+        bits |= parity(key & mask) << row
+    return bits
+
+
+def filter_indices(key):
+    bits = hash_bits(key)
+    return [(bits >> (FILTER_BITS * bank)) & (FILTER_SIZE - 1) for bank in range(FILTER_BANKS)]
+
+
+def buckets(key):
+    bits = hash_bits(key)
+    return [(bits >> (BUCKET_ROW_BASE + BUCKET_BITS * s)) & (BUCKETS - 1) for s in range(SUBTABLES)]
+
+
+# ----------------------------------------------------------------------------
+# Engine
+# ----------------------------------------------------------------------------
+class Engine:
+    """Filter banks and subtables, with updates applied one at a time."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.counters = [[0] * FILTER_SIZE for _ in range(FILTER_BANKS)]
+        self.table = [[[None] * WAYS for _ in range(BUCKETS)] for _ in range(SUBTABLES)]
+        self.flows = 0
+
+    def find(self, key):
+        """Subtable and way that hold the key, or None."""
+        for s, bucket in enumerate(buckets(key)):
+            for way, entry in enumerate(self.table[s][bucket]):
+                if entry is not None and entry[0] == key:
+                    return s, way
+        return None
+
+    def free_ways(self, s, bucket):
+        return sum(1 for entry in self.table[s][bucket] if entry is None)
+
+    def step_counters(self, key, delta):
+        for bank, index in enumerate(filter_indices(key)):
+            value = self.counters[bank][index]
+            if value != COUNTER_MAX:
+                self.counters[bank][index] = value + delta
+
+    def update(self, op, key, state=0, flow=0):
+        """Apply one update and return its status code."""
+        place = self.find(key)
+
+        if op == INSERT:
+            if place is not None:
+                return EXISTS
+            choice = None
+            most_free = 0
+            for s, bucket in enumerate(buckets(key)):
+                free = self.free_ways(s, bucket)
+                if free > most_free:
+                    most_free = free
+                    choice = s
+            if choice is None:
+                return FULL
+            bucket = buckets(key)[choice]
+            way = self.table[choice][bucket].index(None)
+            self.step_counters(key, +1)
+            self.table[choice][bucket][way] = (key, state, flow)
+            self.flows += 1
+            return OK
+
+        if op == TEARDOWN:
+            if place is None:
+                return ABSENT
+            s, way = place
+            self.table[s][buckets(key)[s]][way] = None
+            self.step_counters(key, -1)
+            self.flows -= 1
+            return OK
+
+        if op == MODIFY:
+            if place is None:
+                return ABSENT
+            s, way = place
+            self.table[s][buckets(key)[s]][way] = (key, state, flow)
+            return OK
+
+        return REJECTED
+
+    def screened(self, key):
+        return any(self.counters[bank][index] == 0 for bank, index in enumerate(filter_indices(key)))
+
+    def lookup(self, key):
+        """Result as (hit, screened, state, flow)."""
+        if self.screened(key):
+            return (0, 1, 0, 0)
+        place = self.find(key)
+        if place is None:
+            return (0, 0, 0, 0)
+        s, way = place
+        _, state, flow = self.table[s][buckets(key)[s]][way]
+        return (1, 0, state, flow)
+
+    def subtable_of(self, key):
+        place = self.find(key)
+        return None if place is None else place[0]
+
+
+# ----------------------------------------------------------------------------
+# Keys with chosen hash bits
+# ----------------------------------------------------------------------------
+class KeySolver:
+    """Draws keys whose hash bits on the given rows take chosen values.
+
+    The hash is linear over GF(2), so the keys for fixed rows form an affine
+    space. Gauss-Jordan elimination gives one pivot key bit per row, and the
+    recorded row combinations map a wanted change of hash bits to the pivot
+    bits that produce it.
+    """
+
+    def __init__(self, rows):
+        self.rows = list(rows)
+        table = [[MASKS[row], 1 << i] for i, row in enumerate(self.rows)]
+        columns = []
+        rank = 0
+        for column in range(KEY_BITS):
+            found = next((j for j in range(rank, len(table)) if table[j][0] >> column & 1), None)
+            if found is None:
+                continue
+            table[rank], table[found] = table[found], table[rank]
+            for j in range(len(table)):
+                if j != rank and table[j][0] >> column & 1:
+                    table[j][0] ^= table[rank][0]
+                    table[j][1] ^= table[rank][1]
+            columns.append(column)
+            rank += 1
+            if rank == len(table):
+                break
+        if rank != len(self.rows):
+            raise ValueError("hash rows are not independent")
+        self.pivots = [(column, table[r][1]) for r, column in enumerate(columns)]
+
+    def draw(self, rng, values):
+        """A random key whose hash bit on rows[i] is bit i of values."""
+        key = rng.getrandbits(KEY_BITS)
+        bits = hash_bits(key)
+        current = 0
+        for i, row in enumerate(self.rows):
+            current |= (bits >> row & 1) << i
+        change = current ^ values
+        for column, combination in self.pivots:
+            if parity(combination & change):
+                key ^= 1 << column
+        return key
+
+
+def bucket_rows():
+    return range(BUCKET_ROW_BASE, HASH_ROWS)
+
+
+def filter_rows():
+    return range(BUCKET_ROW_BASE)
+
+
+def pack_buckets(chosen):
+    return sum(b << (BUCKET_BITS * s) for s, b in enumerate(chosen))
+
+
+def pack_filter(chosen):
+    return sum(i << (FILTER_BITS * bank) for bank, i in enumerate(chosen))
+
+
+def distinct_keys(solver, rng, values, count, avoid=()):
+    keys = []
+    seen = set(avoid)
+    while len(keys) < count:
+        key = solver.draw(rng, values)
+        if key not in seen:
+            seen.add(key)
+            keys.append(key)
+    return keys
+
+
+# ----------------------------------------------------------------------------
+# Case scripts
+# ----------------------------------------------------------------------------
+KIND_END = 0
+KIND_UPDATE = 1
+KIND_LOOKUP = 2
+
+RESULT_MISS = 0
+RESULT_HIT = 1
+RESULT_SCREENED = 2
+
+
+class Script:
+    """Directed sequence of updates and lookups with the model's outcomes.
+
+    A record waits `gap` cycles after its update is accepted, or after its
+    lookup is presented, before the next record starts. A gap of 0 waits until
+    every status has returned.
+    """
+
+    def __init__(self, engine):
+        self.engine = engine
+        self.records = []
+
+    def update(self, op, key, gap, state=0, flow=0):
+        status = self.engine.update(op, key, state, flow)
+        self.records.append((KIND_UPDATE, status, gap, op, state, flow, key))
+        return status
+
+    def lookup(self, key, gap=2):
+        hit, screened, state, flow = self.engine.lookup(key)
+        result = RESULT_HIT if hit else RESULT_SCREENED if screened else RESULT_MISS
+        self.records.append((KIND_LOOKUP, result, gap, 0, state, flow, key))
+        return result
+
+    def drain(self):
+        kind, expect, _, op, state, flow, key = self.records[-1]
+        self.records[-1] = (kind, expect, 0, op, state, flow, key)
+
+    def lookups(self, keys):
+        for key in keys:
+            self.lookup(key)
+        self.drain()
+
+    def lines(self):
+        for kind, expect, gap, op, state, flow, key in self.records + [(KIND_END, 0, 0, 0, 0, 0, 0)]:
+            yield f"{kind:x}_{expect:x}_{gap:02x}_{op:x}_{state:x}_{flow:05x}_{key:026x}"
+
+
+def payload(rng):
+    return rng.getrandbits(3), rng.getrandbits(20)
+
+
+def case_collide(rng):
+    """Back-to-back inserts into four shared candidate buckets."""
+    engine = Engine()
+    script = Script(engine)
+    chosen = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
+    solver = KeySolver(bucket_rows())
+    keys = distinct_keys(solver, rng, pack_buckets(chosen), 48)
+    present = []
+
+    def insert(key, gap=1):
+        status = script.update(INSERT, key, gap, *payload(rng))
+        if status == OK:
+            present.append(key)
+        return status
+
+    def teardown(key, gap=1):
+        status = script.update(TEARDOWN, key, gap)
+        if status == OK:
+            present.remove(key)
+        return status
+
+    # Flows sharing only the first two buckets decide how many of the fully
+    # colliding keys fit, so the count shows the least-loaded choice and ties
+    shared = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
+    partial = KeySolver(range(BUCKET_ROW_BASE, BUCKET_ROW_BASE + 2 * BUCKET_BITS))
+    fillers = distinct_keys(partial, rng, shared[0] | shared[1] << BUCKET_BITS, 8)
+    colliding = distinct_keys(solver, rng, pack_buckets(shared), 32, fillers)
+    for key in fillers:
+        script.update(INSERT, key, 4, *payload(rng))
+    script.drain()
+    for key in colliding:
+        script.update(INSERT, key, 1, *payload(rng))
+    script.drain()
+    script.lookups(fillers + colliding)
+    for key in fillers + colliding:
+        script.update(TEARDOWN, key, 1)
+    script.drain()
+    script.lookups(fillers + colliding)
+
+    # Fill to 30 of 32 ways, every insert right behind the previous one
+    for key in keys[:30]:
+        insert(key)
+    script.drain()
+    script.lookups(keys[:30])
+
+    # Two free ways for three inserts
+    for key in keys[30:33]:
+        insert(key)
+    script.drain()
+    script.lookups(keys[:33])
+
+    # One free way in two buckets
+    in_first = [k for k in present if engine.subtable_of(k) == 0]
+    in_last = [k for k in present if engine.subtable_of(k) == 3]
+    teardown(in_first[0])
+    teardown(in_last[-1])
+    script.drain()
+    for key in keys[33:36]:
+        insert(key)
+    script.drain()
+    script.lookups(keys[:36])
+
+    # A teardown in flight frees the way that the next insert takes
+    in_second = [k for k in present if engine.subtable_of(k) == 1]
+    teardown(in_second[2])
+    insert(keys[36])
+    insert(keys[37])
+    script.drain()
+    script.lookups(keys[:38])
+
+    # Uneven loads, then inserts with teardowns between them
+    for s, count in ((0, 3), (1, 2), (2, 4), (3, 1)):
+        for key in [k for k in present if engine.subtable_of(k) == s][:count]:
+            teardown(key)
+    script.drain()
+    for key in keys[38:44]:
+        insert(key)
+    teardown(present[5])
+    insert(keys[44])
+    teardown(present[0])
+    insert(keys[45])
+    insert(keys[46])
+    insert(keys[47])
+    script.drain()
+    script.lookups(keys)
+
+    # Empty again: every counter of these keys returns to zero
+    for key in list(present):
+        teardown(key)
+    script.drain()
+    script.lookups(keys)
+    return script
+
+
+def case_counter(rng):
+    """A shared counter at 14 lowered and raised four cycles apart."""
+    engine = Engine()
+    script = Script(engine)
+    chosen = [rng.getrandbits(FILTER_BITS) for _ in range(FILTER_BANKS)]
+    solver = KeySolver(filter_rows())
+    keys = distinct_keys(solver, rng, pack_filter(chosen), 16)
+    spare = keys[15]
+
+    for key in keys[:14]:
+        script.update(INSERT, key, 4, *payload(rng))
+    script.drain()
+    script.lookups(keys)
+
+    script.update(TEARDOWN, keys[0], 4)
+    script.update(INSERT, keys[14], 4, *payload(rng))
+    script.drain()
+    script.lookups(keys)
+
+    # Lowered and raised again, right behind each other
+    script.update(TEARDOWN, keys[1], 1)
+    script.update(INSERT, keys[0], 1, *payload(rng))
+    script.update(TEARDOWN, keys[2], 4)
+    script.update(INSERT, keys[1], 4, *payload(rng))
+    script.drain()
+    script.lookups(keys)
+
+    for key in keys[:15]:
+        if engine.find(key) is not None:
+            script.update(TEARDOWN, key, 4)
+    script.drain()
+    script.lookups(keys)
+    if not engine.screened(spare):
+        raise AssertionError("counter case does not end screened")
+    return script
+
+
+def case_saturate(rng):
+    """Saturation at 15, full buckets and every failing status."""
+    engine = Engine()
+    script = Script(engine)
+
+    # A counter at 15 stays there
+    chosen = [rng.getrandbits(FILTER_BITS) for _ in range(FILTER_BANKS)]
+    sharing = distinct_keys(KeySolver(filter_rows()), rng, pack_filter(chosen), 18)
+    for key in sharing[:16]:
+        script.update(INSERT, key, 4, *payload(rng))
+    script.drain()
+    script.lookups(sharing)
+    for key in sharing[:16]:
+        script.update(TEARDOWN, key, 4)
+    script.drain()
+    script.lookups(sharing)
+    if engine.screened(sharing[17]):
+        raise AssertionError("saturated counter fell")
+
+    # Full candidate buckets
+    chosen = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
+    colliding = distinct_keys(KeySolver(bucket_rows()), rng, pack_buckets(chosen), 34, sharing)
+    for key in colliding[:32]:
+        script.update(INSERT, key, 4, *payload(rng))
+    script.update(INSERT, colliding[32], 4, *payload(rng))
+    script.drain()
+    script.lookups(colliding)
+
+    # Failing statuses
+    script.update(INSERT, colliding[3], 4, *payload(rng))
+    script.update(TEARDOWN, colliding[32], 4)
+    script.update(MODIFY, colliding[33], 4, *payload(rng))
+    script.update(RESERVED, colliding[5], 4, *payload(rng))
+    script.update(RESERVED, colliding[33], 4, *payload(rng))
+    script.update(MODIFY, colliding[7], 4, 7, 0xFFFFF)
+    script.update(MODIFY, colliding[8], 4, 0, 0)
+    script.drain()
+    script.lookups(colliding)
+
+    # A freed way takes the insert that failed
+    script.update(TEARDOWN, colliding[9], 4)
+    script.update(INSERT, colliding[32], 4, 5, 0xA5A5A)
+    script.update(INSERT, colliding[33], 4, *payload(rng))
+    script.drain()
+    script.lookups(colliding)
+    script.update(TEARDOWN, colliding[9], 4)
+    script.update(MODIFY, colliding[9], 4, *payload(rng))
+    script.drain()
+    return script
+
+
+def case_pool(rng):
+    """Keys for random traffic over few buckets and counters."""
+    buckets_solver = KeySolver(bucket_rows())
+    filter_solver = KeySolver(filter_rows())
+    pool = []
+    for _ in range(2):
+        chosen = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
+        pool += distinct_keys(buckets_solver, rng, pack_buckets(chosen), 40, pool)
+    chosen = [rng.getrandbits(FILTER_BITS) for _ in range(FILTER_BANKS)]
+    pool += distinct_keys(filter_solver, rng, pack_filter(chosen), 24, pool)
+    while len(pool) < 128:
+        pool.append(rng.getrandbits(KEY_BITS))
+    return [f"{key:026x}" for key in pool]
+
+
+def case_hash(rng):
+    """Keys with their 88 hash bits."""
+    keys = [0, KEY_MASK, 1, 1 << 103, 0x0123456789ABCDEF0123456789]
+    keys += [rng.getrandbits(KEY_BITS) for _ in range(27)]
+    return [f"{hash_bits(key):022x}_{key:026x}" for key in keys]
+
+
+CASES = {
+    "collide": case_collide,
+    "counter": case_counter,
+    "saturate": case_saturate,
+}
+
+LISTS = {
+    "pool": case_pool,
+    "hash": case_hash,
+}
+
+
+def write_cases(out, seed, command):
+    os.makedirs(out, exist_ok=True)
+    rule = "// " + "-" * 76
+    for index, (name, build) in enumerate(list(CASES.items()) + list(LISTS.items())):
+        rng = random.Random(seed * 1000 + index)
+        result = build(rng)
+        lines = list(result.lines()) if isinstance(result, Script) else result
+        title = build.__doc__.splitlines()[0].rstrip(".").lower()
+        header = [
+            rule,
+            f"// {name}.hex : {title}",
+            rule,
+            f"// Generated by: {command}",
+            "// Do not edit; rerun the command to change it.",
+        ]
+        with open(os.path.join(out, f"{name}.hex"), "w") as handle:
+            handle.write("\n".join(header + lines) + "\n")
+        print(f"{name}.hex: {len(lines)} lines")
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+def main(argv):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    commands = parser.add_subparsers(dest="command", required=True)
+    cases = commands.add_parser("cases", help="write the bench's test cases")
+    cases.add_argument("--out", default="tests/cases")
+    cases.add_argument("--seed", type=int, default=1)
+    show = commands.add_parser("hash", help="print the filter indices and buckets of a key")
+    show.add_argument("key")
+    args = parser.parse_args(argv)
+
+    if args.command == "cases":
+        command = f"python3 model/fse_model.py cases --out {args.out} --seed {args.seed}"
+        write_cases(args.out, args.seed, command)
+    else:
+        key = int(args.key, 0) & KEY_MASK
+        print(f"hash     {hash_bits(key):022x}")
+        print("filter   " + " ".join(f"{i:04x}" for i in filter_indices(key)))
+        print("buckets  " + " ".join(f"{b:02x}" for b in buckets(key)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
