@@ -124,38 +124,12 @@ module fse_subtable
 
   logic                clearing;
   logic [ADDR_W-1:0]   clear_address;
-  logic                commit_pending;
-  logic                commit_stage;
-  logic                pending_valid;
-  logic [BUCKET_W-1:0] pending_bucket;
-  logic [WAY_W-1:0]    pending_way;
-  logic [WORD_W-1:0]   pending_word;
-  logic [BUCKET_W-1:0] source_bucket;
-  logic [WAY_W-1:0]    source_way;
-  logic [WORD_W-1:0]   source_word;
 
   fse_table_clear u_table_clear (
     .clk      (clk),
     .rst_n    (rst_n),
     .clearing (clearing),
     .address  (clear_address)
-  );
-
-  fse_write_buffer u_write_buffer (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .test_enable    (scan_en),
-    .read           (in_probe),
-    .stage_write    (stage_write),
-    .stage_bucket   (source_bucket),
-    .stage_way      (source_way),
-    .stage_word     (source_word),
-    .commit_pending (commit_pending),
-    .commit_stage   (commit_stage),
-    .pending_valid  (pending_valid),
-    .pending_bucket (pending_bucket),
-    .pending_way    (pending_way),
-    .pending_word   (pending_word)
   );
 
   // --------------------------------------------------------------------------
@@ -166,9 +140,10 @@ module fse_subtable
   logic [WAYS-1:0][STATE_W-1:0] way_state;
   logic [WAYS-1:0][FLOW_W-1:0]  way_flow;
 
-  // Every pair of facing SRAMs has its own copy of the stage register in the
-  // channel between them. The copies have their own clock gates, so synthesis
-  // keeps them apart.
+  // Every pair of facing SRAMs has its own copy of the stage register and of
+  // the pending write in the channel between them, so that no 128-bit word
+  // crosses the row. The copies have their own clock gates, so synthesis keeps
+  // them apart.
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     logic                gated_clk;
     logic [BUCKET_W-1:0] bucket;
@@ -176,6 +151,12 @@ module fse_subtable
     logic [WORD_W-1:0]   word;
     logic [ADDR_W-1:0]   address;
     logic [WORD_W-1:0]   write_data;
+    logic                commit_pending;
+    logic                commit_stage;
+    logic                pending_valid;
+    logic [BUCKET_W-1:0] pending_bucket;
+    logic [WAY_W-1:0]    pending_way;
+    logic [WORD_W-1:0]   pending_word;
 
     fse_clock_gate u_stage_gate (
       .clk         (clk),
@@ -190,12 +171,22 @@ module fse_subtable
       word   <= in_word;
     end
 
-    // The pending write is loaded from the first copy
-    if (pair == 0) begin : g_source
-      assign source_bucket = bucket;
-      assign source_way    = way;
-      assign source_word   = word;
-    end
+    fse_write_buffer u_write_buffer (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .test_enable    (scan_en),
+      .read           (in_probe),
+      .stage_write    (stage_write),
+      .stage_bucket   (bucket),
+      .stage_way      (way),
+      .stage_word     (word),
+      .commit_pending (commit_pending),
+      .commit_stage   (commit_stage),
+      .pending_valid  (pending_valid),
+      .pending_bucket (pending_bucket),
+      .pending_way    (pending_way),
+      .pending_word   (pending_word)
+    );
 
     // SRAM address and write data
     assign address = in_probe      ? in_bucket

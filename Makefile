@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# Makefile : Olongapo-FSE build of every level
+# ----------------------------------------------------------------------------
+.DEFAULT_GOAL := help
+
+include flow/common/flow.mk
+include flow/fse_subtable/subtable.mk
+-include flow/fse_engine/engine.mk model/model.mk tb/bench.mk
+
+.PHONY: help
+help:
+	@echo "Partition fse_subtable, stage by stage:"
+	@echo "  make subtable-synth | subtable-floorplan | subtable-pdn | subtable-place"
+	@echo "  make subtable-cts | subtable-route | subtable-final | subtable-abstract"
+	@echo "  make subtable-lef   early abstract for the top"
+	@echo "  make ci-subtable    flow through global placement, with its checks"

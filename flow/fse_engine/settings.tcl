@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : engine top settings by stage of the flow
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir      $platform_dir/lib/NLDM
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+set sram_lef     $platform_dir/lef/fakeram_256x128.lef
+set sram_lib     $lib_dir/fakeram_256x128.lib
+set sram_master  fakeram_256x128
+set part_master  fse_subtable
+
+# Liberty corner names used in the file names
+array set corner_tag {
+  slow    SS
+  fast    FF
+  typical TT
+}
+
+proc engine_seq_lib {corner vt} {
+  global lib_dir corner_tag
+  return [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_$corner_tag($corner)_nldm_*.lib] 0]
+}
+
+# Release of each Liberty group, as the platform names them
+array set lib_date {
+  AO     211120
+  INVBUF 220122
+  OA     211120
+  SIMPLE 211120
+}
+
+proc engine_libs {corner vts} {
+  global lib_dir corner_tag lib_date
+  set files {}
+  foreach vt $vts {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_$corner_tag($corner)_nldm_$lib_date($group).lib.gz
+    }
+    lappend files [engine_seq_lib $corner $vt]
+  }
+  return $files
+}
+
+proc engine_lefs {vts} {
+  global platform_dir
+  set files {}
+  foreach vt $vts {
+    set tag [string map {VT ""} $vt]
+    lappend files $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  return $files
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set clock_period_ps 840
+set synth_vt        {LVT}
+set all_vt          {LVT RVT SLVT}
+
+# DFFHQx4 has no scan twin, so every register maps to DFFHQN for the swap
+set synth_dont_use  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set abc_driver      BUFx2_ASAP7_75t_L
+set abc_load        3.898
+set tie_high        {TIEHIx1_ASAP7_75t_L H}
+set tie_low         {TIELOx1_ASAP7_75t_L L}
+set port_buffer     {BUFx2_ASAP7_75t_L A Y}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The strip, west to east: the top's region, then four times a channel and a
+# partition, then the tie strip. With a 162 x 150 um partition that is
+# 162 + 4 x (10 + 162) + 4 = 854 um by 10 + 150 = 160 um, 5.3 to 1.
+set channel_um       10.0
+set south_channel_um 10.0
+set tie_strip_um     4.0
+set core_margin_um   0.54
+set sram_channel_um  6.0
+
+# Partition origins snap to 0.432 um in x (sites, M4 and M5 tracks) and to
+# 0.192 um in y (M4 and M6 tracks), so that their pins stay on the top's tracks.
+set part_grid_x 0.432
+set part_grid_y 0.192
+
+# Rows stop this far from every macro
+set macro_halo_um 1.0
+
+# A third of M6 is left to the chip: three bands, each a ninth of the
+# partition's height and centred in one of its thirds
+set reserved_layer M6
+set reserved_bands 3
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Bumps: each rail every 50 um in both directions, VDD and VSS offset by half
+# a pitch. A bump is fed as the points on the M9 straps under its 16 um pad.
+set bump_pitch_um 50.0
+set bump_pad_um   16.0
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# M8 and M9 carry the mesh alone
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density   0.60
+set place_dont_use  {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4* */DFFLQ*}
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set scan_chains     8
+set core_chains     7
+set apb_chain       7
+set scan_flop_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set chain_buffer    BUFx2_ASAP7_75t_L
+set hold_margin_ps  10
+set setup_margin_ps 0

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# final.tcl : fse_subtable fill, final views and GDS
+# ----------------------------------------------------------------------------
+source $::env(FLOW_COMMON)/load.tcl
+source $::env(FLOW_COMMON)/report.tcl
+source $::env(FLOW_SETTINGS)
+
+load_checkpoint [file join $::env(STAGE_DIR) routed.odb] 1
+set out $::env(STAGE_DIR)
+set design $::env(DESIGN_NAME)
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill_cells {}
+foreach vt $::env(VT_LIST) {
+  set tag [string map {VT {}} $vt]
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fill_cells
+connect_supplies
+check_placement
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Database and DEF go out before extraction, which drops the router's patches
+write_db [file join $out final.odb]
+write_def [file join $out final.def]
+write_verilog [file join $out final.v]
+write_verilog -include_pwr_gnd [file join $out final_pg.v]
+
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $out final.spef]
+foreach corner [dict keys $::env(FLOW_CORNERS)] {
+  read_spef -corner $corner [file join $out final.spef]
+}
+stage_report final

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : fse_subtable floorplan, grid and stage settings
+# ----------------------------------------------------------------------------
+# The SRAM row sets the width. Eight fakeram_256x128 (16.72 x 84 um) stand in
+# four facing pairs with a 6 um channel inside each pair:
+#   4 x (2 x 16.72 + 6) = 157.76 um of the 159.84 um core (2,960 sites),
+# which leaves 0.52 um between pairs. Core margins of 1.08 um give a die
+# 162.00 um wide.
+# The row stands flush with the core's north edge over a logic band of about
+# 63.9 um. The core has 544 rows (146.88 um), a multiple of eight rows, so
+# that the SRAMs' M4 pins fall on M4 tracks; the die is 149.04 um high.
+# The outline is fixed from the utilization measured after routing, with a
+# target of 54% (cells and taps plus SRAMs over the core, without fill).
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set site_width   0.054
+set row_height   0.27
+set core_margin  1.08
+set core_sites   2960
+set core_rows    544
+set sram_width   16.72
+set sram_height  84.0
+set pair_channel 6.0
+
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+set core_box    [list $core_margin $core_margin \
+                   [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+set sram_row_y  [expr {$core_margin + $core_height - $sram_height}]
+
+# Rows stop this far from an SRAM
+set sram_halo 0.54
+
+# ----------------------------------------------------------------------------
+# Descriptor bands
+# ----------------------------------------------------------------------------
+# Three M6 bands of height H/9, centred in the thirds of the die's height,
+# are kept free of every M6 shape of the block.
+proc m6_bands {} {
+  global die_height
+  set bands {}
+  foreach third {0 1 2} {
+    set centre [expr {(2 * $third + 1) * $die_height / 6.0}]
+    lappend bands [list [expr {$centre - $die_height / 18.0}] [expr {$centre + $die_height / 18.0}]]
+  }
+  return $bands
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Bus pins alternate between M4 and M6, two slots a layer apart, and keep
+# this distance from the bands, the M6 straps and the SRAM row.
+set pin_pitch     0.128
+set pin_length    0.216
+set pin_clearance 0.3
+
+set west_pins {rsp_out_lanes req_in_op req_in_key req_in_bucket req_in_target
+               req_in_way req_in_state req_in_flow}
+set east_twins {rsp_in_lanes rsp_out_lanes req_out_op req_in_op req_out_key req_in_key
+                req_out_bucket req_in_bucket req_out_target req_in_target
+                req_out_way req_in_way req_out_state req_in_state req_out_flow req_in_flow}
+
+# South edge pins on M5, with their x position
+set south_pins {
+  scan_in[0]  12.0
+  scan_in[1]  14.0
+  rst_n       40.0
+  clk         81.0
+  scan_en     100.0
+  scan_out[0] 148.0
+  scan_out[1] 150.0
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set m5_strap_width   0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch   2.16
+set m5_strap_offset  0.3
+
+set m6_strap_width   0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch   10.8
+set m6_strap_offset  2.0
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+set place_density    0.60
+set hold_margin      10
+set setup_margin     0
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer  BUFx12_ASAP7_75t_L
+set route_layers     {M2 M6}
+set clock_layers     {M4 M6}
+set route_adjustment {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3}
