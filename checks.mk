@@ -12,8 +12,8 @@ EXPECT_FAIL    := sh scripts/expect_fail.sh
 # example SUB_CHECK_DB=build/fse_subtable/final.odb.
 SUB_CHECK_DB         ?= build/fse_subtable/placed.odb
 SUB_CHECK_NETLIST    ?= build/fse_subtable/synth.v
-ENGINE_CHECK_DB      ?= build/fse_engine/4_place.odb
-ENGINE_CHECK_NETLIST ?= build/fse_engine/1_synth.v
+ENGINE_CHECK_DB      ?= build/fse_engine/placed.odb
+ENGINE_CHECK_NETLIST ?= build/fse_engine/synth.v
 
 # Set to 1 once the outline is frozen, so that utilization is held to the plan
 OUTLINE_FROZEN ?= 0

@@ -67,7 +67,8 @@
       "+test=core_reset +seed=2",
       "+test=apb_reset +seed=3",
       "+test=both_reset +seed=4",
-      "+test=random +seed=5"
+      "+test=random +seed=5",
+      "+test=ordering"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,15 +10,16 @@ Olongapo-FSE engine interface
 1. Design
 =========
 
-``fse_engine`` keeps the state of IPv4 flows for one 400GbE port. A lookup
-port returns the state and flow index of a 104-bit 5-tuple, or reports that
-the counting Bloom filter screened it out. An update port inserts, tears down
-and modifies flows and returns one status for each update. An APB3 slave
+``fse_engine`` keeps the state of up to 8,192 IPv4 flows (four subtables of
+256 buckets by 8 ways) for one 400GbE port. A lookup port returns the state
+and flow index of a 104-bit 5-tuple, or reports that the counting Bloom
+filter screened it out. An update port inserts, tears down and modifies flows
+and returns one status for each update. An APB3 slave
 gives an identification register, a ready bit and six statistics. This
 document describes everything that can be seen at these ports, so that the
 engine can be verified from it. The key hash, the filter and the table
-geometry are defined in the engine specification, section 2, and the port
-budgets in its section 3.1.
+geometry are defined in the engine specification (Olongapo-FSE flow-state
+engine), section 2, and the port budgets in its section 3.1.
 
 Two clocks exist. ``clk`` is the core clock (840 ps) and ``pclk`` the APB
 clock (10 ns). They are asynchronous. In this document, cycle n is the
@@ -117,11 +118,24 @@ returns exactly one status on ``sts_valid`` and ``sts_code``, in the order of
 acceptance, at the earliest in the cycle after acceptance. The delay to the
 status is not fixed. ``sts_code`` is not defined while ``sts_valid`` is 0.
 
-At most eight updates are accepted and without status at any time.
-``upd_ready`` is 0 only while eight updates are waiting for their status,
-while the core is in reset, and while the tables are cleared after reset.
-With lookups every second cycle and an update offered every fourth cycle,
-every update is accepted within four cycles of the previous one.
+At most twelve updates are accepted and without status at any time. An
+update counts against this limit from the cycle after its acceptance up to
+and including the cycle of its status. ``upd_ready`` is 0 only in the cases
+listed below.
+
+=============================================  ======================================
+Case                                           Cycles with ``upd_ready`` at 0
+=============================================  ======================================
+twelve updates without status                  every such cycle
+core in reset                                  from the moment ``rst_n`` falls
+tables cleared after reset                     until the rise of section 6
+updates accepted in cycles n - 2 and n - 1     cycle n only
+=============================================  ======================================
+
+The last case is the intake, where the second of two back-to-back updates
+waits one cycle for the hash. With lookups every second cycle and an update
+offered every fourth cycle, every update is accepted within four cycles of
+the previous one.
 
 4.2 Operations
 --------------
@@ -174,7 +188,7 @@ Address   Name        Type  Reset    Content
 ========  ==========  ====  =======  =====================================================
 0x000     ID          RO    -        0x0F5E0108
 0x004     STATUS      RO    0        bit 0 READY, other bits 0
-0x008     COMMAND     WO    -        bit 0 CLEAR_COUNTS, other bits ignored
+0x008     COMMAND     WO    -        bit 0 CLEAR_COUNTS, other bits ignored, reads 0
 0x010     LOOKUPS     RO    0        results given (``res_valid``)
 0x014     HITS        RO    0        results with ``res_hit``
 0x018     SCREENED    RO    0        results with ``res_screened``
@@ -186,11 +200,13 @@ Address   Name        Type  Reset    Content
 READY is 1 when the core is out of reset and its tables are cleared, that is
 from the cycle in which ``upd_ready`` first rises after reset. It reaches the
 APB side through a two-flop synchronizer, so it follows the core two to three
-``pclk`` cycles late. The five counting statistics wrap at 2^32 and count in
-the core domain. Results given while the tables are cleared after reset are
-counted. FLOWS is the number of flows in the table and is not changed by
+``pclk`` cycles late. That synchronizer belongs to the core's state, so
+``presetn`` alone does not disturb READY. The five counting statistics wrap
+at 2^32 and count in the core domain. Results given while the tables are
+cleared after reset are counted. FLOWS is the number of flows in the table and is not changed by
 CLEAR_COUNTS. A write of COMMAND with bit 0 at 1 sets LOOKUPS, HITS,
-SCREENED, UPDATES and FAILURES to 0.
+SCREENED, UPDATES and FAILURES to 0. A write with bit 0 at 0 completes in the
+same way and has no effect.
 
 5.2 Access
 ----------
@@ -203,7 +219,7 @@ Access                                 ``pslverr``  Completion
 read of ID or STATUS                   0            no wait state
 read of a statistic or FLOWS           0            after the core acknowledges
 write of COMMAND                       0            after the core acknowledges
-read of COMMAND                        0 or 1       ``prdata`` = 0
+read of COMMAND                        0            ``prdata`` = 0
 write of any other listed register     1            no wait state, ``prdata`` = 0
 address not listed                     1            no wait state, ``prdata`` = 0
 ``paddr[1:0]`` other than 0            1            no wait state, ``prdata`` = 0
@@ -233,9 +249,10 @@ Reset          Minimum            Effect
                                   unaffected.
 =============  =================  ==============================================================
 
-``res_valid``, ``sts_valid`` and ``upd_ready`` are 0 from the moment
-``rst_n`` falls, and ``pready`` from the moment ``presetn`` falls, so no
-transfer is accepted or given at the edge where a reset takes effect.
+``res_valid`` and every other ``res_*`` output, ``sts_valid`` and
+``upd_ready`` are 0 from the moment ``rst_n`` falls, and ``pready`` from the
+moment ``presetn`` falls, so no transfer is accepted or given at the edge
+where a reset takes effect.
 
 Let cycle r be the first cycle in which ``rst_n`` is 1 again. The
 synchronizer keeps the core in reset through cycle r + 1, so lookups
@@ -245,10 +262,11 @@ while the tables are cleared, screened. ``upd_ready`` rises in cycle
 r + 266, and an update held on the port since the reset is accepted in that
 cycle.
 
-The APB port serves accesses again from the first ``pclk`` cycle after
-``presetn`` is released. An access started in the first three cycles may take
-wait states while the synchronizer releases the interface, but its data and
-``pslverr`` are those of an ordinary access.
+The synchronizer releases the APB interface two ``pclk`` cycles after
+``presetn`` rises, and the next cycle is an ordinary one. An access whose
+setup phase falls in those two cycles may take wait states, but its data and
+``pslverr`` are those of an ordinary access. STATUS.READY reads the core's
+state from the first access.
 
 7. Requests that meet
 =====================
@@ -328,30 +346,60 @@ both resets together                                      each has the effect of
 
 The testbench ``fse_tb`` checks the engine at its ports against its own
 scoreboard of the rules above. Each run is selected by ``+test`` and
-``+seed`` and takes the core period from ``+period_ns``. The runs are listed
-below.
+``+seed`` and takes the core period from ``+period_ns``. The runs and their
+seeds are listed below.
 
-==============  ===========================================================================
-Run             Content
-==============  ===========================================================================
-workload        a lookup every second cycle and an update offered every fourth for 20,000
-                cycles, with the figures ``lookup_interval`` (at most 2.0),
-                ``update_interval`` (at most 4.0) and ``lookup_latency`` (at most 14), and
-                hits in all four subtables
-collide         back-to-back inserts into shared candidate buckets with one or two free
-                ways, and flows that share only some buckets
-same_key        updates of one key one to four cycles apart, with lookups of the key
-counter         a teardown and an insert on a shared counter at 14, four cycles apart
-saturate        a counter held at 15, full buckets and every failing status
-gaps            lookups at gaps of one to twenty cycles, with and without updates
-registers       ID, STATUS, every statistic, CLEAR_COUNTS and every error response
-core_reset      ``rst_n`` in mid-traffic, in each cycle of an update handshake and during
-                APB accesses to the core
-apb_reset       ``presetn`` in each cycle of an access to the core and in mid-traffic
-both_reset      both resets together from random traffic, at their minimum lengths
-random          random traffic over few keys, with same-key updates in flight
-==============  ===========================================================================
+==============  ====  ======================================================================
+Run             Seed  Content
+==============  ====  ======================================================================
+workload        1     a lookup every second cycle and an update offered every fourth for
+                      20,000 cycles, with the figures ``lookup_interval`` (at most 2.0),
+                      ``update_interval`` (at most 4.0) and ``lookup_latency`` (at most
+                      14), and hits in all four subtables
+collide         1     back-to-back inserts into shared candidate buckets with one or two
+                      free ways, and flows that share only some buckets
+same_key        1     updates of one key one to four cycles apart, with lookups of the key
+counter         1     a teardown and an insert on a shared counter at 14, four cycles
+                      apart, and two counter operations on one filter word one to six
+                      cycles apart with no lookup between them
+saturate        1     a counter held at 15, full buckets and every failing status
+gaps            1     lookups at gaps of one to twenty cycles, with and without updates
+registers       1     ID, STATUS, every statistic, COMMAND reads and writes, CLEAR_COUNTS
+                      and every error response
+core_reset      2     ``rst_n`` in mid-traffic, in each cycle of an update handshake and
+                      during APB accesses to the core
+apb_reset       3     ``presetn`` in each cycle of an access to the core and in mid-traffic
+both_reset      4     both resets together from random traffic, at their minimum lengths
+random          5     random traffic over few keys, with same-key updates in flight
+ordering        1     the directed ordering tests listed below
+==============  ====  ======================================================================
 
-The directed cases of the collide, counter and saturate runs, the keys of the
-random run and the hash vectors are generated by the reference model in
-``model/fse_model.py`` and kept in ``tests/cases``.
+The ordering run holds the directed tests that the ordering models of the
+update path suggest (Olongapo-FSE ordering models, section 7), as listed
+below. Keys A and B share their candidate buckets or their filter counters.
+
+====  ======================================================================================
+Test  Stimulus and check
+====  ======================================================================================
+1     insert A, then insert B 1 to 28 cycles later into the same bucket, so that one of
+      B's probes follows A's write; both found later, FLOWS read exactly
+2     lookups of A every second cycle, in both phases, across its insert and before its
+      status; every lookup after the status hits
+3     teardown A and insert B four cycles apart on counters at 14, with lookups of B every
+      second cycle; B never screened after its status, counters at 0 once every sharing
+      flow is torn down
+4     insert, teardown and insert of A four cycles apart with lookups of A every second
+      cycle; A present once and screened again after one teardown
+5     one free way: B is FULL while A holds it and takes it when its insert follows A's
+      teardown by one to four cycles; a third key is FULL afterwards
+====  ======================================================================================
+
+Every check at the ports is made by the scoreboard: a status must equal the
+sequential outcome, a lookup must agree with one of the states allowed by
+section 7.1, and ``upd_ready`` must follow section 4.1 in every cycle.
+
+The directed cases of the collide, counter, saturate and ordering runs, the
+keys of the random run and the hash vectors are generated by the reference
+model in ``model/fse_model.py`` and kept in ``tests/cases``. A case file
+gives the expected status of every update and the expected result of every
+lookup made with no update in flight.

@@ -137,9 +137,8 @@ Updates follow these ordering rules.
 With lookups every second cycle and updates offered every fourth, every
 update is accepted within four cycles of the previous one and every lookup
 returns its result. ``upd_ready`` is 0 only while the in-flight table holds twelve
-updates or the core is in reset or clearing its tables. It can also be 0 in
-the cycle after two updates were accepted in consecutive cycles, when the
-second waits for the hash.
+updates or the core is in reset or clearing its tables. Updates can be
+accepted in consecutive cycles until the table is full.
 
 3. Interfaces
 =============
@@ -347,10 +346,11 @@ the SRAM read it before the write.
 --------------------
 
 The sequencer keeps every accepted update in an in-flight table of twelve
-entries, in acceptance order, until its status is returned. Each entry is
-accepted into the intake, then enters the table in a cycle when no lookup uses
-the hash, where its key is hashed and compared with every entry in flight and
-the youngest one with the same key is recorded. Its probe of all four
+entries, in acceptance order, until its status is returned. An accepted
+update is registered at the port and enters the table in the next cycle,
+where its key is hashed by the sequencer's own copy of the hash and compared
+with every entry in flight, and the youngest one with the same key is
+recorded. Its probe of all four
 subtables goes on a bus slot left by the lookups, and it is decided in the
 cycle after the probe's result is captured. The steps after the decision
 depend on the outcome, as listed below.
@@ -416,9 +416,7 @@ probe slot within two cycles, six cycles of bus round trip, the counter
 read-modify-write in two free filter cycles, three cycles before the table
 write and six cycles of hold. At one update every four cycles that keeps six
 or seven entries busy, and twelve entries leave room for the cycles lost when
-a teardown's counter operation waits for its clear. Two of the twelve places
-form an intake where an accepted update waits for a cycle in which no lookup
-uses the hash, which is never more than one cycle.
+a teardown's counter operation waits for its clear.
 
 6. Floorplan
 ============

@@ -253,10 +253,15 @@ def distinct_keys(solver, rng, values, count, avoid=()):
 KIND_END = 0
 KIND_UPDATE = 1
 KIND_LOOKUP = 2
+KIND_REGISTER = 3
+KIND_STREAM = 4
 
 RESULT_MISS = 0
 RESULT_HIT = 1
 RESULT_SCREENED = 2
+RESULT_ANY = 15
+
+ADDR_FLOWS = 0x024
 
 
 class Script:
@@ -264,7 +269,11 @@ class Script:
 
     A record waits `gap` cycles after its update is accepted, or after its
     lookup is presented, before the next record starts. A gap of 0 waits until
-    every status has returned.
+    every status has returned. A lookup made while updates are in flight
+    expects RESULT_ANY and is left to the bench's scoreboard. A register
+    record reads an APB register and expects the value in its flow field. A
+    stream record starts lookups of its key every second cycle, which stop
+    once the next drain has seen every status.
     """
 
     def __init__(self, engine):
@@ -281,6 +290,15 @@ class Script:
         result = RESULT_HIT if hit else RESULT_SCREENED if screened else RESULT_MISS
         self.records.append((KIND_LOOKUP, result, gap, 0, state, flow, key))
         return result
+
+    def lookup_any(self, key, gap=2):
+        self.records.append((KIND_LOOKUP, RESULT_ANY, gap, 0, 0, 0, key))
+
+    def register(self, address, value):
+        self.records.append((KIND_REGISTER, 0, 0, 0, 0, value, address))
+
+    def stream(self, key, gap):
+        self.records.append((KIND_STREAM, RESULT_ANY, gap, 0, 0, 0, key))
 
     def drain(self):
         kind, expect, _, op, state, flow, key = self.records[-1]
@@ -428,7 +446,35 @@ def case_counter(rng):
     script.lookups(keys)
     if not engine.screened(spare):
         raise AssertionError("counter case does not end screened")
+
+    # Two counter operations on one filter word, with no lookup between them
+    solver = KeySolver(filter_rows())
+    for gap in (1, 2, 3, 4, 5, 6):
+        first, second = word_pair(solver, rng)
+        script.update(INSERT, first, 0, *payload(rng))
+        script.update(TEARDOWN, first, gap)
+        script.update(INSERT, second, 0, *payload(rng))
+        script.lookups([first, second])
+        script.update(INSERT, first, gap, *payload(rng))
+        script.update(TEARDOWN, second, 0)
+        script.lookups([first, second])
+        script.update(TEARDOWN, first, 0)
+        script.update(INSERT, first, gap, *payload(rng))
+        script.update(INSERT, second, 0, *payload(rng))
+        script.lookups([first, second])
+        script.update(TEARDOWN, first, gap)
+        script.update(TEARDOWN, second, 0)
+        script.lookups([first, second])
+        if not (engine.screened(first) and engine.screened(second)):
+            raise AssertionError("word case does not end screened")
     return script
+
+
+def word_pair(solver, rng):
+    """Two keys whose counters differ but share the filter word in every bank."""
+    first = [rng.getrandbits(FILTER_BITS) for _ in range(FILTER_BANKS)]
+    second = [(index & ~31) | ((index + 1 + rng.randrange(31)) & 31) for index in first]
+    return solver.draw(rng, pack_filter(first)), solver.draw(rng, pack_filter(second))
 
 
 def case_saturate(rng):
@@ -482,6 +528,104 @@ def case_saturate(rng):
     return script
 
 
+def case_ordering(rng):
+    """Update ordering at the table writes and shared counters."""
+    engine = Engine()
+    script = Script(engine)
+    bucket_solver = KeySolver(bucket_rows())
+    filter_solver = KeySolver(filter_rows())
+
+    # A second insert probes the shared bucket at every distance after the
+    # first one's write, so that it must see the write in the write buffer
+    chosen = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
+    keys = distinct_keys(bucket_solver, rng, pack_buckets(chosen), 34)
+    fillers, first, second = keys[:32], keys[32], keys[33]
+    for key in fillers:
+        script.update(INSERT, key, 1, *payload(rng))
+    script.drain()
+    for s, count in ((0, 1), (1, 1), (2, 3), (3, 1)):
+        for key in [k for k in fillers if engine.subtable_of(k) == s][:count]:
+            script.update(TEARDOWN, key, 1)
+    script.drain()
+    for distance in range(1, 29):
+        script.update(INSERT, first, distance, *payload(rng))
+        script.update(INSERT, second, 0, *payload(rng))
+        if engine.subtable_of(first) != 2 or engine.subtable_of(second) != 2:
+            raise AssertionError("ordering keys left the shared bucket")
+        script.lookups([first, second])
+        script.register(ADDR_FLOWS, engine.flows)
+        script.update(TEARDOWN, first, 1)
+        script.update(TEARDOWN, second, 0)
+    for key in list(fillers):
+        if engine.find(key) is not None:
+            script.update(TEARDOWN, key, 1)
+    script.drain()
+
+    # Lookups of a key at every offset from its insert
+    key = rng.getrandbits(KEY_BITS)
+    for offset in (1, 2, 1, 2):
+        script.stream(key, offset)
+        script.update(INSERT, key, 0, *payload(rng))
+        script.lookups([key])
+        script.update(TEARDOWN, key, 0)
+        script.lookups([key])
+
+    # Teardown and insert four cycles apart on counters at 14
+    chosen = [rng.getrandbits(FILTER_BITS) for _ in range(FILTER_BANKS)]
+    sharing = distinct_keys(filter_solver, rng, pack_filter(chosen), 16)
+    others, first, second, spare = sharing[:13], sharing[13], sharing[14], sharing[15]
+    for key in others + [first]:
+        script.update(INSERT, key, 4, *payload(rng))
+    script.drain()
+    for offset in (1, 2):
+        script.stream(second, offset)
+        script.update(TEARDOWN, first, 4)
+        script.update(INSERT, second, 0, *payload(rng))
+        script.lookups([first, second, spare])
+        script.update(TEARDOWN, second, 4)
+        script.update(INSERT, first, 0, *payload(rng))
+        script.lookups([first, second, spare])
+    for key in others + [first]:
+        script.update(TEARDOWN, key, 4)
+    script.drain()
+    script.lookups(sharing)
+    if not engine.screened(spare):
+        raise AssertionError("shared counters do not end at zero")
+
+    # Insert, teardown and insert of one key four cycles apart
+    key = rng.getrandbits(KEY_BITS)
+    for offset in (1, 2):
+        script.stream(key, offset)
+        script.update(INSERT, key, 4, *payload(rng))
+        script.update(TEARDOWN, key, 4)
+        script.update(INSERT, key, 0, *payload(rng))
+        script.lookups([key])
+        script.update(TEARDOWN, key, 0)
+        script.lookups([key])
+
+    # One free way, taken by the insert right behind the teardown that frees it
+    chosen = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
+    keys = distinct_keys(bucket_solver, rng, pack_buckets(chosen), 34, keys)
+    fillers, first, second = keys[:31], keys[31], keys[32]
+    for key in fillers:
+        script.update(INSERT, key, 1, *payload(rng))
+    script.update(INSERT, first, 1, *payload(rng))
+    script.update(INSERT, second, 0, *payload(rng))
+    script.lookups([first, second])
+    for gap in (1, 2, 3, 4):
+        script.stream(second, 1)
+        script.update(TEARDOWN, first, gap)
+        script.update(INSERT, second, 0, *payload(rng))
+        script.update(INSERT, keys[33], 0, *payload(rng))
+        script.lookups([first, second, keys[33]])
+        first, second = second, first
+    for key in fillers + [first, second]:
+        script.update(TEARDOWN, key, 1)
+    script.drain()
+    script.register(ADDR_FLOWS, engine.flows)
+    return script
+
+
 def case_pool(rng):
     """Keys for random traffic over few buckets and counters."""
     buckets_solver = KeySolver(bucket_rows())
@@ -515,11 +659,16 @@ LISTS = {
     "hash": case_hash,
 }
 
+# Appended after the lists, so that the earlier files keep their seeds
+LATER = {
+    "ordering": case_ordering,
+}
+
 
 def write_cases(out, seed, command):
     os.makedirs(out, exist_ok=True)
     rule = "// " + "-" * 76
-    for index, (name, build) in enumerate(list(CASES.items()) + list(LISTS.items())):
+    for index, (name, build) in enumerate(list(CASES.items()) + list(LISTS.items()) + list(LATER.items())):
         rng = random.Random(seed * 1000 + index)
         result = build(rng)
         lines = list(result.lines()) if isinstance(result, Script) else result

@@ -46,7 +46,7 @@ step subtable-function bash -c 'signoff_step build/ci/subtable-function.out sign
 step subtable-flow make ci-subtable
 
 # Constraints and taps before routing, every level
-step subtable-early bash -c 'signoff_step build/ci/subtable-early.out signoff/fse_subtable.toml --early build/fse_subtable/global_place.odb --out build/signoff/ci-subtable-early'
+step subtable-early bash -c 'signoff_step build/ci/subtable-early.out signoff/fse_subtable.toml --early build/fse_subtable/pdn.odb --out build/signoff/ci-subtable-early'
 step engine-synth make engine-synth
 step engine-early bash -c 'signoff_step build/ci/engine-early.out signoff/fse_engine.toml --early build/fse_engine/synth.v --out build/signoff/ci-engine-early'
 

@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 # A run is written as test[:seed]. Every run must end on the line BENCH PASS.
 
-BENCH_DIR    ?= build/tb
+BENCH_DIR    ?= build/tb2
 BENCH_PERIOD ?= 0.84
-BENCH_RUNS   ?= workload collide same_key counter saturate gaps registers \
-                core_reset apb_reset both_reset random:1 random:2
+BENCH_RUNS   ?= workload:1 collide same_key counter saturate gaps registers \
+                core_reset:2 apb_reset:3 both_reset:4 random:5 ordering
 
 BENCH_RTL    := rtl/lib/fse_pkg.sv \
                 $(filter-out rtl/lib/fse_pkg.sv,$(wildcard rtl/lib/*.sv)) \

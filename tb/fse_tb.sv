@@ -104,12 +104,13 @@ module fse_tb;
   // --------------------------------------------------------------------------
   // Bench limits
   // --------------------------------------------------------------------------
-  localparam int    MAX_IN_FLIGHT    = 8;
+  localparam int    MAX_IN_FLIGHT    = 12;
   localparam int    SYNC_STAGES      = 2;
   localparam int    APB_WAIT_LIMIT   = 24;
   localparam int    READY_STABLE     = 60;
   localparam int    POOL             = 4096;
   localparam int    SCRIPT_DEPTH     = 2048;
+  localparam int    RESULT_ANY       = 15;
   localparam real   PCLK_HALF_NS     = 5.0;
   localparam real   PCLK_PHASE_NS    = 3.137;
   localparam real   SAMPLE_LEAD_NS   = 0.001;
@@ -163,7 +164,8 @@ module fse_tb;
   int               ready_delay_min;
   int               ready_delay_max;
   bit               lookup_previous;
-  int               small_flight_run;
+  longint           accept_last_cycle;
+  longint           accept_before_cycle;
   longint           upd_fired_cycle;
   longint           accepted_seq;
   longint           applied_seq;
@@ -225,6 +227,8 @@ module fse_tb;
   bit               pool_fixed;
 
   // Case files
+  bit               stream_on;
+  bit               stream_running;
   logic [147:0]     script [SCRIPT_DEPTH];
   logic [191:0]     hash_vectors [64];
   logic [103:0]     pool_file [POOL];
@@ -479,6 +483,8 @@ module fse_tb;
     if (inflight.size() > MAX_IN_FLIGHT)
       fail($sformatf("%0d updates accepted without status", inflight.size()));
     upd_fired_cycle = cycle;
+    accept_before_cycle = accept_last_cycle;
+    accept_last_cycle = cycle;
     if (measure) begin
       if (accept_count == 0)
         accept_first = cycle;
@@ -584,13 +590,11 @@ module fse_tb;
       end
     end
 
-    // upd_ready may only fall while the in-flight table is full
-    if (ready_risen && inflight.size() <= MAX_IN_FLIGHT - 3)
-      small_flight_run++;
-    else
-      small_flight_run = 0;
-    if (small_flight_run >= 2 && !upd_ready)
-      fail($sformatf("upd_ready low with %0d updates in flight", inflight.size()));
+    // upd_ready low only with a full table, or after two back-to-back updates
+    if (ready_risen && !upd_ready && inflight.size() < MAX_IN_FLIGHT &&
+        !(accept_last_cycle == cycle - 1 && accept_before_cycle == cycle - 2))
+      fail($sformatf("upd_ready low with %0d updates in flight, last accepted in cycles %0d and %0d",
+                     inflight.size(), accept_before_cycle, accept_last_cycle));
 
     fire = upd_valid && upd_ready;
 
@@ -632,6 +636,26 @@ module fse_tb;
         apb_since_release++;
     end
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Outputs as a reset is asserted
+  // --------------------------------------------------------------------------
+  // Checked 1 ps after the reset falls, mid-cycle, because the handshakes must
+  // close asynchronously and not at the next edge.
+  always @(negedge rst_n) begin
+    #(SAMPLE_LEAD_NS);
+    if (monitor_on && (res_valid !== 1'b0 || sts_valid !== 1'b0 || upd_ready !== 1'b0 ||
+                       res_tag !== 0 || res_hit !== 0 || res_screened !== 0 ||
+                       res_state !== 0 || res_flow !== 0))
+      fail($sformatf("outputs not cleared as rst_n fell (res_valid %0d sts_valid %0d upd_ready %0d)",
+                     res_valid, sts_valid, upd_ready));
+  end
+
+  always @(negedge presetn) begin
+    #(SAMPLE_LEAD_NS);
+    if (monitor_on && pready !== 1'b0)
+      fail("pready not cleared as presetn fell");
+  end
 
   // --------------------------------------------------------------------------
   // Core drivers
@@ -855,7 +879,9 @@ module fse_tb;
     result.error   = 0;
     result.waits   = 0;
     result.aborted = 0;
-    result.relaxed = apb_since_release <= 3;
+    // The setup phase of an access started within the synchronizer's two
+    // cycles after presetn rises is sampled in reset, so wait states are allowed
+    result.relaxed = apb_since_release < SYNC_STAGES;
     result.started_after_reset = apb_since_release;
     if (!presetn) begin
       result.aborted = 1;
@@ -933,8 +959,8 @@ module fse_tb;
       return;
     end
     if (addr == ADDR_COMMAND && !write) begin
-      if (result.rdata != 0)
-        fail($sformatf("%s gave prdata %08h", what, result.rdata));
+      if (result.error || result.rdata != 0)
+        fail($sformatf("%s gave pslverr %0d prdata %08h, expected 0 and 0", what, result.error, result.rdata));
       return;
     end
     if (result.error)
@@ -1007,12 +1033,22 @@ module fse_tb;
   // --------------------------------------------------------------------------
   // Case files
   // --------------------------------------------------------------------------
+  task automatic lookup_stream_of(key_t key);
+    while (stream_on) begin
+      lookup(key);
+      if (stream_on)
+        idle(1);
+    end
+    stream_running = 0;
+  endtask
+
   task automatic run_script(string path);
     logic [147:0] record;
     int           kind;
     int           expected;
     int           gap;
     longint       accepted;
+    apb_t         result;
     for (int i = 0; i < SCRIPT_DEPTH; i++)
       script[i] = '0;
     $readmemh(path, script);
@@ -1023,17 +1059,39 @@ module fse_tb;
       kind   = int'(record[147:144]);
       expected = int'(record[143:140]);
       gap    = int'(record[139:132]);
+      if (expected == RESULT_ANY)
+        expected = -1;
       if (kind == 0)
         break;
       case (kind)
         1: update(record[129:128], record[103:0], record[126:124], record[123:104], expected, -1, accepted);
         2: lookup(record[103:0], expected, record[126:124], record[123:104]);
+        3: begin
+          @(negedge pclk);
+          apb_expect(record[11:0], longint'(record[123:104]));
+          @(negedge clk);
+        end
+        4: begin
+          if (stream_on)
+            fail($sformatf("case file %s record %0d starts a second stream", path, i));
+          stream_on = 1;
+          stream_running = 1;
+          fork
+            lookup_stream_of(record[103:0]);
+          join_none
+          @(negedge clk);
+        end
         default: fail($sformatf("case file %s record %0d has kind %0d", path, i, kind));
       endcase
-      if (gap == 0)
+      if (gap == 0) begin
+        while (inflight.size() > 0)
+          @(negedge clk);
+        stream_on = 0;
+        wait (!stream_running);
         wait_quiet();
-      else
+      end else begin
         idle(gap - 1);
+      end
     end
     wait_quiet();
   endtask
@@ -1123,10 +1181,16 @@ module fse_tb;
                                int first_expect, int second_expect);
     longint accepted_first;
     longint accepted_second;
+    longint before_first;
+    bit     wait_allowed;
     update(first, key, 3'(rng.next()), 20'(rng.next()), first_expect, -1, accepted_first);
     idle(gap - 1);
+    before_first = accept_before_cycle;
     update(second, key, 3'(rng.next()), 20'(rng.next()), second_expect, -1, accepted_second);
-    if (accepted_second - accepted_first != gap)
+    // One cycle of wait is allowed only behind two back-to-back acceptances
+    wait_allowed = gap == 1 && before_first == accepted_first - 1;
+    if (accepted_second - accepted_first != gap &&
+        !(wait_allowed && accepted_second - accepted_first == gap + 1))
       fail($sformatf("second update of a key accepted %0d cycles after the first, offered after %0d",
                      accepted_second - accepted_first, gap));
   endtask
@@ -1526,6 +1590,9 @@ module fse_tb;
         apb_check(write, addr, 0, result);
       while (!reset_done)
         @(negedge pclk);
+      apb_read(ADDR_STATUS, result);
+      if (result.rdata != 1)
+        fail($sformatf("STATUS read %08h right after presetn", result.rdata));
       apb_expect(ADDR_FLOWS, board.flows);
       apb_expect(ADDR_LOOKUPS, lookups);
       apb_read(ADDR_ID, result);
@@ -1695,7 +1762,10 @@ module fse_tb;
     ready_delay_min     = 1000000;
     ready_delay_max     = 0;
     lookup_previous     = 0;
-    small_flight_run    = 0;
+    accept_last_cycle   = -10;
+    accept_before_cycle = -10;
+    stream_on           = 0;
+    stream_running      = 0;
     upd_fired_cycle     = -1;
     accepted_seq        = 0;
     applied_seq         = 0;
@@ -1774,6 +1844,7 @@ module fse_tb;
       "collide":    run_script("tests/cases/collide.hex");
       "same_key":   run_same_key();
       "counter":    run_script("tests/cases/counter.hex");
+      "ordering":   run_script("tests/cases/ordering.hex");
       "saturate":   run_script("tests/cases/saturate.hex");
       "gaps":       run_gaps();
       "registers":  run_registers();

@@ -91,9 +91,10 @@ module fse_engine
   logic                              clearing;
 
   logic [KEY_W-1:0]                  update_hash_key;
-  logic [KEY_W-1:0]                  hash_key;
   logic [FILTER_BANKS*FILTER_W-1:0]  hash_filter_index;
   logic [SUBTABLES*BUCKET_W-1:0]     hash_bucket;
+  logic [FILTER_BANKS*FILTER_W-1:0]  update_filter_index;
+  logic [SUBTABLES*BUCKET_W-1:0]     update_bucket;
 
   fse_lookup_in u_lookup_in (
     .clk                  (clk),
@@ -114,14 +115,19 @@ module fse_engine
     .launch_bucket        (launch_bucket)
   );
 
-  // The hash serves a lookup in its port cycle and an update in any other
-  assign hash_key = port_valid ? port_key : update_hash_key;
-
   fse_hash u_hash (
     .clk          (clk),
-    .key          (hash_key),
+    .key          (port_key),
     .filter_index (hash_filter_index),
     .bucket       (hash_bucket)
+  );
+
+  // Updates have a hash of their own, so that they never wait for lookups
+  fse_hash u_update_hash (
+    .clk          (clk),
+    .key          (update_hash_key),
+    .filter_index (update_filter_index),
+    .bucket       (update_bucket)
   );
 
   // --------------------------------------------------------------------------
@@ -193,10 +199,9 @@ module fse_engine
     .clear_write          (clear_write),
     .clear_address        (clear_address),
     .engine_ready         (engine_ready),
-    .port_valid           (port_valid),
     .hash_key             (update_hash_key),
-    .hash_filter_index    (hash_filter_index),
-    .hash_bucket          (hash_bucket),
+    .hash_filter_index    (update_filter_index),
+    .hash_bucket          (update_bucket),
     .counter_op_valid     (counter_op_valid),
     .counter_op_decrement (counter_op_decrement),
     .counter_op_index     (counter_op_index),

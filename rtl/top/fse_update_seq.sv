@@ -25,7 +25,6 @@ module fse_update_seq
   output logic                             engine_ready,
 
   // Hash
-  input  logic                             port_valid,
   output logic [KEY_W-1:0]                 hash_key,
   input  logic [FILTER_BANKS*FILTER_W-1:0] hash_filter_index,
   input  logic [SUBTABLES*BUCKET_W-1:0]    hash_bucket,
@@ -103,66 +102,38 @@ module fse_update_seq
   assign engine_ready  = ~clearing;
 
   // ==========================================================================
-  // Intake
+  // Port register
   // ==========================================================================
-  // Two updates wait here for a cycle in which no lookup uses the hash, which
-  // is never two cycles in a row. They count as entries of the table.
+  // An accepted update is hashed by the sequencer's own hash and enters the
+  // table in the next cycle.
   logic               ready_q;
-  logic [1:0]         intake_count;
   logic               new_valid;
   logic [1:0]         new_op;
   logic [KEY_W-1:0]   new_key;
   logic [STATE_W-1:0] new_state;
   logic [FLOW_W-1:0]  new_flow;
-  logic [1:0]         spare_op;
-  logic [KEY_W-1:0]   spare_key;
-  logic [STATE_W-1:0] spare_state;
-  logic [FLOW_W-1:0]  spare_flow;
   logic               accept;
   logic               allocate;
-  logic [1:0]         intake_next;
-  logic               load_head;
-  logic               load_spare;
 
   // No update is taken at the edge where a core reset starts
   assign upd_ready = ready_q & rst_n;
   assign accept    = upd_valid & upd_ready;
-
-  assign new_valid   = (intake_count != 2'd0);
-  assign allocate    = new_valid & ~port_valid;
-  assign hash_key    = new_key;
-  assign intake_next = intake_count + 2'(accept) - 2'(allocate);
+  assign allocate  = new_valid;
+  assign hash_key  = new_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      intake_count <= '0;
+      new_valid <= 1'b0;
     else
-      intake_count <= intake_next;
+      new_valid <= accept;
   end
 
-  assign load_head  = accept & ((intake_count == 2'd0) | ((intake_count == 2'd1) & allocate));
-  assign load_spare = accept & ~load_head;
-
   always_ff @(posedge clk) begin
-    if (load_head) begin
+    if (accept) begin
       new_op    <= upd_op;
       new_key   <= upd_key;
       new_state <= upd_state;
       new_flow  <= upd_flow;
-    end else if (allocate) begin
-      new_op    <= spare_op;
-      new_key   <= spare_key;
-      new_state <= spare_state;
-      new_flow  <= spare_flow;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_spare) begin
-      spare_op    <= upd_op;
-      spare_key   <= upd_key;
-      spare_state <= upd_state;
-      spare_flow  <= upd_flow;
     end
   end
 
@@ -564,7 +535,7 @@ module fse_update_seq
       if ((table_taken & ordered_offer) | table_skip)
         table_ptr <= next_index(table_ptr);
       occupancy <= occupancy_next;
-      ready_q   <= clearing ? clear_last : ((intake_next != 2'd2) & ((occupancy_next + (INDEX_W+1)'(intake_next)) < (INDEX_W+1)'(ENTRIES)));
+      ready_q   <= clearing ? clear_last : ((occupancy_next + (INDEX_W+1)'(accept)) < (INDEX_W+1)'(ENTRIES));
     end
   end
 
