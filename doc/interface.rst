@@ -129,13 +129,12 @@ Case                                           Cycles with ``upd_ready`` at 0
 twelve updates without status                  every such cycle
 core in reset                                  from the moment ``rst_n`` falls
 tables cleared after reset                     until the rise of section 6
-updates accepted in cycles n - 2 and n - 1     cycle n only
 =============================================  ======================================
 
-The last case is the intake, where the second of two back-to-back updates
-waits one cycle for the hash. With lookups every second cycle and an update
-offered every fourth cycle, every update is accepted within four cycles of
-the previous one.
+Updates can therefore be accepted in consecutive cycles until twelve are
+without status, whatever the lookups do. With lookups every second cycle and
+an update offered every fourth cycle, every update is accepted within four
+cycles of the previous one.
 
 4.2 Operations
 --------------
@@ -358,7 +357,8 @@ workload        1     a lookup every second cycle and an update offered every fo
                       14), and hits in all four subtables
 collide         1     back-to-back inserts into shared candidate buckets with one or two
                       free ways, and flows that share only some buckets
-same_key        1     updates of one key one to four cycles apart, with lookups of the key
+same_key        1     updates of one key one to four cycles apart, each accepted in the
+                      cycle it is offered, with lookups of the key
 counter         1     a teardown and an insert on a shared counter at 14, four cycles
                       apart, and two counter operations on one filter word one to six
                       cycles apart with no lookup between them
@@ -370,7 +370,10 @@ core_reset      2     ``rst_n`` in mid-traffic, in each cycle of an update hands
                       during APB accesses to the core
 apb_reset       3     ``presetn`` in each cycle of an access to the core and in mid-traffic
 both_reset      4     both resets together from random traffic, at their minimum lengths
-random          5     random traffic over few keys, with same-key updates in flight
+random          5     random traffic over few keys, with same-key updates in flight, then
+                      six bursts of an update offered in every cycle for 32 to 47 cycles
+                      against lookups at gaps of 2 and 3, in which the first twelve are
+                      accepted in consecutive cycles and the table fills
 ordering        1     the directed ordering tests listed below
 ==============  ====  ======================================================================
 

@@ -165,7 +165,6 @@ module fse_tb;
   int               ready_delay_max;
   bit               lookup_previous;
   longint           accept_last_cycle;
-  longint           accept_before_cycle;
   longint           upd_fired_cycle;
   longint           accepted_seq;
   longint           applied_seq;
@@ -483,7 +482,6 @@ module fse_tb;
     if (inflight.size() > MAX_IN_FLIGHT)
       fail($sformatf("%0d updates accepted without status", inflight.size()));
     upd_fired_cycle = cycle;
-    accept_before_cycle = accept_last_cycle;
     accept_last_cycle = cycle;
     if (measure) begin
       if (accept_count == 0)
@@ -590,11 +588,10 @@ module fse_tb;
       end
     end
 
-    // upd_ready low only with a full table, or after two back-to-back updates
-    if (ready_risen && !upd_ready && inflight.size() < MAX_IN_FLIGHT &&
-        !(accept_last_cycle == cycle - 1 && accept_before_cycle == cycle - 2))
-      fail($sformatf("upd_ready low with %0d updates in flight, last accepted in cycles %0d and %0d",
-                     inflight.size(), accept_before_cycle, accept_last_cycle));
+    // upd_ready low only with a full table
+    if (ready_risen && !upd_ready && inflight.size() < MAX_IN_FLIGHT)
+      fail($sformatf("upd_ready low with %0d updates in flight, last accepted in cycle %0d",
+                     inflight.size(), accept_last_cycle));
 
     fire = upd_valid && upd_ready;
 
@@ -1176,21 +1173,15 @@ module fse_tb;
     end
   endtask
 
-  // Same-key updates four cycles apart, with lookups of the keys throughout
+  // Two updates of one key, accepted exactly gap cycles apart
   task automatic same_key_pair(key_t key, bit [1:0] first, bit [1:0] second, int gap,
                                int first_expect, int second_expect);
     longint accepted_first;
     longint accepted_second;
-    longint before_first;
-    bit     wait_allowed;
     update(first, key, 3'(rng.next()), 20'(rng.next()), first_expect, -1, accepted_first);
     idle(gap - 1);
-    before_first = accept_before_cycle;
     update(second, key, 3'(rng.next()), 20'(rng.next()), second_expect, -1, accepted_second);
-    // One cycle of wait is allowed only behind two back-to-back acceptances
-    wait_allowed = gap == 1 && before_first == accepted_first - 1;
-    if (accepted_second - accepted_first != gap &&
-        !(wait_allowed && accepted_second - accepted_first == gap + 1))
+    if (accepted_second - accepted_first != gap)
       fail($sformatf("second update of a key accepted %0d cycles after the first, offered after %0d",
                      accepted_second - accepted_first, gap));
   endtask
@@ -1701,10 +1692,61 @@ module fse_tb;
     end
   endtask
 
+  // An update offered in every cycle from an empty table, against lookups
+  // at gaps of 2 and 3. The first twelve must be accepted in consecutive
+  // cycles, and the monitor holds upd_ready at 1 below twelve in flight.
+  task automatic update_burst(int length, int first_gap, int second_gap,
+                              output int count, output int full_cycles);
+    longint start;
+    longint stop;
+    longint accepted;
+    longint offered;
+    bit     done;
+    wait_statuses();
+    start = cycle;
+    stop  = cycle + length;
+    count = 0;
+    full_cycles = 0;
+    done  = 0;
+    fork
+      begin
+        while (cycle < stop) begin
+          offered = cycle;
+          offer_mixed(accepted);
+          if (count < MAX_IN_FLIGHT && accepted != offered)
+            fail($sformatf("burst update %0d offered in cycle %0d accepted in cycle %0d",
+                           count, offered, accepted));
+          count++;
+        end
+        done = 1;
+      end
+      begin
+        for (int step = 0; !done; step++) begin
+          lookup(pick_lookup_key());
+          idle((step % 2 ? second_gap : first_gap) - 1);
+        end
+      end
+      begin
+        while (!done) begin
+          @(negedge clk);
+          if (inflight.size() == MAX_IN_FLIGHT)
+            full_cycles++;
+        end
+      end
+    join
+    if (full_cycles == 0)
+      fail($sformatf("burst from cycle %0d never filled the table (%0d updates accepted)",
+                     start, count));
+  endtask
+
   // Random traffic over a small pool: same keys in flight, full buckets,
   // shared counters, bursts that fill the in-flight table
   task automatic run_random();
     longint stop;
+    int     count;
+    int     full_cycles;
+    int     burst_updates;
+    int     burst_full_cycles;
     load_pool();
     stop = cycle + 15000;
     fork
@@ -1713,6 +1755,18 @@ module fse_tb;
       apb_poll(stop);
     join
     wait_quiet();
+
+    // Updates in every cycle
+    burst_updates = 0;
+    burst_full_cycles = 0;
+    for (int round = 0; round < 6; round++) begin
+      update_burst(32 + rng.below(16), round % 3 == 1 ? 3 : 2, round % 3 == 0 ? 2 : 3, count, full_cycles);
+      burst_updates     += count;
+      burst_full_cycles += full_cycles;
+    end
+    wait_quiet();
+    $display("NOTE 6 bursts of updates in every cycle, %0d updates, table full in %0d cycles",
+             burst_updates, burst_full_cycles);
     $display("NOTE flows %0d, statuses OK %0d EXISTS %0d FULL %0d ABSENT %0d REJECTED %0d",
              board.flows, status_by_code[0], status_by_code[1], status_by_code[2],
              status_by_code[3], status_by_code[4]);
@@ -1763,7 +1817,6 @@ module fse_tb;
     ready_delay_max     = 0;
     lookup_previous     = 0;
     accept_last_cycle   = -10;
-    accept_before_cycle = -10;
     stream_on           = 0;
     stream_running      = 0;
     upd_fired_cycle     = -1;

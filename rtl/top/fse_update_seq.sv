@@ -65,18 +65,12 @@ module fse_update_seq
   localparam int INDEX_W      = 4;
   localparam int CLEAR_CYCLES = 264;
   localparam int WRITE_GAP    = 2;
-  localparam int HOLD_CYCLES  = 6;
+  localparam int HOLD_CYCLES  = 7;
 
   localparam logic [INDEX_W-1:0] LAST_ENTRY = INDEX_W'(ENTRIES - 1);
 
   function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
     return (index == LAST_ENTRY) ? '0 : index + 1'b1;
-  endfunction
-
-  function automatic logic [INDEX_W-1:0] index_after(input logic [INDEX_W-1:0] base, input int steps);
-    logic [INDEX_W:0] sum;
-    sum = {1'b0, base} + (INDEX_W+1)'(steps);
-    return (sum >= (INDEX_W+1)'(ENTRIES)) ? INDEX_W'(sum - (INDEX_W+1)'(ENTRIES)) : INDEX_W'(sum);
   endfunction
 
   // ==========================================================================
@@ -161,7 +155,9 @@ module fse_update_seq
   logic [FILTER_BANKS*FILTER_W-1:0] entry_index  [ENTRIES];
   logic [SUBTABLES*BUCKET_W-1:0]    entry_bucket [ENTRIES];
   logic [INDEX_W-1:0]               prev_index   [ENTRIES];
-  logic [ENTRIES-1:0]               pending      [ENTRIES];
+  logic [ENTRIES-1:0]               older        [ENTRIES];
+  logic [ENTRIES-1:0]               same_place   [ENTRIES];
+  logic [SUBTABLES*WAYS-1:0]        place        [ENTRIES];
   logic [SUBTABLES-1:0]             same_bucket  [ENTRIES][ENTRIES];
   logic [STATUS_W-1:0]              entry_status [ENTRIES];
   logic [1:0]                       entry_sub    [ENTRIES];
@@ -181,7 +177,7 @@ module fse_update_seq
   logic [INDEX_W-1:0]               hash_entry;
 
   // ==========================================================================
-  // Acceptance: same-key link and pending set
+  // Acceptance: same-key link
   // ==========================================================================
   logic [ENTRIES-1:0]               key_match;
   logic [INDEX_W-1:0]               key_match_index;
@@ -231,7 +227,18 @@ module fse_update_seq
   logic               probe_taken;
   logic               table_taken;
 
-  assign probe_offer = valid[probe_ptr] & hashed[probe_ptr] & ~probed[probe_ptr];
+  // Probes go on the bus at least two cycles apart, so that every decision
+  // has finished both of its cycles before the next one starts.
+  logic probe_spacing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      probe_spacing <= 1'b0;
+    else
+      probe_spacing <= probe_taken;
+  end
+
+  assign probe_offer = valid[probe_ptr] & hashed[probe_ptr] & ~probed[probe_ptr] & ~probe_spacing;
 
   // An insert's write waits until its counters have been written for three
   // cycles, so that a lookup screened by the old counters has used its slot.
@@ -241,29 +248,28 @@ module fse_update_seq
   logic [INDEX_W-1:0] early_entry;
   logic [INDEX_W-1:0] table_entry;
   logic [ENTRIES-1:0] early_ready;
-  logic [INDEX_W-1:0] early_age_entry;
 
   assign ordered_offer = valid[table_ptr] & decided[table_ptr] & needs_table[table_ptr] & ~table_launched[table_ptr]
                        & (~claims_way[table_ptr] | (counter_written[table_ptr] & (write_gap[table_ptr] == 2'd0)));
   assign table_skip    = valid[table_ptr] & decided[table_ptr] & (~needs_table[table_ptr] | table_launched[table_ptr]);
 
   // A clear or a modify with no earlier update of its key in flight touches a
-  // way that no older pending write can touch, so it may pass waiting inserts.
+  // way that no older write in flight can touch, so it may pass waiting inserts.
   // This keeps a teardown's clear, and so its counter operation, from queueing
   // behind an insert that waits for its counters.
+  logic [ENTRIES-1:0] early_oldest;
+
   always_comb begin
-    early_any   = 1'b0;
     early_entry = '0;
     for (int entry = 0; entry < ENTRIES; entry++)
       early_ready[entry] = valid[entry] & decided[entry] & needs_table[entry] & ~table_launched[entry]
                          & ~claims_way[entry] & ~prev_valid[entry];
-    for (int age = 0; age < ENTRIES; age++) begin
-      early_age_entry = index_after(head, age);
-      if (early_ready[early_age_entry] & ~early_any) begin
-        early_any   = 1'b1;
-        early_entry = early_age_entry;
-      end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      early_oldest[entry] = early_ready[entry] & ~|(early_ready & older[entry]);
+      if (early_oldest[entry])
+        early_entry = INDEX_W'(entry);
     end
+    early_any = |early_ready;
   end
 
   assign table_offer  = ordered_offer | early_any;
@@ -288,12 +294,6 @@ module fse_update_seq
   assign table_taken = bus_op_taken & table_offer;
   assign probe_taken = bus_op_taken & ~table_offer;
 
-  logic [ENTRIES-1:0] launch_onehot;
-
-  always_comb begin
-    launch_onehot = '0;
-    launch_onehot[table_entry] = table_taken;
-  end
 
   // ==========================================================================
   // Counter operations
@@ -334,7 +334,7 @@ module fse_update_seq
   end
 
   // ==========================================================================
-  // Decision
+  // Decision, first cycle: probe result corrected for updates in flight
   // ==========================================================================
   logic                         result_valid;
   logic [SUBTABLES*LANE_W-1:0]  result_held;
@@ -351,41 +351,81 @@ module fse_update_seq
       result_held <= result_lanes;
   end
 
-  logic [SUBTABLES-1:0]        lane_hit;
-  logic [WAY_W-1:0]            lane_way  [SUBTABLES];
-  logic [WAYS-1:0]             free_ways [SUBTABLES];
-  logic [3:0]                  free_count [SUBTABLES];
-  logic                        found;
-  logic [1:0]                  found_sub;
-  logic [WAY_W-1:0]            found_way;
-  logic [1:0]                  best_sub;
-  logic [WAY_W-1:0]            best_way;
-  logic                        table_full;
-  logic [INDEX_W-1:0]          age_entry;
-  logic [INDEX_W-1:0]          decide_prev;
-  logic [ENTRIES-1:0]          decide_pending;
-  logic [1:0]                  decide_op;
-  logic [STATUS_W-1:0]         decision_status;
+  logic                        choose_valid;
   logic                        decision_present;
   logic [1:0]                  decision_sub;
   logic [WAY_W-1:0]            decision_way;
-  logic                        decision_counter;
-  logic                        decision_table;
-  logic                        decision_claims;
-  logic                        decision_frees;
 
-  assign decide_prev    = prev_index[decide_ptr];
-  assign decide_pending = pending[decide_ptr];
-  assign decide_op      = entry_op[decide_ptr];
+  // The entry to decide is known before its result arrives, so its own
+  // fields are taken from the table one cycle ahead.
+  logic [INDEX_W-1:0]          decide_next;
+  logic [ENTRIES-1:0]          decide_older;
+  logic [SUBTABLES-1:0]        decide_same   [ENTRIES];
+  logic                        decide_linked;
+  logic                        decide_present;
+  logic [1:0]                  decide_sub;
+  logic [WAY_W-1:0]            decide_way;
+  logic [1:0]                  decide_op;
 
+  assign decide_next = choose_valid ? next_index(decide_ptr) : decide_ptr;
+
+  // The same-key entry may be decided in this very cycle
+  logic prev_deciding;
+
+  assign prev_deciding = choose_valid & (decide_ptr == prev_index[decide_next]);
+
+  always_ff @(posedge clk) begin
+    decide_older   <= older[decide_next] & ~retire_onehot;
+    decide_same    <= same_bucket[decide_next];
+    decide_linked  <= prev_valid[decide_next];
+    decide_present <= prev_deciding ? decision_present : present[prev_index[decide_next]];
+    decide_sub     <= prev_deciding ? decision_sub : entry_sub[prev_index[decide_next]];
+    decide_way     <= prev_deciding ? decision_way : entry_way[prev_index[decide_next]];
+    decide_op      <= entry_op[decide_next];
+  end
+
+  logic [SUBTABLES-1:0]        lane_hit;
+  logic [WAY_W-1:0]            lane_way   [SUBTABLES];
+  logic [WAYS-1:0]             probe_free [SUBTABLES];
+  logic [ENTRIES-1:0]          touches;
+  logic [ENTRIES-1:0]          latest_touch;
+  logic [SUBTABLES*WAYS-1:0]   touched;
+  logic [SUBTABLES*WAYS-1:0]   freed;
+  logic [WAYS-1:0]             corrected  [SUBTABLES];
+  logic [3:0]                  count      [SUBTABLES];
+  logic [WAY_W-1:0]            lowest     [SUBTABLES];
+  logic                        found;
+  logic [1:0]                  found_sub;
+  logic [WAY_W-1:0]            found_way;
+
+  // Every older update in flight that claims or frees a way of this update's
+  // candidate buckets overrides the probe, the youngest one for each way.
+  // Those whose write went on the bus before the probe agree with it anyway.
   always_comb begin
-    // Probe result
+    for (int entry = 0; entry < ENTRIES; entry++)
+      touches[entry] = decide_older[entry] & (claims_way[entry] | frees_way[entry])
+                     & decide_same[entry][entry_sub[entry]];
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      latest_touch[entry] = touches[entry];
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (touches[other] & same_place[entry][other] & older[other][entry])
+          latest_touch[entry] = 1'b0;
+      end
+    end
+    touched = '0;
+    freed   = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      touched = touched | (place[entry] & {(SUBTABLES*WAYS){latest_touch[entry]}});
+      freed   = freed | (place[entry] & {(SUBTABLES*WAYS){latest_touch[entry] & frees_way[entry]}});
+    end
+
+    // Probe result, corrected
     found_sub = '0;
     found_way = '0;
     for (int sub = SUBTABLES - 1; sub >= 0; sub--) begin
-      lane_hit[sub]  = result_held[sub*LANE_W + LANE_HIT];
-      lane_way[sub]  = result_held[sub*LANE_W + LANE_WAY_LSB +: WAY_W];
-      free_ways[sub] = result_held[sub*LANE_W +: WAYS];
+      lane_hit[sub]   = result_held[sub*LANE_W + LANE_HIT];
+      lane_way[sub]   = result_held[sub*LANE_W + LANE_WAY_LSB +: WAY_W];
+      probe_free[sub] = result_held[sub*LANE_W +: WAYS];
       if (lane_hit[sub]) begin
         found_sub = 2'(sub);
         found_way = lane_way[sub];
@@ -393,53 +433,100 @@ module fse_update_seq
     end
     found = |lane_hit;
 
-    // An earlier update of the same key decides presence
-    if (prev_valid[decide_ptr]) begin
-      found     = present[decide_prev];
-      found_sub = entry_sub[decide_prev];
-      found_way = entry_way[decide_prev];
-    end
-
-    // Ways claimed or freed by earlier updates not yet on the bus, oldest first
-    for (int age = 0; age < ENTRIES; age++) begin
-      age_entry = index_after(head, age);
-      for (int sub = 0; sub < SUBTABLES; sub++) begin
-        if (decide_pending[age_entry] & (claims_way[age_entry] | frees_way[age_entry])
-            & (entry_sub[age_entry] == 2'(sub)) & same_bucket[decide_ptr][age_entry][sub])
-          free_ways[sub][entry_way[age_entry]] = frees_way[age_entry];
+    for (int sub = 0; sub < SUBTABLES; sub++) begin
+      count[sub]  = '0;
+      lowest[sub] = '0;
+      for (int way = 0; way < WAYS; way++)
+        corrected[sub][way] = touched[sub*WAYS + way] ? freed[sub*WAYS + way] : probe_free[sub][way];
+      for (int way = 0; way < WAYS; way++)
+        count[sub] = count[sub] + 4'(corrected[sub][way]);
+      for (int way = WAYS - 1; way >= 0; way--) begin
+        if (corrected[sub][way])
+          lowest[sub] = WAY_W'(way);
       end
     end
 
+    // An earlier update of the same key decides presence
+    if (decide_linked) begin
+      found     = decide_present;
+      found_sub = decide_sub;
+      found_way = decide_way;
+    end
+  end
+
+  logic [3:0]                  choose_count  [SUBTABLES];
+  logic [WAY_W-1:0]            choose_lowest [SUBTABLES];
+  logic                        choose_found;
+  logic [1:0]                  choose_sub;
+  logic [WAY_W-1:0]            choose_way;
+  logic [1:0]                  choose_op;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      choose_valid <= 1'b0;
+    else
+      choose_valid <= result_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      choose_count  <= count;
+      choose_lowest <= lowest;
+      choose_found  <= found;
+      choose_sub    <= found_sub;
+      choose_way    <= found_way;
+      choose_op     <= decide_op;
+    end
+  end
+
+  // ==========================================================================
+  // Decision, second cycle: outcome
+  // ==========================================================================
+  logic [SUBTABLES-1:0]        best;
+  logic [1:0]                  best_sub;
+  logic [WAY_W-1:0]            best_way;
+  logic                        table_full;
+  logic [STATUS_W-1:0]         decision_status;
+  logic                        decision_counter;
+  logic                        decision_table;
+  logic                        decision_claims;
+  logic                        decision_frees;
+
+  always_comb begin
     // Least-loaded bucket, ties to the lowest subtable
+    best_sub   = '0;
+    best_way   = '0;
+    table_full = 1'b1;
     for (int sub = 0; sub < SUBTABLES; sub++) begin
-      free_count[sub] = '0;
-      for (int way = 0; way < WAYS; way++)
-        free_count[sub] = free_count[sub] + 4'(free_ways[sub][way]);
+      best[sub] = 1'b1;
+      for (int other = 0; other < SUBTABLES; other++) begin
+        if (other < sub && choose_count[sub] <= choose_count[other])
+          best[sub] = 1'b0;
+        if (other > sub && choose_count[sub] < choose_count[other])
+          best[sub] = 1'b0;
+      end
+      if (choose_count[sub] != 4'd0)
+        table_full = 1'b0;
     end
-    best_sub = '0;
-    for (int sub = 1; sub < SUBTABLES; sub++) begin
-      if (free_count[sub] > free_count[best_sub])
+    for (int sub = 0; sub < SUBTABLES; sub++) begin
+      if (best[sub]) begin
         best_sub = 2'(sub);
-    end
-    table_full = (free_count[best_sub] == 4'd0);
-    best_way = '0;
-    for (int way = WAYS - 1; way >= 0; way--) begin
-      if (free_ways[best_sub][way])
-        best_way = WAY_W'(way);
+        best_way = choose_lowest[sub];
+      end
     end
 
     // Outcome
     decision_status  = STS_OK;
-    decision_present = found;
-    decision_sub     = found_sub;
-    decision_way     = found_way;
+    decision_present = choose_found;
+    decision_sub     = choose_sub;
+    decision_way     = choose_way;
     decision_counter = 1'b0;
     decision_table   = 1'b0;
     decision_claims  = 1'b0;
     decision_frees   = 1'b0;
-    case (decide_op)
+    case (choose_op)
       UPD_INSERT: begin
-        if (found) begin
+        if (choose_found) begin
           decision_status = STS_EXISTS;
         end else if (table_full) begin
           decision_status = STS_FULL;
@@ -454,7 +541,7 @@ module fse_update_seq
       end
       UPD_TEARDOWN: begin
         decision_present = 1'b0;
-        if (found) begin
+        if (choose_found) begin
           decision_counter = 1'b1;
           decision_table   = 1'b1;
           decision_frees   = 1'b1;
@@ -463,7 +550,7 @@ module fse_update_seq
         end
       end
       UPD_MODIFY: begin
-        if (found)
+        if (choose_found)
           decision_table = 1'b1;
         else
           decision_status = STS_ABSENT;
@@ -528,7 +615,7 @@ module fse_update_seq
         tail <= next_index(tail);
       if (probe_taken)
         probe_ptr <= next_index(probe_ptr);
-      if (result_valid)
+      if (choose_valid)
         decide_ptr <= next_index(decide_ptr);
       if (counter_taken | counter_skip)
         counter_ptr <= next_index(counter_ptr);
@@ -583,7 +670,7 @@ module fse_update_seq
         if (probe_taken && probe_ptr == INDEX_W'(entry))
           probed[entry] <= 1'b1;
 
-        if (result_valid && decide_ptr == INDEX_W'(entry))
+        if (choose_valid && decide_ptr == INDEX_W'(entry))
           decided[entry] <= 1'b1;
 
         if (counter_write_done && written_entry == INDEX_W'(entry))
@@ -659,19 +746,17 @@ module fse_update_seq
       assign same_bucket[entry][other] = same_q[other];
     end
 
-    // Older updates whose table operation has not gone on the bus
+    // Entries older than this one
     always_ff @(posedge clk) begin
       if (load_request)
-        pending[entry] <= valid & ~table_launched & ~launch_onehot & ~retire_onehot;
-      else if (!probed[entry])
-        pending[entry] <= pending[entry] & ~launch_onehot & ~retire_onehot;
+        older[entry] <= valid & ~retire_onehot;
       else
-        pending[entry] <= pending[entry] & ~retire_onehot;
+        older[entry] <= older[entry] & ~retire_onehot;
     end
 
     // Outcome
     always_ff @(posedge clk) begin
-      if (result_valid && decide_ptr == INDEX_W'(entry)) begin
+      if (choose_valid && decide_ptr == INDEX_W'(entry)) begin
         entry_status[entry]  <= decision_status;
         present[entry]       <= decision_present;
         entry_sub[entry]     <= decision_sub;
@@ -680,6 +765,17 @@ module fse_update_seq
         needs_table[entry]   <= decision_table;
         claims_way[entry]    <= decision_claims;
         frees_way[entry]     <= decision_frees;
+        place[entry]         <= (SUBTABLES*WAYS)'(decision_claims | decision_frees) << (32'(decision_sub) * WAYS + 32'(decision_way));
+      end
+    end
+
+    // Entries that claim or free the same way as this one
+    always_ff @(posedge clk) begin
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (choose_valid && decide_ptr == INDEX_W'(entry))
+          same_place[entry][other] <= (entry_sub[other] == decision_sub) & (entry_way[other] == decision_way);
+        else if (choose_valid && decide_ptr == INDEX_W'(other))
+          same_place[entry][other] <= (entry_sub[entry] == decision_sub) & (entry_way[entry] == decision_way);
       end
     end
 
@@ -705,9 +801,9 @@ module fse_update_seq
       if (allocate)
         assert (!valid[tail]) else $error("allocation into a live entry");
       if (result_valid)
-        assert (valid[decide_ptr] & probed[decide_ptr] & !decided[decide_ptr]) else $error("probe result without a probed entry");
+        assert (valid[decide_ptr] & probed[decide_ptr] & !decided[decide_ptr] & !choose_valid) else $error("probe result without a probed entry");
       if (result_valid & prev_valid[decide_ptr])
-        assert (valid[decide_prev] & decided[decide_prev]) else $error("same-key entry gone before the decision");
+        assert (valid[prev_index[decide_ptr]] & decided[prev_index[decide_ptr]]) else $error("same-key entry gone before the decision");
       if (counter_write_done)
         assert (written_count != 2'd0) else $error("counter write without an operation");
     end
