@@ -74,6 +74,7 @@ set apb  [at_mean_arrival pclk]
 # ----------------------------------------------------------------------------
 # Lookup and update ports (clk)
 # ----------------------------------------------------------------------------
+# The budgets are the same in both modes.
 set lookup_inputs  [get_ports {lkp_valid lkp_key* lkp_tag*}]
 set result_outputs [get_ports res_*]
 set update_inputs  [get_ports {upd_valid upd_op* upd_key* upd_state* upd_flow*}]
@@ -103,8 +104,8 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 # Chains 0 to 6 shift on clk and chain 7 on pclk. Half the period is left
-# outside in shift, and the lookup port's budget in func, where the chains
-# hold functional data.
+# outside in shift. In func the chains hold functional data and get the
+# update port's budget.
 if {$mode eq "shift"} {
   set scan_budget 5000
 } else {

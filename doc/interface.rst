@@ -356,12 +356,16 @@ workload        1     a lookup every second cycle and an update offered every fo
                       ``update_interval`` (at most 4.0) and ``lookup_latency`` (at most
                       14), and hits in all four subtables
 collide         1     back-to-back inserts into shared candidate buckets with one or two
-                      free ways, and flows that share only some buckets
+                      free ways, flows that share only some buckets, and every way of
+                      every subtable filled in a bucket and in the eight buckets that
+                      differ from it in one address bit
 same_key        1     updates of one key one to four cycles apart, each accepted in the
                       cycle it is offered, with lookups of the key
 counter         1     a teardown and an insert on a shared counter at 14, four cycles
-                      apart, and two counter operations on one filter word one to six
-                      cycles apart with no lookup between them
+                      apart, two counter operations on one filter word one to six
+                      cycles apart with no lookup between them, and lookups whose
+                      filter index differs from a present flow's in one bit of one bank,
+                      which must be screened
 saturate        1     a counter held at 15, full buckets and every failing status
 gaps            1     lookups at gaps of one to twenty cycles, with and without updates
 registers       1     ID, STATUS, every statistic, COMMAND reads and writes, CLEAR_COUNTS
@@ -395,6 +399,12 @@ Test  Stimulus and check
       cycle; A present once and screened again after one teardown
 5     one free way: B is FULL while A holds it and takes it when its insert follows A's
       teardown by one to four cycles; a third key is FULL afterwards
+6     full buckets with one free way, at every way of every subtable: A is inserted and
+      torn down there while a flow of the same bucket in a way whose number differs in
+      one bit is looked up every second cycle; that flow always hits
+7     a flow torn down, then A inserted and torn down and B inserted and modified, one to
+      four cycles apart and all in the freed way, in every subtable; B holds the way and a
+      third insert is FULL
 ====  ======================================================================================
 
 Every check at the ports is made by the scoreboard: a status must equal the

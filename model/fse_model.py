@@ -409,6 +409,24 @@ def case_collide(rng):
         teardown(key)
     script.drain()
     script.lookups(keys)
+
+    # Every way of every subtable written in one bucket and in each bucket
+    # that differs from it in one address bit, so that a table SRAM address
+    # bit stuck at either level makes two flows share a word
+    base = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
+    neighbours = []
+    for bit in [None] + list(range(BUCKET_BITS)):
+        chosen = base if bit is None else [b ^ 1 << bit for b in base]
+        neighbours += distinct_keys(solver, rng, pack_buckets(chosen), SUBTABLES * WAYS, keys)
+    for key in neighbours:
+        insert(key)
+    script.drain()
+    if engine.flows != len(neighbours):
+        raise AssertionError("neighbouring buckets are not full")
+    script.lookups(neighbours)
+    for key in neighbours:
+        teardown(key)
+    script.drain()
     return script
 
 
@@ -467,6 +485,23 @@ def case_counter(rng):
         script.lookups([first, second])
         if not (engine.screened(first) and engine.screened(second)):
             raise AssertionError("word case does not end screened")
+
+    # Lookups whose counters differ from a present flow's in one index bit of
+    # one bank, so that a filter address bit or counter select stuck at
+    # either level lets them see the flow's counter
+    indices = [rng.getrandbits(FILTER_BITS) for _ in range(FILTER_BANKS)]
+    present = solver.draw(rng, pack_filter(indices))
+    neighbours = []
+    for bank in range(FILTER_BANKS):
+        for bit in range(FILTER_BITS):
+            moved = list(indices)
+            moved[bank] ^= 1 << bit
+            neighbours.append(solver.draw(rng, pack_filter(moved)))
+    script.update(INSERT, present, 0, *payload(rng))
+    script.lookups([present] + neighbours)
+    if not all(engine.screened(key) for key in neighbours):
+        raise AssertionError("a neighbouring counter is not zero")
+    script.update(TEARDOWN, present, 0)
     return script
 
 
@@ -620,6 +655,53 @@ def case_ordering(rng):
         script.lookups([first, second, keys[33]])
         first, second = second, first
     for key in fillers + [first, second]:
+        script.update(TEARDOWN, key, 1)
+    script.drain()
+    script.register(ADDR_FLOWS, engine.flows)
+
+    # The only free way of full buckets is written and cleared while a flow
+    # of the same bucket is looked up every second cycle. Each lookup probe
+    # then follows the pending word, at every way whose number differs from
+    # the written one in one bit.
+    chosen = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
+    keys = distinct_keys(bucket_solver, rng, pack_buckets(chosen), 36, keys)
+    fillers, spares = keys[:32], keys[32:]
+    for key in fillers:
+        script.update(INSERT, key, 1, *payload(rng))
+    script.drain()
+    place = {engine.find(key): key for key in fillers}
+    for s in range(SUBTABLES):
+        for way in range(WAYS):
+            script.update(TEARDOWN, place[s, way], 0)
+            for bit in range(3):
+                neighbour = place[s, way ^ 1 << bit]
+                script.stream(neighbour, 1 + bit % 2)
+                script.update(INSERT, spares[0], 0, *payload(rng))
+                if engine.find(spares[0]) != (s, way):
+                    raise AssertionError("spare key missed the free way")
+                script.stream(neighbour, 1 + bit % 2)
+                script.update(TEARDOWN, spares[0], 0)
+            script.update(INSERT, place[s, way], 0, *payload(rng))
+    script.lookups(fillers + spares[:1])
+
+    # A chain of teardowns and inserts that take the same way in turn, in
+    # every subtable and at gaps of one to four cycles
+    for s in range(SUBTABLES):
+        for gap in (1, 2, 3, 4):
+            way = (3 * s + gap) % WAYS
+            script.stream(place[s, way ^ 1], 1)
+            script.update(TEARDOWN, place[s, way], gap)
+            script.update(INSERT, spares[1], gap, *payload(rng))
+            script.update(TEARDOWN, spares[1], gap)
+            script.update(INSERT, spares[2], gap, *payload(rng))
+            script.update(MODIFY, spares[2], gap, *payload(rng))
+            script.update(INSERT, spares[3], 0, *payload(rng))
+            if engine.find(spares[2]) != (s, way):
+                raise AssertionError("chain left the freed way")
+            script.lookups(fillers + spares)
+            script.update(TEARDOWN, spares[2], 1)
+            script.update(INSERT, place[s, way], 0, *payload(rng))
+    for key in fillers:
         script.update(TEARDOWN, key, 1)
     script.drain()
     script.register(ADDR_FLOWS, engine.flows)

@@ -288,6 +288,15 @@ module fse_tb;
     end
   end
 
+  // APB side of the power-on reset. It runs in its own process and not in a
+  // fork of the main block, because Verilator loses a fork's join state when
+  // the coverage build splits that block into several functions.
+  initial begin : apb_power_on
+    wait (monitor_on);
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+  end
+
   // --------------------------------------------------------------------------
   // Statistics
   // --------------------------------------------------------------------------
@@ -1877,16 +1886,9 @@ module fse_tb;
     presetn = 1'b0;
     #(0.01);
     monitor_on = 1;
-    fork
-      begin
-        idle(8);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (4) @(negedge pclk);
-        presetn = 1'b1;
-      end
-    join
+    idle(8);
+    rst_n = 1'b1;
+    wait (presetn);
     wait_ready();
     @(negedge pclk);
     apb_read(ADDR_ID, result);

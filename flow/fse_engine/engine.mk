@@ -22,7 +22,7 @@ ENGINE_PART_LEF      ?= $(firstword $(wildcard $(ENGINE_PART_DIR)/fse_subtable.l
 ENGINE_PART_LIB_SLOW ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_slow.lib)
 ENGINE_PART_LIB_FAST ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_fast.lib)
 
-ENGINE_ENV := TMPDIR=/tmp \
+ENGINE_ENV := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen \
               PLATFORM_DIR=$(ENGINE_PLATFORM) \
               ENGINE_FLOW=$(ENGINE_FLOW) \
               ENGINE_BUILD=$(ENGINE_BUILD) \
@@ -52,7 +52,8 @@ $(ENGINE_BUILD)/$(1).key: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call engine_key,synth,$(ENGINE_RTL) $(ENGINE_FLOW)/synth.tcl $(ENGINE_COMMON)))
+$(eval $(call engine_key,synth,$(ENGINE_RTL) $(ENGINE_FLOW)/synth.tcl $(ENGINE_FLOW)/abc_speed.script \
+  $(ENGINE_COMMON)))
 $(eval $(call engine_key,floorplan,$(ENGINE_BUILD)/synth.key $(ENGINE_FLOW)/floorplan.tcl \
   $(ENGINE_COMMON) $(ENGINE_PART_LEF) $(ENGINE_PART_LIB_SLOW) $(ENGINE_PART_LIB_FAST)))
 $(eval $(call engine_key,pdn,$(ENGINE_BUILD)/floorplan.key $(ENGINE_FLOW)/pdn.tcl $(ENGINE_COMMON)))

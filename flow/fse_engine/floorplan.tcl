@@ -140,10 +140,17 @@ foreach band $reserved {
 # u_subtable3's result inputs face the east edge. Each gets its own tie cell
 # in the strip at the pin's height, fixed before the strip is blocked.
 set east_part [lindex $partitions end 1]
-set site_width [expr {0.054}]
-set row_height [expr {0.27}]
-set strip_first [snap_up [expr {$strip_x + $macro_halo_um + 0.108}] $site_width]
-set strip_last  [expr {$die_width - 0.108}]
+set site       [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+array set row_orient {}
+foreach row [$block getRows] {
+  set row_orient([expr {round([lindex [$row getOrigin] 1] / double($dbu) / $row_height)}]) [$row getOrient]
+}
+
+# Row ends take two sites at each end of a strip row
+set strip_first [snap_up [expr {$strip_x + $macro_halo_um + 2 * $site_width}] $site_width]
+set strip_last  [expr {$die_width - $core_margin_um - 2 * $site_width}]
 array set used {}
 set east_ties 0
 foreach iterm [$east_part getITerms] {
@@ -173,8 +180,8 @@ foreach iterm [$east_part getITerms] {
       set used($candidate_row) $strip_first
     }
     set x $used($candidate_row)
-    if {$x + $width <= $strip_last} {
-      set orient [expr {$candidate_row % 2 ? "MX" : "R0"}]
+    if {[info exists row_orient($candidate_row)] && $x + $width <= $strip_last} {
+      set orient $row_orient($candidate_row)
       place_inst -name [$driver getName] \
         -location [list $x [expr {$candidate_row * $row_height}]] \
         -orientation $orient -status FIRM

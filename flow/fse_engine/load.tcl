@@ -118,7 +118,7 @@ proc engine_report_metrics {file} {
     set master [$inst getMaster]
     set name [$master getName]
     set box [$inst getBBox]
-    set area [expr {[$box dx] * double([$box dy]) / $dbu / $dbu}]
+    set area [expr {[$box getDX] * double([$box getDY]) / $dbu / $dbu}]
     set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     if {[$master isBlock]} {
       set macro_um2 [expr {$macro_um2 + $area}]
@@ -147,9 +147,9 @@ proc engine_report_metrics {file} {
   set core_um2 [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 
   sta::worst_slack_cmd max
-  set setup_ps [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner slow] max]]
-  set tns_ps   [sta::time_sta_ui [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]]
-  set hold_ps  [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner fast] min]]
+  set setup_ps [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set tns_ps   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+  set hold_ps  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 
   set lines {}
   lappend lines [format "cells                 %d" $cells]

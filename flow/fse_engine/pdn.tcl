@@ -21,9 +21,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Reserved bands
 # ----------------------------------------------------------------------------
-# M6 straps repeat every third of the partition's height, in the free space
-# between the reserved bands: at the partitions' south edge and 8 um to
-# either side of it. The floorplan's M6 obstructions give the bands.
+# M6 straps repeat every third of the partition's height, five to each free
+# gap between the reserved bands, the outer ones close to the band edges so
+# that the M5 straps carry current across half a band at most. The
+# floorplan's M6 obstructions give the bands.
 set part_y ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $part_master} {
@@ -54,12 +55,14 @@ define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
 
 set m6_width   0.544
 set m6_spacing 0.544
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-foreach shift {-8.0 0.0 8.0} {
+set gap_half [expr {$part_height / 9.0 - $m6_width - $m6_spacing / 2.0 - 0.3}]
+foreach step {-1.0 -0.5 0.0 0.5 1.0} {
+  set shift [expr {$step * $gap_half}]
   set centre [expr {$part_y + $shift - $core_y}]
   set offset [expr {fmod($centre - $m6_width - $m6_spacing / 2.0 + 2 * $m6_pitch, $m6_pitch)}]
   add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \

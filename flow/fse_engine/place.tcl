@@ -61,8 +61,23 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 write_db $build/placed.odb
 engine_report_metrics $build/reports/place_metrics.txt
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $build/reports/place_setup.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow \
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance input_pin fanout} -digits 1 > $build/reports/place_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow \
   > $build/reports/place_electrical.txt
-save_image -resolution 0.5 $build/placed.png
+
+# Drop below M9 with every M9 strap fed and the tool's default activity.
+# Sign-off feeds the bumps' points instead, at the workload's activity.
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+analyze_power_grid -net VDD -corner slow -source_type STRAPS
+analyze_power_grid -net VSS -corner slow -source_type STRAPS
+
+# Pictures of the strip and of the top's region, supplies hidden
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set region_east [expr {[[[$block findInst u_subtable0] getBBox] xMin] / double($dbu)}]
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set hidden {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+save_image -resolution 0.2 {*}$hidden $build/placed.png
+save_image -resolution 0.1 -area [list 0 0 $region_east $die_height] {*}$hidden $build/placed_top.png

@@ -116,7 +116,6 @@ set clock_layers  M4-M7
 set place_density   0.60
 set place_dont_use  {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4* */DFFLQ*}
 set port_buffer_cell BUFx4_ASAP7_75t_L
-set scan_chains     8
 set core_chains     7
 set apb_chain       7
 set scan_flop_map {
@@ -125,5 +124,4 @@ set scan_flop_map {
   DFFHQNx3 SDFHx3
 }
 set chain_buffer    BUFx2_ASAP7_75t_L
-set hold_margin_ps  10
 set setup_margin_ps 0

@@ -55,8 +55,7 @@ read_slang -D SYNTHESIS --top fse_engine --keep-hierarchy \
 setattr -unset init
 hierarchy -check -top fse_engine
 
-# Carry chains as Kogge-Stone trees: the 32-bit statistics counters miss the
-# period by about 120 ps with the default ripple structure.
+# Carry chains as Kogge-Stone trees
 synth -top fse_engine -flatten -extra-map $platform_dir/../common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
@@ -82,7 +81,9 @@ set liberty_args {}
 foreach lib $map_libs {
   lappend liberty_args -liberty $lib
 }
-abc -D $clock_period_ps {*}$liberty_args {*}$dont_use -constr $constraints
+# Delay mapping with SOP balancing: the default script leaves the statistics
+# counters' increments as ripple chains, about 60 ps short at zero wire load.
+abc -script $::env(ENGINE_FLOW)/abc_speed.script -D $clock_period_ps {*}$liberty_args {*}$dont_use -constr $constraints
 
 splitnets
 opt_clean -purge

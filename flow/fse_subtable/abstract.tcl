@@ -26,8 +26,9 @@ if {![info exists ::env(VIEW_CORNER)]} {
 # Liberty, one corner a session: with several loaded, every view gets the slow
 # clock-to-output. The constraints leave out set_driving_cell, which
 # write_timing_model would count into every arc.
-set corner $::env(VIEW_CORNER)
-read_platform [list [string tolower $corner] $corner]
+set corner  $::env(VIEW_CORNER)
+set process [dict get {slow SS typical TT fast FF SS SS TT TT FF FF} $corner]
+read_platform [list $corner $process]
 read_db [file join $out final.odb]
 set ::sdc_no_driving_cell 1
 read_constraints 1 0

@@ -89,6 +89,99 @@ foreach entry $sram_clocks {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# The builder balances each clock gate's subtree on its own. A gated branch
+# that ends ahead of the port registers drags the mean arrival that the port
+# budgets count from, so buffers go in front of its gate's clock pin, one a
+# round, until its registers' mean arrival at the slow corner is within half
+# a buffer of the port registers' mean. A later branch is left alone.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Registers below a net, through clock buffers and inverters
+proc clocked_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} { set found [concat $found [clocked_registers [$output getNet]]] }
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set gate_of {}
+foreach gate $gates {
+  foreach name [clocked_registers [[$gate findITerm GCLK] getNet]] {
+    dict set gate_of [string map {\\ {}} $name] [$gate getName]
+  }
+}
+
+# Registers on port paths: the input register and the result lane, named
+# after the wires that they drive
+set port_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(in_|rsp_out_lanes)} $name] && [string match SDF* [[$inst getMaster] getName]]} {
+    dict set port_registers [string map {\\ {}} $name] 1
+  }
+}
+puts "cts: [dict size $port_registers] registers on port paths"
+
+# Mean arrival in ps at the slow corner: port registers, then each gate's
+set slow_corner [lindex [dict keys $::env(FLOW_CORNERS)] 0]
+proc branch_means {} {
+  global gate_of slow_corner port_registers
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set name [get_full_name [$pin instance]]
+    set time [expr {[dict get $corners $slow_corner] * 1e12}]
+    if {[dict exists $gate_of $name]} { dict lappend sums [dict get $gate_of $name] $time }
+    if {[dict exists $port_registers $name]} { dict lappend sums ports $time }
+  }
+  return [dict map {branch values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+set delay_master [lindex $cts_buffers 0]
+set delay_step   [dict get $gate_delay step]
+set inserted 0
+for {set round 0} {$round < [dict get $gate_delay rounds]} {incr round} {
+  set means [branch_means]
+  set target [dict get $means ports]
+  set behind {}
+  foreach gate $gates {
+    set name [$gate getName]
+    if {![dict exists $means $name]} continue
+    set shortfall [expr {$target - [dict get $means $name]}]
+    puts [format "cts: round %d, %s %.1f ps ahead of the port registers" $round $name $shortfall]
+    if {$shortfall > $delay_step / 2.0} { lappend behind $gate }
+  }
+  if {![llength $behind]} break
+  foreach gate $behind {
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
+      -buffer_name "clkbuf_gate_$inserted"
+    [$clock_pin getNet] setSigType CLOCK
+    incr inserted
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $inserted buffers ahead of [llength $gates] clock gates"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Repair on the built tree
 # ----------------------------------------------------------------------------
 # Port budgets follow the tree, so the constraints are read again

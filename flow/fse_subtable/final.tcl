@@ -12,12 +12,12 @@ set design $::env(DESIGN_NAME)
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
+# Plain fill only: decap cells added after routing can break spacing to the
+# wires above them.
 set fill_cells {}
 foreach vt $::env(VT_LIST) {
   set tag [string map {VT {}} $vt]
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$tag
-  }
+  foreach cell {FILLERxp5 FILLER} { lappend fill_cells ${cell}_ASAP7_75t_$tag }
 }
 filler_placement $fill_cells
 connect_supplies

@@ -108,14 +108,14 @@ $(SUB_DIR)/LEF_READY: $(SUB_DIR)/fse_subtable_floorplan.lef
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-SUB_VIEWS := $(SUB_DIR)/fse_subtable.lef $(foreach corner,SS TT FF,$(SUB_DIR)/fse_subtable_$(corner).lib)
+SUB_VIEWS := $(SUB_DIR)/fse_subtable.lef $(foreach corner,slow typical fast,$(SUB_DIR)/fse_subtable_$(corner).lib)
 
 $(SUB_DIR)/abstract.inputs: $(SUB_DIR)/final.odb $(SUB_FLOW)/abstract.tcl $(SUB_COMMON) FORCE
 	$(call input_stamp,$@,$(filter-out FORCE,$^),$(SUB_ENV))
 
 $(SUB_DIR)/fse_subtable.lef: $(SUB_DIR)/abstract.inputs $(SUB_DIR)/final.gds
 	$(call run_openroad,$(SUB_FLOW)/abstract.tcl,$(SUB_DIR)/abstract.log)
-	@for corner in SS TT FF; do \
+	@for corner in slow typical fast; do \
 	  echo "openroad abstract timing view $$corner"; \
 	  VIEW_CORNER=$$corner $(OPENROAD) $(SUB_FLOW)/abstract.tcl > $(SUB_DIR)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(SUB_DIR)/abstract_$$corner.log; exit 1; }; \

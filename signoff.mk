@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# signoff.mk : sign-off of both levels and checks across them
+# ----------------------------------------------------------------------------
+FLAT_DIR   := build/flat
+FLAT_STA   := sta -no_splash -exit -threads 4
+FLAT_ENV    = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_WORK=$(FLAT_DIR)
+
+# signoff reads each level's sign-off output, estimated reads the placed or
+# CTS databases through flat-estimate.
+FLAT_SOURCE      ?= signoff
+FLAT_SUBTABLE_DB ?= build/fse_subtable/cts.odb
+FLAT_ENGINE_DB   ?= build/fse_engine/placed.odb
+
+FLAT_CORNERS      := slow fast
+CLOCK_CORNERS     := slow typical fast
+FLAT_MODES        := func shift
+FLAT_ESTIMATED    := $(FLAT_DIR)/estimated
+
+ifeq ($(FLAT_SOURCE),estimated)
+flat_inputs = FLAT_ENGINE=$(FLAT_ESTIMATED)/fse_engine.v FLAT_SUBTABLE=$(FLAT_ESTIMATED)/fse_subtable.v \
+              FLAT_PARASITICS="estimated from placement ($(FLAT_ENGINE_DB), $(FLAT_SUBTABLE_DB))"
+else
+flat_inputs = FLAT_ENGINE=build/signoff/fse_engine/layout/final.v \
+              FLAT_ENGINE_SPEF=build/signoff/fse_engine/parasitics/$(1).spef \
+              FLAT_SUBTABLE=build/signoff/fse_subtable/layout/final.v \
+              FLAT_SUBTABLE_SPEF=build/signoff/fse_subtable/parasitics/$(1).spef \
+              FLAT_PARASITICS="extracted by the sign-off at $(1)"
+endif
+
+.PHONY: signoff flat-estimate flat-timing clock-tree flat-selftest \
+        flat-timing-selftest clock-tree-selftest flat-input-selftest
+
+# ============================================================================
+# Estimated parasitics
+# ============================================================================
+flat-estimate:
+	@mkdir -p $(FLAT_ESTIMATED)
+	FLAT_DB=$(FLAT_SUBTABLE_DB) FLAT_OUT=$(FLAT_ESTIMATED)/fse_subtable $(FLAT_ENV) \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/flat_estimate.tcl > $(FLAT_DIR)/estimate_subtable.log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/estimate_subtable.log; exit 1; }
+	FLAT_DB=$(FLAT_ENGINE_DB) FLAT_OUT=$(FLAT_ESTIMATED)/fse_engine $(FLAT_ENV) \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/flat_estimate.tcl > $(FLAT_DIR)/estimate_engine.log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/estimate_engine.log; exit 1; }
+
+# ============================================================================
+# Flat timing and clock trees
+# ============================================================================
+# Every corner and mode runs, and the target fails at the end if any did.
+# $(call flat_runs,SCRIPT,NAME,CORNERS)
+define flat_runs
+	@mkdir -p $(FLAT_DIR)
+	@failed=""; \
+	for corner in $(3); do for mode in $(FLAT_MODES); do \
+	  log=$(FLAT_DIR)/$(2)_$${corner}_$${mode}.log; \
+	  echo "sta $(1) $$corner $$mode"; \
+	  timeout 3600 env $(FLAT_ENV) $(call flat_inputs,$$corner) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    $(FLAT_STA) $(1) > $$log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|    |corner|parasitics|no clock|clock|bus skew|$(2):)' $$log | grep -v '^    $$' || true; \
+	  grep -q '^$(2): PASS$$' $$log && [ $$status -eq 0 ] || failed="$$failed $$corner/$$mode"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "$(2) FAIL:$$failed"; exit 1; fi; echo "$(2) PASS"
+endef
+
+flat-timing:
+	$(call flat_runs,scripts/flat_timing.tcl,flat_timing,$(FLAT_CORNERS))
+
+clock-tree:
+	$(call flat_runs,scripts/clock_tree.tcl,clock_tree,$(CLOCK_CORNERS))
+
+# ============================================================================
+# Self-tests
+# ============================================================================
+# Each runs one corner and mode on a bad input. The inputs are the estimated
+# ones, so flat-estimate must have run.
+FLAT_CASE_ENV = $(FLAT_ENV) FLAT_ENGINE=$(FLAT_ESTIMATED)/fse_engine.v \
+                FLAT_SUBTABLE=$(FLAT_ESTIMATED)/fse_subtable.v FLAT_PARASITICS="self-test"
+
+flat-selftest: flat-timing-selftest clock-tree-selftest flat-input-selftest
+
+# One request net's capacitance times 50 breaks its driver's limit
+flat-timing-selftest:
+	@mkdir -p $(FLAT_DIR)/selftest
+	python3 tests/cases/spef_heavy_net.py $(FLAT_ESTIMATED)/fse_engine.spef \
+	  $(FLAT_DIR)/selftest/heavy_net.spef 'u_subtable0:req_in_key[5]' 50
+	@$(EXPECT_FAIL) flat_timing $(FLAT_DIR)/selftest/flat_timing.log \
+	  '^FAIL request +u_subtable0 ' '^ +capacitance .*/' '^flat_timing: FAIL' -- \
+	  env $(FLAT_CASE_ENV) FLAT_ENGINE_SPEF=$(FLAT_DIR)/selftest/heavy_net.spef \
+	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/flat_timing.tcl
+
+# A 5 ps clock-path transition limit in a copy of the constraints
+clock-tree-selftest:
+	@$(EXPECT_FAIL) clock_tree $(FLAT_DIR)/selftest/clock_tree.log \
+	  '^clock-path transition limit 5\.0 ps, from the constraints' '^FAIL u_subtable0 ' '^clock_tree: FAIL' -- \
+	  env $(FLAT_CASE_ENV) FLAT_SDC=tests/cases/clock_slew_tight.sdc \
+	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/clock_tree.tcl
+
+# A missing netlist fails, never passes
+flat-input-selftest:
+	@$(EXPECT_FAIL) flat_input $(FLAT_DIR)/selftest/flat_input.log \
+	  '^FAIL input: no file tests/cases/no_such_netlist.v' '^flat_timing: FAIL' -- \
+	  env $(FLAT_CASE_ENV) FLAT_ENGINE=tests/cases/no_such_netlist.v \
+	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/flat_timing.tcl
+
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+# The partition is signed off whole before the top. Every later step runs
+# even when an earlier one fails, and the target fails if any did.
+SIGNOFF_LEVEL_TARGETS := subtable-final subtable-abstract engine-final
+
+signoff:
+	$(MAKE) $(SIGNOFF_LEVEL_TARGETS)
+	signoff run signoff/fse_subtable.toml
+	signoff run signoff/fse_engine.toml
+	@failed=""; \
+	$(MAKE) checks            || failed="$$failed checks"; \
+	$(MAKE) flat-timing       || failed="$$failed flat-timing"; \
+	$(MAKE) clock-tree        || failed="$$failed clock-tree"; \
+	$(MAKE) flat-selftest     || failed="$$failed flat-selftest"; \
+	if [ -n "$$failed" ]; then echo "signoff FAIL:$$failed"; exit 1; fi; echo "signoff PASS"
