@@ -52,7 +52,8 @@ module fse_apb_regs
   // FLOWS counts up to the table's capacity
   localparam int FLOWS_W = $clog2(SUBTABLES * (1 << BUCKET_W) * WAYS + 1);
 
-  logic              access;
+  logic              start;
+  logic              active;
   logic              hit_id;
   logic              hit_status;
   logic              hit_command;
@@ -60,12 +61,17 @@ module fse_apb_regs
   logic              error;
   logic              handshake;
   logic [2:0]        request_command;
-  logic              ready;
+  logic [31:0]       direct_data;
 
+  logic              waiting;
+  logic              waiting_read;
   logic              req;
   logic [2:0]        command;
   logic              ack_sync;
   logic              engine_ready_sync;
+  logic              ready_q;
+  logic              error_q;
+  logic [31:0]       data_q;
 
   logic              req_sync;
   logic              ack;
@@ -82,9 +88,14 @@ module fse_apb_regs
   logic [FLOWS_W-1:0] flows;
 
   // --------------------------------------------------------------------------
-  // Decode
+  // Decode in the setup phase
   // --------------------------------------------------------------------------
-  assign access      = psel & penable;
+  // Every response comes from registers loaded at the end of the setup phase
+  // or later, because the outside budgets of 5 ns each way leave no time for
+  // a path from the APB inputs to the APB outputs. A transfer starts in the
+  // first cycle of psel while none is active, which is its setup phase, or an
+  // access phase that a reset of the APB domain cut off from its setup.
+  assign start       = psel & ~active;
   assign hit_id      = paddr == ADDR_ID;
   assign hit_status  = paddr == ADDR_STATUS;
   assign hit_command = paddr == ADDR_COMMAND;
@@ -101,24 +112,61 @@ module fse_apb_regs
     end
   end
 
+  always_comb begin
+    direct_data = '0;
+    if (hit_id & ~pwrite)
+      direct_data = ID_VALUE;
+    else if (hit_status & ~pwrite)
+      direct_data = {31'b0, engine_ready_sync};
+  end
+
   // --------------------------------------------------------------------------
-  // Request, pclk side
+  // Request and response, pclk side
   // --------------------------------------------------------------------------
   // A new request waits until the previous acknowledge has fallen.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
-      req <= 1'b0;
-    end else if (access & handshake & ~req & ~ack_sync) begin
-      req <= 1'b1;
-    end else if (access & handshake & req & ack_sync) begin
-      req <= 1'b0;
+      active       <= 1'b0;
+      waiting      <= 1'b0;
+      waiting_read <= 1'b0;
+      req          <= 1'b0;
+      ready_q      <= 1'b0;
+      error_q      <= 1'b0;
+      data_q       <= '0;
+    end else begin
+      // A response is held until the access phase takes it
+      if (penable) begin
+        ready_q <= 1'b0;
+        error_q <= 1'b0;
+        data_q  <= '0;
+      end
+      if (start)
+        active <= 1'b1;
+      if (ready_q & penable)
+        active <= 1'b0;
+      if (start & ~handshake) begin
+        ready_q <= 1'b1;
+        error_q <= error;
+        data_q  <= direct_data;
+      end
+      if (start & handshake) begin
+        waiting      <= 1'b1;
+        waiting_read <= ~pwrite;
+      end
+      if (waiting & ~req & ~ack_sync)
+        req <= 1'b1;
+      if (waiting & req & ack_sync) begin
+        req     <= 1'b0;
+        waiting <= 1'b0;
+        ready_q <= 1'b1;
+        data_q  <= waiting_read ? snapshot : '0;
+      end
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (access & handshake & ~req & ~ack_sync) begin
+    if (start & handshake)
       command <= request_command;
-    end
   end
 
   // The acknowledge and READY synchronizers are never reset: after a reset of
@@ -138,27 +186,11 @@ module fse_apb_regs
     .q     (engine_ready_sync)
   );
 
-  // --------------------------------------------------------------------------
-  // Response
-  // --------------------------------------------------------------------------
   // Ready is cut by the synchronized reset itself, so no access completes at
   // the edge where presetn takes effect.
-  assign ready   = access & (~handshake | (req & ack_sync));
-  assign pready  = ready & apb_rst_n;
-  assign pslverr = pready & error;
-
-  always_comb begin
-    prdata = '0;
-    if (pready & ~error) begin
-      if (hit_id) begin
-        prdata = ID_VALUE;
-      end else if (hit_status) begin
-        prdata = {31'b0, engine_ready_sync};
-      end else if (hit_count) begin
-        prdata = snapshot;
-      end
-    end
-  end
+  assign pready  = ready_q & apb_rst_n;
+  assign pslverr = error_q & apb_rst_n;
+  assign prdata  = data_q & {32{apb_rst_n}};
 
   // --------------------------------------------------------------------------
   // Request, clk side
