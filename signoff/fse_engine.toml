@@ -44,3 +44,68 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+# ============================================================================
+# Port budgets beyond the locked ones
+# ============================================================================
+# Scan ports in the functional mode carry the update port's budget. The shift
+# mode keeps the functional budgets of every port, and gives the scan ports and
+# resets half of its 10 ns period.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.42]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name      = ["scan_in*", "rst_n", "presetn"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["lkp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.336]
+
+[[timing.port]]
+name      = ["res_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.378]
+
+[[timing.port]]
+name      = ["upd_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name      = ["sts_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name      = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["prdata*", "pready", "pslverr"]
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata"]
+reason = "COMMAND uses bit 0 alone; bits 31 to 1 of pwdata are reserved and no register takes them"
