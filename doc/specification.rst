@@ -351,9 +351,10 @@ update is registered at the port and enters the table in the next cycle,
 where its key is hashed by the sequencer's own copy of the hash and compared
 with every entry in flight, and the youngest one with the same key is
 recorded. Its probe of all four
-subtables goes on a bus slot left by the lookups, and it is decided in the
-cycle after the probe's result is captured. The steps after the decision
-depend on the outcome, as listed below.
+subtables goes on a bus slot left by the lookups, at least two cycles after
+the previous probe, and it is decided in the two cycles after the probe's
+result is captured. The steps after the decision depend on the outcome, as
+listed below.
 
 =================  ===============================================================
 Outcome            Steps after the decision
@@ -372,19 +373,31 @@ touch its way. This keeps a teardown's counter operation from waiting behind
 an insert.
 
 The decision starts from the probe's result. When an earlier entry has the
-same key, its outcome replaces the probe's hit. Every earlier entry whose
-table operation had not gone on the bus when this probe did corrects the
-probe's free-way masks: an insert claims its way, and a teardown frees it,
-applied in acceptance order.
+same key, its outcome replaces the probe's hit. In the first cycle, every
+earlier entry in flight that claims or frees a way of this update's candidate
+buckets overrides the probe's free-way mask for that way, the youngest such
+entry winning. An entry whose write went on the bus before the probe agrees
+with the probe, and one whose write went later corrects it, so no record of
+the probe's moment is needed. The first cycle also counts the free ways of
+each bucket. The second picks the bucket and the way. Probes are spaced two
+cycles apart so that a decision has finished before the next one starts.
 
 An insert's table write goes on the bus no earlier than three cycles after
 its last counter write is captured, so that a lookup that was screened by the
 old counter has already taken its bus slot. A teardown's counter operation is
 read no earlier than the cycle after its clear goes on the bus, so that a
 lookup screened by the lowered counter probes after the clear. An entry
-stays in the table six cycles after its table operation, so that every probe
-that went on the bus before that operation is decided while the entry can
-still correct it.
+stays in the table seven cycles after its table operation, so that every
+probe that went on the bus before that operation is decided while the entry
+can still correct it.
+
+An update takes about 25 cycles from acceptance to status at full load: a
+probe slot within two cycles, six cycles of bus round trip, two cycles of
+decision, the counter read-modify-write in two free filter cycles, three
+cycles before the table write and seven cycles of hold. At one update every
+four cycles that keeps six or seven entries busy, and twelve entries leave
+room for the cycles lost when a teardown's counter operation waits for its
+clear.
 
 5. Clocks, modes and test
 =========================
@@ -410,13 +423,6 @@ The partitions have two chains each. The top has seven core chains and one
 APB chain (chain 7). Chains 0 and 1 run through the four subtables, west to
 east, before the top's own flip-flops. Clock gates take their test enable
 from ``scan_en``.
-
-An update takes about 25 cycles from acceptance to status at full load: a
-probe slot within two cycles, six cycles of bus round trip, the counter
-read-modify-write in two free filter cycles, three cycles before the table
-write and six cycles of hold. At one update every four cycles that keeps six
-or seven entries busy, and twelve entries leave room for the cycles lost when
-a teardown's counter operation waits for its clear.
 
 6. Floorplan
 ============
@@ -474,14 +480,16 @@ the points on the M9 straps under its 16 um pad. Static drop is shared as
 
 Every bus segment is a single-cycle path. One partition netlist serves four
 positions, so its port budgets are taken at the worst one and each
-feed-through gets its own bound of 170 ps, uncertainty and derates included.
+feed-through gets its own bound, uncertainty and derates included: 170 ps for
+a result lane and 153 ps for the request, whose output budget cannot fall
+below zero.
 The budgets of the partition's ports are derived below.
 
 ===============================  =========  ===============================================
 Port group                       Budget     Derivation
 ===============================  =========  ===============================================
 ``req_in_*`` input               662 ps     120 clock-to-output + 4 x 8 channel + 3 x 170
-``req_out_*`` output             -17 ps     840 - 25 - 662 - 170, so the feed-through has 170
+``req_out_*`` output             0 ps       840 - 25 - 662 - 153: no budget is below zero
 ``rsp_in_lanes`` input           570 ps     230 from the far result register + 2 x 170
 ``rsp_out_lanes`` lanes 1 to 3   75 ps      840 - 25 - 570 - 170
 ``rsp_out_lanes`` lane 0         585 ps     the result leaves its register within 230 ps

@@ -39,7 +39,7 @@ signoff_step() {
 export -f signoff_step
 
 # Function: RTL, bench, coverage and mutants on the engine; the partition stands in it
-step engine-function bash -c 'signoff_step build/ci/engine-function.out signoff/fse_engine.toml --only lock,design,bench,mutants --out build/signoff/ci-engine-function'
+step engine-function bash -c 'signoff_step build/ci/engine-function.out signoff/fse_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-engine-function'
 step subtable-function bash -c 'signoff_step build/ci/subtable-function.out signoff/fse_subtable.toml --only lock,design,bench --out build/signoff/ci-subtable-function'
 
 # Partition flow through global placement, with its own checks

@@ -41,8 +41,8 @@ reason = "scan flops are swapped in and stitched by placement after synthesis"
 # ============================================================================
 # Port budgets
 # ============================================================================
-# Budgets at the worst of the four positions, with the feed-through bound of
-# 170 ps set by the output delays (specification, section 8). Every port
+# Budgets at the worst of the four positions, with the feed-through bounds
+# set by the output delays (specification, section 8). Every port
 # faces the abutting block's buffer across a 10 um channel.
 [[timing.port]]
 name      = ["*"]
@@ -63,7 +63,7 @@ input_ns  = [0.02, 0.4]
 
 [[timing.port]]
 name      = ["req_out_*"]
-output_ns = [-0.02, -0.017]
+output_ns = [-0.02, 0.0]
 
 [[timing.port]]
 name      = ["rsp_out_lanes[0]", "rsp_out_lanes[1]", "rsp_out_lanes[2]", "rsp_out_lanes[3]", "rsp_out_lanes[4]", "rsp_out_lanes[5]", "rsp_out_lanes[6]", "rsp_out_lanes[7]", "rsp_out_lanes[8]", "rsp_out_lanes[9]", "rsp_out_lanes[10]", "rsp_out_lanes[11]", "rsp_out_lanes[12]", "rsp_out_lanes[13]", "rsp_out_lanes[14]", "rsp_out_lanes[15]", "rsp_out_lanes[16]", "rsp_out_lanes[17]", "rsp_out_lanes[18]", "rsp_out_lanes[19]", "rsp_out_lanes[20]", "rsp_out_lanes[21]", "rsp_out_lanes[22]", "rsp_out_lanes[23]", "rsp_out_lanes[24]", "rsp_out_lanes[25]", "rsp_out_lanes[26]", "rsp_out_lanes[27]", "rsp_out_lanes[28]", "rsp_out_lanes[29]", "rsp_out_lanes[30]"]
