@@ -68,10 +68,11 @@ set_load 4 $data_inputs
 # ----------------------------------------------------------------------------
 # A request leaves the top's launch register about 120 ps after the edge,
 # crosses four 10 um channels (8 ps each) and three partitions ahead of
-# u_subtable3 (170 ps each): 120 + 4 x 8 + 3 x 170 = 662 ps at its west edge.
-# Each feed-through gets its bound from the output budgets alone. An output
-# budget cannot fall below zero, so the request's feed-through gets 153 ps:
-#   req_out:                840 - 25 - 662 - 153 = 0 ps
+# u_subtable3 (160 ps each): 120 + 4 x 8 + 3 x 160 = 632 ps at its west edge.
+# Each feed-through gets its bound from the output budgets alone, 160 ps for
+# the request and 170 ps for a result lane. An output budget must stay above
+# zero, which sets the request's bound:
+#   req_out:                840 - 25 - 632 - 160 = 23 ps
 #   rsp_out lanes 1 to 3:   840 - 25 - 570 - 170 = 75 ps
 # where 570 ps reach u_subtable0's rsp_in: 230 ps from u_subtable3's result
 # register and two feed-throughs. The own lane leaves its register within
@@ -95,12 +96,12 @@ foreach port [get_ports {rsp_out_lanes[*]}] {
   if {$bit < $lane_width} { lappend result_own $port } else { lappend result_pass $port }
 }
 
-set_input_delay  {*}$outside -max 662 $request_in
+set_input_delay  {*}$outside -max 632 $request_in
 set_input_delay  {*}$outside -min 20  $request_in
 set_input_delay  {*}$outside -max 570 $result_in
 set_input_delay  {*}$outside -min 20  $result_in
 
-set_output_delay {*}$outside -max 0   $request_out
+set_output_delay {*}$outside -max 23  $request_out
 set_output_delay {*}$outside -min -20 $request_out
 set_output_delay {*}$outside -max 75  $result_pass
 set_output_delay {*}$outside -min -20 $result_pass

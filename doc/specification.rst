@@ -481,15 +481,15 @@ the points on the M9 straps under its 16 um pad. Static drop is shared as
 Every bus segment is a single-cycle path. One partition netlist serves four
 positions, so its port budgets are taken at the worst one and each
 feed-through gets its own bound, uncertainty and derates included: 170 ps for
-a result lane and 153 ps for the request, whose output budget cannot fall
-below zero.
+a result lane and 160 ps for the request, which keeps the request's output
+budget above zero.
 The budgets of the partition's ports are derived below.
 
 ===============================  =========  ===============================================
 Port group                       Budget     Derivation
 ===============================  =========  ===============================================
-``req_in_*`` input               662 ps     120 clock-to-output + 4 x 8 channel + 3 x 170
-``req_out_*`` output             0 ps       840 - 25 - 662 - 153: no budget is below zero
+``req_in_*`` input               632 ps     120 clock-to-output + 4 x 8 channel + 3 x 160
+``req_out_*`` output             23 ps      840 - 25 - 632 - 160
 ``rsp_in_lanes`` input           570 ps     230 from the far result register + 2 x 170
 ``rsp_out_lanes`` lanes 1 to 3   75 ps      840 - 25 - 570 - 170
 ``rsp_out_lanes`` lane 0         585 ps     the result leaves its register within 230 ps

@@ -51,7 +51,7 @@ load_ff   = 4.0
 
 [[timing.port]]
 name      = ["req_in_*"]
-input_ns  = [0.02, 0.662]
+input_ns  = [0.02, 0.632]
 
 [[timing.port]]
 name      = ["rsp_in_lanes*"]
@@ -63,7 +63,7 @@ input_ns  = [0.02, 0.4]
 
 [[timing.port]]
 name      = ["req_out_*"]
-output_ns = [-0.02, 0.0]
+output_ns = [-0.02, 0.023]
 
 [[timing.port]]
 name      = ["rsp_out_lanes[0]", "rsp_out_lanes[1]", "rsp_out_lanes[2]", "rsp_out_lanes[3]", "rsp_out_lanes[4]", "rsp_out_lanes[5]", "rsp_out_lanes[6]", "rsp_out_lanes[7]", "rsp_out_lanes[8]", "rsp_out_lanes[9]", "rsp_out_lanes[10]", "rsp_out_lanes[11]", "rsp_out_lanes[12]", "rsp_out_lanes[13]", "rsp_out_lanes[14]", "rsp_out_lanes[15]", "rsp_out_lanes[16]", "rsp_out_lanes[17]", "rsp_out_lanes[18]", "rsp_out_lanes[19]", "rsp_out_lanes[20]", "rsp_out_lanes[21]", "rsp_out_lanes[22]", "rsp_out_lanes[23]", "rsp_out_lanes[24]", "rsp_out_lanes[25]", "rsp_out_lanes[26]", "rsp_out_lanes[27]", "rsp_out_lanes[28]", "rsp_out_lanes[29]", "rsp_out_lanes[30]"]
