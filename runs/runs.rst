@@ -25,7 +25,24 @@ S02b   fse_subtable  place       -1.0      -2.2        12.2      n/a       n/a  
 S03a   fse_subtable  cts         -13.9     -198.2      -13.1     no fit    n/a    1,400.5     10,632   54.3%   ``fse_subtable_03_cts.rst``
 S03b   fse_subtable  cts         -1.1      -4.9        -21.1     9,064     n/a    1,361.7     10,400   54.1%   ``fse_subtable_03_cts.rst``
 S03c   fse_subtable  cts         -98.8     -12,060.5   10.1      n/a       n/a    1,383.3     10,449   54.2%   ``fse_subtable_03_cts.rst``
+S04a   fse_subtable  place       0.1       0.0         2.9       n/a       n/a    1,329.7     9,324    54.0%   ``fse_subtable_04_route.rst``
+S04b   fse_subtable  cts         -25.7     -37.9       7.6       n/a       n/a    1,525.4     10,731   54.8%   ``fse_subtable_04_route.rst``
+S04c   fse_subtable  groute      -195.9    -39,311.4   -9.4      0         n/a    1,525.4     10,731   54.8%   ``fse_subtable_04_route.rst``
+S04d   fse_subtable  groute      -70.7     -8,777.6    10.0      0         79     1,553.0     10,962   54.9%   ``fse_subtable_04_route.rst``
+E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
+E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
+E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
+E02b   fse_engine    synth       -438.0    -14,000.0   n/a       n/a       n/a    n/a         35,760   n/a     ``fse_engine_02_synthesis.rst``
+E04a   fse_engine    place       -311.4    -10,310.4   0.3       n/a       n/a    5,496.9     36,006   84.1%   ``fse_engine_04_grid.rst``
+E04b   fse_engine    place       -308.7    -10,191.5   -0.1      n/a       n/a    5,413.5     35,796   84.1%   ``fse_engine_04_grid.rst``
+E05    fse_engine    place       -308.7    -10,191.5   -0.1      n/a       n/a    5,413.5     35,796   84.1%   ``fse_engine_05_place.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ===================================
+
+S04d's DRC count is the detailed router's own count when it stopped, not a
+sign-off figure. E02 is at zero wire load, and in E04 and E05 the WNS is that
+of ``pclk`` (the combinational APB read path, since registered), while ``clk``
+closed at +1.7 ps. The top's utilization is over the whole core with the
+partitions as macros; its own region was 36.8% in E05.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
