@@ -80,14 +80,27 @@ No.   Failing case                                                      Severity
 D1    An update spends about 25 cycles in flight at full load, so an    serious   The in-flight table has 12 entries.                     ``workload`` (update interval)
       eight-entry table fills and ``upd_ready`` falls below one
       update every four cycles.
-D2    An entry that leaves the table as soon as its write is on the     serious   An entry stays six cycles after its table operation,    ``collide``, ``random``; the pipeline
+D2    An entry that leaves the table as soon as its write is on the     serious   An entry stays seven cycles after its table operation,  ``collide``, ``random``; the pipeline
       bus cannot correct a younger probe that went on the bus just                which covers the probe's round trip to its decision     ordering model
       before that write, and R1 returns.
-D3    The snapshot of pending updates taken at a probe must leave out   serious   The snapshot is taken as the table operation of the     ``collide``, ``random``
-      a table operation launched in the same cycle as the entry is                same cycle is removed from it
-      allocated, or a freed way is freed twice against a later claim.
+D3    Correcting a probe only for updates whose write was not yet on    serious   Every older update in flight that touches a way of the  ``collide``, ``random``, ``ordering``
+      the bus needs a snapshot at the probe, and a write launched in              bucket overrides the probe, the youngest one winning.
+      the cycle of the snapshot is counted twice against a later                  One whose write preceded the probe agrees with it, so
+      claim of the same way.                                                      no snapshot is kept
 D4    A command from the APB domain sent as a toggle is repeated when   minor     A four-phase request and acknowledge handshake, which   ``apb_reset``, ``both_reset``
       the APB reset alone clears the toggle.                                      acts only on a rising request
 D5    The lookup rate is a rule of the source, with no stated outcome   minor     A lookup in the cycle right after an accepted lookup    ``gaps``
       when it is broken.                                                          is ignored and gives no result
+D6    The decision in one cycle (probe correction, free counts and      serious   Two cycles of decision, with probes at least two        top placement timing; ``random``
+      bucket choice) took about 1.8 ns at placement.                              cycles apart so that decisions never overlap
+D7    The APB read path from ``paddr`` to ``prdata`` had no budget      serious   The response comes from registers loaded in the setup   top placement timing; ``registers``,
+      between 5 ns outside delays at each end.                                    phase or on the acknowledge                             ``apb_reset``
+D8    Updates that share the lookups' hash wait behind lookups, and     serious   The sequencer has its own copy of the hash              ``random`` (bursts of back-to-back updates)
+      back-to-back updates then drop ``upd_ready`` with the table far
+      from full.
+D9    With a lookup every second cycle, probes and table writes use     serious   A screened lookup leaves its slot to updates, and a     ``workload`` (update interval 4.000)
+      every free bus slot, and a teardown's clear waits behind inserts            clear or modify with no same-key update in flight may
+      that wait for their counters: the update interval was 4.46.                 pass waiting inserts
+D10   One pending write broadcast to every SRAM put 128 more nets       serious   Each SRAM pair keeps its own pending write              partition global route (no overflow)
+      into each 6 um pair channel, and global routing overflowed.
 ====  ================================================================  ========  ======================================================  ==============================================

@@ -178,7 +178,8 @@ Port                    Dir   Width  Function                                  B
 ``pwrite``              in    1                                                5 ns
 ``pwdata``              in    32                                               5 ns
 ``prdata``              out   32                                               5 ns
-``pready``, ``pslverr`` out   1                                                5 ns
+``pready``              out   1                                                5 ns
+``pslverr``             out   1                                                5 ns
 ``scan_en``             in    1      scan shift enable
 ``test_mode``           in    1      scan test: reset synchronizers bypassed
 ``scan_in``             in    8      chains 0 to 6 core, chain 7 APB
