@@ -226,19 +226,19 @@ core is in reset such an access waits.
 Each clock domain has one reset, asserted asynchronously and released
 synchronously by a two-flop synchronizer. Their effects are listed below.
 
-==========  ===========  ====================================================
-Reset       Minimum      Effect
-==========  ===========  ====================================================
-``rst_n``   4 clk        Lookups in flight are dropped and give no result.
-                         Updates in flight are dropped and give no status.
-                         The tables and the filter are cleared after release
-                         (264 cycles), while lookups are screened and
-                         ``upd_ready`` is 0. Statistics and FLOWS return to 0.
-                         APB accesses to the core wait for its end.
-``presetn`` 4 pclk       The APB interface returns to idle. An access in
-                         progress is dropped and the core's tables, filter,
-                         statistics and traffic are unaffected.
-==========  ===========  ====================================================
+============  ===========  ====================================================
+Reset         Minimum      Effect
+============  ===========  ====================================================
+``rst_n``     4 clk        Lookups in flight are dropped and give no result.
+                           Updates in flight are dropped and give no status.
+                           The tables and the filter are cleared after release
+                           (264 cycles), while lookups are screened and
+                           ``upd_ready`` is 0. Statistics and FLOWS return to 0.
+                           APB accesses to the core wait for its end.
+``presetn``   4 pclk       The APB interface returns to idle. An access in
+                           progress is dropped and the core's tables, filter,
+                           statistics and traffic are unaffected.
+============  ===========  ====================================================
 
 ``upd_ready``, ``res_valid``, ``sts_valid`` and ``pready`` are 0 from the
 moment their domain's reset is asserted, so no transfer is accepted or given
