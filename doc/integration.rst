@@ -18,12 +18,14 @@ The engine is handed over as a top level, ``fse_engine``, with its partition,
 View                   Content                                         Built from
 =====================  ==============================================  ==========================
 GDS                    ``fse_engine.gds``, ``fse_subtable.gds``        final databases
-LEF                    ``fse_engine.lef``, ``fse_subtable.lef``        final databases
-Liberty                one file per corner and level                   final netlists and SPEF
-Verilog netlist        ``fse_engine.v``, ``fse_subtable.v``            final databases
-SPEF                   one file per corner and level                   sign-off extraction
+LEF                    ``fse_subtable.lef``                            the partition's abstract
+Liberty                ``fse_subtable`` at SS, TT and FF               the partition's abstract
+Verilog netlist        ``fse_engine.v``, ``fse_subtable.v``            sign-off's final netlists
+SPEF                   one file per corner and level                   sign-off's extraction
 SDC                    ``fse_engine.sdc``, ``fse_subtable.sdc``        ``constraints/``
 =====================  ==============================================  ==========================
+
+The top's own LEF and Liberty are not built yet.
 
 2. Placement
 ============
