@@ -14,5 +14,6 @@ help:
 	@echo "Partition fse_subtable, stage by stage:"
 	@echo "  make subtable-synth | subtable-floorplan | subtable-pdn | subtable-place"
 	@echo "  make subtable-cts | subtable-route | subtable-final | subtable-abstract"
+	@echo "  make subtable-detail-route   detailed route again from the global route"
 	@echo "  make subtable-lef   early abstract for the top"
 	@echo "  make ci-subtable    flow through global placement, with its checks"

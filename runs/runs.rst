@@ -15,9 +15,9 @@ stage it reached and its figures at that stage. Timing is at SS with 5% OCV
 and 25 ps setup uncertainty, after the stage's own repair. Records of the
 runs are in the files named in the last column.
 
-=====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ===================================
+=====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 Run    Level         Stage       WNS ps    TNS ps      Hold ps   Overflow  DRC    Area um2    Cells    Util    Record
-=====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ===================================
+=====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 S01a   fse_subtable  floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_subtable_01_floorplan.rst``
 S01b   fse_subtable  floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_subtable_01_floorplan.rst``
 S02a   fse_subtable  place       -29.5     -2,047.6    12.2      n/a       n/a    1,191.6     9,115    53.4%   ``fse_subtable_02_place.rst``
@@ -29,6 +29,11 @@ S04a   fse_subtable  place       0.1       0.0         2.9       n/a       n/a  
 S04b   fse_subtable  cts         -25.7     -37.9       7.6       n/a       n/a    1,525.4     10,731   54.8%   ``fse_subtable_04_route.rst``
 S04c   fse_subtable  groute      -195.9    -39,311.4   -9.4      0         n/a    1,525.4     10,731   54.8%   ``fse_subtable_04_route.rst``
 S04d   fse_subtable  groute      -70.7     -8,777.6    10.0      0         79     1,553.0     10,962   54.9%   ``fse_subtable_04_route.rst``
+S05a   fse_subtable  groute      -39.4     -824.2      10.1      1         117    1,553.1     10,892   54.9%   ``fse_subtable_05_detail_route.rst``
+S05b   fse_subtable  place       -0.8      -0.8        2.1       n/a       n/a    1,302.8     9,177    53.9%   ``fse_subtable_05_detail_route.rst``
+S05c   fse_subtable  cts         -21.1     -23.7       1.2       n/a       n/a    1,459.7     10,174   54.5%   ``fse_subtable_05_detail_route.rst``
+S05d   fse_subtable  groute      -37.8     -613.4      10.1      5         n/a    1,494.9     10,445   54.7%   ``fse_subtable_05_detail_route.rst``
+S05e   fse_subtable  final       -30.1     -60.5       5.3       5         171    1,494.9     10,445   54.7%   ``fse_subtable_05_detail_route.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -36,10 +41,11 @@ E02b   fse_engine    synth       -438.0    -14,000.0   n/a       n/a       n/a  
 E04a   fse_engine    place       -311.4    -10,310.4   0.3       n/a       n/a    5,496.9     36,006   84.1%   ``fse_engine_04_grid.rst``
 E04b   fse_engine    place       -308.7    -10,191.5   -0.1      n/a       n/a    5,413.5     35,796   84.1%   ``fse_engine_04_grid.rst``
 E05    fse_engine    place       -308.7    -10,191.5   -0.1      n/a       n/a    5,413.5     35,796   84.1%   ``fse_engine_05_place.rst``
-=====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ===================================
+=====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
-S04d's DRC count is the detailed router's own count when it stopped, not a
-sign-off figure. E02 is at zero wire load, and in E04 and E05 the WNS is that
+The DRC counts of S04d, S05a and S05e are the detailed router's own counts
+when it stopped, not sign-off figures, and S05e's overflow is that of its
+global route. E02 is at zero wire load, and in E04 and E05 the WNS is that
 of ``pclk`` (the combinational APB read path, since registered), while ``clk``
 closed at +1.7 ps. The top's utilization is over the whole core with the
 partitions as macros; its own region was 36.8% in E05.

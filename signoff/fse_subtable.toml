@@ -58,8 +58,12 @@ name      = ["rsp_in_lanes*"]
 input_ns  = [0.02, 0.57]
 
 [[timing.port]]
-name      = ["rst_n"]
+name      = ["rst_n", "scan_in*"]
 input_ns  = [0.02, 0.4]
+
+[[timing.port]]
+name      = ["scan_out*"]
+output_ns = [-0.02, 0.4]
 
 [[timing.port]]
 name      = ["req_out_*"]
@@ -72,3 +76,11 @@ output_ns = [-0.02, 0.585]
 [[timing.port]]
 name      = ["rsp_out_lanes*"]
 output_ns = [-0.02, 0.075]
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["rsp_out_lanes[26]", "rsp_out_lanes[27]", "rsp_out_lanes[28]", "rsp_out_lanes[29]"]
+reason = "lane bits 29 to 27 are reserved as 0, and bit 26 is the top bit of the 4-bit way field, 0 at eight ways"

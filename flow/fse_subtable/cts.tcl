@@ -179,6 +179,53 @@ for {set round 0} {$round < [dict get $gate_delay rounds]} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts: $inserted buffers ahead of [llength $gates] clock gates"
+
+# ----------------------------------------------------------------------------
+# Input register leaves
+# ----------------------------------------------------------------------------
+# The request budgets count from the mean arrival of all registers, so an
+# input register on an early leaf loses that lead from its setup time. A leaf
+# that clocks input registers more than half a buffer ahead of the mean gets
+# a buffer in front of its leaf buffer, one a round.
+proc input_leaf_leads {} {
+  global slow_corner
+  set all {}
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set time [expr {[dict get $corners $slow_corner] * 1e12}]
+    lappend all $time
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match in_* [$inst getName]]} {
+      dict lappend leaves [[$inst findITerm CLK] getNet] $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  return [dict map {net values} $leaves { expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+set leaf_buffers 0
+for {set round 0} {$round < [dict get $gate_delay rounds]} {incr round} {
+  set early {}
+  dict for {net lead} [input_leaf_leads] {
+    if {$lead <= $delay_step / 2.0} continue
+    puts [format "cts: round %d, %s %.1f ps ahead of the mean" $round [$net getName] $lead]
+    lappend early $net
+  }
+  if {![llength $early]} break
+  foreach net $early {
+    set driver [$net getFirstOutput]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { error "cts: [$net getName] is not driven by a buffer" }
+    lassign [$input getAvgXY] found x y
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins [[$driver getInst] getName]/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
+      -buffer_name "clkbuf_input_$leaf_buffers"
+    [$input getNet] setSigType CLOCK
+    incr leaf_buffers
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $leaf_buffers buffers ahead of input register leaves"
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -41,6 +41,56 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # ----------------------------------------------------------------------------
+# SRAM pin edges
+# ----------------------------------------------------------------------------
+# Where a strap pair runs within a micron of an SRAM's pin edge, its M2 to M5
+# stacks put a wall of wide M4 pads across every row, and the pins' M4 stubs
+# have too little room to turn. Those stacks are removed. The rails there
+# are fed from the next strap pair of the channel.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set pockets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pin_x [lindex [[$inst findITerm clk] getAvgXY] 1]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set low  [expr {[$box xMin] - round($pin_edge_clearance * $dbu)}]
+    set high [$box xMin]
+  } else {
+    set low  [$box xMax]
+    set high [expr {[$box xMax] + round($pin_edge_clearance * $dbu)}]
+  }
+  lappend pockets [list $low [$box yMin] $high [$box yMax]]
+}
+
+proc in_pocket {shape pockets} {
+  foreach pocket $pockets {
+    lassign $pocket x0 y0 x1 y1
+    if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} { return 1 }
+  }
+  return 0
+}
+
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+        if {[[$via getBottomLayer] getName] eq "M1"} continue
+      } elseif {[[$shape getTechLayer] getName] ni {M3 M4}} {
+        continue
+      }
+      if {![in_pocket $shape $pockets]} continue
+      odb::dbSBox_destroy $shape
+      incr removed
+    }
+  }
+}
+puts "pdn: $removed stack shapes removed beside SRAM pin edges"
+
+# ----------------------------------------------------------------------------
 # Checks and outputs
 # ----------------------------------------------------------------------------
 foreach net {VDD VSS} { check_power_grid -net $net }

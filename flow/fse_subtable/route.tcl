@@ -5,58 +5,74 @@ source $::env(FLOW_COMMON)/load.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_SETTINGS)
 
-load_checkpoint [file join $::env(STAGE_DIR) cts.odb] 1
 set out $::env(STAGE_DIR)
+
+# ROUTE_FROM_GUIDES restarts the detailed route from the global-route
+# checkpoint, whose guides are kept in the database.
+set resume [info exists ::env(ROUTE_FROM_GUIDES)]
+if {$resume} {
+  load_checkpoint [file join $out global_route.odb] 1
+} else {
+  load_checkpoint [file join $out cts.odb] 1
+}
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # The placer's adjustments leave room for cells; these only reserve what the
 # detailed router needs for pin access.
-set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $global_route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
+if {!$resume} {
+  foreach {layer adjustment} $global_route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # The router writes the congestion report only when some edge overflows
+  set congestion_file [file join $out congestion.rpt]
+  file delete $congestion_file
+  global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_file \
+    -allow_congestion -verbose
+
+  set overflow 0
+  if {[file exists $congestion_file]} {
+    set handle [open $congestion_file]
+    set overflow [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+  }
+  puts "route: $overflow congested edges after global routing"
+  if {$overflow > $overflow_limit} { error "route: over $overflow_limit congested edges, see congestion.rpt" }
+
+  # Repair on global routes. Nets that the router takes out of a full channel and over the SRAMs come
+  # out far longer than placement estimated.
+  estimate_parasitics -global_routing
+  stage_report global_route
+
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+  check_placement
+  connect_supplies
+
+  estimate_parasitics -global_routing
+  stage_report global_repair
+  write_db [file join $out global_route.odb]
 }
-
-set congestion_file [file join $out congestion.rpt]
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_file \
-  -allow_congestion -verbose
-
-set handle [open $congestion_file]
-set overflow [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-puts "route: $overflow congested edges after global routing"
-if {$overflow > $overflow_limit} { error "route: over $overflow_limit congested edges, see congestion.rpt" }
-
-# ----------------------------------------------------------------------------
-# Repair on global routes
-# ----------------------------------------------------------------------------
-# Nets that the router takes out of a full channel and over the SRAMs come
-# out far longer than placement estimated.
-estimate_parasitics -global_routing
-stage_report global_route
-
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_file
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_file
-check_placement
-connect_supplies
-
-estimate_parasitics -global_routing
-stage_report global_repair
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc [file join $out route_drc.rpt] -or_seed 1 -verbose 1
+# ROUTE_END_ITER caps the router's passes, for a database on time
+set passes {}
+if {[info exists ::env(ROUTE_END_ITER)]} { set passes [list -droute_end_iter $::env(ROUTE_END_ITER)] }
+detailed_route -output_drc [file join $out route_drc.rpt] -drc_report_iter_step 1 -or_seed 1 -verbose 1 {*}$passes
 
 set handle [open [file join $out route_drc.rpt]]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]

@@ -84,6 +84,9 @@ set m5_strap_spacing 0.072
 set m5_strap_pitch   2.16
 set m5_strap_offset  0.3
 
+# No M2 to M5 stack this close to an SRAM's pin edge
+set pin_edge_clearance 1.0
+
 set m6_strap_width   0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch   10.8

@@ -93,6 +93,13 @@ subtable-$(1): $(SUB_DIR)/$(SUB_OUT_$(1))
 endef
 $(foreach stage,$(SUB_STAGES),$(eval $(call sub_stage,$(stage))))
 
+# Detailed route again from the route stage's global-route checkpoint
+.PHONY: subtable-detail-route $(SUB_DIR)/detail-route
+subtable-detail-route: $(SUB_DIR)/detail-route
+$(SUB_DIR)/detail-route: export ROUTE_FROM_GUIDES := 1
+$(SUB_DIR)/detail-route: $(SUB_DIR)/global_route.odb
+	$(call run_openroad,$(SUB_FLOW)/route.tcl,$(SUB_DIR)/route.log)
+
 # The early abstract lets the top start
 $(SUB_DIR)/early_lef.inputs: $(SUB_DIR)/pdn.odb $(SUB_FLOW)/abstract.tcl FORCE
 	$(call input_stamp,$@,$(filter-out FORCE,$^),$(SUB_ENV))

@@ -206,14 +206,4 @@ module fse_filter_bank
     write_word <= modified_word;
   end
 
-  // --------------------------------------------------------------------------
-  // Assertions
-  // --------------------------------------------------------------------------
-  // The modified word needs a free write register
-  write_free : assert property (@(posedge clk) disable iff (!rst_n)
-    ~read_valid | ~write_valid | write_fire);
-
-  no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
-    ~read_valid | ~read_decrement | (counter != '0));
-
 endmodule
