@@ -173,9 +173,11 @@ set_max_delay 840 -ignore_clock_latency -from $command_flops -to [get_clocks clk
 # The held command is stable around every core edge that samples it
 set_false_path -hold -from $command_flops -to [get_clocks clk]
 
-# The snapshot is held from the acknowledge to the end of the access, so the
-# APB side reads it settled. Bounded to one APB period with the output delay.
+# The snapshot is loaded one core cycle before the acknowledge, and the read
+# data register takes it only after the acknowledge has passed its two-flop
+# synchronizer, at least two APB periods later. Bounded to one APB period.
 set snapshot_flops [get_cells u_apb_regs.snapshot*_reg]
-set_max_delay $pclk_period -ignore_clock_latency -from $snapshot_flops -to $apb_outputs
+set read_data_flops [get_cells u_apb_regs.data_q*_reg]
+set_max_delay $pclk_period -ignore_clock_latency -from $snapshot_flops -to $read_data_flops
 # The held snapshot is stable around every APB edge that reads it
-set_false_path -hold -from $snapshot_flops -to $apb_outputs
+set_false_path -hold -from $snapshot_flops -to $read_data_flops

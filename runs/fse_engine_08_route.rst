@@ -61,8 +61,23 @@ sequencer (``upd_valid`` to ``u_update_seq.ready_q_reg``, -14.4 ps), the
 fourth filter bank's forwarding into its write word (-13.7 ps) and the
 result merge into the APB statistics (-13.6 ps).
 
+Detailed routing took 3.4 minutes for pin access and 28 minutes (16 GB)
+for its first pass on four threads, which left 19,226 markers, most of
+them end-of-line keep-outs and shorts on M2 and M3::
+
+    Viol/Layer          M2     M3     M4     M5     M6
+    Short             1367   2792    312    231    150
+    eolKeepOut        5094    696    571     39      9
+    Recheck           2382   1560    377    101     42
+
 4. Open points
 ==============
 
-The paths into and out of the partitions are not timed, since the
-partition has no Liberty yet.
+The detailed route was stopped 30% into its second pass (15,280 markers there), so no routed
+database was written, and fill, the final views, the GDS, extraction and
+the routed timing have not run. Where the markers lie was not analysed.
+The top's SRAM row meets the same two M6 bands as the partition's, where
+the partition's own routing stalled at the SRAM pin edges, so its channel
+rows inside the bands are a likely place to look first. The paths into and
+out of the partitions are not timed, since the partition has no Liberty
+yet.

@@ -41,14 +41,22 @@ E02b   fse_engine    synth       -438.0    -14,000.0   n/a       n/a       n/a  
 E04a   fse_engine    place       -311.4    -10,310.4   0.3       n/a       n/a    5,496.9     36,006   84.1%   ``fse_engine_04_grid.rst``
 E04b   fse_engine    place       -308.7    -10,191.5   -0.1      n/a       n/a    5,413.5     35,796   84.1%   ``fse_engine_04_grid.rst``
 E05    fse_engine    place       -308.7    -10,191.5   -0.1      n/a       n/a    5,413.5     35,796   84.1%   ``fse_engine_05_place.rst``
+E06a   fse_engine    place       -151.7    -3,677.3    0.3       n/a       n/a    5,743.2     36,317   36.3%   ``fse_engine_06_place.rst``
+E06b   fse_engine    place       0.3       0.0         1.0       n/a       n/a    5,736.0     36,217   36.2%   ``fse_engine_06_place.rst``
+E07    fse_engine    cts         -7.4      -17.1       -4.6      n/a       n/a    6,282.4     40,250   39.7%   ``fse_engine_07_cts.rst``
+E08a   fse_engine    groute      -49.2     -4,389.7    -7.4      0         n/a    6,282.4     40,250   39.7%   ``fse_engine_08_route.rst``
+E08b   fse_engine    groute      -14.4     -321.7      -7.4      0         n/a    6,298.0     40,392   39.8%   ``fse_engine_08_route.rst``
+E08c   fse_engine    droute      n/a       n/a         n/a       0         15280  6,298.0     40,392   39.8%   ``fse_engine_08_route.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
 when it stopped, not sign-off figures, and S05e's overflow is that of its
 global route. E02 is at zero wire load, and in E04 and E05 the WNS is that
 of ``pclk`` (the combinational APB read path, since registered), while ``clk``
-closed at +1.7 ps. The top's utilization is over the whole core with the
-partitions as macros; its own region was 36.8% in E05.
+closed at +1.7 ps. The top's utilization up to E05 is over the whole core
+with the partitions as macros, and from E06 on that of its own region (about
+84.5% over the whole core). E08c's DRC count is the router's, when it was
+stopped 30% into its second pass.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that

@@ -59,6 +59,14 @@ $(eval $(call engine_key,floorplan,$(ENGINE_BUILD)/synth.key $(ENGINE_FLOW)/floo
 $(eval $(call engine_key,pdn,$(ENGINE_BUILD)/floorplan.key $(ENGINE_FLOW)/pdn.tcl $(ENGINE_COMMON)))
 $(eval $(call engine_key,place,$(ENGINE_BUILD)/pdn.key $(ENGINE_FLOW)/place.tcl \
   $(ENGINE_FLOW)/scan.tcl $(ENGINE_SDC) $(ENGINE_COMMON)))
+$(eval $(call engine_key,cts,$(ENGINE_BUILD)/place.key $(ENGINE_FLOW)/cts.tcl \
+  $(ENGINE_SDC) $(ENGINE_COMMON)))
+$(eval $(call engine_key,global_route,$(ENGINE_BUILD)/cts.key $(ENGINE_FLOW)/global_route.tcl \
+  $(ENGINE_SDC) $(ENGINE_COMMON)))
+$(eval $(call engine_key,route,$(ENGINE_BUILD)/global_route.key $(ENGINE_FLOW)/route.tcl \
+  $(ENGINE_COMMON)))
+$(eval $(call engine_key,final,$(ENGINE_BUILD)/route.key $(ENGINE_FLOW)/final.tcl \
+  $(ENGINE_SDC) $(ENGINE_COMMON)))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -79,12 +87,52 @@ $(ENGINE_BUILD)/placed.odb: $(ENGINE_BUILD)/place.key | $(ENGINE_BUILD)/pdn.odb
 	@rm -f $@
 	$(ENGINE_ENV) $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/logs/place.log $(ENGINE_FLOW)/place.tcl || { rm -f $@; exit 1; }
 
-.PHONY: engine-synth engine-floorplan engine-pdn engine-place ci-engine-early FORCE
+$(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/cts.key | $(ENGINE_BUILD)/placed.odb
+	@rm -f $@
+	$(ENGINE_ENV) $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/logs/cts.log $(ENGINE_FLOW)/cts.tcl || { rm -f $@; exit 1; }
 
-engine-synth:     $(ENGINE_BUILD)/synth.v
-engine-floorplan: $(ENGINE_BUILD)/floorplan.odb
-engine-pdn:       $(ENGINE_BUILD)/pdn.odb
-engine-place:     $(ENGINE_BUILD)/placed.odb
+$(ENGINE_BUILD)/grouted.odb: $(ENGINE_BUILD)/global_route.key | $(ENGINE_BUILD)/cts.odb
+	@rm -f $@
+	$(ENGINE_ENV) $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/logs/global_route.log $(ENGINE_FLOW)/global_route.tcl || { rm -f $@; exit 1; }
+
+$(ENGINE_BUILD)/routed.odb: $(ENGINE_BUILD)/route.key | $(ENGINE_BUILD)/grouted.odb
+	@rm -f $@
+	$(ENGINE_ENV) $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/logs/route.log $(ENGINE_FLOW)/route.tcl || { rm -f $@; exit 1; }
+
+$(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/final.key | $(ENGINE_BUILD)/routed.odb
+	@rm -f $@
+	$(ENGINE_ENV) $(ENGINE_OPENROAD) -log $(ENGINE_BUILD)/logs/final.log $(ENGINE_FLOW)/final.tcl || { rm -f $@; exit 1; }
+
+# The SRAM has no GDS in the kit and stays an empty cell, and so does the
+# partition until its flow has streamed its own.
+ENGINE_PART_GDS := $(wildcard $(ENGINE_PART_DIR)/final.gds)
+ENGINE_EMPTY    := fakeram_.*$(if $(ENGINE_PART_GDS),,|fse_subtable)
+# KLayout reads relative LEF paths from the DEF's folder, so all are absolute
+ENGINE_LEFS     := $(abspath $(ENGINE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(ENGINE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(ENGINE_PLATFORM)/lef/fakeram_256x128.lef $(ENGINE_PART_LEF))
+ENGINE_GDS      := $(abspath $(foreach vt,R L SL,$(ENGINE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                   $(ENGINE_PART_GDS))
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/final.odb flow/common/stream.py $(ENGINE_PART_GDS)
+	@rm -f $@
+	$(ENGINE_PIN) klayout -zz -rd design=fse_engine -rd in_def=$(ENGINE_BUILD)/final.def \
+	  -rd lefs="$(ENGINE_LEFS)" -rd gds="$(ENGINE_GDS)" \
+	  -rd tech=$(ENGINE_PLATFORM)/KLayout/asap7.lyt -rd out=$@ -rd allow_empty='$(ENGINE_EMPTY)' \
+	  -r flow/common/stream.py > $(ENGINE_BUILD)/logs/stream.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/stream.log; rm -f $@; exit 1; }
+	@tail -1 $(ENGINE_BUILD)/logs/stream.log
+
+.PHONY: engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-global-route \
+        engine-route engine-final ci-engine-early FORCE
+
+engine-synth:        $(ENGINE_BUILD)/synth.v
+engine-floorplan:    $(ENGINE_BUILD)/floorplan.odb
+engine-pdn:          $(ENGINE_BUILD)/pdn.odb
+engine-place:        $(ENGINE_BUILD)/placed.odb
+engine-cts:          $(ENGINE_BUILD)/cts.odb
+engine-global-route: $(ENGINE_BUILD)/grouted.odb
+engine-route:        $(ENGINE_BUILD)/routed.odb
+engine-final:        $(ENGINE_BUILD)/final.gds
 
 # signoff's early run reads the synthesized netlist, which has the scan ports
 ci-engine-early: $(ENGINE_BUILD)/synth.v

@@ -125,3 +125,49 @@ set scan_flop_map {
 }
 set chain_buffer    BUFx2_ASAP7_75t_L
 set setup_margin_ps 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer  BUFx12_ASAP7_75t_L
+set sram_leaf_buffer BUFx8_ASAP7_75t_L
+
+# Trunk along the south channel, a repeater at most this far apart, and a
+# tap buffer under each partition's clock pin
+set trunk_buffer     BUFx12_ASAP7_75t_L
+set tap_buffer       BUFx8_ASAP7_75t_L
+set trunk_span_um    90.0
+set pad_buffer       BUFx4_ASAP7_75t_L
+set pad_step_ps      24.0
+set pad_rounds       8
+
+# Latency at SS from the partition's clock pin to its port registers, used
+# until the partition's Liberty gives it: the mean of its input and result
+# registers in its own clock-tree stage (267 to 294 ps)
+set part_latency_ps  280.0
+
+set hold_margin_ps   5
+set cts_repair_iterations 60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set global_route_adjustment {
+  M1 0.5
+  M2 0.3
+  M3 0.15
+  M4 0.1
+  M5 0.05
+  M6 0.05
+  M7 0.05
+}
+set congestion_iterations   30
+set overflow_limit          0
+set route_repair_iterations 60
+set route_end_iteration     20
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+set fill_cells {FILLERxp5 FILLER}

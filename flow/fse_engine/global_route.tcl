@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : engine global routing and repair on its wires
+# ----------------------------------------------------------------------------
+source $::env(ENGINE_FLOW)/settings.tcl
+source $::env(ENGINE_FLOW)/load.tcl
+
+set build $::env(ENGINE_BUILD)
+engine_read_checkpoint cts.odb
+engine_set_rc
+engine_read_sdc 1
+
+set route_dont_use {}
+foreach cell [get_lib_cells $place_dont_use] {
+  if {![string match HB* [get_name $cell]]} {
+    lappend route_dont_use $cell
+  }
+}
+set_dont_use $route_dont_use
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The reserved M6 bands are obstructions from the floorplan on, so neither
+# router enters them.
+foreach {layer adjustment} $global_route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set congestion_file $build/reports/congestion.rpt
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $congestion_file -allow_congestion -verbose
+
+proc congested_edges {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+set overflow [congested_edges $congestion_file]
+puts "global_route: $overflow congested edges"
+if {$overflow > $overflow_limit} {
+  error "global_route: $overflow congested edges, over the limit of $overflow_limit"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+engine_report_metrics $build/reports/global_route_metrics.txt
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp \
+  -repair_tns 0 -max_iterations $route_repair_iterations
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_file
+check_placement -verbose
+global_connect
+
+set overflow [congested_edges $congestion_file]
+puts "global_route: $overflow congested edges after repair"
+if {$overflow > $overflow_limit} {
+  error "global_route: $overflow congested edges after repair"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+write_db $build/grouted.odb
+write_guides $build/grouted.guide
+
+engine_report_metrics $build/reports/global_repair_metrics.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance input_pin fanout} -digits 1 > $build/reports/global_route_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance input_pin fanout} -digits 1 > $build/reports/global_route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow \
+  > $build/reports/global_route_electrical.txt

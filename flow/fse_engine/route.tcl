@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# route.tcl : engine detailed routing
+# ----------------------------------------------------------------------------
+source $::env(ENGINE_FLOW)/settings.tcl
+source $::env(ENGINE_FLOW)/load.tcl
+
+set build $::env(ENGINE_BUILD)
+engine_read_checkpoint grouted.odb 0
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set drc_file $build/reports/route_drc.rpt
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $drc_file \
+  -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
+
+set handle [open $drc_file]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "route: $violations violations after detailed routing"
+
+global_connect
+write_db $build/routed.odb

@@ -25,14 +25,15 @@ results, with the run that gave each. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 840 ps at SS, 5% OCV, 25 ps uncertainty | placed: partition -1.0 ps, top clk +1.7 ps; partition global route -70.7 ps | S02b, E05, S04d |
+| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | placed -0.8 ps; signed-off layout -30.1 ps setup, +5.3 ps hold | S05b, S05e |
+| Core clock, top | as above | placed +0.3 ps (pclk met); clock tree -7.4 ps; global route -14.4 ps | E06b, E07, E08b |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
 | Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable | bench `workload` |
-| Partition utilization | 54% | 54.0% placed, 54.9% at global route | S04a, S04d |
+| Partition utilization | 54% | 54.7% routed, no fill | S05e |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
-| SLVT share | at most 25% at each level | partition 7.1%, top 1.0% | S03b, E05 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | not measured by sign-off yet | open |
+| SLVT share | at most 25% at each level | partition 7.1%, top 0.2% | S03b, E06b |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.75% (sign-off); top not measured | S05e |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off `mutants` |
@@ -46,9 +47,12 @@ Die areas: `fse_subtable` 162.00 x 149.04 um (24,144 um2), `fse_engine`
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL not frozen |
-| Partition | synthesized, placed, clock tree, global route; detailed routing open |
-| Top | synthesized and placed; clock tree and routing open |
-| Sign-off | function checks pass on the RTL; layout, timing and decks not run on a final layout |
+| Partition | routed to GDS with 171 router markers left at the SRAM pin edges; `signoff run` ran whole: SIGNOFF OPEN, with routing, lvs, slack, clocks, electrical, ir and record open |
+| Top | placed, clock tree (south trunk) and global route with no overflow; detailed routing stopped at 15,280 markers; no GDS |
+| Flat timing, clock trees across levels | scripts written and shown on estimated parasitics; not run on routed data |
+| Sign-off | not signed off at either level |
+
+The figures above come from the commit that carries this README.
 
 ## Use
 
