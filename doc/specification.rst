@@ -494,7 +494,7 @@ Port group                       Budget     Derivation
 ``rsp_in_lanes`` input           570 ps     230 from the far result register + 2 x 170
 ``rsp_out_lanes`` lanes 1 to 3   75 ps      840 - 25 - 570 - 170
 ``rsp_out_lanes`` lane 0         585 ps     the result leaves its register within 230 ps
-``rst_n`` input                  400 ps     registered in the top, one station from the pin
+``rst_n`` input                  400 ps     registered in the top by a station of its own
 ===============================  =========  ===============================================
 
 Port budgets of the engine count from the mean clock arrival at the port

@@ -72,9 +72,12 @@ puts "cts: [llength $sram_clocks] SRAM and [llength $part_clocks] partition cloc
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
-# clk and pclk each get an ordinary tree from their port
+# clk and pclk each get an ordinary tree from their port. Levels are
+# balanced across the clock gates: without that, the registers behind a gate
+# came about 110 ps after the ungated ones (run E09), and the hold buffers
+# that this called for at the update port cost its setup paths 200 ps.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # Leaf nets of the ungated register tree of a net
 proc register_leaves {net} {
@@ -305,7 +308,7 @@ proc tap_arrivals {} {
 set pads 0
 proc pad_ahead {pins} {
   global pad_buffer pads block dbu
-  set iterm [$block findITerm [get_full_name [lindex $pins 0]]]
+  set iterm [sta::sta_to_db_pin [lindex $pins 0]]
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell $pad_buffer -load_pins $pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
@@ -339,6 +342,87 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
   if {!$padded} break
   estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Registers on the top's own ports
+# ----------------------------------------------------------------------------
+# The engine's port budgets count from the mean arrival of the registers on
+# its port paths, and sign-off holds each within 5% of the period of that
+# mean. Ungated leaves came about 100 ps ahead of it (run E09), which cost
+# setup at the update port and drew hold buffers onto the same paths. A leaf
+# whose port registers lead the mean by more than half a pad buffer gets a
+# pad buffer ahead of its leaf buffer, one a round.
+proc clk_arrival_ps {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} {
+    return ""
+  }
+  return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+set static_ports {rst_n presetn scan_en test_mode}
+set own_registers {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {$name in $static_ports || [string match scan_in* $name]} continue
+  foreach pin [all_fanout -from $port -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} { dict set own_registers [get_full_name $cell] $cell }
+  }
+}
+foreach port [all_outputs] {
+  if {[string match scan_out* [get_full_name $port]]} continue
+  foreach pin [all_fanin -to $port -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} { dict set own_registers [get_full_name $cell] $cell }
+  }
+}
+
+# Leaf nets of those registers by name, with the STA net and each
+# register's arrival
+proc own_leaves {} {
+  global own_registers
+  set leaves {}
+  set nets {}
+  dict for {name cell} $own_registers {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {[llength $clock_pin] != 1} continue
+    set time [clk_arrival_ps $clock_pin]
+    if {$time eq ""} continue
+    set net [get_nets -of_objects $clock_pin]
+    dict set nets [get_full_name $net] $net
+    dict lappend leaves [get_full_name $net] $time
+  }
+  return [list $leaves $nets]
+}
+
+set own_pads 0
+for {set round 0} {$round < $pad_rounds} {incr round} {
+  lassign [own_leaves] leaves nets
+  set all [concat {*}[dict values $leaves]]
+  if {![llength $all]} {
+    error "cts: no clk registers on the top's own ports"
+  }
+  set own_mean [mean $all]
+  set early {}
+  dict for {net_name times} $leaves {
+    if {$own_mean - [mean $times] > $pad_step_ps / 2.0} { lappend early $net_name }
+  }
+  puts [format "cts: own port round %d, %d registers, mean %.1f ps, %d leaves ahead" \
+    $round [llength $all] $own_mean [llength $early]]
+  if {![llength $early]} break
+  foreach net_name $early {
+    set driver [get_pins -quiet -of_objects [dict get $nets $net_name] -filter "direction==output"]
+    if {[llength $driver] != 1} { error "cts: leaf $net_name has no single driver" }
+    set input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    if {[llength $input] != 1} { error "cts: leaf $net_name is not driven by a buffer" }
+    pad_ahead $input
+    incr own_pads
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $own_pads pad buffers ahead of leaves of the top's port registers"
 
 # ----------------------------------------------------------------------------
 # Top against partitions

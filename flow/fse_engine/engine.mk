@@ -6,8 +6,8 @@ ENGINE_FLOW     := flow/fse_engine
 ENGINE_BUILD    ?= build/fse_engine
 ENGINE_SDC      := constraints/fse_engine.sdc
 ENGINE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-ENGINE_CPUS     ?= 8-11
-ENGINE_THREADS  ?= 4
+ENGINE_CPUS     ?= 7-14
+ENGINE_THREADS  ?= 8
 
 ENGINE_RTL ?= rtl/lib/fse_pkg.sv \
               $(filter-out rtl/lib/fse_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \

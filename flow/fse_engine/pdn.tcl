@@ -55,7 +55,10 @@ define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+# M5 every 2.7 um: at 5.4 um the rails between the straps dropped 6.5% of
+# VDD in the sequencer's cells of the top's region (run E09, placement,
+# with every top strap as a source)
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 0.3 -extend_to_boundary
 
 set m6_width   0.544
 set m6_spacing 0.544

@@ -13,7 +13,7 @@ engine_read_checkpoint grouted.odb 0
 set drc_file $build/reports/route_drc.rpt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $drc_file \
-  -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
+  -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -or_seed 1 -verbose 1
 
 set handle [open $drc_file]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]

@@ -91,7 +91,7 @@ proc engine_clock_root {iterm} {
 # Stitching
 # ----------------------------------------------------------------------------
 # Core flops are ordered along a serpentine of 6 um columns from east to west
-# and cut into equal segments. Chains 0 and 1 take the two segments nearest
+# and cut into equal segments. Chains 0 and 1 share the two segments nearest
 # u_subtable3, whose scan outputs feed them. The APB flops form chain 7.
 proc engine_serpentine {flops} {
   set keyed {}
@@ -164,6 +164,19 @@ proc engine_scan_stitch {report} {
     set last  [expr {($chain + 1) * $count / $core_chains - 1}]
     dict set chains $chain [lrange $ordered $first $last]
   }
+  # Both chains that u_subtable3 feeds start beside it: the two east-most
+  # segments are dealt out flop by flop, so that each chain runs the whole
+  # way west along them. Cut one after the other, chain 1 began about 700 um
+  # from its source and missed setup by 72 ps with scan_en free (run E09).
+  set pair [concat [dict get $chains 0] [dict get $chains 1]]
+  set even {}
+  set odd  {}
+  foreach {a b} $pair {
+    lappend even $a
+    if {$b ne ""} { lappend odd $b }
+  }
+  dict set chains 0 $even
+  dict set chains 1 $odd
   dict set chains $apb_chain [engine_serpentine $apb_flops]
 
   set east_part [$block findInst u_subtable3]

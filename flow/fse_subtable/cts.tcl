@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 
 # Leaf nets of the ungated tree: buffer outputs that reach register clock
 # pins without passing a clock gate
@@ -181,23 +181,22 @@ for {set round 0} {$round < [dict get $gate_delay rounds]} {incr round} {
 puts "cts: $inserted buffers ahead of [llength $gates] clock gates"
 
 # ----------------------------------------------------------------------------
-# Input register leaves
+# Port register leaves
 # ----------------------------------------------------------------------------
-# The request budgets count from the mean arrival of all registers, so an
-# input register on an early leaf loses that lead from its setup time. A leaf
-# that clocks input registers more than half a buffer ahead of the mean gets
-# a buffer in front of its leaf buffer, one a round.
-proc input_leaf_leads {} {
-  global slow_corner
+# The port budgets count from the mean arrival of the port registers, and
+# sign-off holds each of them within 5% of the period of that mean. A leaf
+# whose port registers lead the mean by more than half a buffer gets a
+# buffer in front of its leaf buffer, one a round.
+proc port_leaf_leads {} {
+  global slow_corner port_registers
   set all {}
   set leaves {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $port_registers [string map {\\ {}} [$inst getName]]]} continue
     set time [expr {[dict get $corners $slow_corner] * 1e12}]
     lappend all $time
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[string match in_* [$inst getName]]} {
-      dict lappend leaves [[$inst findITerm CLK] getNet] $time
-    }
+    dict lappend leaves [[$inst findITerm CLK] getNet] $time
   }
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
   return [dict map {net values} $leaves { expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]} }]
@@ -206,9 +205,9 @@ proc input_leaf_leads {} {
 set leaf_buffers 0
 for {set round 0} {$round < [dict get $gate_delay rounds]} {incr round} {
   set early {}
-  dict for {net lead} [input_leaf_leads] {
+  dict for {net lead} [port_leaf_leads] {
     if {$lead <= $delay_step / 2.0} continue
-    puts [format "cts: round %d, %s %.1f ps ahead of the mean" $round [$net getName] $lead]
+    puts [format "cts: round %d, %s %.1f ps ahead of the port mean" $round [$net getName] $lead]
     lappend early $net
   }
   if {![llength $early]} break
@@ -219,13 +218,13 @@ for {set round 0} {$round < [dict get $gate_delay rounds]} {incr round} {
     lassign [$input getAvgXY] found x y
     insert_buffer -buffer_cell $delay_master -load_pins [get_pins [[$driver getInst] getName]/A] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
-      -buffer_name "clkbuf_input_$leaf_buffers"
+      -buffer_name "clkbuf_port_$leaf_buffers"
     [$input getNet] setSigType CLOCK
     incr leaf_buffers
   }
   estimate_parasitics -placement
 }
-puts "cts: $leaf_buffers buffers ahead of input register leaves"
+puts "cts: $leaf_buffers buffers ahead of port register leaves"
 detailed_placement
 
 # ----------------------------------------------------------------------------

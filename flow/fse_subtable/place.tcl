@@ -17,6 +17,47 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 # A buffer at every port, which also splits each feed-through from the input
 # register's load
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+
+# buffer_ports leaves a net that joins an input port straight to an output
+# port. Each such feed-through gets a buffer beside each of its two pins, so
+# that both ports meet a buffer and the wire across the block is driven.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc pin_point {bterm} {
+  global dbu die_width core_margin
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x [expr {min(max($x, $core_margin + 1.0), $die_width - $core_margin - 1.0)}]
+  return [list $x $y]
+}
+proc port_net {bterm} {
+  return [get_nets [list [[$bterm getNet] getName]]]
+}
+set feeds 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set outputs {}
+  foreach other [$net getBTerms] {
+    if {[$other getIoType] eq "OUTPUT"} { lappend outputs $other }
+  }
+  if {![llength $outputs]} continue
+  if {[llength $outputs] > 1 || [llength [$net getITerms]]} {
+    error "place: feed-through [$net getName] has [llength $outputs] outputs and logic loads"
+  }
+  set output [lindex $outputs 0]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [port_net $bterm] \
+    -location [pin_point $bterm] -buffer_name "feed_in_$feeds"
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [port_net $output] \
+    -location [pin_point $output] -buffer_name "feed_out_$feeds"
+  if {[llength [[$bterm getNet] getBTerms]] != 1 || [llength [[$output getNet] getBTerms]] != 1} {
+    error "place: feed-through at [$bterm getName] still joins its ports"
+  }
+  incr feeds
+}
+puts "place: $feeds feed-throughs buffered at both ports"
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -70,7 +70,7 @@ if {!$resume} {
 # Detailed route
 # ----------------------------------------------------------------------------
 # ROUTE_END_ITER caps the router's passes, for a database on time
-set passes {}
+set passes [list -droute_end_iter $route_end_iteration]
 if {[info exists ::env(ROUTE_END_ITER)]} { set passes [list -droute_end_iter $::env(ROUTE_END_ITER)] }
 detailed_route -output_drc [file join $out route_drc.rpt] -drc_report_iter_step 1 -or_seed 1 -verbose 1 {*}$passes
 

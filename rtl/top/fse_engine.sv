@@ -54,8 +54,8 @@ module fse_engine
   // --------------------------------------------------------------------------
   logic core_rst_n;
   logic apb_rst_n;
-  logic part_rst_n_stage1;
-  logic part_rst_n;
+  logic                 part_rst_n_stage1;
+  logic [SUBTABLES-1:0] part_rst_n;
 
   fse_reset_sync u_core_reset (
     .clk        (clk),
@@ -71,10 +71,19 @@ module fse_engine
     .rst_n_sync (apb_rst_n)
   );
 
-  // Two stations to the partitions, equal for all four
+  // Two stations to the partitions, equal for all four. The second is one
+  // register a partition, kept apart in synthesis, so that each can stand
+  // near its partition: one register for all four missed setup by 139 ps
+  // at the far partition (run E09).
   always_ff @(posedge clk) begin
     part_rst_n_stage1 <= core_rst_n;
-    part_rst_n        <= part_rst_n_stage1;
+  end
+
+  for (genvar part = 0; part < SUBTABLES; part++) begin : g_part_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      part_rst_n[part] <= part_rst_n_stage1;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -375,7 +384,7 @@ module fse_engine
 
   fse_subtable u_subtable0 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[0]),
     .scan_en        (scan_en),
     .scan_in        (part_scan[0]),
     .scan_out       (part_scan[1]),
@@ -399,7 +408,7 @@ module fse_engine
 
   fse_subtable u_subtable1 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[1]),
     .scan_en        (scan_en),
     .scan_in        (part_scan[1]),
     .scan_out       (part_scan[2]),
@@ -423,7 +432,7 @@ module fse_engine
 
   fse_subtable u_subtable2 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[2]),
     .scan_en        (scan_en),
     .scan_in        (part_scan[2]),
     .scan_out       (part_scan[3]),
@@ -447,7 +456,7 @@ module fse_engine
 
   fse_subtable u_subtable3 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[3]),
     .scan_en        (scan_en),
     .scan_in        (part_scan[3]),
     .scan_out       (part_scan[4]),
