@@ -23,9 +23,10 @@ OUTLINE_FROZEN ?= 0
         check-vt-subtable check-vt-engine check-vt-selftest \
         check-reset-subtable check-reset-engine check-reset-selftest \
         check-scan-subtable check-scan-engine check-scan-selftest \
-        check-floorplan-engine-selftest check-reset-engine-selftest
+        check-floorplan-engine-selftest check-reset-engine-selftest ir-sum ir-sum-selftest
 
-checks-selftest: check-floorplan-selftest check-vt-selftest check-reset-selftest check-scan-selftest
+checks-selftest: check-floorplan-selftest check-vt-selftest check-reset-selftest check-scan-selftest \
+                 ir-sum-selftest
 
 checks-ci: check-floorplan-subtable check-vt-subtable check-reset-subtable check-scan-subtable \
            checks-selftest
@@ -130,3 +131,17 @@ check-scan-selftest: $(SUB_CHECK_DB) $(CHECK_CELLS)
 	@$(EXPECT_FAIL) scan_gate_open $(CHECK_DIR)/selftest/scan_gate_open.log '^FAIL chain [01] +[0-9]+ of [0-9]+ bits wrong' -- \
 	  $(CHECK_PYTHON) scripts/scan_flush.py --design fse_subtable --db $(CHECK_DIR)/selftest/scan_gate_open.odb \
 	  --cells $(CHECK_CELLS) --macro $(CHECK_SRAM) --work $(CHECK_DIR)/selftest/scan_gate_open
+
+# ============================================================================
+# Static drop of both levels together
+# ============================================================================
+# The sum of the two sign-off runs' drops, net by net, against 3%
+IR_SUM_REPORTS := build/signoff/fse_subtable/report.json build/signoff/fse_engine/report.json
+
+ir-sum:
+	python3 scripts/ir_sum.py $(IR_SUM_REPORTS)
+
+# Each level within its share and the sum over 3% fails
+ir-sum-selftest:
+	@$(EXPECT_FAIL) ir_sum $(CHECK_DIR)/selftest/ir_sum.log '^VDD .* 3\.050% .*FAIL' '^ir_sum: FAIL' -- \
+	  python3 scripts/ir_sum.py tests/cases/ir_sum/partition.json tests/cases/ir_sum/top_over.json

@@ -110,10 +110,11 @@ SIGNOFF_LEVEL_TARGETS := subtable-final subtable-abstract engine-final
 
 signoff:
 	$(MAKE) $(SIGNOFF_LEVEL_TARGETS)
-	signoff run signoff/fse_subtable.toml
-	signoff run signoff/fse_engine.toml
 	@failed=""; \
+	signoff run signoff/fse_subtable.toml || failed="$$failed fse_subtable"; \
+	signoff run signoff/fse_engine.toml   || failed="$$failed fse_engine"; \
 	$(MAKE) checks            || failed="$$failed checks"; \
+	$(MAKE) ir-sum            || failed="$$failed ir-sum"; \
 	$(MAKE) flat-timing       || failed="$$failed flat-timing"; \
 	$(MAKE) clock-tree        || failed="$$failed clock-tree"; \
 	$(MAKE) flat-selftest     || failed="$$failed flat-selftest"; \

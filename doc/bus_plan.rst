@@ -31,8 +31,9 @@ result lanes       4 x 31  each partition's result register,         M4 and M6  
                            to the top's capture register
 core clock         1       ``clk`` pin, trunk along the south        M5 and M6      n/a       channel
                            channel, one tap per partition clock pin
-partition reset    1       two registers in the top, then the        M2 to M4       2         channel
-                           south channel to each partition's pin
+partition reset    4 x 1   two registers in the top, the second      M2 to M4       2         channel
+                           one for each partition, then the south
+                           channel to each partition's pin
 scan enable        1       ``scan_en`` pin, south channel            M2 to M4       0         channel
 scan chains 0, 1   2       ``scan_in`` pins through the four         M2 to M4       0         channel
                            partitions west to east, then the top's

@@ -34,6 +34,9 @@ S05b   fse_subtable  place       -0.8      -0.8        2.1       n/a       n/a  
 S05c   fse_subtable  cts         -21.1     -23.7       1.2       n/a       n/a    1,459.7     10,174   54.5%   ``fse_subtable_05_detail_route.rst``
 S05d   fse_subtable  groute      -37.8     -613.4      10.1      5         n/a    1,494.9     10,445   54.7%   ``fse_subtable_05_detail_route.rst``
 S05e   fse_subtable  final       -30.1     -60.5       5.3       5         171    1,494.9     10,445   54.7%   ``fse_subtable_05_detail_route.rst``
+S06a   fse_subtable  place       -0.1      -0.1        2.0       n/a       n/a    n/a         9,367    54.0%   ``fse_subtable_06_signoff.rst``
+S06b   fse_subtable  cts         -1.4      -3.5        9.4       n/a       n/a    n/a         10,278   54.5%   ``fse_subtable_06_signoff.rst``
+S06c   fse_subtable  final       -71.3     -1,779.1    7.5       4         22     1,528.1     10,726   54.8%   ``fse_subtable_06_signoff.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -47,6 +50,10 @@ E07    fse_engine    cts         -7.4      -17.1       -4.6      n/a       n/a  
 E08a   fse_engine    groute      -49.2     -4,389.7    -7.4      0         n/a    6,282.4     40,250   39.7%   ``fse_engine_08_route.rst``
 E08b   fse_engine    groute      -14.4     -321.7      -7.4      0         n/a    6,298.0     40,392   39.8%   ``fse_engine_08_route.rst``
 E08c   fse_engine    droute      n/a       n/a         n/a       0         15280  6,298.0     40,392   39.8%   ``fse_engine_08_route.rst``
+E09a   fse_engine    place       -72.4     -72.4       0.2       n/a       n/a    5,785.9     36,545   37.2%   ``fse_engine_09_views.rst``
+E09b   fse_engine    cts         -139.0    n/a         4.4       n/a       n/a    6,309.0     40,369   n/a     ``fse_engine_09_views.rst``
+E09c   fse_engine    groute      -314.1    -25,790.8   -1.3      0         n/a    6,324.2     40,512   40.7%   ``fse_engine_09_views.rst``
+E09d   fse_engine    droute      n/a       n/a         n/a       0         18789  6,324.2     40,512   40.7%   ``fse_engine_09_views.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts

@@ -30,11 +30,13 @@ vars = { SIGNOFF_MODE = "shift" }
 name  = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
 
+# The partition's views as the top's flow used them, copied into the top's
+# build folder when its GDS is streamed
 [[macro]]
 name = "fse_subtable"
-lef  = "build/fse_subtable/fse_subtable.lef"
-gds  = "build/fse_subtable/final.gds"
-lib  = { slow = "build/fse_subtable/fse_subtable_slow.lib", typical = "build/fse_subtable/fse_subtable_typical.lib", fast = "build/fse_subtable/fse_subtable_fast.lib" }
+lef  = "build/fse_engine/part/fse_subtable.lef"
+gds  = "build/fse_engine/part/fse_subtable.gds"
+lib  = { slow = "build/fse_engine/part/fse_subtable_slow.lib", typical = "build/fse_engine/part/fse_subtable_typical.lib", fast = "build/fse_engine/part/fse_subtable_fast.lib" }
 
 # ============================================================================
 # Scan

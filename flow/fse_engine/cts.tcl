@@ -72,12 +72,13 @@ puts "cts: [llength $sram_clocks] SRAM and [llength $part_clocks] partition cloc
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
-# clk and pclk each get an ordinary tree from their port. Levels are
-# balanced across the clock gates: without that, the registers behind a gate
-# came about 110 ps after the ungated ones (run E09), and the hold buffers
-# that this called for at the update port cost its setup paths 200 ps.
+# clk and pclk each get an ordinary tree from their port. The builder's
+# -balance_levels (reported obsolete by this OpenROAD, yet not without
+# effect) deepened the register tree from 5 to 10 levels and put 224 dummy
+# loads on it, and setup inside the sequencer fell to -183 ps (run E10's
+# first tree), so it is not used.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 
 # Leaf nets of the ungated register tree of a net
 proc register_leaves {net} {
@@ -346,9 +347,9 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
 # ----------------------------------------------------------------------------
 # Registers on the top's own ports
 # ----------------------------------------------------------------------------
-# The engine's port budgets count from the mean arrival of the registers on
-# its port paths, and sign-off holds each within 5% of the period of that
-# mean. Ungated leaves came about 100 ps ahead of it (run E09), which cost
+# The engine's port budgets count from the mean arrival of all its
+# registers, and sign-off holds each register on a port path within 5% of
+# the period of that mean. Ungated leaves came about 100 ps ahead of it (run E09), which cost
 # setup at the update port and drew hold buffers onto the same paths. A leaf
 # whose port registers lead the mean by more than half a pad buffer gets a
 # pad buffer ahead of its leaf buffer, one a round.
@@ -361,23 +362,68 @@ proc clk_arrival_ps {pin} {
   return [expr {[dict get $times clk slow] * 1e12}]
 }
 
+# Registers on the paths of the top's own ports: through the combinational
+# cells from each input to the first registers' D pins, and back from each
+# output to the registers that drive it (odb, since the timer's fan-out
+# search took minutes a port)
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+proc is_gate {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]}]
+}
+
 set static_ports {rst_n presetn scan_en test_mode}
 set own_registers {}
-foreach port [all_inputs -no_clocks] {
-  set name [get_full_name $port]
-  if {$name in $static_ports || [string match scan_in* $name]} continue
-  foreach pin [all_fanout -from $port -endpoints_only -flat] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne ""} { dict set own_registers [get_full_name $cell] $cell }
+set seen {}
+set ahead {}
+set behind {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {$name in $static_ports || [regexp {^(scan_|clk$|pclk$)} $name]} continue
+  if {[$bterm getIoType] eq "INPUT"} { lappend ahead $net } else { lappend behind $net }
+}
+while {[llength $ahead]} {
+  set net [lindex $ahead end]
+  set ahead [lrange $ahead 0 end-1]
+  if {[dict exists $seen [$net getId]]} continue
+  dict set seen [$net getId] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { dict set own_registers [$inst getName] $inst }
+    } elseif {[is_gate $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend ahead [$output getNet] }
+      }
+    }
   }
 }
-foreach port [all_outputs] {
-  if {[string match scan_out* [get_full_name $port]]} continue
-  foreach pin [all_fanin -to $port -startpoints_only -flat] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne ""} { dict set own_registers [get_full_name $cell] $cell }
+set seen {}
+while {[llength $behind]} {
+  set net [lindex $behind end]
+  set behind [lrange $behind 0 end-1]
+  if {[dict exists $seen [$net getId]]} continue
+  dict set seen [$net getId] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      dict set own_registers [$inst getName] $inst
+    } elseif {[is_gate $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+          lappend behind [$input getNet]
+        }
+      }
+    }
   }
 }
+puts "cts: [dict size $own_registers] registers on the top's own port paths"
 
 # Leaf nets of those registers by name, with the STA net and each
 # register's arrival
@@ -385,8 +431,8 @@ proc own_leaves {} {
   global own_registers
   set leaves {}
   set nets {}
-  dict for {name cell} $own_registers {
-    set clock_pin [get_pins -quiet $name/CLK]
+  dict for {name inst} $own_registers {
+    set clock_pin [get_pins -quiet [get_full_name [get_cells [$inst getName]]]/CLK]
     if {[llength $clock_pin] != 1} continue
     set time [clk_arrival_ps $clock_pin]
     if {$time eq ""} continue
@@ -397,6 +443,23 @@ proc own_leaves {} {
   return [list $leaves $nets]
 }
 
+# A leaf here is a buffer whose output drives register clock pins only; a
+# register on a buffer further up is left alone, since a pad there would
+# move a whole subtree. The target is the mean arrival over all registers,
+# which the budgets count from (at_mean_arrival).
+proc leaf_driver_input {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} { return "" }
+  set cell [get_cells -of_objects $driver]
+  if {![string match BUF* [get_property $cell ref_name]]} { return "" }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if {![string match SDF* [get_property [get_cells -of_objects $load] ref_name]]} { return "" }
+  }
+  set input [get_pins -quiet -of_objects $cell -filter "direction==input"]
+  if {[llength $input] != 1} { return "" }
+  return $input
+}
+
 set own_pads 0
 for {set round 0} {$round < $pad_rounds} {incr round} {
   lassign [own_leaves] leaves nets
@@ -404,22 +467,23 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
   if {![llength $all]} {
     error "cts: no clk registers on the top's own ports"
   }
-  set own_mean [mean $all]
+  lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+  set own_target [expr {[dict get $clock_means slow] * 1e12}]
   set early {}
   dict for {net_name times} $leaves {
-    if {$own_mean - [mean $times] > $pad_step_ps / 2.0} { lappend early $net_name }
+    if {$own_target - [mean $times] > $pad_step_ps / 2.0} { lappend early $net_name }
   }
-  puts [format "cts: own port round %d, %d registers, mean %.1f ps, %d leaves ahead" \
-    $round [llength $all] $own_mean [llength $early]]
-  if {![llength $early]} break
+  puts [format "cts: own port round %d, %d registers, mean %.1f ps (target %.1f), %.1f to %.1f ps, %d leaves ahead" \
+    $round [llength $all] [mean $all] $own_target [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $early]]
+  set padded 0
   foreach net_name $early {
-    set driver [get_pins -quiet -of_objects [dict get $nets $net_name] -filter "direction==output"]
-    if {[llength $driver] != 1} { error "cts: leaf $net_name has no single driver" }
-    set input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
-    if {[llength $input] != 1} { error "cts: leaf $net_name is not driven by a buffer" }
+    set input [leaf_driver_input [dict get $nets $net_name]]
+    if {$input eq ""} continue
     pad_ahead $input
     incr own_pads
+    incr padded
   }
+  if {!$padded} break
   estimate_parasitics -placement
 }
 puts "cts: $own_pads pad buffers ahead of leaves of the top's port registers"

@@ -21,6 +21,7 @@ ENGINE_PART_LEF      ?= $(firstword $(wildcard $(ENGINE_PART_DIR)/fse_subtable.l
                         $(ENGINE_PART_DIR)/fse_subtable_floorplan.lef)
 ENGINE_PART_LIB_SLOW ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_slow.lib)
 ENGINE_PART_LIB_FAST ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_fast.lib)
+ENGINE_PART_LIB_TYPICAL ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_typical.lib)
 
 ENGINE_ENV := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen \
               PLATFORM_DIR=$(ENGINE_PLATFORM) \
@@ -42,13 +43,14 @@ ENGINE_COMMON := $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/load.tcl $(ENGINE_FL
 # ----------------------------------------------------------------------------
 # Content keys
 # ----------------------------------------------------------------------------
-# A stage's key is the hash of its inputs' contents. The file is rewritten
-# only when the hash changes, so make reruns a stage on a change of content
-# and never on a date alone.
+# A stage's key is the hash of its inputs' contents, without their paths, so
+# that a build folder keeps its keys when moved. The file is rewritten only
+# when the hash changes, so make reruns a stage on a change of content and
+# never on a date alone.
 define engine_key
 $(ENGINE_BUILD)/$(1).key: $(2) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cut -d' ' -f1 > $$@.new
+	@sha256sum $$(filter-out FORCE,$$^) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -121,6 +123,13 @@ $(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/final.odb flow/common/stream.py $(ENG
 	  -rd tech=$(ENGINE_PLATFORM)/KLayout/asap7.lyt -rd out=$@ -rd allow_empty='$(ENGINE_EMPTY)' \
 	  -r flow/common/stream.py > $(ENGINE_BUILD)/logs/stream.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/stream.log; rm -f $@; exit 1; }
 	@tail -1 $(ENGINE_BUILD)/logs/stream.log
+	@# The partition views that this top was built and streamed with, for its sign-off
+	@mkdir -p $(ENGINE_BUILD)/part
+	cp $(ENGINE_PART_LEF) $(ENGINE_BUILD)/part/fse_subtable.lef
+	cp $(ENGINE_PART_LIB_SLOW) $(ENGINE_BUILD)/part/fse_subtable_slow.lib
+	cp $(ENGINE_PART_LIB_TYPICAL) $(ENGINE_BUILD)/part/fse_subtable_typical.lib
+	cp $(ENGINE_PART_LIB_FAST) $(ENGINE_BUILD)/part/fse_subtable_fast.lib
+	cp $(ENGINE_PART_GDS) $(ENGINE_BUILD)/part/fse_subtable.gds
 
 .PHONY: engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-global-route \
         engine-route engine-final ci-engine-early FORCE

@@ -86,6 +86,39 @@ foreach entry $sram_clocks {
   puts "cts: [[$pin getInst] getName] on clkbuf_sram_$index beside [[$best getInst] getName]"
   incr index
 }
+
+# ----------------------------------------------------------------------------
+# Leaf buffers beside their registers
+# ----------------------------------------------------------------------------
+# A leaf of channel registers had its buffer legalized below the SRAM row,
+# 40 um from its sinks, and gave 145 ps of clock slew at TT (run S06). Each
+# leaf buffer whose registers' centre lies farther than this goes there, and
+# the legalizer puts it on the nearest free site.
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output || ![$iterm isInputSignal]} continue
+    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} { set leaf 0; break }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || ![llength $xs]} continue
+  set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$inst getLocation] bx by
+  if {abs($cx - $bx) + abs($cy - $by) > $leaf_move_um * $dbu} {
+    $inst setLocation $cx $cy
+    incr leaf_moves
+  }
+}
+puts "cts: $leaf_moves leaf buffers moved beside their registers"
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -183,19 +216,19 @@ puts "cts: $inserted buffers ahead of [llength $gates] clock gates"
 # ----------------------------------------------------------------------------
 # Port register leaves
 # ----------------------------------------------------------------------------
-# The port budgets count from the mean arrival of the port registers, and
-# sign-off holds each of them within 5% of the period of that mean. A leaf
-# whose port registers lead the mean by more than half a buffer gets a
+# The port budgets count from the mean arrival of all registers, and
+# sign-off holds each port register within 5% of the period of that mean. A
+# leaf whose port registers lead the mean by more than half a buffer gets a
 # buffer in front of its leaf buffer, one a round.
 proc port_leaf_leads {} {
   global slow_corner port_registers
   set all {}
   set leaves {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![dict exists $port_registers [string map {\\ {}} [$inst getName]]]} continue
     set time [expr {[dict get $corners $slow_corner] * 1e12}]
     lappend all $time
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $port_registers [string map {\\ {}} [$inst getName]]]} continue
     dict lappend leaves [[$inst findITerm CLK] getNet] $time
   }
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]

@@ -5,7 +5,7 @@ source $::env(FLOW_COMMON)/load.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_SETTINGS)
 
-load_checkpoint [file join $::env(STAGE_DIR) routed.odb] 1
+load_checkpoint [file join $::env(STAGE_DIR) eco.odb] 1
 set out $::env(STAGE_DIR)
 set design $::env(DESIGN_NAME)
 

@@ -103,6 +103,8 @@ set cts_root_buffer  BUFx12_ASAP7_75t_L
 # Clusters of at most this diameter in um: a leaf across 51 um of a channel
 # gave 110 ps of clock slew at TT (run S05e)
 set cts_cluster_diameter 30
+# A leaf buffer farther than this from its registers' centre is moved there
+set leaf_move_um 10
 set gate_delay       {step 15 rounds 8}
 set route_layers     {M2 M6}
 set clock_layers     {M4 M6}
@@ -111,6 +113,10 @@ set global_route_adjustment {M2 0.3 M3 0.15 M4 0.1 M5 0.05 M6 0.05}
 set congestion_iterations   30
 # Detailed routing passes at most; ROUTE_END_ITER overrides
 set route_end_iteration     30
+
+# Timing ECO on the routed block: setup margin in ps, router passes
+set eco_setup_margin        10
+set eco_route_end_iteration 20
 
 # The global router sees no horizontal track in a gcell that an SRAM's edge
 # cuts inside the middle M6 band, though the pin is reached from the channel.

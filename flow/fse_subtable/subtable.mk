@@ -55,18 +55,20 @@ $(SUB_DIR)/synth.v: $(SUB_DIR)/synth.inputs
 # Physical stages
 # ----------------------------------------------------------------------------
 # Each stage reads the checkpoint before it and writes its own, with a report.
-SUB_STAGES := floorplan pdn place cts route final
+SUB_STAGES := floorplan pdn place cts route eco final
 SUB_FLOORPLAN_IN := $(SUB_DIR)/synth.v
 SUB_PDN_IN       := $(SUB_DIR)/floorplan.odb
 SUB_PLACE_IN     := $(SUB_DIR)/pdn.odb $(SUB_FLOW)/global_place.tcl
 SUB_CTS_IN       := $(SUB_DIR)/placed.odb
 SUB_ROUTE_IN     := $(SUB_DIR)/cts.odb
-SUB_FINAL_IN     := $(SUB_DIR)/routed.odb
+SUB_ECO_IN       := $(SUB_DIR)/routed.odb
+SUB_FINAL_IN     := $(SUB_DIR)/eco.odb
 SUB_OUT_floorplan := floorplan.odb
 SUB_OUT_pdn       := pdn.odb
 SUB_OUT_place     := placed.odb
 SUB_OUT_cts       := cts.odb
 SUB_OUT_route     := routed.odb
+SUB_OUT_eco       := eco.odb
 SUB_OUT_final     := final.odb
 
 # The SRAM has no GDS in the kit and stays an empty cell
@@ -132,7 +134,7 @@ $(SUB_DIR)/fse_subtable.lef: $(SUB_DIR)/abstract.inputs $(SUB_DIR)/final.gds
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: subtable-synth subtable-floorplan subtable-pdn subtable-place subtable-cts \
-        subtable-route subtable-final subtable-abstract subtable-lef ci-subtable
+        subtable-route subtable-eco subtable-final subtable-abstract subtable-lef ci-subtable
 subtable-synth: $(SUB_DIR)/synth.v
 subtable-lef: $(SUB_DIR)/LEF_READY
 subtable-final: $(SUB_DIR)/final.gds
