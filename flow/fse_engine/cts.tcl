@@ -69,14 +69,28 @@ foreach inst [$block getInsts] {
 set part_clocks [lsort -index 0 $part_clocks]
 puts "cts: [llength $sram_clocks] SRAM and [llength $part_clocks] partition clock pins taken off"
 
+# The reset's last station is one register a partition, placed beside the
+# partition's pin. On the register tree those four sinks spread it over the
+# whole strip: 9 to 10 levels, 224 dummy loads and 350 ps more insertion
+# (run E10). They leave the clock net too, and hang on their partition's tap.
+set reset_clocks {}
+foreach inst [$block getInsts] {
+  if {![regexp {^part_rst_n\\?\[([0-9]+)\\?\]_reg$} [$inst getName] -> part]} continue
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] eq "NULL"} { error "[$inst getName] has no clock" }
+  dict set reset_clocks u_subtable$part $pin
+  $pin disconnect
+}
+if {[dict size $reset_clocks] != [llength $part_clocks]} {
+  error "cts: [dict size $reset_clocks] partition reset registers for [llength $part_clocks] partitions"
+}
+
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
-# clk and pclk each get an ordinary tree from their port. The builder's
-# -balance_levels (reported obsolete by this OpenROAD, yet not without
-# effect) deepened the register tree from 5 to 10 levels and put 224 dummy
-# loads on it, and setup inside the sequencer fell to -183 ps (run E10's
-# first tree), so it is not used.
+# clk and pclk each get an ordinary tree from their port. (The builder's
+# -balance_levels is obsolete in this OpenROAD and was dropped: run E10's
+# tree came out the same with and without it.)
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -repair_clock_nets
 
@@ -343,6 +357,31 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
   if {!$padded} break
   estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Partition reset registers
+# ----------------------------------------------------------------------------
+# Each hangs on its partition's tap net behind as many pad buffers as the
+# partition's own latency holds, so that it is clocked with the partition's
+# port registers, which capture it.
+set reset_pads 0
+dict for {part_name pin} $reset_clocks {
+  set tap_net [[[$block findInst ${part_name}_clk_tap] findITerm Y] getNet]
+  $pin connect $tap_net
+  set clock_pin [get_pins [get_full_name [get_cells [[$pin getInst] getName]]]/CLK]
+  for {set pad 0} {$pad < max(1, round($inner_latency / $pad_step_ps))} {incr pad} {
+    pad_ahead $clock_pin
+    incr reset_pads
+  }
+}
+estimate_parasitics -placement
+foreach part_name [dict keys $reset_clocks] {
+  set pin [dict get $reset_clocks $part_name]
+  set clock_pin [get_pins [get_full_name [get_cells [[$pin getInst] getName]]]/CLK]
+  puts [format "cts: %s reset register at %.1f ps, partition registers at %.1f ps" $part_name \
+    [arrival_ps $clock_pin] [expr {[arrival_ps [get_pins $part_name/clk]] + $inner_latency}]]
+}
+puts "cts: $reset_pads pad buffers ahead of the partition reset registers"
 
 # ----------------------------------------------------------------------------
 # Registers on the top's own ports

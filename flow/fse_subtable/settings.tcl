@@ -121,4 +121,6 @@ set eco_route_end_iteration 20
 # The global router sees no horizontal track in a gcell that an SRAM's edge
 # cuts inside the middle M6 band, though the pin is reached from the channel.
 # A few such edges are left to the detailed router, which must end clean.
-set overflow_limit 5
+# Their count follows the placement: 4 in run S06, 6 in the first try of
+# S07, all at SRAM edges at y = 70 to 73 um.
+set overflow_limit 8
