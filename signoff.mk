@@ -20,10 +20,12 @@ ifeq ($(FLAT_SOURCE),estimated)
 flat_inputs = FLAT_ENGINE=$(FLAT_ESTIMATED)/fse_engine.v FLAT_SUBTABLE=$(FLAT_ESTIMATED)/fse_subtable.v \
               FLAT_PARASITICS="estimated from placement ($(FLAT_ENGINE_DB), $(FLAT_SUBTABLE_DB))"
 else
+# The sign-off names its extraction after the process corner, which the
+# loop below sets as $spef
 flat_inputs = FLAT_ENGINE=build/signoff/fse_engine/layout/final.v \
-              FLAT_ENGINE_SPEF=build/signoff/fse_engine/parasitics/$(1).spef \
+              FLAT_ENGINE_SPEF=build/signoff/fse_engine/parasitics/$$spef.spef \
               FLAT_SUBTABLE=build/signoff/fse_subtable/layout/final.v \
-              FLAT_SUBTABLE_SPEF=build/signoff/fse_subtable/parasitics/$(1).spef \
+              FLAT_SUBTABLE_SPEF=build/signoff/fse_subtable/parasitics/$$spef.spef \
               FLAT_PARASITICS="extracted by the sign-off at $(1)"
 endif
 
@@ -51,6 +53,7 @@ define flat_runs
 	@mkdir -p $(FLAT_DIR)
 	@failed=""; \
 	for corner in $(3); do for mode in $(FLAT_MODES); do \
+	  case $$corner in slow) spef=SS;; fast) spef=FF;; *) spef=TT;; esac; \
 	  log=$(FLAT_DIR)/$(2)_$${corner}_$${mode}.log; \
 	  echo "sta $(1) $$corner $$mode"; \
 	  timeout 3600 env $(FLAT_ENV) $(call flat_inputs,$$corner) FLAT_CORNER=$$corner FLAT_MODE=$$mode \

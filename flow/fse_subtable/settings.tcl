@@ -114,9 +114,9 @@ set congestion_iterations   30
 # Detailed routing passes at most; ROUTE_END_ITER overrides
 set route_end_iteration     30
 
-# Timing ECO on the routed block: setup margin in ps, router passes
-set eco_setup_margin        10
-set eco_route_end_iteration 20
+# Threshold-voltage ECO on the routed block: passes, and failing paths a pass
+set eco_passes 10
+set eco_paths  100
 
 # The global router sees no horizontal track in a gcell that an SRAM's edge
 # cuts inside the middle M6 band, though the pin is reached from the channel.
