@@ -116,7 +116,10 @@ signoff:
 	@failed=""; \
 	signoff run signoff/fse_subtable.toml || failed="$$failed fse_subtable"; \
 	signoff run signoff/fse_engine.toml   || failed="$$failed fse_engine"; \
-	$(MAKE) checks            || failed="$$failed checks"; \
+	$(MAKE) checks OUTLINE_FROZEN=1 \
+	  SUB_CHECK_DB=build/fse_subtable/final.odb SUB_CHECK_NETLIST=build/fse_subtable/final.v \
+	  ENGINE_CHECK_DB=build/fse_engine/final.odb ENGINE_CHECK_NETLIST=build/fse_engine/final.v \
+	                          || failed="$$failed checks"; \
 	$(MAKE) ir-sum            || failed="$$failed ir-sum"; \
 	$(MAKE) flat-timing       || failed="$$failed flat-timing"; \
 	$(MAKE) clock-tree        || failed="$$failed clock-tree"; \

@@ -44,10 +44,10 @@ centred in one of its thirds. No shape of the engine lies on M6 inside them.
 ====================
 
 ``clk`` and ``pclk`` are asynchronous. Port budgets are counted from the mean
-clock arrival at the engine's port registers, so the chip's clock tree must
-present the external launch and capture registers at that arrival. The
-insertion delay from ``clk`` to the port registers is given in the README's
-table of results for each corner.
+clock arrival at the engine's registers (those inside the partitions aside),
+so the chip's clock tree must present the external launch and capture
+registers at that arrival. The insertion delay from ``clk`` to that mean is
+given in the README's table of results for each corner.
 
 ``rst_n`` and ``presetn`` may be asserted at any time and are released
 synchronously inside the engine. Each must be held for its minimum length,

@@ -497,7 +497,8 @@ Port group                       Budget     Derivation
 ``rst_n`` input                  400 ps     registered in the top by a station of its own
 ===============================  =========  ===============================================
 
-Port budgets of the engine count from the mean clock arrival at the port
-registers, as the sign-off measures them. The insertion delay from ``clk`` to
-those registers is given in the integration notes, so that the chip's tree
+Port budgets of the engine count from the mean clock arrival at its
+registers, as the sign-off measures them, and each register on a port path
+is clocked within 5% of the period (42 ps) of that mean. The insertion delay
+from ``clk`` to the mean is given with the results, so that the chip's tree
 can balance it.

@@ -366,8 +366,11 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
 # port registers, which capture it.
 set reset_pads 0
 dict for {part_name pin} $reset_clocks {
-  set tap_net [[[$block findInst ${part_name}_clk_tap] findITerm Y] getNet]
-  $pin connect $tap_net
+  $pin connect [[[$block findInst ${part_name}_clk_tap] findITerm Y] getNet]
+}
+# The estimator must see the new loads before a buffer goes in
+estimate_parasitics -placement
+dict for {part_name pin} $reset_clocks {
   set clock_pin [get_pins [get_full_name [get_cells [[$pin getInst] getName]]]/CLK]
   for {set pad 0} {$pad < max(1, round($inner_latency / $pad_step_ps))} {incr pad} {
     pad_ahead $clock_pin

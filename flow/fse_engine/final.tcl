@@ -10,6 +10,55 @@ engine_set_rc
 engine_read_sdc 1
 
 # ----------------------------------------------------------------------------
+# Threshold-voltage ECO
+# ----------------------------------------------------------------------------
+# Every cell on the paths that miss setup at SS, on the routed top's own
+# extraction, goes to its SLVT twin, which shares the layout: no wire
+# changes, and the extraction stays valid. Up to ten passes of 100 paths.
+set eco_passes 10
+set eco_paths  100
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco.spef
+}
+engine_report_metrics $build/reports/eco_before_metrics.txt
+
+proc slvt_twin {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base flavour]} { return "" }
+  if {[regexp {^(TAPCELL|FILLER)} $base]} { return "" }
+  return ${base}_ASAP7_75t_SL
+}
+
+set db [ord::get_db]
+set swaps 0
+for {set pass 0} {$pass < $eco_passes} {incr pass} {
+  set paths [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 \
+               -slack_max 0 -corner slow]
+  if {![llength $paths]} { break }
+  set worst [get_property [lindex $paths 0] slack]
+  set swapped 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "" || $inst eq "NULL"} continue
+      set twin [slvt_twin [[$inst getMaster] getName]]
+      if {$twin eq ""} continue
+      set master [$db findMaster $twin]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts [format "eco: pass %d, %d paths from %.1f ps, %d cells to SLVT" $pass [llength $paths] $worst $swapped]
+  incr swaps $swapped
+  if {!$swapped} { break }
+}
+puts "eco: $swaps cells to SLVT"
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fill only: decap cells added after routing can break spacing to the
