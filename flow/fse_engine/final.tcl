@@ -24,9 +24,11 @@ foreach corner {slow fast} {
 }
 engine_report_metrics $build/reports/eco_before_metrics.txt
 
+# Registers and clock gates keep their flavour: a faster clock-to-output
+# broke hold on scan paths in the partition (run S07)
 proc slvt_twin {master_name} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base flavour]} { return "" }
-  if {[regexp {^(TAPCELL|FILLER)} $base]} { return "" }
+  if {[regexp {^(TAPCELL|FILLER|SDF|DFF|ICG)} $base]} { return "" }
   return ${base}_ASAP7_75t_SL
 }
 

@@ -24,11 +24,12 @@ foreach corner [dict keys $::env(FLOW_CORNERS)] {
 }
 stage_report eco_before
 
-# The SLVT twin of a standard cell, or "" for a macro, a tap or a cell that
-# is SLVT already
+# The SLVT twin of a standard cell, or "" for a macro, a tap, a register or
+# clock gate (a faster clock-to-output broke hold on scan paths, run S07),
+# or a cell that is SLVT already
 proc slvt_twin {master_name} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base flavour]} { return "" }
-  if {[string match TAPCELL* $base] || [string match FILLER* $base]} { return "" }
+  if {[regexp {^(TAPCELL|FILLER|SDF|DFF|ICG)} $base]} { return "" }
   return ${base}_ASAP7_75t_SL
 }
 

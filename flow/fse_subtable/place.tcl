@@ -20,7 +20,9 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 
 # buffer_ports leaves a net that joins an input port straight to an output
 # port. Each such feed-through gets a buffer beside each of its two pins, so
-# that both ports meet a buffer and the wire across the block is driven.
+# that both ports meet a buffer and the wire across the block is driven. The
+# one at the input drives the 160 um across the block: a BUFx4 there left
+# the result feed-throughs 54 ps over their budget (run S07).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 proc pin_point {bterm} {
@@ -48,7 +50,7 @@ foreach bterm [$block getBTerms] {
     error "place: feed-through [$net getName] has [llength $outputs] outputs and logic loads"
   }
   set output [lindex $outputs 0]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [port_net $bterm] \
+  insert_buffer -buffer_cell $feed_driver -net [port_net $bterm] \
     -location [pin_point $bterm] -buffer_name "feed_in_$feeds"
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [port_net $output] \
     -location [pin_point $output] -buffer_name "feed_out_$feeds"

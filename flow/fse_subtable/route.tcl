@@ -54,7 +54,7 @@ if {!$resume} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $route_hold_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file

@@ -97,6 +97,12 @@ set m6_strap_offset  2.0
 # ----------------------------------------------------------------------------
 set place_density    0.60
 set hold_margin      10
+# Hold margin of the repair on global routes: detailed routing took up to
+# 38 ps of hold from scan paths between the gated and free trees (run S07,
+# +10 ps before it, -28.5 ps after)
+set route_hold_margin 40
+# Driver of a feed-through's wire across the block
+set feed_driver      BUFx12f_ASAP7_75t_L
 set setup_margin     0
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer  BUFx12_ASAP7_75t_L
