@@ -5,6 +5,8 @@ source $::env(ENGINE_FLOW)/settings.tcl
 source $::env(ENGINE_FLOW)/load.tcl
 
 set build $::env(ENGINE_BUILD)
+
+if {[info exists ::env(ENGINE_ECO_ONLY)]} {
 engine_read_checkpoint routed.odb
 engine_set_rc
 engine_read_sdc 1
@@ -15,6 +17,10 @@ engine_read_sdc 1
 # Every cell on the paths that miss setup at SS, on the routed top's own
 # extraction, goes to its SLVT twin, which shares the layout: no wire
 # changes, and the extraction stays valid. Up to ten passes of 100 paths.
+# Extraction drops the router's patches from the database, so the search
+# runs in a session of its own (this script with ENGINE_ECO_ONLY set), which
+# writes the list of swaps; this session applies it to the routed database
+# as the router left it.
 set eco_passes 10
 set eco_paths  100
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -33,6 +39,8 @@ proc slvt_twin {master_name} {
 }
 
 set db [ord::get_db]
+set routed_masters {}
+foreach inst [[ord::get_db_block] getInsts] { dict set routed_masters [$inst getName] [[$inst getMaster] getName] }
 set swaps 0
 for {set pass 0} {$pass < $eco_passes} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 \
@@ -59,6 +67,44 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
   if {!$swapped} { break }
 }
 puts "eco: $swaps cells to SLVT"
+engine_report_metrics $build/reports/eco_metrics.txt
+set handle [open $build/eco.swaps w]
+puts $handle "# instance master, from the ECO session of final.tcl on routed.odb"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $routed_masters [$inst getName]] &&
+      [dict get $routed_masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    puts $handle "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $handle
+
+exit
+}
+
+# The ECO's search, in a session of its own
+set ::env(ENGINE_ECO_ONLY) 1
+exec openroad -no_init -no_splash -exit -threads $::env(ENGINE_THREADS) [info script] >& $build/logs/eco.log
+unset ::env(ENGINE_ECO_ONLY)
+
+engine_read_checkpoint routed.odb
+engine_set_rc
+engine_read_sdc 1
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set swaps 0
+set handle [open $build/eco.swaps]
+foreach line [split [read $handle] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  lassign [split [string trim $line] " "] name master_name
+  set inst   [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} { error "final: eco.swaps names $name $master_name, which do not exist" }
+  $inst swapMaster $master
+  incr swaps
+}
+close $handle
+puts "final: $swaps ECO swaps applied"
 
 # ----------------------------------------------------------------------------
 # Fill

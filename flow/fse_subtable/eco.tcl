@@ -4,7 +4,9 @@
 # The cells on each path that misses setup at the slow corner, on extracted
 # parasitics of the routed block, go to the SLVT flavour of the same cell.
 # The kit's three flavours share one layout, so no wire changes and the
-# extraction stays valid. A repair that adds or resizes cells needs the
+# extraction stays valid. Extraction drops the router's patches from the
+# database, so this stage writes only the list of swaps, eco.swaps, and the
+# final stage applies it to the routed database as the router left it. A repair that adds or resizes cells needs the
 # changed nets routed again; on this block the router then stopped on
 # nets whose guides no longer reached their pins, so that is left out.
 source $::env(FLOW_COMMON)/load.tcl
@@ -32,6 +34,9 @@ proc slvt_twin {master_name} {
   if {[regexp {^(TAPCELL|FILLER|SDF|DFF|ICG)} $base]} { return "" }
   return ${base}_ASAP7_75t_SL
 }
+
+set routed_masters {}
+foreach inst [$block getInsts] { dict set routed_masters [$inst getName] [[$inst getMaster] getName] }
 
 set slow_corner [lindex [dict keys $::env(FLOW_CORNERS)] 0]
 set swaps 0
@@ -62,5 +67,13 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
 }
 puts "eco: $swaps cells to SLVT"
 
-write_db [file join $out eco.odb]
+set handle [open [file join $out eco.swaps] w]
+puts $handle "# instance master, from eco.tcl on routed.odb"
+foreach inst [$block getInsts] {
+  if {[dict exists $routed_masters [$inst getName]] &&
+      [dict get $routed_masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    puts $handle "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $handle
 stage_report eco

@@ -62,13 +62,13 @@ SUB_PLACE_IN     := $(SUB_DIR)/pdn.odb $(SUB_FLOW)/global_place.tcl
 SUB_CTS_IN       := $(SUB_DIR)/placed.odb
 SUB_ROUTE_IN     := $(SUB_DIR)/cts.odb
 SUB_ECO_IN       := $(SUB_DIR)/routed.odb
-SUB_FINAL_IN     := $(SUB_DIR)/eco.odb
+SUB_FINAL_IN     := $(SUB_DIR)/routed.odb $(SUB_DIR)/eco.swaps
 SUB_OUT_floorplan := floorplan.odb
 SUB_OUT_pdn       := pdn.odb
 SUB_OUT_place     := placed.odb
 SUB_OUT_cts       := cts.odb
 SUB_OUT_route     := routed.odb
-SUB_OUT_eco       := eco.odb
+SUB_OUT_eco       := eco.swaps
 SUB_OUT_final     := final.odb
 
 # The SRAM has no GDS in the kit and stays an empty cell
