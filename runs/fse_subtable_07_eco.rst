@@ -43,4 +43,46 @@ commit 6433dbd for the stages up to routing and 9c3158c for the ECO.
 3. Results
 ==========
 
-Recorded once the run has ended.
+=====================  =========  ==========  ==========  =========
+Item                   Clock      Detailed    ECO         Final
+                       tree       route
+=====================  =========  ==========  ==========  =========
+Setup WNS (ps)         -0.8       -48.3       -54.5       -54.5
+Setup TNS (ps)         -0.8       -1,580.7    -329.6      -329.6
+Hold WNS (ps)          +10.1      -28.5       -27.6       -27.6
+Standard cells         10,219     10,726      10,726      10,726
+SLVT share             6.2%       9.8%        10.0%       10.0%
+=====================  =========  ==========  ==========  =========
+
+The router ended at 23 markers after 31 passes. The ECO moved 29 cells to
+SLVT; its worst path, the result feed-through ``rsp_in_lanes[15]`` to
+``rsp_out_lanes[46]``, is a BUFx4 driving 41.7 fF across the block (180 ps)
+and did not move. Hold fell from +10 ps before detailed routing to -28.5 ps
+after it, on the scan path ``hit_reg`` to ``pending_word[87]_reg/SI``, whose
+capture sits 68 ps later on the write buffer's gated tree.
+
+``signoff run`` whole gave SIGNOFF FAIL, 20 checks passing. The run is not a
+valid layout: the ECO wrote its database after extraction, which drops the
+router's patches, and sign-off found 6,393 V1 enclosure, 663 M3 and 85 M2
+corner-spacing markers in drc, and about 1,600 corner-spacing markers in
+routing, which run S06 (no ECO) did not have. Its other figures:
+
+=============  ============================================================
+Check          Figure
+=============  ============================================================
+slack          output -54.5 ps (the feed-through above); setup -27.0 ps on
+               ``req_in_flow[10]``; hold -27.6 ps at FF on the scan path above
+clocks         port skew 59.0 ps at SS (``pending_valid_reg`` at 225 ps, mean
+               284 ps); clock-pin slew 100.9 ps at TT (was 144.5), 15 pins
+electrical     slew 379 ps at SS at the feed-through's far buffer
+ir             passes (row to be removed)
+=============  ============================================================
+
+4. Open points
+==============
+
+Taken into run S08: the ECO writes only a list of swaps, which the final
+stage applies to the routed database as the router left it (tried on S06's
+block: 67 swaps, -71.3 to -38.2 ps, timing equal in both sessions);
+registers and clock gates keep their flavour; the feed-through's input
+buffer is a BUFx12f; the repair on global routes takes 40 ps of hold margin.
