@@ -21,34 +21,50 @@ are given below and in `signoff/pending`.
 ## Targets and results
 
 The targets of the specification are listed below against the measured
-results, with the run that gave each. Runs are recorded in `runs/`.
+results, with the run that gave each. Runs are recorded in `runs/`, with the
+commit that made each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | placed -0.8 ps; signed-off layout -30.1 ps setup, +5.3 ps hold | S05b, S05e |
-| Core clock, top | as above | placed +0.3 ps (pclk met); clock tree -7.4 ps; global route -14.4 ps | E06b, E07, E08b |
+| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup -71.3 ps, output -29.5 ps, hold -11.4 ps | S06 |
+| Core clock, top | as above | clock tree -8.5 ps (hold -10.0 ps); global route, repaired, -18.6 ps (hold -4.1 ps) | E10 |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
 | Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable | bench `workload` |
-| Partition utilization | 54% | 54.7% routed, no fill | S05e |
+| Partition utilization | 54% | 54.8% routed, no fill | S06 |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
-| SLVT share | at most 25% at each level | partition 7.1%, top 0.2% | S03b, E06b |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.75% (sign-off); top not measured | S05e |
+| SLVT share | at most 25% at each level | partition 9.3%, top 3.2% after the clock tree | S06, E10 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.44% VDD, 0.43% VSS (sign-off); top: flow estimate 3.98% VDD at placement, sign-off not run | S06, E10 |
+| Port-register skew | 42 ps (5% of the period) of the mean | partition 44.4 ps at SS; top's own port registers 322.5 to 352.7 ps against a mean of 339.8 ps at the tree | S06, E10 |
+| Clock-pin slew | 60 ps at TT | partition 144.5 ps on 43 of 1,498 pins | S06 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off `mutants` |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | sign-off `mutants` |
 
 Die areas: `fse_subtable` 162.00 x 149.04 um (24,144 um2), `fse_engine`
-855.79 x 159.22 um (136,259 um2).
+855.79 x 159.22 um (136,259 um2). The partition's outline was set from its
+measured utilization (54.8% of the core after routing, without fill, run S06,
+against the 54% of the plan) and the strip's aspect (5.38 to 1).
+
+## RTL freeze
+
+The RTL under `rtl/` is frozen at commit 64f507f. Its last change, one reset
+station register for each partition, was called for by the top's run E09
+(one register for all four missed setup by 139 ps at the far partition).
+Any later change to `rtl/` needs a reason from a report, a review or a
+failing test, named in its commit. Mutants that survive the bench, and so
+stand as known weaknesses of the tests: `fse_way.sv:61` (`forward` stuck at
+0), `fse_update_seq.sv:775` to `777` (four mutants of the `same_place`
+decision) and `fse_update_seq.sv:790` (a bit of `HOLD_CYCLES`).
 
 ## Status
 
 | Item | Status |
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
-| RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL not frozen |
-| Partition | routed to GDS with 171 router markers left at the SRAM pin edges; `signoff run` ran whole: SIGNOFF OPEN, with routing, lvs, slack, clocks, electrical, ir and record open |
-| Top | placed, clock tree (south trunk) and global route with no overflow; detailed routing stopped at 15,280 markers; no GDS |
+| RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen |
+| Partition | routed to GDS (run S06); `signoff run` whole: SIGNOFF FAIL only on a stale pending row under `ir`, which now passes; open: routing (22 markers at the SRAM pin edges in the M6 bands), lvs (2 shorts to a supply), slack, clocks, electrical, record. Run S07 is void (its ECO database lost the router's patches); run S08 with the fixes is in the records if it ended |
+| Top | run E10: placement, clock tree and global route done; detailed routing was in progress at this commit; no GDS and no sign-off of the top yet |
 | Flat timing, clock trees across levels | scripts written and shown on estimated parasitics; not run on routed data |
 | Sign-off | not signed off at either level |
 
@@ -70,5 +86,7 @@ installed, with the ASAP7 kit in `$PDK_ROOT` and its platform in `$FLOW_HOME`.
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
 
 The project's own checks cover only what the sign-off does not measure:
-floorplan and scan rules, SLVT share, four-state reset, scan flush, flat
-timing across both levels and clock trees across levels (`scripts/`).
+floorplan and scan rules, utilization, channel widths, SLVT share,
+four-state reset, scan flush, flat timing across both levels, clock trees
+across levels and the sum of both levels' static drop (`scripts/`). Each has
+a self-test on a bad input.
