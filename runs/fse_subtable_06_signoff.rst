@@ -3,9 +3,9 @@
    fse_subtable_06_signoff.rst : feed-throughs, port leaves and a longer route
    --------------------------------------------------------------------------
 
-=================================================
+==================================================
 fse_subtable run 06: feed-throughs and port leaves
-=================================================
+==================================================
 
 1. Cause
 ========
