@@ -121,6 +121,8 @@ signoff:
 	  ENGINE_CHECK_DB=build/fse_engine/final.odb ENGINE_CHECK_NETLIST=build/fse_engine/final.v \
 	                          || failed="$$failed checks"; \
 	$(MAKE) ir-sum            || failed="$$failed ir-sum"; \
+	test -f build/fse_engine/reports/reserved_bands.txt && ! test -s build/fse_engine/reports/reserved_bands.txt \
+	                          || failed="$$failed reserved-bands"; \
 	$(MAKE) flat-timing       || failed="$$failed flat-timing"; \
 	$(MAKE) clock-tree        || failed="$$failed clock-tree"; \
 	$(MAKE) flat-selftest     || failed="$$failed flat-selftest"; \

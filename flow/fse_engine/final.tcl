@@ -92,6 +92,20 @@ engine_read_sdc 1
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
+
+# A net that bears the name of an instance (the trunk's, from the clock tree
+# stage of run E10) is illegal in Verilog, and sign-off could not read the
+# netlist: such nets take a suffix. The tree stage names them apart now.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 set swaps 0
 set handle [open $build/eco.swaps]
 foreach line [split [read $handle] \n] {
@@ -149,22 +163,27 @@ set handle [open $build/final.def]
 set def [read $handle]
 close $handle
 set nets [string range $def [string first "\nNETS " $def] [string first "\nEND NETS" $def]]
-set intruders 0
-foreach {match points} [regexp -all -inline "$reserved_layer\\s+((?:\\(\[^)\]*\\)\\s*)+)" $nets] {
-  foreach {point y} [regexp -all -inline {\(\s*\S+\s+(\S+)} $points] {
-    if {$y eq "*"} continue
-    foreach band $bands {
-      lassign $band y1 y2
-      if {$y > $y1 && $y < $y2} {
-        incr intruders
+set intruders {}
+foreach net_text [split $nets ";"] {
+  if {![regexp {^\s*-\s+(\S+)} $net_text -> net_name]} continue
+  foreach {match points} [regexp -all -inline "$reserved_layer\\s+((?:\\(\[^)\]*\\)\\s*)+)" $net_text] {
+    foreach {point y} [regexp -all -inline {\(\s*\S+\s+(\S+)} $points] {
+      if {$y eq "*"} continue
+      foreach band $bands {
+        lassign $band y1 y2
+        if {$y > $y1 && $y < $y2} {
+          lappend intruders "$net_name [string trim $point]"
+        }
       }
     }
   }
 }
-puts "final: $intruders routed points on $reserved_layer in the reserved bands"
-if {$intruders > 0} {
-  error "final: $intruders routed points on $reserved_layer lie in the reserved bands"
-}
+# The stage goes on, so that the layout can be signed off and looked at;
+# the report is a sign-off input of make signoff, which fails on any line.
+set handle [open $build/reports/reserved_bands.txt w]
+foreach line $intruders { puts $handle $line }
+close $handle
+puts "final: [llength $intruders] routed points on $reserved_layer in the reserved bands, see reports/reserved_bands.txt"
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef

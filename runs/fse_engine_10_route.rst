@@ -1,0 +1,92 @@
+..
+   --------------------------------------------------------------------------
+   fse_engine_10_route.rst : the top routed to GDS
+   --------------------------------------------------------------------------
+
+===================================
+fse_engine run 10: routed to GDS
+===================================
+
+1. Cause
+========
+
+Run 09 placed and routed the top globally on the partition's routed views
+and showed five causes of its misses (its record): chain 1 starting 700 um
+from its source, one reset register for four partitions, ungated port
+registers ahead of the mean, hold buffers on shared update-port nets, and a
+drop of 6.5% in the rails of the top's region.
+
+2. Fix
+======
+
+- RTL: the reset's second station is one register a partition (the last
+  RTL change, then frozen).
+- Scan: chains 0 and 1 share the two east-most segments flop by flop.
+- Grid: M5 straps every 2.7 um in place of 5.4 um.
+- Clock tree: the four reset registers leave the register tree and hang on
+  their partition's tap behind 12 pad buffers each, so that they are
+  clocked with the partition's port registers (867.6 to 876.7 ps against
+  858.9 to 868.2 ps at SS). On the register tree they had spread it over
+  the whole strip: 9 to 10 levels, 224 dummy loads, a mean sink wire of
+  667 um; off it, 5 to 6 levels. Leaves of the top's own port registers that
+  lead the mean of all registers by more than half a pad buffer get pads;
+  ten did, and the port registers came to 322.5 to 352.7 ps against a mean
+  of 339.8 ps before the top was padded to the partitions.
+- Final stage: a threshold-voltage ECO (the search in a session of its own,
+  the swaps applied to the routed database), and the M6 band check writes a
+  report in place of stopping the stage.
+
+The tree builder's ``-balance_levels`` was tried on the first tree of this
+run; this OpenROAD reports it obsolete and the tree came out the same. The
+run used the partition views of run S05e (copied aside; their LEF is the
+one of runs S06 to S08 byte for byte), eight threads on eight cores, with
+``make engine-final ENGINE_PART_DIR=...``, at commits ee26a94 (stages up to
+routing) and this record's commit (final stage).
+
+3. Results
+==========
+
+=====================  =========  =========  ==========  ==========  ==========
+Item                   Placement  Clock      Global      Routed,     Routed,
+                                  tree       route,      extracted   after ECO
+                                             repaired
+=====================  =========  =========  ==========  ==========  ==========
+Setup WNS (ps)         +0.1       -8.5       -18.6       -183.0      -165.2
+Setup TNS (ps)         0.0        -264.9     -687.1      -8,228.7    -6,961.8
+Hold WNS (ps)          +0.2       -10.0      -4.1        -62.8       -62.8
+Standard cells         36,517     40,628     40,777      40,777      40,777
+Cell area (um2)        5,729.1    6,281.9    6,296.8     n/a         n/a
+Utilization, region    36.5%      40.1%      40.2%       40.2%       40.2%
+SLVT share             0.6%       3.2%       4.7%        4.7%        5.0%
+=====================  =========  =========  ==========  ==========  ==========
+
+The drop estimate at placement, with every top strap as a source, was
+3.98% on VDD and 5.86% on VSS (7.87% and 10.0% in run 09). Global routing
+ended with no overflow. Detailed routing took 1 h 58 min on eight threads
+(22,608 markers after the first pass, 978 after the fourth, 46 after the
+twenty-first, the last: M5 and M6 shorts in the west half). The ECO moved
+124 cells to SLVT. The final stage found routed points on M6 inside the
+reserved bands (22 on its first pass; listed in
+``reports/reserved_bands.txt``), against the rule that the top leaves M6 in
+the bands to the chip.
+
+The flow's final report puts the worst path on the request bus, from
+``bus_way[1]_reg`` through the feed-throughs of ``u_subtable0`` to
+``u_subtable2`` (129.7 ps each in the S05e Liberty) into ``u_subtable3``
+(-165.2 ps). In that report the trunk's repeaters load 0.9 fF each, though
+their nets are routed (76 um on M4 between ``clk_trunk_2`` and
+``clk_trunk_3``): the trunk nets bore the names of their own buffers, which
+Verilog forbids, and the first sign-off run could not read the netlist
+(``Cannot add cell \clk_trunk_1``). The final stage now renames such nets
+(this record's commit), and the flow's figure above is held as suspect
+until the sign-off's own extraction times the trunk.
+
+4. Open points
+==============
+
+- The clock tree stage names the trunk nets apart from their buffers
+  (``clk_trunk_net_N``), for the next run from the tree on.
+- Routed timing fell from -18.6 ps on global routes to -183.0 ps on the
+  flow's extraction, with the trunk unannotated there.
+- The M6 points in the bands, the 46 router markers, hold -62.8 ps.
+- The top's ``signoff run`` and flat timing, on this layout.
