@@ -170,7 +170,7 @@ set port_x  [to_um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 
 set trunk_root [place_buffer $trunk_buffer clk_trunk_root $port_x $trunk_y]
 [$trunk_root findITerm A] connect $clock_port_net
-set trunk_net [make_clock_net clk_trunk_0]
+set trunk_net [make_clock_net clk_trunk_net_0]
 [$trunk_root findITerm Y] connect $trunk_net
 
 set trunk_x $port_x
@@ -189,7 +189,7 @@ foreach entry $part_clocks {
     set x [expr {$trunk_x + $count * $step}]
     set repeater [place_buffer $trunk_buffer clk_trunk_$span $x $trunk_y]
     [$repeater findITerm A] connect $trunk_net
-    set trunk_net [make_clock_net clk_trunk_$span]
+    set trunk_net [make_clock_net clk_trunk_net_$span]
     [$repeater findITerm Y] connect $trunk_net
   }
   set trunk_x $pin_x
