@@ -111,3 +111,37 @@ output_ns = [0.0, 5.0]
 what   = "unread_input"
 names  = ["pwdata"]
 reason = "COMMAND uses bit 0 alone; bits 31 to 1 of pwdata are reserved and no register takes them"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+# clk and pclk are asynchronous (specification, section 5). Every crossing
+# is a level through a two-stage synchronizer, or data held stable by the
+# request and acknowledge handshake of the APB interface.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["clearing_reg", "u_apb_regs.ack_reg", "u_apb_regs.req_reg"]
+reason = "levels into fse_sync: READY's clearing state to pclk, the APB request to clk, its acknowledge back to pclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
+reason = "the core reset, asynchronous by the specification, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.stage1_reg", "u_apb_reset.stage2_reg"]
+reason = "the APB reset, asynchronous by the specification, released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.command[*]_reg"]
+reason = "COMMAND is held from the request until its acknowledge; the clk side takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.snapshot[*]_reg"]
+reason = "the snapshot is held from the request's capture until the acknowledge; the pclk side loads it only on the synchronized acknowledge"
+
