@@ -59,11 +59,38 @@ match, and the latency becomes 13 cycles.
 3. Measured
 ===========
 
-Flat timing across both levels with extracted parasitics has not run yet,
-because neither level has a routed layout. The figures of this section will
-come from ``make flat-timing`` on the signed-off netlists and parasitics of
-both levels. An estimate on the placed top and the partition after its clock
-tree, with parasitics estimated from placement and no clock tree in the top,
-gave request setup slack of 656 to 1,419 ps and result setup slack of -3,420
-to -5,051 ps, which shows only the missing top tree and is not a figure of
-the design.
+Flat timing of the top of run E10 with the partition of run S08 (both
+final netlists, each level's sign-off extraction, ``read_spef -path`` for
+each partition copy; the two partition builds share one LEF), by
+``make flat-timing``. Slack in ps, worst over the bus's bits; the slew,
+capacitance and fanout columns count the bus's pins over their limits.
+
+=========  ============  ==========  =========  ==========  =========  =====
+Bus        Position      Setup, SS   Hold, SS   Setup, FF   Hold, FF   Over
+=========  ============  ==========  =========  ==========  =========  =====
+request    u_subtable0   327.1       70.0       531.8       30.7       0
+request    u_subtable1   222.4       192.1      439.5       108.2      0
+request    u_subtable2   77.5        295.1      323.2       168.4      0
+request    u_subtable3   -96.7       404.5      193.4       229.8      0
+result     u_subtable0   341.2       51.2       585.3       15.7       0
+result     u_subtable1   382.3       47.9       528.4       48.7       0
+result     u_subtable2   224.9       131.4      368.2       116.6      0
+result     u_subtable3   147.4       207.8      284.8       188.9      0
+reset      u_subtable0   274.3       199.7      459.1       103.7      0
+reset      u_subtable3   274.6       199.7      459.0       103.9      0
+scan       u_subtable0   -40.8       31.3       173.5       10.5       0
+scan       u_subtable1   176.1       216.2      512.3       90.6       0
+=========  ============  ==========  =========  ==========  =========  =====
+
+In the functional mode the request to the far partition misses by 96.7 ps
+at SS: measured at the partition's ports, the request arrives at
+``u_subtable3`` 742.4 ps after the mean clock, after three feed-throughs,
+where the script's limit for that port is 662 ps. The result
+lane leaves each partition 249 to 253 ps after the mean against 230 ps. The
+scan input to ``u_subtable0`` misses by 40.8 ps in the functional mode,
+where it is not a functional path. In the shift mode the script finds no
+constrained path through the partitions' scan inputs and fails there; that
+is a fault of the script's scan search or of the shift constraints, not yet
+found. The figures are of these runs only: the top was built on the
+partition views of run S05e, whose feed-through arcs (129.7 ps) are faster
+than those of S08.

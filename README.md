@@ -26,25 +26,27 @@ commit that made each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup -71.3 ps, output -29.5 ps, hold -11.4 ps | S06 |
-| Core clock, top | as above | clock tree -8.5 ps (hold -10.0 ps); global route, repaired, -18.6 ps (hold -4.1 ps) | E10 |
+| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup -13.8 ps, output -51.3 ps (result feed-throughs), hold met | S08 |
+| Core clock, top | as above | sign-off setup -46.5 ps, hold -23.0 ps at SS (partition timed by its Liberty) | E10 |
+| Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -96.7 ps at SS, all others met; bus skew 72 to 150 ps | E10 with S08 |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
 | Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable | bench `workload` |
-| Partition utilization | 54% | 54.8% routed, no fill | S06 |
+| Partition utilization | 54% | 55.3% routed, no fill | S08 |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
-| SLVT share | at most 25% at each level | partition 9.3%, top 3.2% after the clock tree | S06, E10 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.44% VDD, 0.43% VSS (sign-off); top: flow estimate 3.98% VDD at placement, sign-off not run | S06, E10 |
-| Port-register skew | 42 ps (5% of the period) of the mean | partition 44.4 ps at SS; top's own port registers 322.5 to 352.7 ps against a mean of 339.8 ps at the tree | S06, E10 |
-| Clock-pin slew | 60 ps at TT | partition 144.5 ps on 43 of 1,498 pins | S06 |
+| SLVT share | at most 25% at each level | partition 8.3%, top 5.0% | S08, E10 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.48% VDD, 0.47% VSS (sign-off); top: see sign-off | S08, E10 |
+| Port-register skew | 42 ps (5% of the period) of the mean | partition 54.5 ps at SS; top's own port registers 322.5 to 352.7 ps against a mean of 339.8 ps at the tree | S08, E10 |
+| Clock-pin slew | 60 ps at TT | partition 126.4 ps on 26 of 1,498 pins | S08 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | sign-off `mutants` |
 
 Die areas: `fse_subtable` 162.00 x 149.04 um (24,144 um2), `fse_engine`
 855.79 x 159.22 um (136,259 um2). The partition's outline was set from its
-measured utilization (54.8% of the core after routing, without fill, run S06,
-against the 54% of the plan) and the strip's aspect (5.38 to 1).
+measured utilization (54.7% to 55.3% of the core after routing, without
+fill, runs S05e to S08, against the 54% of the plan) and the strip's aspect
+(5.38 to 1).
 
 ## RTL freeze
 
@@ -63,9 +65,9 @@ decision) and `fse_update_seq.sv:790` (a bit of `HOLD_CYCLES`).
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen |
-| Partition | routed to GDS (run S06); `signoff run` whole: SIGNOFF FAIL only on a stale pending row under `ir`, which now passes; open: routing (22 markers at the SRAM pin edges in the M6 bands), lvs (2 shorts to a supply), slack, clocks, electrical, record. Run S07 is void (its ECO database lost the router's patches); run S08 with the fixes is in the records if it ended |
-| Top | run E10: placement, clock tree and global route done; detailed routing was in progress at this commit; no GDS and no sign-off of the top yet |
-| Flat timing, clock trees across levels | scripts written and shown on estimated parasitics; not run on routed data |
+| Partition | run S08 routed to GDS, LEF and three Liberty views; `signoff run` whole: SIGNOFF OPEN, 22 checks pass, open: routing (10 markers at the SRAM pin edges in the M6 bands), lvs (1 short to VDD), slack, clocks, electrical, record (`signoff/pending`) |
+| Top | run E10 routed to GDS on the partition views of S05e (same LEF); `signoff run` whole: see `runs/fse_engine_10_route.rst`; 22 routed points on M6 in the reserved bands |
+| Flat timing, clock trees across levels | run on E10 with S08 and the sign-off's extraction: flat timing fails on the request to `u_subtable3` (-96.7 ps) and on the scan input of `u_subtable0` in the functional mode, and finds no constrained scan path in shift; bus skew 72 to 150 ps against 20 ps (`doc/bus_plan.rst`) |
 | Sign-off | not signed off at either level |
 
 The figures above come from the commit that carries this README.
