@@ -81,6 +81,43 @@ Verilog forbids, and the first sign-off run could not read the netlist
 (this record's commit), and the flow's figure above is held as suspect
 until the sign-off's own extraction times the trunk.
 
+Sign-off
+--------
+
+``signoff run signoff/fse_engine.toml``, whole, on this layout, with the
+partition views copied into the top's build folder. The checks that had
+ended when this record was written:
+
+- lock, design, bench, coverage, mutants, sdc, constrained, exceptions:
+  pass.
+- size, structure, antenna, equiv, placement, grid, parasitics, corners,
+  macros, power, clocks: their items pass; each failed only on a pending row
+  written before the layout existed, now removed.
+- crossings: 615 crossings with no entry; listed since (synchronizers,
+  resets, the APB handshake's held data), and passed in a crossings-only
+  run.
+- slack: setup -46.5 ps at SS (``bus_way[1]`` through three feed-throughs
+  into ``u_subtable3``, 77 endpoints); hold -23.0 ps at SS (``u_subtable1``
+  result lane into ``result_lanes[46]``), -8.0 ps at FF; in shift, recovery
+  -5.06 ns from ``rst_n`` to the reset synchronizer and -307 ps from
+  ``presetn`` to ``prdata``.
+- electrical: slew 324.6 ps at SS against 320 ps on 15 pins.
+- gatesim: all 24 runs stop on the partition write buffer's assertion
+  ``a_single_pending``, which fires from the random start.
+- lvs: 222 shorts (router markers and the M6 band intrusions); 1,804 n-wells
+  reach no tap at x = 790 to 830 um.
+- rtl: 92 of 6,474 registers' next states differ from the RTL
+  (``u_update_seq.place[1][*]``), 64 registers with no partner.
+
+The sign-off's setup figure (-46.5 ps) is far from the flow's (-165.2 ps),
+which supports the reading above that the flow's report left the trunk
+unannotated. Flat timing and the clock trees across levels, on this layout
+with run S08's partition, are in the bus plan: the request into
+``u_subtable3`` misses by 96.7 ps, and the partitions' registers are clocked
+60 to 130 ps ahead of the top's (bus skew 72 to 150 ps against 20 ps): the
+trunk balanced at the tree stage on estimated wires and came out early once
+routed.
+
 4. Open points
 ==============
 

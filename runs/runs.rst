@@ -57,6 +57,10 @@ E09a   fse_engine    place       -72.4     -72.4       0.2       n/a       n/a  
 E09b   fse_engine    cts         -139.0    n/a         4.4       n/a       n/a    6,309.0     40,369   n/a     ``fse_engine_09_views.rst``
 E09c   fse_engine    groute      -314.1    -25,790.8   -1.3      0         n/a    6,324.2     40,512   40.7%   ``fse_engine_09_views.rst``
 E09d   fse_engine    droute      n/a       n/a         n/a       0         18789  6,324.2     40,512   40.7%   ``fse_engine_09_views.rst``
+E10a   fse_engine    place       0.1       0.0         0.2       n/a       n/a    5,729.1     36,517   36.5%   ``fse_engine_10_route.rst``
+E10b   fse_engine    cts         -8.5      -264.9      -10.0     n/a       n/a    6,281.9     40,628   40.1%   ``fse_engine_10_route.rst``
+E10c   fse_engine    groute      -18.6     -687.1      -4.1      0         n/a    6,296.8     40,777   40.2%   ``fse_engine_10_route.rst``
+E10d   fse_engine    final       -46.5     n/a         -23.0     0         46     6,296.8     40,777   40.2%   ``fse_engine_10_route.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -66,7 +70,8 @@ of ``pclk`` (the combinational APB read path, since registered), while ``clk``
 closed at +1.7 ps. The top's utilization up to E05 is over the whole core
 with the partitions as macros, and from E06 on that of its own region (about
 84.5% over the whole core). E08c's DRC count is the router's, when it was
-stopped 30% into its second pass.
+stopped 30% into its second pass. E10d's WNS and hold are the sign-off's
+(SS), its DRC count the router's last.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
