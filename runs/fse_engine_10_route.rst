@@ -85,8 +85,9 @@ Sign-off
 --------
 
 ``signoff run signoff/fse_engine.toml``, whole, on this layout, with the
-partition views copied into the top's build folder. The checks that had
-ended when this record was written:
+partition views copied into the top's build folder, ended in 31 minutes
+with SIGNOFF FAIL: 9 checks passed, and every failure was a pending row
+written before the layout existed under a check whose items pass. By check:
 
 - lock, design, bench, coverage, mutants, sdc, constrained, exceptions:
   pass.
@@ -106,6 +107,11 @@ ended when this record was written:
   ``a_single_pending``, which fires from the random start.
 - lvs: 222 shorts (router markers and the M6 band intrusions); 1,804 n-wells
   reach no tap at x = 790 to 830 um.
+- ir: 1.94% on VDD and 2.20% on VSS against 2.5%; with the partition's
+  0.48% and 0.47% (run S08), 2.42% and 2.67% against 3% (``make ir-sum``).
+- drc: 30 markers in 4 rules (M4 and M5 bends, M4 and M5 spacing).
+- levels: the top was streamed with run S05e's partition GDS, which no whole
+  partition run judged.
 - rtl: 92 of 6,474 registers' next states differ from the RTL
   (``u_update_seq.place[1][*]``), 64 registers with no partner.
 

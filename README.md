@@ -35,7 +35,7 @@ commit that made each.
 | Partition utilization | 54% | 55.3% routed, no fill | S08 |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
 | SLVT share | at most 25% at each level | partition 8.3%, top 5.0% | S08, E10 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.48% VDD, 0.47% VSS; top within its 2.5% (sign-off `ir` passes); sum not yet computed by `make ir-sum` | S08, E10 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.48% VDD, 0.47% VSS; top 1.94% VDD, 2.20% VSS; sum 2.42% and 2.67% (`make ir-sum`) | S08, E10 |
 | Port-register skew | 42 ps (5% of the period) of the mean | partition 54.5 ps at SS; top's own port registers 322.5 to 352.7 ps against a mean of 339.8 ps at the tree | S08, E10 |
 | Clock-pin slew | 60 ps at TT | partition 126.4 ps on 26 of 1,498 pins | S08 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
@@ -66,7 +66,7 @@ decision) and `fse_update_seq.sv:790` (a bit of `HOLD_CYCLES`).
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen |
 | Partition | run S08 routed to GDS, LEF and three Liberty views; `signoff run` whole: SIGNOFF OPEN, 22 checks pass, open: routing (10 markers at the SRAM pin edges in the M6 bands), lvs (1 short to VDD), slack, clocks, electrical, record (`signoff/pending`) |
-| Top | run E10 routed to GDS on the partition views of S05e (same LEF); `signoff run` whole started on it: ir, clocks, crossings (once listed), equiv, size, structure, grid, macros, power and 15 more pass their items; open with figures: routing (46 markers, 16 shorts), lvs (222 shorts, 1,804 untapped n-wells at the east end), slack (setup -46.5 ps, hold -23.0 ps at SS; reset recovery in shift), electrical, gatesim, rtl (92 registers of the sequencer's `place` matrix), levels, record; drc had not ended when this commit was made; 22 routed points on M6 in the reserved bands |
+| Top | run E10 routed to GDS on the partition views of S05e (same LEF); `signoff run` whole: ir, clocks, crossings (once listed), equiv, size, structure, grid, macros, power and 15 more pass their items; open with figures: routing (46 markers, 16 shorts), lvs (222 shorts, 1,804 untapped n-wells at the east end), slack (setup -46.5 ps, hold -23.0 ps at SS; reset recovery in shift), electrical, gatesim, rtl (92 registers of the sequencer's `place` matrix), drc (30 markers in 4 rules), levels, record: SIGNOFF FAIL, the failures being pending rows written before the layout existed; 22 routed points on M6 in the reserved bands |
 | Flat timing, clock trees across levels | run on E10 with S08 and the sign-off's extraction: flat timing fails on the request to `u_subtable3` (-96.7 ps) and on the scan input of `u_subtable0` in the functional mode, and finds no constrained scan path in shift; bus skew 72 to 150 ps against 20 ps (`doc/bus_plan.rst`) |
 | Sign-off | not signed off at either level |
 
