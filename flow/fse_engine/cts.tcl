@@ -227,10 +227,23 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Latency inside the partition: its Liberty's clock tree path once the
-# partition's flow has written it, the assumed figure before that
+# Latency inside the partition: the mean over its registers that its
+# abstract writes, else its Liberty's clock tree path, else the assumed
+# figure. The Liberty's path is the latest register's: a trunk balanced on
+# it left the partitions' registers 30 to 56 ps ahead of the top's at the
+# fast corner in flat timing (run E10 with S08).
 proc part_latency {} {
   global part_latency_ps
+  set clock_file [engine_env ENGINE_PART_CLOCK_SLOW]
+  if {$clock_file ne ""} {
+    set handle [open $clock_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^mean_latency_ps\s+([0-9.]+)$} $text -> value]} {
+      error "cts: no mean_latency_ps in $clock_file"
+    }
+    return $value
+  }
   set lib [engine_env ENGINE_PART_LIB_SLOW]
   if {$lib eq ""} {
     return $part_latency_ps

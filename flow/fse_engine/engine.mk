@@ -22,6 +22,8 @@ ENGINE_PART_LEF      ?= $(firstword $(wildcard $(ENGINE_PART_DIR)/fse_subtable.l
 ENGINE_PART_LIB_SLOW ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_slow.lib)
 ENGINE_PART_LIB_FAST ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_fast.lib)
 ENGINE_PART_LIB_TYPICAL ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_typical.lib)
+# Mean clock latency of the partition's registers, which the trunk balances on
+ENGINE_PART_CLOCK_SLOW ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_slow.clock)
 
 ENGINE_ENV := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen \
               PLATFORM_DIR=$(ENGINE_PLATFORM) \
@@ -32,7 +34,8 @@ ENGINE_ENV := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen \
               ENGINE_RTL="$(ENGINE_RTL)" \
               ENGINE_PART_LEF=$(ENGINE_PART_LEF) \
               ENGINE_PART_LIB_SLOW=$(ENGINE_PART_LIB_SLOW) \
-              ENGINE_PART_LIB_FAST=$(ENGINE_PART_LIB_FAST)
+              ENGINE_PART_LIB_FAST=$(ENGINE_PART_LIB_FAST) \
+              ENGINE_PART_CLOCK_SLOW=$(ENGINE_PART_CLOCK_SLOW)
 
 ENGINE_PIN      := taskset -c $(ENGINE_CPUS)
 ENGINE_YOSYS    := $(ENGINE_PIN) yosys -q
@@ -62,7 +65,7 @@ $(eval $(call engine_key,pdn,$(ENGINE_BUILD)/floorplan.key $(ENGINE_FLOW)/pdn.tc
 $(eval $(call engine_key,place,$(ENGINE_BUILD)/pdn.key $(ENGINE_FLOW)/place.tcl \
   $(ENGINE_FLOW)/scan.tcl $(ENGINE_SDC) $(ENGINE_COMMON)))
 $(eval $(call engine_key,cts,$(ENGINE_BUILD)/place.key $(ENGINE_FLOW)/cts.tcl \
-  $(ENGINE_SDC) $(ENGINE_COMMON)))
+  $(ENGINE_SDC) $(ENGINE_COMMON) $(ENGINE_PART_CLOCK_SLOW)))
 $(eval $(call engine_key,global_route,$(ENGINE_BUILD)/cts.key $(ENGINE_FLOW)/global_route.tcl \
   $(ENGINE_SDC) $(ENGINE_COMMON)))
 $(eval $(call engine_key,route,$(ENGINE_BUILD)/global_route.key $(ENGINE_FLOW)/route.tcl \

@@ -64,8 +64,8 @@ proc engine_set_rc {} {
 
 # Lookup pins on the west edge below the SRAM row, all others on the south
 # edge of the top's region, none east or north. Placement repeats this once
-# the cells have a place.
-proc engine_place_pins {} {
+# the cells have a place, with the power grid built.
+proc engine_place_pins {{grid_built 1}} {
   global part_master sram_master
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -90,12 +90,32 @@ proc engine_place_pins {} {
       lappend south_pins $port
     }
   }
+  # The M5 straps reach the south edge, and the pin placer does not see
+  # them: 20 south pins stood beside a strap, each a spacing marker in run
+  # E10. Each strap, with a track on either side, is left out.
+  set strap_excludes {}
+  set margin 0.15
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box yMin] > 0} continue
+        set x1 [expr {[$box xMin] / double($dbu) - $margin}]
+        set x2 [expr {[$box xMax] / double($dbu) + $margin}]
+        if {$x2 < 1.0 || $x1 > $south_east} continue
+        lappend strap_excludes -exclude [format "bottom:%.3f-%.3f" [expr {max($x1, 0.0)}] $x2]
+      }
+    }
+  }
+  if {$grid_built && ![llength $strap_excludes]} { error "engine_place_pins: no M5 strap reaches the south edge" }
+  puts "engine_place_pins: [expr {[llength $strap_excludes] / 2}] M5 straps left out of the south edge"
+
   set_io_pin_constraint -pin_names $west_pins  -region left:2-$west_top
   set_io_pin_constraint -pin_names $south_pins -region bottom:1-$south_east
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
     -exclude top:* -exclude right:* \
     -exclude left:$west_top-$die_height \
-    -exclude bottom:$south_east-$die_width
+    -exclude bottom:$south_east-$die_width {*}$strap_excludes
 }
 
 # Cell count, SLVT share, utilization of the top's region and slack

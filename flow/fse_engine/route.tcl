@@ -15,10 +15,41 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $drc_file \
   -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -or_seed 1 -verbose 1
 
-set handle [open $drc_file]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+proc route_markers {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS} && $name ni $nets} { lappend nets $name }
+  }
+  return [list [regexp -all -line {^\s*violation type:} $text] $nets]
+}
+lassign [route_markers $drc_file] violations marker_nets
 puts "route: $violations violations after detailed routing"
+
+# The router's last markers (46 in run E10: M6 in the reserved bands, M5
+# beside the straps at the south edge, M3 spacing) are left to rounds in
+# which their signal nets lose their wires and are routed again from their
+# guides, with the rest of the layout in place.
+set block [ord::get_db_block]
+for {set round 0} {$round < $marker_reroute_rounds && $violations > 0} {incr round} {
+  set destroyed 0
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "route: marker net $name is not in the block" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "route: reroute round $round, $destroyed nets of $violations markers"
+  detailed_route -output_drc $drc_file -droute_end_iter $route_end_iteration \
+    -drc_report_iter_step 1 -or_seed [expr {$round + 2}] -verbose 1
+  lassign [route_markers $drc_file] violations marker_nets
+  puts "route: $violations violations after reroute round $round"
+}
 
 global_connect
 write_db $build/routed.odb

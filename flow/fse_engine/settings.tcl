@@ -166,6 +166,8 @@ set congestion_iterations   30
 set overflow_limit          0
 set route_repair_iterations 60
 set route_end_iteration     20
+# Rounds in which the nets of the router's last markers are routed again
+set marker_reroute_rounds   2
 
 # ----------------------------------------------------------------------------
 # Final

@@ -35,3 +35,15 @@ read_constraints 1 0
 read_spef [file join $out final.spef]
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   [file join $out ${design}_$corner.lib]
+
+# Mean clock latency of the block's registers, from its clock pin. The port
+# budgets count from it, and the block's port registers are held near it;
+# the Liberty's clock tree path is the latest register's, 66 ps later at
+# the slow corner on run S08. The top balances its trunk on this figure.
+set_propagated_clock [all_clocks]
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set handle [open [file join $out ${design}_$corner.clock] w]
+puts $handle "# fse_subtable mean clock latency at the $corner corner, written by abstract.tcl"
+puts $handle [format "mean_latency_ps %.1f" [expr {[dict get $clock_means $corner] * 1e12}]]
+puts $handle "clock_pins [dict size $clock_pins]"
+close $handle

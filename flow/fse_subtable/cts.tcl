@@ -88,33 +88,79 @@ foreach entry $sram_clocks {
 }
 
 # ----------------------------------------------------------------------------
-# Leaf buffers beside their registers
+# Registers on inner tree nets
 # ----------------------------------------------------------------------------
-# A leaf of channel registers had its buffer legalized below the SRAM row,
-# 40 um from its sinks, and gave 145 ps of clock slew at TT (run S06). Each
-# leaf buffer whose registers' centre lies farther than this goes there, and
-# the legalizer puts it on the nearest free site.
-set leaf_moves 0
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+# The builder can hang a register on a net that also drives clock buffers:
+# flow[18] of pair 1 sat on a 336 um net and saw 104 ps of clock slew at TT
+# (run S08). Such registers get a leaf buffer of their own at their centre.
+proc is_dummy_load {inst} { return [string match clkload* [$inst getName]] }
+proc register_sinks {net} {
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend registers $iterm
+    } elseif {![is_dummy_load $inst]} {
+      incr buffers
+    }
+  }
+  return [list $registers $buffers]
+}
+proc centre_of {iterms} {
   set xs {}
   set ys {}
-  set leaf 1
-  foreach iterm [[$output getNet] getITerms] {
-    if {$iterm eq $output || ![$iterm isInputSignal]} continue
-    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} { set leaf 0; break }
+  foreach iterm $iterms {
     lassign [$iterm getAvgXY] found x y
     lappend xs $x
     lappend ys $y
   }
-  if {!$leaf || ![llength $xs]} continue
-  set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+set stray_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lassign [register_sinks $net] registers buffers
+  if {!$buffers || ![llength $registers]} continue
+  lassign [centre_of $registers] cx cy
+  set pins {}
+  foreach iterm $registers { lappend pins [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK] }
+  insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins $pins \
+    -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
+    -buffer_name "clkbuf_stray_$stray_buffers"
+  puts "cts: [llength $registers] registers on inner net [$net getName] get a leaf buffer"
+  incr stray_buffers
+}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_stray_* [$inst getName]]} { [[$inst findITerm Y] getNet] setSigType CLOCK }
+}
+
+# ----------------------------------------------------------------------------
+# Leaf buffers beside their registers
+# ----------------------------------------------------------------------------
+# A leaf of channel registers had its buffer legalized below the SRAM row,
+# 40 um from its sinks, and gave 145 ps of clock slew at TT (run S06); one
+# whose net also fed a dummy load of the builder stayed 37 um away and gave
+# 126 ps (run S08). Each leaf buffer whose registers' centre lies farther
+# than this goes there with its dummy loads, and the legalizer puts them on
+# the nearest free sites.
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [is_dummy_load $inst]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  lassign [register_sinks [$output getNet]] registers buffers
+  if {$buffers || ![llength $registers]} continue
+  lassign [centre_of $registers] cx cy
   lassign [$inst getLocation] bx by
   if {abs($cx - $bx) + abs($cy - $by) > $leaf_move_um * $dbu} {
     $inst setLocation $cx $cy
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_dummy_load [$iterm getInst]]} { [$iterm getInst] setLocation $cx $cy }
+    }
     incr leaf_moves
   }
 }
@@ -160,15 +206,9 @@ foreach gate $gates {
   }
 }
 
-# Registers on port paths: the input register and the result lane, named
-# after the wires that they drive
-set port_registers {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^(in_|rsp_out_lanes)} $name] && [string match SDF* [[$inst getMaster] getName]]} {
-    dict set port_registers [string map {\\ {}} $name] 1
-  }
-}
+# Registers on port paths, as sign-off counts them
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers [port_registers]
 puts "cts: [dict size $port_registers] registers on port paths"
 
 # Mean arrival in ps at the slow corner: port registers, then each gate's
@@ -217,47 +257,52 @@ puts "cts: $inserted buffers ahead of [llength $gates] clock gates"
 # Port register leaves
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean arrival of all registers, and
-# sign-off holds each port register within 5% of the period of that mean. A
-# leaf whose port registers lead the mean by more than half a buffer gets a
-# buffer in front of its leaf buffer, one a round.
-proc port_leaf_leads {} {
+# sign-off holds each port register within 5% of the period of that mean.
+# Port registers that lead the mean by more than half a buffer get a buffer
+# of their own in front of their clock pins, one for each leaf net and
+# round; the leaf's other registers keep their arrival. Padding the whole
+# leaf left a scan chain's tail on a gated leaf 54.5 ps early (run S08).
+proc early_port_registers {} {
   global slow_corner port_registers
   set all {}
-  set leaves {}
+  set arrivals {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set time [expr {[dict get $corners $slow_corner] * 1e12}]
     lappend all $time
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![dict exists $port_registers [string map {\\ {}} [$inst getName]]]} continue
-    dict lappend leaves [[$inst findITerm CLK] getNet] $time
+    dict set arrivals $inst $time
   }
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  return [dict map {net values} $leaves { expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set early {}
+  dict for {inst time} $arrivals {
+    if {$mean - $time > $::delay_step / 2.0} { dict lappend early [[$inst findITerm CLK] getNet] $inst }
+  }
+  return [list $mean $early]
 }
 
 set leaf_buffers 0
 for {set round 0} {$round < [dict get $gate_delay rounds]} {incr round} {
-  set early {}
-  dict for {net lead} [port_leaf_leads] {
-    if {$lead <= $delay_step / 2.0} continue
-    puts [format "cts: round %d, %s %.1f ps ahead of the port mean" $round [$net getName] $lead]
-    lappend early $net
-  }
-  if {![llength $early]} break
-  foreach net $early {
-    set driver [$net getFirstOutput]
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} { error "cts: [$net getName] is not driven by a buffer" }
-    lassign [$input getAvgXY] found x y
-    insert_buffer -buffer_cell $delay_master -load_pins [get_pins [[$driver getInst] getName]/A] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
+  lassign [early_port_registers] mean early
+  if {![dict size $early]} break
+  dict for {net insts} $early {
+    puts [format "cts: round %d, %d port registers on %s ahead of the mean %.1f ps" $round [llength $insts] [$net getName] $mean]
+    set pins {}
+    set iterms {}
+    foreach inst $insts {
+      lappend pins [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+      lappend iterms [$inst findITerm CLK]
+    }
+    lassign [centre_of $iterms] cx cy
+    insert_buffer -buffer_cell $delay_master -load_pins $pins \
+      -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
       -buffer_name "clkbuf_port_$leaf_buffers"
-    [$input getNet] setSigType CLOCK
+    [[[lindex $insts 0] findITerm CLK] getNet] setSigType CLOCK
     incr leaf_buffers
   }
   estimate_parasitics -placement
 }
-puts "cts: $leaf_buffers buffers ahead of port register leaves"
+puts "cts: $leaf_buffers buffers ahead of port registers"
 detailed_placement
 
 # ----------------------------------------------------------------------------

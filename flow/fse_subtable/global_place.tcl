@@ -10,8 +10,8 @@ foreach {layer adjustment} $route_adjustment {
 # Channel rows in the descriptor bands
 # ----------------------------------------------------------------------------
 # A band holds no M6 of the block, so the SRAM pins inside it can leave their
-# channel only on M2 to M5. The channel rows in the bands are blocked to
-# cells, which leaves those layers to the pins.
+# channel only on M2 to M5. The channel rows in the bands, and a margin
+# beyond them, are blocked to cells, which leaves those layers to the pins.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set sram_boxes {}
@@ -34,8 +34,8 @@ foreach {west east} $sram_boxes {
   set channel_low  [expr {[row_end [expr {[lindex $west 2] / double($dbu) + $sram_halo}] up] + $tap_width}]
   set channel_high [expr {[row_end [expr {[lindex $east 0] / double($dbu) - $sram_halo}] down] - $tap_width}]
   foreach band [m6_bands] {
-    set low  [expr {max([lindex $band 0], [lindex $west 1] / double($dbu))}]
-    set high [expr {min([lindex $band 1], [lindex $west 3] / double($dbu))}]
+    set low  [expr {max([lindex $band 0] - $band_blockage_margin, [lindex $west 1] / double($dbu))}]
+    set high [expr {min([lindex $band 1] + $band_blockage_margin, [lindex $west 3] / double($dbu))}]
     if {$high <= $low} continue
     create_blockage -region [list $channel_low $low $channel_high $high]
   }

@@ -17,6 +17,23 @@ if {$resume} {
 }
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 
+# The feed-throughs' wires across the block take the clock's layers, M4 to
+# M6: the router has no layer range for one net, but keeps clock nets to
+# theirs. On M2 (46 ohm/um) a 158 um feed-through missed its budget by
+# 51 ps (run S08); on M4 to M6 every feed-through met it, by 20 ps, in a
+# trial global route of run S08's tree. The nets are flagged as clock nets
+# for routing only.
+set block [ord::get_db_block]
+set feed_nets {}
+foreach inst [$block getInsts] {
+  if {![string match feed_in_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  $net setSigType CLOCK
+  lappend feed_nets $net
+}
+puts "route: [llength $feed_nets] feed-through nets on [join $clock_layers -]"
+if {![llength $feed_nets]} { error "route: no feed-through nets found" }
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -74,11 +91,40 @@ set passes [list -droute_end_iter $route_end_iteration]
 if {[info exists ::env(ROUTE_END_ITER)]} { set passes [list -droute_end_iter $::env(ROUTE_END_ITER)] }
 detailed_route -output_drc [file join $out route_drc.rpt] -drc_report_iter_step 1 -or_seed 1 -verbose 1 {*}$passes
 
-set handle [open [file join $out route_drc.rpt]]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+proc route_markers {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS} && $name ni $nets} { lappend nets $name }
+  }
+  return [list [regexp -all -line {^\s*violation type:} $text] $nets]
+}
+lassign [route_markers [file join $out route_drc.rpt]] violations marker_nets
 puts "route: $violations violations after detailed routing"
 
+# The last markers sit at the SRAM pin edges (10 after 31 passes in run
+# S08). Their signal nets lose their wires and are routed again from their
+# guides, with the rest of the block in place.
+for {set round 0} {$round < $marker_reroute_rounds && $violations > 0} {incr round} {
+  set destroyed 0
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "route: marker net $name is not in the block" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "route: reroute round $round, $destroyed nets of $violations markers"
+  detailed_route -output_drc [file join $out route_drc.rpt] -drc_report_iter_step 1 -or_seed [expr {$round + 2}] -verbose 1 {*}$passes
+  lassign [route_markers [file join $out route_drc.rpt]] violations marker_nets
+  puts "route: $violations violations after reroute round $round"
+}
+
+foreach net $feed_nets { $net setSigType SIGNAL }
 connect_supplies
 write_db [file join $out routed.odb]
 save_image -resolution 0.1 [file join $out routed.png]

@@ -96,6 +96,9 @@ set m6_strap_offset  2.0
 # Stages
 # ----------------------------------------------------------------------------
 set place_density    0.60
+# Channel rows blocked this far beyond each band: two of run S08's markers
+# lay within 1 um below the top band
+set band_blockage_margin 2.0
 set hold_margin      10
 # Hold margin of the repair on global routes: detailed routing took up to
 # 38 ps of hold from scan paths between the gated and free trees (run S07,
@@ -119,6 +122,9 @@ set global_route_adjustment {M2 0.3 M3 0.15 M4 0.1 M5 0.05 M6 0.05}
 set congestion_iterations   30
 # Detailed routing passes at most; ROUTE_END_ITER overrides
 set route_end_iteration     30
+
+# Rounds in which the nets of the router's last markers are routed again
+set marker_reroute_rounds 2
 
 # Threshold-voltage ECO on the routed block: passes, and failing paths a pass
 set eco_passes 10
