@@ -1880,8 +1880,10 @@ module fse_tb;
 
     check_hash();
 
-    // Power-on reset: both resets asserted with an edge, then released
-    #(0.5);
+    // Power-on reset: both resets asserted with an edge, then released. The
+    // edge must come before the first rising edge of clk (half a period in),
+    // because nothing in the engine is defined until the reset has acted.
+    #(0.1);
     rst_n   = 1'b0;
     presetn = 1'b0;
     #(0.01);

@@ -55,7 +55,7 @@ engine_report_metrics $build/reports/global_route_metrics.txt
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp \
   -repair_tns 0 -max_iterations $route_repair_iterations
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file

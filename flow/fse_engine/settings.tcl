@@ -148,6 +148,9 @@ set pad_rounds       8
 set part_latency_ps  280.0
 
 set hold_margin_ps   5
+# Hold margin of the repair on global routes: run E10 kept 5 ps there and
+# came out of routing at -23.0 ps (sign-off, SS)
+set route_hold_margin_ps 20
 set cts_repair_iterations 60
 
 # ----------------------------------------------------------------------------

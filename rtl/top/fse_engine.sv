@@ -75,14 +75,24 @@ module fse_engine
   // register a partition, kept apart in synthesis, so that each can stand
   // near its partition: one register for all four missed setup by 139 ps
   // at the far partition (run E09).
-  always_ff @(posedge clk) begin
-    part_rst_n_stage1 <= core_rst_n;
+  // Both stations are cleared at once by core_rst_n and released through
+  // the chain as before. A partition samples its reset synchronously, so
+  // without the clear it would run for two edges on the stations' power-on
+  // values, with its own state still arbitrary.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      part_rst_n_stage1 <= 1'b0;
+    else
+      part_rst_n_stage1 <= 1'b1;
   end
 
   for (genvar part = 0; part < SUBTABLES; part++) begin : g_part_reset
     (* keep *)
-    always_ff @(posedge clk) begin
-      part_rst_n[part] <= part_rst_n_stage1;
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n)
+        part_rst_n[part] <= 1'b0;
+      else
+        part_rst_n[part] <= part_rst_n_stage1;
     end
   end
 

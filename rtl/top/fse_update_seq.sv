@@ -157,7 +157,9 @@ module fse_update_seq
   logic [INDEX_W-1:0]               prev_index   [ENTRIES];
   logic [ENTRIES-1:0]               older        [ENTRIES];
   logic [ENTRIES-1:0]               same_place   [ENTRIES];
-  logic [SUBTABLES*WAYS-1:0]        place        [ENTRIES];
+  // Packed, so that synthesis keeps it as registers. As an unpacked array it
+  // became a memory whose merged write ports renamed the flops by word.
+  logic [ENTRIES-1:0][SUBTABLES*WAYS-1:0] place;
   logic [SUBTABLES-1:0]             same_bucket  [ENTRIES][ENTRIES];
   logic [STATUS_W-1:0]              entry_status [ENTRIES];
   logic [1:0]                       entry_sub    [ENTRIES];

@@ -54,7 +54,15 @@ The RTL under `rtl/` is frozen at commit 64f507f. Its last change, one reset
 station register for each partition, was called for by the top's run E09
 (one register for all four missed setup by 139 ps at the far partition).
 Any later change to `rtl/` needs a reason from a report, a review or a
-failing test, named in its commit. Mutants that survive the bench, and so
+failing test, named in its commit. Changes since the freeze:
+
+| Commit | File | Change | Reason |
+|---|---|---|---|
+| after 6d49839 | `rtl/top/fse_engine.sv` | both reset stations cleared at once by the core reset, released through the chain as before | gatesim of run E10 failed in all 24 runs: from a random or all-ones start a partition ran two edges on the stations' power-on values, and `a_single_pending` fired |
+| after 6d49839 | `rtl/top/fse_update_seq.sv` | `place` declared as a packed array | rtl check of run E10: synthesis kept `place` as a memory and renamed its flops by merged word, so 92 registers were paired with the wrong RTL entries and 64 had no partner |
+
+The testbench asserts its power-on reset at 0.1 ns, ahead of the first
+rising clock edge, for the same gatesim failure. Mutants that survive the bench, and so
 stand as known weaknesses of the tests: `fse_way.sv:61` (`forward` stuck at
 0), `fse_update_seq.sv:775` to `777` (four mutants of the `same_place`
 decision) and `fse_update_seq.sv:790` (a bit of `HOLD_CYCLES`).
