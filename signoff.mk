@@ -30,7 +30,7 @@ flat_inputs = FLAT_ENGINE=build/signoff/fse_engine/layout/final.v \
 endif
 
 .PHONY: signoff flat-estimate flat-timing clock-tree flat-selftest \
-        flat-timing-selftest clock-tree-selftest flat-input-selftest
+        flat-timing-selftest clock-tree-selftest clock-gate-selftest flat-input-selftest
 
 # ============================================================================
 # Estimated parasitics
@@ -78,7 +78,7 @@ clock-tree:
 FLAT_CASE_ENV = $(FLAT_ENV) FLAT_ENGINE=$(FLAT_ESTIMATED)/fse_engine.v \
                 FLAT_SUBTABLE=$(FLAT_ESTIMATED)/fse_subtable.v FLAT_PARASITICS="self-test"
 
-flat-selftest: flat-timing-selftest clock-tree-selftest flat-input-selftest
+flat-selftest: flat-timing-selftest clock-tree-selftest clock-gate-selftest flat-input-selftest
 
 # One request net's capacitance times 50 breaks its driver's limit
 flat-timing-selftest:
@@ -95,6 +95,13 @@ clock-tree-selftest:
 	@$(EXPECT_FAIL) clock_tree $(FLAT_DIR)/selftest/clock_tree.log \
 	  '^clock-path transition limit 5\.0 ps, from the constraints' '^FAIL u_subtable0 ' '^clock_tree: FAIL' -- \
 	  env $(FLAT_CASE_ENV) FLAT_SDC=tests/cases/clock_slew_tight.sdc \
+	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/clock_tree.tcl
+
+# The clock gates of u_subtable0 held open in a copy of the constraints
+clock-gate-selftest:
+	@$(EXPECT_FAIL) clock_gate $(FLAT_DIR)/selftest/clock_gate.log \
+	  '^FAIL u_subtable0 +[0-9]+ clock pins get no clock in func' '^clock_tree: FAIL' -- \
+	  env $(FLAT_CASE_ENV) FLAT_SDC=tests/cases/clock_gate_held.sdc \
 	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/clock_tree.tcl
 
 # A missing netlist fails, never passes

@@ -54,6 +54,8 @@ if {$mode eq "func"} {
   }
   # Shift mode: the tester drives the domains' resets straight from the pins
   set_case_analysis 1 [get_ports test_mode]
+  # Shift mode: the tester holds both resets released while the chains shift
+  set_case_analysis 1 [get_ports {rst_n presetn}]
 }
 
 # ----------------------------------------------------------------------------
@@ -139,13 +141,6 @@ set_false_path -hold -from [get_ports rst_n] -to $core_reset_flops
 set_max_delay 840 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_flops
 # presetn is asynchronous to pclk, so it has no hold relation to it
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_flops
-
-if {$mode eq "shift"} {
-  set_input_delay {*}$core -min 0    [get_ports rst_n]
-  set_input_delay {*}$core -max 5000 [get_ports rst_n]
-  set_input_delay {*}$apb  -min 0    [get_ports presetn]
-  set_input_delay {*}$apb  -max 5000 [get_ports presetn]
-}
 
 # ----------------------------------------------------------------------------
 # Crossings in the APB registers

@@ -106,8 +106,9 @@ foreach key [lsort [dict keys $groups]] {
   puts [format "     %-12s %-5s %-9s %6d %9.1f %9.1f %9.1f %9.1f" {*}$key [llength $values] $low $mean $high \
     [expr {$high - $low}]]
 }
+# A clock pin without a clock escapes the skew and slew below
 dict for {level labels} $stopped {
-  puts [format "     %-12s %d clock pins get no clock in %s, for example %s" $level [llength $labels] $mode \
+  rule 0 [format "%-12s %d clock pins get no clock in %s, for example %s" $level [llength $labels] $mode \
     [lindex $labels 0]]
 }
 foreach partition $partitions {

@@ -145,3 +145,43 @@ proc clock_arrival {pin} {
   }
   return [expr {($late + $early) / 2.0}]
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates in shift
+# ----------------------------------------------------------------------------
+# With SE held at 1 the timer takes the ICG's conditional CLK to GCLK arc,
+# which has no rising edge, and every register behind a gate loses its
+# clock. The case on scan_en is moved onto every pin that it reaches through
+# buffers and inverters, except the gates' SE pins. A gate with SE free
+# passes its clock, as the silicon does with SE at 1.
+if {$mode eq "shift"} {
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  set held  0
+  set gates 0
+  set queue [list [list [get_nets [get_full_name $scan_enable]] 1]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net value
+    set queue [lrange $queue 1 end]
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[$pin is_hierarchical] || [$pin is_top_level_port]} continue
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_property [$pin instance] ref_name]
+      if {[regexp {^(BUF|HB|INV)} $cell]} {
+        set output [get_pins -of_objects [$pin instance] -filter "direction == output"]
+        set level [expr {[string match INV* $cell] ? 1 - $value : $value}]
+        lappend queue [list [get_nets -of_objects $output] $level]
+      } elseif {[string match ICG* $cell]} {
+        incr gates
+      } else {
+        set_case_analysis $value $pin
+        incr held
+      }
+    }
+    $pins finish
+  }
+  if {!$held} { stop "constraints: scan_en reaches no pin through its buffers" }
+  puts "scan_en held on $held pins through its buffers, SE left free on $gates clock gates"
+}

@@ -51,8 +51,8 @@ reason = "scan flops are swapped in and stitched by placement after synthesis"
 # Port budgets beyond the locked ones
 # ============================================================================
 # Scan ports in the functional mode carry the update port's budget. The shift
-# mode keeps the functional budgets of every port, and gives the scan ports and
-# resets half of its 10 ns period.
+# mode keeps the functional budgets of every port, and gives the scan ports
+# half of its 10 ns period. The resets are held released in shift.
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
@@ -64,7 +64,7 @@ modes     = ["func"]
 output_ns = [0.0, 0.42]
 
 [[timing.port]]
-name      = ["scan_in*", "rst_n", "presetn"]
+name      = ["scan_in*"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 

@@ -58,11 +58,16 @@ failing test, named in its commit. Changes since the freeze:
 
 | Commit | File | Change | Reason |
 |---|---|---|---|
-| after 6d49839 | `rtl/top/fse_engine.sv` | both reset stations cleared at once by the core reset, released through the chain as before | gatesim of run E10 failed in all 24 runs: from a random or all-ones start a partition ran two edges on the stations' power-on values, and `a_single_pending` fired |
-| after 6d49839 | `rtl/top/fse_update_seq.sv` | `place` declared as a packed array | rtl check of run E10: synthesis kept `place` as a memory and renamed its flops by merged word, so 92 registers were paired with the wrong RTL entries and 64 had no partner |
+| 33830ff | `rtl/top/fse_engine.sv` | both reset stations cleared at once by the core reset, released through the chain as before | gatesim of run E10 failed in all 24 runs: from a random or all-ones start a partition ran two edges on the stations' power-on values, and `a_single_pending` fired |
+| 33830ff | `rtl/top/fse_update_seq.sv` | `place` declared as a packed array | rtl check of run E10: synthesis kept `place` as a memory and renamed its flops by merged word, so 92 registers were paired with the wrong RTL entries and 64 had no partner |
 
 The testbench asserts its power-on reset at 0.1 ns, ahead of the first
-rising clock edge, for the same gatesim failure. Mutants that survive the bench, and so
+rising clock edge, for the same gatesim failure.
+
+In the shift mode both resets are held released by case analysis, since the
+tester keeps them high while the chains shift (the scan flush drives them so).
+The test-mode reset bypass is therefore timed in no mode, because the project
+has no capture mode; this is a known gap. Mutants that survive the bench, and so
 stand as known weaknesses of the tests: `fse_way.sv:61` (`forward` stuck at
 0), `fse_update_seq.sv:775` to `777` (four mutants of the `same_place`
 decision) and `fse_update_seq.sv:790` (a bit of `HOLD_CYCLES`).
