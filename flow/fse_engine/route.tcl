@@ -28,11 +28,16 @@ proc route_markers {file} {
 lassign [route_markers $drc_file] violations marker_nets
 puts "route: $violations violations after detailed routing"
 
-# The router's last markers (46 in run E10: M6 in the reserved bands, M5
-# beside the straps at the south edge, M3 spacing) are left to rounds in
-# which their signal nets lose their wires and are routed again from their
-# guides, with the rest of the layout in place.
+# Rounds in which the markers' signal nets lose their wires and are routed
+# again from their guides. On the partition (run S09) a round went from 29
+# markers to 51, so the settings give none; a round that ends worse is not
+# kept.
 set block [ord::get_db_block]
+set first_violations $violations
+if {$marker_reroute_rounds > 0} {
+  file copy -force $drc_file $build/reports/route_drc_first.rpt
+  write_db $build/routed_first.odb
+}
 for {set round 0} {$round < $marker_reroute_rounds && $violations > 0} {incr round} {
   set destroyed 0
   foreach name $marker_nets {
@@ -51,5 +56,11 @@ for {set round 0} {$round < $marker_reroute_rounds && $violations > 0} {incr rou
   puts "route: $violations violations after reroute round $round"
 }
 
+if {$violations > $first_violations} {
+  puts "route: $violations violations after the rounds, the first route's $first_violations are kept"
+  file copy -force $build/routed_first.odb $build/routed.odb
+  file copy -force $build/reports/route_drc_first.rpt $drc_file
+  exit
+}
 global_connect
 write_db $build/routed.odb

@@ -103,10 +103,17 @@ proc route_markers {file} {
 }
 lassign [route_markers [file join $out route_drc.rpt]] violations marker_nets
 puts "route: $violations violations after detailed routing"
+foreach net $feed_nets { $net setSigType SIGNAL }
+connect_supplies
 
-# The last markers sit at the SRAM pin edges (10 after 31 passes in run
-# S08). Their signal nets lose their wires and are routed again from their
-# guides, with the rest of the block in place.
+# Rounds in which the markers' signal nets lose their wires and are routed
+# again from their guides. In run S09 the first round went from 29 markers
+# to 51, so the settings give none; a round that ends worse is not kept.
+set first_violations $violations
+if {$marker_reroute_rounds > 0} {
+  file copy -force [file join $out route_drc.rpt] [file join $out route_drc_first.rpt]
+  write_db [file join $out routed_first.odb]
+}
 for {set round 0} {$round < $marker_reroute_rounds && $violations > 0} {incr round} {
   set destroyed 0
   foreach name $marker_nets {
@@ -124,7 +131,12 @@ for {set round 0} {$round < $marker_reroute_rounds && $violations > 0} {incr rou
   puts "route: $violations violations after reroute round $round"
 }
 
-foreach net $feed_nets { $net setSigType SIGNAL }
+if {$violations > $first_violations} {
+  puts "route: $violations violations after the rounds, the first route's $first_violations are kept"
+  file copy -force [file join $out routed_first.odb] [file join $out routed.odb]
+  file copy -force [file join $out route_drc_first.rpt] [file join $out route_drc.rpt]
+  exit
+}
 connect_supplies
 write_db [file join $out routed.odb]
 save_image -resolution 0.1 [file join $out routed.png]
