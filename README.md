@@ -69,8 +69,9 @@ tester keeps them high while the chains shift (the scan flush drives them so).
 The test-mode reset bypass is therefore timed in no mode, because the project
 has no capture mode. This is a known gap. Mutants that survive the bench, and so
 stand as known weaknesses of the tests: `fse_way.sv:61` (`forward` stuck at
-0), `fse_update_seq.sv:775` to `777` (four mutants of the `same_place`
-decision) and `fse_update_seq.sv:790` (a bit of `HOLD_CYCLES`).
+0), `fse_update_seq.sv:777` to `779` (four mutants of the `same_place`
+decision) and `fse_update_seq.sv:792` (a bit of `HOLD_CYCLES`), as the
+CI run on commit d77e9f3 lists them.
 
 ## Status
 
