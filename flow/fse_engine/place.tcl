@@ -20,6 +20,37 @@ global_connect
 engine_read_sdc
 
 # ----------------------------------------------------------------------------
+# Reset stations
+# ----------------------------------------------------------------------------
+# Each partition's last reset station is fixed in the row below the
+# partition's rst_n pin. Left to the placer, the far one was drawn 600 um
+# west by its asynchronous clear from the core reset, 116 ps of wire from
+# its pin (first try of run E11).
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set stations 0
+foreach inst [$block getInsts] {
+  if {![regexp {^part_rst_n\\?\[([0-9]+)\\?\]_reg$} [$inst getName] -> part]} continue
+  set pin [[$block findInst u_subtable$part] findITerm rst_n]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $pin_y - $dbu || [$box xMin] > $pin_x || [$box xMax] < $pin_x} continue
+    if {$best eq "" || [$box yMin] > [[$best getBBox] yMin]} { set best $row }
+  }
+  if {$best eq ""} { error "place: no row below the rst_n pin of u_subtable$part" }
+  set site  [[$best getSite] getWidth]
+  set row_x [lindex [$best getOrigin] 0]
+  set x [expr {$row_x + ($pin_x - $row_x) / $site * $site}]
+  place_inst -name [$inst getName] -orientation [$best getOrient] -status FIRM \
+    -location [list [expr {$x / double($dbu)}] [expr {[[$best getBBox] yMin] / double($dbu)}]]
+  incr stations
+}
+set partitions [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $part_master]]
+if {$stations != $partitions} { error "place: $stations reset stations for $partitions partitions" }
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -skip_io -density $place_density
