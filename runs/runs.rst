@@ -61,6 +61,10 @@ E10a   fse_engine    place       0.1       0.0         0.2       n/a       n/a  
 E10b   fse_engine    cts         -8.5      -264.9      -10.0     n/a       n/a    6,281.9     40,628   40.1%   ``fse_engine_10_route.rst``
 E10c   fse_engine    groute      -18.6     -687.1      -4.1      0         n/a    6,296.8     40,777   40.2%   ``fse_engine_10_route.rst``
 E10d   fse_engine    final       -46.5     n/a         -23.0     0         46     6,296.8     40,777   40.2%   ``fse_engine_10_route.rst``
+E11a   fse_engine    cts         -16.0     -208.9      -12.9     n/a       n/a    6,363.2     40,816   40.6%   ``fse_engine_11_trial.rst``
+E11b   fse_engine    groute      -18.8     -1,460.1    -14.6     0         n/a    6,715.8     44,267   42.9%   ``fse_engine_11_trial.rst``
+E11c   fse_engine    cts         -269.3    -27,922.8   -2.8      n/a       n/a    6,415.3     41,083   40.6%   ``fse_engine_11_trial.rst``
+E11d   fse_engine    groute      -464.6    -42,616.9   -127.7    0         n/a    6,798.2     44,835   43.1%   ``fse_engine_11_trial.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -71,7 +75,8 @@ closed at +1.7 ps. The top's utilization up to E05 is over the whole core
 with the partitions as macros, and from E06 on that of its own region (about
 84.5% over the whole core). E08c's DRC count is the router's, when it was
 stopped 30% into its second pass. E10d's WNS and hold are the sign-off's
-(SS), its DRC count the router's last.
+(SS), its DRC count the router's last. E11a and E11b are the trial on the
+frozen RTL, E11c and E11d the first try with the reset stations' clear.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
