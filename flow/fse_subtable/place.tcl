@@ -20,7 +20,7 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 
 # buffer_ports leaves a net that joins an input port straight to an output
 # port. Each such feed-through gets a buffer beside each of its two pins, so
-# that both ports meet a buffer and the wire across the block is driven. The
+# that both ports meet a buffer, and a repeater halfway across the block. The
 # one at the input drives the 160 um across the block: a BUFx4 there left
 # the result feed-throughs 54 ps over their budget (run S07).
 set block [ord::get_db_block]
@@ -54,6 +54,15 @@ foreach bterm [$block getBTerms] {
     -location [pin_point $bterm] -buffer_name "feed_in_$feeds"
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [port_net $output] \
     -location [pin_point $output] -buffer_name "feed_out_$feeds"
+
+  # A repeater halfway: on M4, 158 um behind one BUFx12f still took 160 ps
+  # and missed the budget by 25.9 ps (run S09)
+  set driver [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set wire [[$driver findITerm Y] getNet]
+  lassign [pin_point $bterm] x1 y1
+  lassign [pin_point $output] x2 y2
+  insert_buffer -buffer_cell $feed_driver -net [get_nets [list [$wire getName]]] \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] -buffer_name "feed_mid_$feeds"
   if {[llength [[$bterm getNet] getBTerms]] != 1 || [llength [[$output getNet] getBTerms]] != 1} {
     error "place: feed-through at [$bterm getName] still joins its ports"
   }

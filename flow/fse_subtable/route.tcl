@@ -26,7 +26,7 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set feed_nets {}
 foreach inst [$block getInsts] {
-  if {![string match feed_in_* [$inst getName]]} continue
+  if {![string match feed_in_* [$inst getName]] && ![string match feed_mid_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   $net setSigType CLOCK
   lappend feed_nets $net
@@ -64,7 +64,8 @@ if {!$resume} {
   estimate_parasitics -global_routing
   stage_report global_route
 
-  repair_design
+  # Slew margin: run S09 came out of routing with 449 ps at SS against 320
+  repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file

@@ -96,9 +96,10 @@ set m6_strap_offset  2.0
 # Stages
 # ----------------------------------------------------------------------------
 set place_density    0.60
-# Channel rows blocked this far beyond each band: two of run S08's markers
-# lay within 1 um below the top band
-set band_blockage_margin 2.0
+# Channel rows blocked this far beyond each band. With 2 um (run S09) the
+# cells left the channels' band edges, the SRAM pins' nets crossed the
+# middle band instead, and its markers rose from 10 to 29.
+set band_blockage_margin 0.0
 set hold_margin      10
 # Hold margin of the repair on global routes: detailed routing took up to
 # 38 ps of hold from scan paths between the gated and free trees (run S07,
