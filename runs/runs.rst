@@ -40,6 +40,7 @@ S06c   fse_subtable  final       -71.3     -1,779.1    7.5       4         22   
 S07a   fse_subtable  cts         -0.8      -0.8        10.1      n/a       n/a    n/a         10,219   54.5%   ``fse_subtable_07_eco.rst``
 S07b   fse_subtable  final       -54.5     -329.6      -27.6     6         23     1,522.5     10,726   54.8%   ``fse_subtable_07_eco.rst``
 S08    fse_subtable  final       -51.3     -376.0      8.3       4         10     1,636.2     11,786   55.3%   ``fse_subtable_08_signoff.rst``
+S09    fse_subtable  final       -25.9     -249.4      23.0      8         29     1,697.5     12,450   55.5%   ``fse_subtable_09_signoff.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
