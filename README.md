@@ -26,26 +26,26 @@ commit that made each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup -13.8 ps, output -51.3 ps (result feed-throughs), hold met | S08 |
+| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup -3.4 ps, output -25.9 ps (result feed-throughs), hold met | S09 |
 | Core clock, top | as above | sign-off setup -46.5 ps, hold -23.0 ps at SS (partition timed by its Liberty) | E10 |
 | Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -96.7 ps at SS, all others met; bus skew 72 to 150 ps | E10 with S08 |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
 | Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable | bench `workload` |
-| Partition utilization | 54% | 55.3% routed, no fill | S08 |
+| Partition utilization | 54% | 55.5% routed, no fill | S09 |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
-| SLVT share | at most 25% at each level | partition 8.3%, top 5.0% | S08, E10 |
+| SLVT share | at most 25% at each level | partition 5.8%, top 5.0% | S09, E10 |
 | Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.48% VDD, 0.47% VSS; top 1.94% VDD, 2.20% VSS; sum 2.42% and 2.67% (`make ir-sum`) | S08, E10 |
-| Port-register skew | 42 ps (5% of the period) of the mean | partition 54.5 ps at SS; top's own port registers 322.5 to 352.7 ps against a mean of 339.8 ps at the tree | S08, E10 |
-| Clock-pin slew | 60 ps at TT | partition 126.4 ps on 26 of 1,498 pins | S08 |
+| Port-register skew | 42 ps (5% of the period) of the mean | partition 43.2 ps at FF, 42.8 ps at TT, met at SS; top's own port registers 322.5 to 352.7 ps against a mean of 339.8 ps at the tree | S09, E10 |
+| Clock-pin slew | 60 ps at TT | partition met on all 1,498 pins | S09 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | sign-off `mutants` |
 
 Die areas: `fse_subtable` 162.00 x 149.04 um (24,144 um2), `fse_engine`
 855.79 x 159.22 um (136,259 um2). The partition's outline was set from its
-measured utilization (54.7% to 55.3% of the core after routing, without
-fill, runs S05e to S08, against the 54% of the plan) and the strip's aspect
+measured utilization (54.7% to 55.5% of the core after routing, without
+fill, runs S05e to S09, against the 54% of the plan) and the strip's aspect
 (5.38 to 1).
 
 ## RTL freeze
@@ -79,9 +79,9 @@ CI run on commit d77e9f3 lists them.
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen |
-| Partition | run S08 routed to GDS, LEF and three Liberty views; `signoff run` whole: SIGNOFF OPEN, 22 checks pass, open: routing (10 markers at the SRAM pin edges in the M6 bands), lvs (1 short to VDD), slack, clocks, electrical, record (`signoff/pending`) |
-| Top | run E10 routed to GDS on the partition views of S05e (same LEF); `signoff run` whole: ir, clocks, crossings (once listed), equiv, size, structure, grid, macros, power and 15 more pass their items; open with figures: routing (46 markers, 16 shorts), lvs (222 shorts, 1,804 untapped n-wells at the east end), slack (setup -46.5 ps, hold -23.0 ps at SS; reset recovery in shift), electrical, gatesim, rtl (92 registers of the sequencer's `place` matrix), drc (30 markers in 4 rules), levels, record: SIGNOFF FAIL, the failures being pending rows written before the layout existed; 22 routed points on M6 in the reserved bands |
-| Flat timing, clock trees across levels | run on E10 with S08 and the sign-off's extraction: flat timing fails on the request to `u_subtable3` (-96.7 ps) and on the scan input of `u_subtable0` in the functional mode, and finds no constrained scan path in shift; bus skew 72 to 150 ps against 20 ps (`doc/bus_plan.rst`) |
+| Partition | run S09 routed to GDS, LEF, three Liberty views and their mean clock latencies; `signoff run` whole: 22 checks pass, figures recorded; open: routing (29 markers at the SRAM pin edges in the middle M6 band), lvs (3 shorts from them), slack (output -25.9 ps), clocks (port skew 43.2 ps at FF), electrical (449 ps) (`signoff/pending`). Run S10 (feed-through repeaters, slew margins) was started at the end of this round and is not recorded |
+| Top | run E11 on the S09 views was started from synthesis at the end of this round and had not reached routing; the last routed top is run E10, on the partition views of S05e (same LEF); `signoff run` whole: ir, clocks, crossings (once listed), equiv, size, structure, grid, macros, power and 15 more pass their items; open with figures: routing (46 markers, 16 shorts), lvs (222 shorts, 1,804 untapped n-wells at the east end), slack (setup -46.5 ps, hold -23.0 ps at SS; reset recovery in shift, since held by case analysis), electrical, gatesim and rtl (both since answered in the RTL, not yet run on a layout), drc (30 markers in 4 rules), levels, record: SIGNOFF FAIL, the failures being pending rows written before the layout existed; 22 routed points on M6 in the reserved bands |
+| Flat timing, clock trees across levels | run on E10 with S08 and the sign-off's extraction: flat timing fails on the request to `u_subtable3` (-96.7 ps) and on the scan input of `u_subtable0` in the functional mode; in shift, with the gated clocks let through (fixed since), the scan paths meet (4,547 ps setup, 24.5 ps hold at slow); bus skew 72 to 150 ps against 20 ps (`doc/bus_plan.rst`) |
 | Sign-off | not signed off at either level |
 
 The figures above come from the commit that carries this README.
