@@ -88,9 +88,11 @@ at SS: measured at the partition's ports, the request arrives at
 where the script's limit for that port is 662 ps. The result
 lane leaves each partition 249 to 253 ps after the mean against 230 ps. The
 scan input to ``u_subtable0`` misses by 40.8 ps in the functional mode,
-where it is not a functional path. In the shift mode the script finds no
-constrained path through the partitions' scan inputs and fails there; that
-is a fault of the script's scan search or of the shift constraints, not yet
-found. The figures are of these runs only: the top was built on the
+where it is not a functional path. In the shift mode the clock gates' SE
+pins are held at 1, and OpenSTA passes no rising edge through such a gate,
+so the first scan flop of each partition had no clock. The script now moves
+the scan enable's case onto every pin it reaches except the gates' SE pins;
+with that, the scan paths meet in shift (setup 4,547.4 ps, hold 24.5 ps at
+the slow corner, same data). The figures are of these runs only: the top was built on the
 partition views of run S05e, whose feed-through arcs (129.7 ps) are faster
 than those of S08.
