@@ -68,8 +68,45 @@ margin in the trial and inserted 11 buffers before it stopped
 was stopped before detailed routing. Its placement stage now fixes each
 station in the row below its partition's ``rst_n`` pin (commit 045d339).
 
+A second try from placement on the S09 views (commit 045d339, with
+``ENGINE_PART_DIR=build/part_s09``, the snapshot of S09's views) placed
+the stations right and balanced them with their partitions::
+
+    cts: u_subtable3 reset register at 796.8 ps, partition registers at 793.1 ps
+    cts: balance round 2, top port registers 809.5 ps, partition port registers 815.2 ps
+
+=====================  ============  ============
+Item                   Second try,   Second try,
+                       CTS           global route
+=====================  ============  ============
+Setup WNS, slow (ps)   -58.4         -161.4
+Setup TNS, slow (ps)   -4,067.7      -15,982.5
+Hold WNS, fast (ps)    1.6           5.3
+Cells                  n/a           43,982
+=====================  ============  ============
+
+Its worst paths on global routes show three causes, none of them in the
+bus segments::
+
+    u_subtable3/scan_out[1] to result_lanes[10]_reg/SI   -161.4   (scan hop of about 700 um, five rebuffers)
+    lkp_valid to port_key[47]_reg/D                      -138.9   (two HB4xp67 hold cells, 150 and 172 ps)
+    upd_valid to u_update_hash.key[94]_reg/D             -137.6
+
+The input budgets count from a register under a clock gate
+(``u_update_seq.entry_key[1155]``, 891 ps), which came out about 120 ps
+later than the ungated port registers on global routes, though the tree
+stage had them at the mean. The clock gates (ICGx1) drive their subtrees'
+roots weakly, which the tree stage's estimate underrates. The run was
+still in detailed routing when this round ended and is not recorded
+further.
+
 4. Open points
 ==============
 
-- The top from placement on the partition views of run S09.
-- Hold repair on global routes that stops with endpoints inside the margin.
+- The scan stitching joins u_subtable3's chain to a register in the top's
+  region, about 700 um away.
+- Gated subtrees arrive about 100 ps later on global routes than at the
+  tree stage: stronger clock gates, or the port padding redone on global
+  routes.
+- Hold repair with 20 ps of margin put slow hold cells on input paths that
+  then missed setup.
