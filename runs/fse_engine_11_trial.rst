@@ -82,7 +82,7 @@ Item                   Second try,   Second try,
 Setup WNS, slow (ps)   -58.4         -161.4
 Setup TNS, slow (ps)   -4,067.7      -15,982.5
 Hold WNS, fast (ps)    1.6           5.3
-Cells                  n/a           43,982
+Cells                  40,681        43,982
 =====================  ============  ============
 
 Its worst paths on global routes show three causes, none of them in the

@@ -66,6 +66,8 @@ E11a   fse_engine    cts         -16.0     -208.9      -12.9     n/a       n/a  
 E11b   fse_engine    groute      -18.8     -1,460.1    -14.6     0         n/a    6,715.8     44,267   42.9%   ``fse_engine_11_trial.rst``
 E11c   fse_engine    cts         -269.3    -27,922.8   -2.8      n/a       n/a    6,415.3     41,083   40.6%   ``fse_engine_11_trial.rst``
 E11d   fse_engine    groute      -464.6    -42,616.9   -127.7    0         n/a    6,798.2     44,835   43.1%   ``fse_engine_11_trial.rst``
+E11e   fse_engine    cts         -58.4     -4,067.7    1.6       n/a       n/a    6,378.3     40,681   40.5%   ``fse_engine_11_trial.rst``
+E11f   fse_engine    groute      -161.4    -15,982.5   5.3       0         n/a    6,715.2     43,982   42.7%   ``fse_engine_11_trial.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -77,7 +79,8 @@ with the partitions as macros, and from E06 on that of its own region (about
 84.5% over the whole core). E08c's DRC count is the router's, when it was
 stopped 30% into its second pass. E10d's WNS and hold are the sign-off's
 (SS), its DRC count the router's last. E11a and E11b are the trial on the
-frozen RTL, E11c and E11d the first try with the reset stations' clear.
+frozen RTL, E11c and E11d the first try with the reset stations' clear, E11e and E11f
+the second try on the S09 views.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
