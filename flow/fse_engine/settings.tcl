@@ -169,9 +169,6 @@ set congestion_iterations   30
 set overflow_limit          0
 set route_repair_iterations 60
 set route_end_iteration     20
-# Rounds in which the nets of the router's last markers are routed again
-# (none: on the partition's run S09 a round raised them from 29 to 51)
-set marker_reroute_rounds   0
 
 # ----------------------------------------------------------------------------
 # Final

@@ -92,52 +92,12 @@ set passes [list -droute_end_iter $route_end_iteration]
 if {[info exists ::env(ROUTE_END_ITER)]} { set passes [list -droute_end_iter $::env(ROUTE_END_ITER)] }
 detailed_route -output_drc [file join $out route_drc.rpt] -drc_report_iter_step 1 -or_seed 1 -verbose 1 {*}$passes
 
-proc route_markers {file} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name ni {VDD VSS} && $name ni $nets} { lappend nets $name }
-  }
-  return [list [regexp -all -line {^\s*violation type:} $text] $nets]
-}
-lassign [route_markers [file join $out route_drc.rpt]] violations marker_nets
+set handle [open [file join $out route_drc.rpt]]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 puts "route: $violations violations after detailed routing"
+
 foreach net $feed_nets { $net setSigType SIGNAL }
-connect_supplies
-
-# Rounds in which the markers' signal nets lose their wires and are routed
-# again from their guides. In run S09 the first round went from 29 markers
-# to 51, so the settings give none; a round that ends worse is not kept.
-set first_violations $violations
-if {$marker_reroute_rounds > 0} {
-  file copy -force [file join $out route_drc.rpt] [file join $out route_drc_first.rpt]
-  write_db [file join $out routed_first.odb]
-}
-for {set round 0} {$round < $marker_reroute_rounds && $violations > 0} {incr round} {
-  set destroyed 0
-  foreach name $marker_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "route: marker net $name is not in the block" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "route: reroute round $round, $destroyed nets of $violations markers"
-  detailed_route -output_drc [file join $out route_drc.rpt] -drc_report_iter_step 1 -or_seed [expr {$round + 2}] -verbose 1 {*}$passes
-  lassign [route_markers [file join $out route_drc.rpt]] violations marker_nets
-  puts "route: $violations violations after reroute round $round"
-}
-
-if {$violations > $first_violations} {
-  puts "route: $violations violations after the rounds, the first route's $first_violations are kept"
-  file copy -force [file join $out routed_first.odb] [file join $out routed.odb]
-  file copy -force [file join $out route_drc_first.rpt] [file join $out route_drc.rpt]
-  exit
-}
 connect_supplies
 write_db [file join $out routed.odb]
 save_image -resolution 0.1 [file join $out routed.png]

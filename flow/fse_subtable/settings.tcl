@@ -124,9 +124,6 @@ set congestion_iterations   30
 # Detailed routing passes at most; ROUTE_END_ITER overrides
 set route_end_iteration     30
 
-# Rounds in which the nets of the router's last markers are routed again
-# (none: on run S09 the first round raised the markers from 29 to 51)
-set marker_reroute_rounds 0
 
 # Threshold-voltage ECO on the routed block: passes, and failing paths a pass
 set eco_passes 10
