@@ -1,11 +1,11 @@
 ..
    --------------------------------------------------------------------------
-   fse_engine_11_trial.rst : top to global route on the S08 views
+   fse_engine_11_trial.rst : top to global route, three tries
    --------------------------------------------------------------------------
 
-==================================================
-fse_engine run 11: trial and first try on S08 views
-==================================================
+================================================
+fse_engine run 11: three tries to global routing
+================================================
 
 1. Cause
 ========

@@ -41,6 +41,7 @@ S07a   fse_subtable  cts         -0.8      -0.8        10.1      n/a       n/a  
 S07b   fse_subtable  final       -54.5     -329.6      -27.6     6         23     1,522.5     10,726   54.8%   ``fse_subtable_07_eco.rst``
 S08    fse_subtable  final       -51.3     -376.0      8.3       4         10     1,636.2     11,786   55.3%   ``fse_subtable_08_signoff.rst``
 S09    fse_subtable  final       -25.9     -249.4      23.0      8         29     1,697.5     12,450   55.5%   ``fse_subtable_09_signoff.rst``
+S10    fse_subtable  groute      -62.7     -1,782.0    1.5       3         10     n/a         12,078   55.5%   ``fse_subtable_10_route.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -80,7 +81,8 @@ with the partitions as macros, and from E06 on that of its own region (about
 stopped 30% into its second pass. E10d's WNS and hold are the sign-off's
 (SS), its DRC count the router's last. E11a and E11b are the trial on the
 frozen RTL, E11c and E11d the first try with the reset stations' clear, E11e and E11f
-the second try on the S09 views.
+the second try on the S09 views. S10's DRC count is the detailed router's
+last, from a run whose database was not written.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
