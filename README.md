@@ -67,20 +67,22 @@ rising clock edge, for the same gatesim failure.
 In the shift mode both resets are held released by case analysis, since the
 tester keeps them high while the chains shift (the scan flush drives them so).
 The test-mode reset bypass is therefore timed in no mode, because the project
-has no capture mode. This is a known gap. Mutants that survive the bench, and so
-stand as known weaknesses of the tests: `fse_way.sv:61` (`forward` stuck at
-0), `fse_update_seq.sv:777` to `779` (four mutants of the `same_place`
-decision) and `fse_update_seq.sv:792` (a bit of `HOLD_CYCLES`), as the
-CI run on commit d77e9f3 lists them.
+has no capture mode. This is a known gap.
+
+Mutants that survive the bench, and so stand as known weaknesses of the
+tests: `fse_way.sv:61` (`forward` stuck at 0), `fse_update_seq.sv:777` to
+`779` (four mutants of the `same_place` decision) and
+`fse_update_seq.sv:792` (a bit of `HOLD_CYCLES`), as the CI run on commit
+d77e9f3 lists them.
 
 ## Status
 
 | Item | Status |
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
-| RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen |
+| RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with two changes since (table above) |
 | Partition | run S09 routed to GDS, LEF, three Liberty views and their mean clock latencies; `signoff run` whole: 22 checks pass, figures recorded; open: routing (29 markers at the SRAM pin edges in the middle M6 band), lvs (3 shorts from them), slack (output -25.9 ps), clocks (port skew 43.2 ps at FF), electrical (449 ps) (`signoff/pending`). Run S10 (feed-through repeaters, slew margins, no blockage beyond the bands) routed with 10 markers, but its database was lost in the stage's post-processing and it was not signed off (`runs/fse_subtable_10_route.rst`) |
-| Top | run E11 reached global routing on the S09 views (setup -161.4 ps on a 700 um scan hop, -139 ps on inputs behind hold cells; `runs/fse_engine_11_trial.rst`) and was stopped; the last routed top is run E10, on the partition views of S05e (same LEF); `signoff run` whole: ir, clocks, crossings (once listed), equiv, size, structure, grid, macros, power and 15 more pass their items; open with figures: routing (46 markers, 16 shorts), lvs (222 shorts, 1,804 untapped n-wells at the east end), slack (setup -46.5 ps, hold -23.0 ps at SS; reset recovery in shift, since held by case analysis), electrical, gatesim and rtl (both since answered in the RTL, not yet run on a layout), drc (30 markers in 4 rules), levels, record: SIGNOFF FAIL, the failures being pending rows written before the layout existed; 22 routed points on M6 in the reserved bands |
+| Top | run E11 reached global routing on the S09 views (setup -161.4 ps on a 700 um scan hop, -139 ps on inputs behind hold cells; `runs/fse_engine_11_trial.rst`) and was stopped; the last routed top is run E10, on the partition views of S05e (same LEF); `signoff run` whole: ir, clocks, crossings (once listed), equiv, size, structure, grid, macros, power and 15 more pass their items; open with figures: routing (46 markers, 16 shorts), lvs (222 shorts, 1,804 untapped n-wells at x = 790 to 830 um, inside u_subtable3, whose S05e GDS it used; S08 and S09 pass wells alone), slack (setup -46.5 ps, hold -23.0 ps at SS; reset recovery in shift, since held by case analysis), electrical, gatesim and rtl (both since answered in the RTL, not yet run on a layout), drc (30 markers in 4 rules), levels, record: SIGNOFF FAIL, the failures being pending rows written before the layout existed; 22 routed points on M6 in the reserved bands |
 | Flat timing, clock trees across levels | run on E10 with S08 and the sign-off's extraction: flat timing fails on the request to `u_subtable3` (-96.7 ps) and on the scan input of `u_subtable0` in the functional mode; in shift, with the gated clocks let through (fixed since), the scan paths meet (4,547 ps setup, 24.5 ps hold at slow); bus skew 72 to 150 ps against 20 ps (`doc/bus_plan.rst`) |
 | Sign-off | not signed off at either level |
 
