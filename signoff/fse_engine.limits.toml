@@ -77,3 +77,7 @@ max = 4.0
 [[goal]]
 figure = "bench_lookup_latency"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 136300
