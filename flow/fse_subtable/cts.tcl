@@ -23,6 +23,21 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Synthesis maps every gate to ICGx1. Its weak output made the gated
+# subtrees 18 to 72 ps later on global routes than the placement estimate
+# had them, against 37 ps for the free tree (run S10's tree); ICGx4 kept
+# them within 30 ps of the free tree.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICGx1_(ASAP7_75t_.*)$} $master -> suffix]} {
+    $inst swapMaster [[ord::get_db] findMaster "${gate_master}_$suffix"]
+  }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
@@ -168,141 +183,11 @@ puts "cts: $leaf_moves leaf buffers moved beside their registers"
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Gated branches
+# Gated branches and port registers
 # ----------------------------------------------------------------------------
-# The builder balances each clock gate's subtree on its own. A gated branch
-# that ends ahead of the port registers drags the mean arrival that the port
-# budgets count from, so buffers go in front of its gate's clock pin, one a
-# round, until its registers' mean arrival at the slow corner is within half
-# a buffer of the port registers' mean. A later branch is left alone.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Registers below a net, through clock buffers and inverters
-proc clocked_registers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} { set found [concat $found [clocked_registers [$output getNet]]] }
-    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-      lappend found [$inst getName]
-    }
-  }
-  return $found
-}
-
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
-}
-set gate_of {}
-foreach gate $gates {
-  foreach name [clocked_registers [[$gate findITerm GCLK] getNet]] {
-    dict set gate_of [string map {\\ {}} $name] [$gate getName]
-  }
-}
-
-# Registers on port paths, as sign-off counts them
-source [file join [file dirname [info script]] port_registers.tcl]
-set port_registers [port_registers]
-puts "cts: [dict size $port_registers] registers on port paths"
-
-# Mean arrival in ps at the slow corner: port registers, then each gate's
-set slow_corner [lindex [dict keys $::env(FLOW_CORNERS)] 0]
-proc branch_means {} {
-  global gate_of slow_corner port_registers
-  set sums {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set name [get_full_name [$pin instance]]
-    set time [expr {[dict get $corners $slow_corner] * 1e12}]
-    if {[dict exists $gate_of $name]} { dict lappend sums [dict get $gate_of $name] $time }
-    if {[dict exists $port_registers $name]} { dict lappend sums ports $time }
-  }
-  return [dict map {branch values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
-}
-
-set delay_master [lindex $cts_buffers 0]
-set delay_step   [dict get $gate_delay step]
-set inserted 0
-for {set round 0} {$round < [dict get $gate_delay rounds]} {incr round} {
-  set means [branch_means]
-  set target [dict get $means ports]
-  set behind {}
-  foreach gate $gates {
-    set name [$gate getName]
-    if {![dict exists $means $name]} continue
-    set shortfall [expr {$target - [dict get $means $name]}]
-    puts [format "cts: round %d, %s %.1f ps ahead of the port registers" $round $name $shortfall]
-    if {$shortfall > $delay_step / 2.0} { lappend behind $gate }
-  }
-  if {![llength $behind]} break
-  foreach gate $behind {
-    set clock_pin [$gate findITerm CLK]
-    lassign [$clock_pin getAvgXY] found x y
-    insert_buffer -buffer_cell $delay_master -load_pins [get_pins [$gate getName]/CLK] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
-      -buffer_name "clkbuf_gate_$inserted"
-    [$clock_pin getNet] setSigType CLOCK
-    incr inserted
-  }
-  estimate_parasitics -placement
-}
-puts "cts: $inserted buffers ahead of [llength $gates] clock gates"
-
-# ----------------------------------------------------------------------------
-# Port register leaves
-# ----------------------------------------------------------------------------
-# The port budgets count from the mean arrival of all registers, and
-# sign-off holds each port register within 5% of the period of that mean.
-# Port registers that lead the mean by more than half a buffer get a buffer
-# of their own in front of their clock pins, one for each leaf net and
-# round; the leaf's other registers keep their arrival. Padding the whole
-# leaf left a scan chain's tail on a gated leaf 54.5 ps early (run S08).
-proc early_port_registers {} {
-  global slow_corner port_registers
-  set all {}
-  set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set time [expr {[dict get $corners $slow_corner] * 1e12}]
-    lappend all $time
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![dict exists $port_registers [string map {\\ {}} [$inst getName]]]} continue
-    dict set arrivals $inst $time
-  }
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set early {}
-  dict for {inst time} $arrivals {
-    if {$mean - $time > $::delay_step / 2.0} { dict lappend early [[$inst findITerm CLK] getNet] $inst }
-  }
-  return [list $mean $early]
-}
-
-set leaf_buffers 0
-for {set round 0} {$round < [dict get $gate_delay rounds]} {incr round} {
-  lassign [early_port_registers] mean early
-  if {![dict size $early]} break
-  dict for {net insts} $early {
-    puts [format "cts: round %d, %d port registers on %s ahead of the mean %.1f ps" $round [llength $insts] [$net getName] $mean]
-    set pins {}
-    set iterms {}
-    foreach inst $insts {
-      lappend pins [get_pins [string map {\\ {}} [$inst getName]]/CLK]
-      lappend iterms [$inst findITerm CLK]
-    }
-    lassign [centre_of $iterms] cx cy
-    insert_buffer -buffer_cell $delay_master -load_pins $pins \
-      -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
-      -buffer_name "clkbuf_port_$leaf_buffers"
-    [[[lindex $insts 0] findITerm CLK] getNet] setSigType CLOCK
-    incr leaf_buffers
-  }
-  estimate_parasitics -placement
-}
-puts "cts: $leaf_buffers buffers ahead of port registers"
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_clock placement
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -59,12 +59,22 @@ if {!$resume} {
   puts "route: $overflow congested edges after global routing"
   if {$overflow > $overflow_limit} { error "route: over $overflow_limit congested edges, see congestion.rpt" }
 
-  # Repair on global routes. Nets that the router takes out of a full channel and over the SRAMs come
-  # out far longer than placement estimated.
+  # Nets that the router takes out of a full channel and over the SRAMs
+  # come out far longer than placement estimated.
   estimate_parasitics -global_routing
   stage_report global_route
 
-  # Slew margin: run S09 came out of routing with 449 ps at SS against 320
+  # Clock balance on global routes
+  global_route -start_incremental
+  set_propagated_clock [all_clocks]
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  balance_clock global_routing
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+  estimate_parasitics -global_routing
+  stage_report global_balance
+
+  # Repair on global routes. Slew margin: run S09 came out of routing with 449 ps at SS against 320
   repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement
@@ -79,9 +89,9 @@ if {!$resume} {
   check_placement
   connect_supplies
 
+  write_db [file join $out global_route.odb]
   estimate_parasitics -global_routing
   stage_report global_repair
-  write_db [file join $out global_route.odb]
 }
 
 # ----------------------------------------------------------------------------
@@ -92,13 +102,48 @@ set passes [list -droute_end_iter $route_end_iteration]
 if {[info exists ::env(ROUTE_END_ITER)]} { set passes [list -droute_end_iter $::env(ROUTE_END_ITER)] }
 detailed_route -output_drc [file join $out route_drc.rpt] -drc_report_iter_step 1 -or_seed 1 -verbose 1 {*}$passes
 
-set handle [open [file join $out route_drc.rpt]]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "route: $violations violations after detailed routing"
-
+# The database is written before anything that can fail
 foreach net $feed_nets { $net setSigType SIGNAL }
 connect_supplies
 write_db [file join $out routed.odb]
+
+# Marker repair
+# ------------------------------------------------------------------------
+# Markers left at the SRAM pin edges are cleared by routing their nets
+# again, on their own guides, around the settled wiring. Supply nets keep
+# their wires.
+proc marker_nets {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+    }
+  }
+  return [list [regexp -all -line {^\s*violation type:} $text] $names]
+}
+
+set drc_report [file join $out route_drc.rpt]
+lassign [marker_nets $drc_report] violations names
+puts "route: $violations violations after detailed routing"
+for {set round 1} {$violations && $round <= $marker_rounds} {incr round} {
+  foreach net $feed_nets { $net setSigType CLOCK }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "route: marker net $name not found" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set drc_report [file join $out route_drc_repair_$round.rpt]
+  detailed_route -output_drc $drc_report -or_seed [expr {$round + 1}] -verbose 1 {*}$passes
+  lassign [marker_nets $drc_report] violations names
+  puts "route: $violations violations after marker repair round $round, [llength $names] nets"
+  foreach net $feed_nets { $net setSigType SIGNAL }
+  connect_supplies
+  write_db [file join $out routed.odb]
+}
+
 save_image -resolution 0.1 [file join $out routed.png]
 stage_report route

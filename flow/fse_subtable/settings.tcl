@@ -116,6 +116,8 @@ set cts_cluster_diameter 30
 # A leaf buffer farther than this from its registers' centre is moved there
 set leaf_move_um 10
 set gate_delay       {step 15 rounds 8}
+# Clock gates after synthesis, by drive
+set gate_master      ICGx4
 set route_layers     {M2 M6}
 set clock_layers     {M4 M6}
 set route_adjustment {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3}
@@ -123,6 +125,8 @@ set global_route_adjustment {M2 0.3 M3 0.15 M4 0.1 M5 0.05 M6 0.05}
 set congestion_iterations   30
 # Detailed routing passes at most; ROUTE_END_ITER overrides
 set route_end_iteration     30
+# Rounds of routing the nets at markers again
+set marker_rounds           2
 
 
 # Threshold-voltage ECO on the routed block: passes, and failing paths a pass

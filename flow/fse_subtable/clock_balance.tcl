@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------------------
+# clock_balance.tcl : gated branches and port registers to the mean
+# ----------------------------------------------------------------------------
+# The builder balances each clock gate's subtree on its own. A gated branch
+# that ends ahead of the port registers drags the mean arrival that the port
+# budgets count from, so buffers go in front of its gate's clock pin, one a
+# round, until its registers' mean arrival at the slow corner is within half
+# a buffer of the port registers' mean. A later branch is left alone.
+#
+# The port budgets count from the mean arrival of all registers, and
+# sign-off holds each port register within 5% of the period of that mean.
+# Port registers that lead the mean by more than half a buffer get a buffer
+# of their own in front of their clock pins, one for each leaf net and
+# round; the leaf's other registers keep their arrival. Padding the whole
+# leaf left a scan chain's tail on a gated leaf 54.5 ps early (run S08).
+#
+# The tree stage balances on placement estimates and the route stage again
+# on global routes, where the clock wires of run S10 came out 18 to 72 ps
+# later than estimated, branch by branch.
+source [file join [file dirname [info script]] port_registers.tcl]
+
+# Registers below a net, through clock buffers and inverters
+proc clocked_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} { set found [concat $found [clocked_registers [$output getNet]]] }
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+proc iterm_centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# Slow-corner arrivals in ps by register name, with the register
+proc register_arrivals {} {
+  set slow [lindex [dict keys $::env(FLOW_CORNERS)] 0]
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [get_full_name [$pin instance]] \
+      [list [expr {[dict get $corners $slow] * 1e12}] [sta::sta_to_db_inst [$pin instance]]]
+  }
+  return $arrivals
+}
+
+proc mean_of {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+
+# Buffers go in front of early gated branches, then early port registers.
+# The source is the estimate_parasitics source: placement or global_routing.
+proc balance_clock {source} {
+  global cts_buffers gate_delay
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set delay_master [lindex $cts_buffers 0]
+  set delay_step [dict get $gate_delay step]
+  set rounds [dict get $gate_delay rounds]
+  set prefix [expr {$source eq "placement" ? "clkbuf" : "clkbuf_route"}]
+
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+  }
+  set gate_of {}
+  foreach gate $gates {
+    foreach name [clocked_registers [[$gate findITerm GCLK] getNet]] {
+      dict set gate_of [string map {\\ {}} $name] [$gate getName]
+    }
+  }
+  set port_registers [port_registers]
+  puts "clock balance: [dict size $port_registers] registers on port paths, [llength $gates] clock gates"
+
+  # Gated branches
+  estimate_parasitics -$source
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set sums {}
+    dict for {name entry} [register_arrivals] {
+      set time [lindex $entry 0]
+      if {[dict exists $gate_of $name]} { dict lappend sums [dict get $gate_of $name] $time }
+      if {[dict exists $port_registers $name]} { dict lappend sums ports $time }
+    }
+    set target [mean_of [dict get $sums ports]]
+    set behind {}
+    foreach gate $gates {
+      set name [$gate getName]
+      if {![dict exists $sums $name]} continue
+      set shortfall [expr {$target - [mean_of [dict get $sums $name]]}]
+      puts [format "clock balance: %s round %d, %s %.1f ps ahead of the port registers" $source $round $name $shortfall]
+      if {$shortfall > $delay_step / 2.0} { lappend behind $gate }
+    }
+    if {![llength $behind]} break
+    foreach gate $behind {
+      set clock_pin [$gate findITerm CLK]
+      lassign [$clock_pin getAvgXY] found x y
+      insert_buffer -buffer_cell $delay_master -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
+        -buffer_name "${prefix}_gate_$inserted"
+      [$clock_pin getNet] setSigType CLOCK
+      incr inserted
+    }
+    estimate_parasitics -$source
+  }
+  puts "clock balance: $source, $inserted buffers ahead of clock gates"
+
+  # Port registers
+  set leaf_buffers 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [register_arrivals]
+    set mean [mean_of [lmap entry [dict values $arrivals] { lindex $entry 0 }]]
+    set early {}
+    dict for {name entry} $arrivals {
+      lassign $entry time inst
+      if {![dict exists $port_registers $name] || $mean - $time <= $delay_step / 2.0} continue
+      dict lappend early [[$inst findITerm CLK] getNet] $inst
+    }
+    if {![dict size $early]} break
+    dict for {net insts} $early {
+      puts [format "clock balance: %s round %d, %d port registers on %s ahead of the mean %.1f ps" \
+        $source $round [llength $insts] [$net getName] $mean]
+      set pins {}
+      set iterms {}
+      foreach inst $insts {
+        lappend pins [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+        lappend iterms [$inst findITerm CLK]
+      }
+      lassign [iterm_centre $iterms] cx cy
+      insert_buffer -buffer_cell $delay_master -load_pins $pins \
+        -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
+        -buffer_name "${prefix}_port_$leaf_buffers"
+      [[[lindex $insts 0] findITerm CLK] getNet] setSigType CLOCK
+      incr leaf_buffers
+    }
+    estimate_parasitics -$source
+  }
+  puts "clock balance: $source, $leaf_buffers buffers ahead of port registers"
+}
