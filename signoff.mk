@@ -116,10 +116,11 @@ flat-input-selftest:
 # ============================================================================
 # The partition is signed off whole before the top. Every later step runs
 # even when an earlier one fails, and the target fails if any did.
-SIGNOFF_LEVEL_TARGETS := subtable-final subtable-abstract engine-final
-
+# The top's make reads the partition's views when it starts, so the
+# partition is built by a make of its own first.
 signoff:
-	$(MAKE) $(SIGNOFF_LEVEL_TARGETS)
+	$(MAKE) subtable-final subtable-abstract
+	$(MAKE) engine-final
 	@failed=""; \
 	signoff run signoff/fse_subtable.toml || failed="$$failed fse_subtable"; \
 	signoff run signoff/fse_engine.toml   || failed="$$failed fse_engine"; \

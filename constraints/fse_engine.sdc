@@ -125,6 +125,16 @@ set_input_delay  {*}$apb  -max $scan_budget [get_ports {scan_in[7]}]
 set_output_delay {*}$apb  -min 0            [get_ports {scan_out[7]}]
 set_output_delay {*}$apb  -max $scan_budget [get_ports {scan_out[7]}]
 
+# With scan_en free in the flow, every scan flop's SI is also timed at the
+# core clock. Only the shift mode captures through SI, at 10 ns, and func
+# holds scan_en at 0 by case analysis, so the flow checks SI for hold only.
+# Setup repair then spends no cells on the chain's hop from u_subtable3
+# back to the top, about 700 um, which sign-off times in shift.
+set scan_data_pins [get_pins -quiet */SI]
+if {$scan_enable_free && [llength $scan_data_pins]} {
+  set_false_path -setup -to $scan_data_pins
+}
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

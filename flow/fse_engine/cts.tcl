@@ -86,6 +86,20 @@ if {[dict size $reset_clocks] != [llength $part_clocks]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Synthesis maps every gate to ICGx1, whose weak output left the gated
+# subtrees about 120 ps later on global routes than the tree stage had them
+# (run E11). ICGx4 kept a partition's gated subtrees within 30 ps of its
+# free tree (run S10's tree).
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx1_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> suffix]} {
+    $inst swapMaster [$db findMaster "${gate_master}_$suffix"]
+  }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
 # clk and pclk each get an ordinary tree from their port. (The builder's

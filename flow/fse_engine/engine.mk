@@ -24,6 +24,7 @@ ENGINE_PART_LIB_FAST ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_fast.lib)
 ENGINE_PART_LIB_TYPICAL ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_typical.lib)
 # Mean clock latency of the partition's registers, which the trunk balances on
 ENGINE_PART_CLOCK_SLOW ?= $(wildcard $(ENGINE_PART_DIR)/fse_subtable_slow.clock)
+ENGINE_PART_GDS        ?= $(wildcard $(ENGINE_PART_DIR)/final.gds)
 
 ENGINE_ENV := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen \
               PLATFORM_DIR=$(ENGINE_PLATFORM) \
@@ -71,7 +72,9 @@ $(eval $(call engine_key,global_route,$(ENGINE_BUILD)/cts.key $(ENGINE_FLOW)/glo
 $(eval $(call engine_key,route,$(ENGINE_BUILD)/global_route.key $(ENGINE_FLOW)/route.tcl \
   $(ENGINE_COMMON)))
 $(eval $(call engine_key,final,$(ENGINE_BUILD)/route.key $(ENGINE_FLOW)/final.tcl \
-  $(ENGINE_SDC) $(ENGINE_COMMON)))
+  $(ENGINE_SDC) $(ENGINE_COMMON) $(ENGINE_PART_LIB_TYPICAL)))
+$(eval $(call engine_key,stream,$(ENGINE_BUILD)/final.key flow/common/stream.py $(ENGINE_PART_GDS) \
+  $(ENGINE_PART_LEF) $(ENGINE_PART_LIB_SLOW) $(ENGINE_PART_LIB_TYPICAL) $(ENGINE_PART_LIB_FAST)))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -110,7 +113,6 @@ $(ENGINE_BUILD)/final.odb: $(ENGINE_BUILD)/final.key | $(ENGINE_BUILD)/routed.od
 
 # The SRAM has no GDS in the kit and stays an empty cell, and so does the
 # partition until its flow has streamed its own.
-ENGINE_PART_GDS := $(wildcard $(ENGINE_PART_DIR)/final.gds)
 ENGINE_EMPTY    := fakeram_.*$(if $(ENGINE_PART_GDS),,|fse_subtable)
 # KLayout reads relative LEF paths from the DEF's folder, so all are absolute
 ENGINE_LEFS     := $(abspath $(ENGINE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -119,8 +121,12 @@ ENGINE_LEFS     := $(abspath $(ENGINE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 ENGINE_GDS      := $(abspath $(foreach vt,R L SL,$(ENGINE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
                    $(ENGINE_PART_GDS))
 
-$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/final.odb flow/common/stream.py $(ENGINE_PART_GDS)
+# The streamed top carries the partition's routed views: make reads them
+# when it starts, so the partition is built by a make of its own first.
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/stream.key | $(ENGINE_BUILD)/final.odb
 	@rm -f $@
+	@test -n "$(ENGINE_PART_GDS)" -a -n "$(ENGINE_PART_LIB_TYPICAL)" -a -n "$(ENGINE_PART_CLOCK_SLOW)" || \
+	  { echo "engine-final: no routed views of fse_subtable in $(ENGINE_PART_DIR)"; exit 1; }
 	$(ENGINE_PIN) klayout -zz -rd design=fse_engine -rd in_def=$(ENGINE_BUILD)/final.def \
 	  -rd lefs="$(ENGINE_LEFS)" -rd gds="$(ENGINE_GDS)" \
 	  -rd tech=$(ENGINE_PLATFORM)/KLayout/asap7.lyt -rd out=$@ -rd allow_empty='$(ENGINE_EMPTY)' \

@@ -132,6 +132,8 @@ set setup_margin_ps 0
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer  BUFx12_ASAP7_75t_L
 set sram_leaf_buffer BUFx8_ASAP7_75t_L
+# Clock gates after synthesis, by drive
+set gate_master      ICGx4
 
 # Trunk along the south channel, a repeater at most this far apart, and a
 # tap buffer under each partition's clock pin
