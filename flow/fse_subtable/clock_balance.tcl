@@ -63,6 +63,17 @@ proc mean_of {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llen
 
 # Buffers go in front of early gated branches, then early port registers.
 # The source is the estimate_parasitics source: placement or global_routing.
+# On global routes each round's buffers are routed before the next estimate.
+proc begin_edits {source} {
+  if {$source eq "global_routing"} { global_route -start_incremental }
+}
+proc end_edits {source} {
+  if {$source eq "global_routing"} {
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+  }
+}
+
 proc balance_clock {source} {
   global cts_buffers gate_delay
   set block [ord::get_db_block]
@@ -105,6 +116,7 @@ proc balance_clock {source} {
       if {$shortfall > $delay_step / 2.0} { lappend behind $gate }
     }
     if {![llength $behind]} break
+    begin_edits $source
     foreach gate $behind {
       set clock_pin [$gate findITerm CLK]
       lassign [$clock_pin getAvgXY] found x y
@@ -114,6 +126,7 @@ proc balance_clock {source} {
       [$clock_pin getNet] setSigType CLOCK
       incr inserted
     }
+    end_edits $source
     estimate_parasitics -$source
   }
   puts "clock balance: $source, $inserted buffers ahead of clock gates"
@@ -130,6 +143,7 @@ proc balance_clock {source} {
       dict lappend early [[$inst findITerm CLK] getNet] $inst
     }
     if {![dict size $early]} break
+    begin_edits $source
     dict for {net insts} $early {
       puts [format "clock balance: %s round %d, %d port registers on %s ahead of the mean %.1f ps" \
         $source $round [llength $insts] [$net getName] $mean]
@@ -146,6 +160,7 @@ proc balance_clock {source} {
       [[[lindex $insts 0] findITerm CLK] getNet] setSigType CLOCK
       incr leaf_buffers
     }
+    end_edits $source
     estimate_parasitics -$source
   }
   puts "clock balance: $source, $leaf_buffers buffers ahead of port registers"

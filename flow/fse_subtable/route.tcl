@@ -65,12 +65,9 @@ if {!$resume} {
   stage_report global_route
 
   # Clock balance on global routes
-  global_route -start_incremental
   set_propagated_clock [all_clocks]
   source [file join [file dirname [info script]] clock_balance.tcl]
   balance_clock global_routing
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
   estimate_parasitics -global_routing
   stage_report global_balance
 
