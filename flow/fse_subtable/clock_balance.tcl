@@ -64,8 +64,14 @@ proc mean_of {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llen
 # Buffers go in front of early gated branches, then early port registers.
 # The source is the estimate_parasitics source: placement or global_routing.
 # On global routes each round's buffers are routed before the next estimate.
+# insert_buffer legalizes its buffer while a global route is open and
+# crashed in the legalizer (SIGFPE in pointOffMacro) until the legalizer had
+# run once in the session.
 proc begin_edits {source} {
-  if {$source eq "global_routing"} { global_route -start_incremental }
+  if {$source eq "global_routing"} {
+    detailed_placement
+    global_route -start_incremental
+  }
 }
 proc end_edits {source} {
   if {$source eq "global_routing"} {
