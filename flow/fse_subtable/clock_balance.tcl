@@ -1,18 +1,16 @@
 # ----------------------------------------------------------------------------
-# clock_balance.tcl : gated branches and port registers to the mean
+# clock_balance.tcl : clock branches and sinks to the latest branch
 # ----------------------------------------------------------------------------
-# The builder balances each clock gate's subtree on its own. A gated branch
-# that ends ahead of the port registers drags the mean arrival that the port
-# budgets count from, so buffers go in front of its gate's clock pin, one a
-# round, until its registers' mean arrival at the slow corner is within half
-# a buffer of the port registers' mean. A later branch is left alone.
-#
-# The port budgets count from the mean arrival of all registers, and
-# sign-off holds each port register within 5% of the period of that mean.
-# Port registers that lead the mean by more than half a buffer get a buffer
-# of their own in front of their clock pins, one for each leaf net and
-# round; the leaf's other registers keep their arrival. Padding the whole
-# leaf left a scan chain's tail on a gated leaf 54.5 ps early (run S08).
+# The builder balances each clock gate's subtree on its own, and a gated
+# subtree, one level deeper, ends 15 to 37 ps after the free tree (run S11's
+# tree with ICGx4). A setup path from a gated register to an early free one
+# then lost 105 ps (run S11, first global route). Every branch is brought up
+# to the latest one: buffers go in front of the gates of early branches, one
+# a round, and then in front of the clock pins of every register or SRAM
+# that still leads the target by more than half a buffer, one for each leaf
+# net and round. The port budgets count from the mean arrival, which then
+# lies within half a buffer of the target, and sign-off holds each port
+# register within 5% of the period of that mean.
 #
 # The tree stage balances on placement estimates and the route stage again
 # on global routes, where the clock wires of run S10 came out 18 to 72 ps
@@ -53,16 +51,16 @@ proc register_arrivals {} {
   set slow [lindex [dict keys $::env(FLOW_CORNERS)] 0]
   set arrivals {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    dict set arrivals [get_full_name [$pin instance]] \
-      [list [expr {[dict get $corners $slow] * 1e12}] [sta::sta_to_db_inst [$pin instance]]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]]} continue
+    dict set arrivals [get_full_name [$pin instance]] [list [expr {[dict get $corners $slow] * 1e12}] $inst]
   }
   return $arrivals
 }
 
 proc mean_of {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 
-# Buffers go in front of early gated branches, then early port registers.
-# The source is the estimate_parasitics source: placement or global_routing.
 # On global routes each round's buffers are routed before the next estimate.
 # insert_buffer legalizes its buffer while a global route is open and
 # crashed in the legalizer (SIGFPE in pointOffMacro) until the legalizer had
@@ -80,6 +78,14 @@ proc end_edits {source} {
   }
 }
 
+# Clock pin of a register or SRAM
+proc clock_iterm {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} { set iterm [$inst findITerm clk] }
+  return $iterm
+}
+
+# The source is the estimate_parasitics source: placement or global_routing
 proc balance_clock {source} {
   global cts_buffers gate_delay
   set block [ord::get_db_block]
@@ -109,16 +115,19 @@ proc balance_clock {source} {
     set sums {}
     dict for {name entry} [register_arrivals] {
       set time [lindex $entry 0]
-      if {[dict exists $gate_of $name]} { dict lappend sums [dict get $gate_of $name] $time }
+      dict lappend sums [expr {[dict exists $gate_of $name] ? [dict get $gate_of $name] : "free"}] $time
       if {[dict exists $port_registers $name]} { dict lappend sums ports $time }
     }
-    set target [mean_of [dict get $sums ports]]
+    set means [dict map {branch values} $sums { mean_of $values }]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    puts [format "clock balance: %s round %d, free tree %.1f ps, port registers %.1f ps, latest branch %.1f ps" \
+      $source $round [dict get $means free] [dict get $means ports] $target]
     set behind {}
     foreach gate $gates {
       set name [$gate getName]
-      if {![dict exists $sums $name]} continue
-      set shortfall [expr {$target - [mean_of [dict get $sums $name]]}]
-      puts [format "clock balance: %s round %d, %s %.1f ps ahead of the port registers" $source $round $name $shortfall]
+      if {![dict exists $means $name]} continue
+      set shortfall [expr {$target - [dict get $means $name]}]
+      puts [format "clock balance: %s round %d, %s %.1f ps ahead" $source $round $name $shortfall]
       if {$shortfall > $delay_step / 2.0} { lappend behind $gate }
     }
     if {![llength $behind]} break
@@ -135,39 +144,40 @@ proc balance_clock {source} {
     end_edits $source
     estimate_parasitics -$source
   }
-  puts "clock balance: $source, $inserted buffers ahead of clock gates"
+  puts "clock balance: $source, $inserted buffers ahead of clock gates, target $target ps"
 
-  # Port registers
+  # Registers and SRAMs
   set leaf_buffers 0
   for {set round 0} {$round < $rounds} {incr round} {
     set arrivals [register_arrivals]
-    set mean [mean_of [lmap entry [dict values $arrivals] { lindex $entry 0 }]]
     set early {}
     dict for {name entry} $arrivals {
       lassign $entry time inst
-      if {![dict exists $port_registers $name] || $mean - $time <= $delay_step / 2.0} continue
-      dict lappend early [[$inst findITerm CLK] getNet] $inst
+      if {$target - $time <= $delay_step / 2.0} continue
+      dict lappend early [[clock_iterm $inst] getNet] $inst
     }
+    set times [lmap entry [dict values $arrivals] { lindex $entry 0 }]
+    puts [format "clock balance: %s round %d, mean %.1f ps, %.1f to %.1f ps, %d leaves with early sinks" \
+      $source $round [mean_of $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict size $early]]
     if {![dict size $early]} break
     begin_edits $source
     dict for {net insts} $early {
-      puts [format "clock balance: %s round %d, %d port registers on %s ahead of the mean %.1f ps" \
-        $source $round [llength $insts] [$net getName] $mean]
       set pins {}
       set iterms {}
       foreach inst $insts {
-        lappend pins [get_pins [string map {\\ {}} [$inst getName]]/CLK]
-        lappend iterms [$inst findITerm CLK]
+        set iterm [clock_iterm $inst]
+        lappend pins [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+        lappend iterms $iterm
       }
       lassign [iterm_centre $iterms] cx cy
       insert_buffer -buffer_cell $delay_master -load_pins $pins \
         -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
-        -buffer_name "${prefix}_port_$leaf_buffers"
-      [[[lindex $insts 0] findITerm CLK] getNet] setSigType CLOCK
+        -buffer_name "${prefix}_leaf_$leaf_buffers"
+      [[clock_iterm [lindex $insts 0]] getNet] setSigType CLOCK
       incr leaf_buffers
     }
     end_edits $source
     estimate_parasitics -$source
   }
-  puts "clock balance: $source, $leaf_buffers buffers ahead of port registers"
+  puts "clock balance: $source, $leaf_buffers buffers ahead of leaf sinks"
 }
