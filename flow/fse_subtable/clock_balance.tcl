@@ -8,9 +8,12 @@
 # to the latest one: buffers go in front of the gates of early branches, one
 # a round, and then in front of the clock pins of every register or SRAM
 # that still leads the target by more than half a buffer, one for each leaf
-# net and round. The port budgets count from the mean arrival, which then
-# lies within half a buffer of the target, and sign-off holds each port
-# register within 5% of the period of that mean.
+# net and round. The target is the latest branch before any buffer goes
+# in. Taken afresh each round, it rose by a buffer a round with the
+# branches that overshot it (run S11's tree, 259 to 367 ps). The port
+# budgets count from the mean arrival, which then lies within half a buffer
+# of the target, and sign-off holds each port register within 5% of the
+# period of that mean.
 #
 # The tree stage balances on placement estimates and the route stage again
 # on global routes, where the clock wires of run S10 came out 18 to 72 ps
@@ -119,9 +122,9 @@ proc balance_clock {source} {
       if {[dict exists $port_registers $name]} { dict lappend sums ports $time }
     }
     set means [dict map {branch values} $sums { mean_of $values }]
-    set target [tcl::mathfunc::max {*}[dict values $means]]
+    if {!$round} { set target [tcl::mathfunc::max {*}[dict values $means]] }
     puts [format "clock balance: %s round %d, free tree %.1f ps, port registers %.1f ps, latest branch %.1f ps" \
-      $source $round [dict get $means free] [dict get $means ports] $target]
+      $source $round [dict get $means free] [dict get $means ports] [tcl::mathfunc::max {*}[dict values $means]]]
     set behind {}
     foreach gate $gates {
       set name [$gate getName]
@@ -144,7 +147,7 @@ proc balance_clock {source} {
     end_edits $source
     estimate_parasitics -$source
   }
-  puts "clock balance: $source, $inserted buffers ahead of clock gates, target $target ps"
+  puts [format "clock balance: %s, %d buffers ahead of clock gates, target %.1f ps" $source $inserted $target]
 
   # Registers and SRAMs
   set leaf_buffers 0
