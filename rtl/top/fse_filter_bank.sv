@@ -206,4 +206,25 @@ module fse_filter_bank
     write_word <= modified_word;
   end
 
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  // Synthesis defines SYNTHESIS and reads none of this. The checks start at the
+  // first reset, because gate simulation begins from random state.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  // The modified word needs a free write register
+  write_free : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    ~read_valid | ~write_valid | write_fire);
+
+  no_underflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    ~read_valid | ~read_decrement | (counter != '0));
+`endif
+
 endmodule

@@ -795,4 +795,31 @@ module fse_update_seq
     end
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  // Synthesis defines SYNTHESIS and reads none of this. The checks start at the
+  // first reset, because gate simulation begins from random state.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      if (allocate)
+        assert (!valid[tail]) else $error("allocation into a live entry");
+      if (result_valid)
+        assert (valid[decide_ptr] & probed[decide_ptr] & !decided[decide_ptr] & !choose_valid) else $error("probe result without a probed entry");
+      if (result_valid & prev_valid[decide_ptr])
+        assert (valid[prev_index[decide_ptr]] & decided[prev_index[decide_ptr]]) else $error("same-key entry gone before the decision");
+      if (counter_write_done)
+        assert (written_count != 2'd0) else $error("counter write without an operation");
+    end
+  end
+`endif
+
 endmodule
