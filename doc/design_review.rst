@@ -16,7 +16,8 @@ changes, and budgets. A finding names a concrete failing case. Later findings
 came from a second reading of the plan and from writing the specification and
 the update sequencer. Each row below gives the failing case, its severity, the
 fix or the reason for none, and the bench run, model or flow run that covers
-it. Bench runs are named by their ``+test`` argument.
+it. Bench runs are named by their ``+test`` argument. The last findings
+came from a review of the frozen RTL and of the sign-off's mutation test.
 
 2. Findings
 ===========
@@ -103,4 +104,23 @@ D9    With a lookup every second cycle, probes and table writes use     serious 
       that wait for their counters: the update interval was 4.46.                 pass waiting inserts
 D10   One pending write broadcast to every SRAM put 128 more nets       serious   Each SRAM pair keeps its own pending write              partition global route (no overflow)
       into each 6 um pair channel, and global routing overflowed.
+====  ================================================================  ========  ======================================================  ==============================================
+
+The findings of the review of the frozen RTL are listed below.
+
+====  ================================================================  ========  ======================================================  ==============================================
+No.   Failing case                                                      Severity  Fix                                                     Covered by
+====  ================================================================  ========  ======================================================  ==============================================
+F1    The filter's ``write_free`` and ``no_underflow`` and the          serious   Restored outside synthesis, and checked only from the   every bench run; sign-off ``gatesim``
+      sequencer's four assertions were removed, because they fired                first reset on. The top's synthesized netlist is
+      from the random start of gate simulation before the testbench               unchanged
+      asserted its reset. A fault that only they catch passes unseen.
+F2    Mutants survive the bench: the way's pending-word forward stuck   serious   A modify's write held pending past its status by a      ``ordering``; sign-off ``mutants``
+      at 0, four on the same-place decision and one bit of the hold               probe in every cycle, at every way; the only free way
+      count.                                                                      freed and taken with updates between, at gaps of one
+                                                                                  to four; two free ways taken around a delayed write,
+                                                                                  from every entry of the in-flight table; the status
+                                                                                  of every insert checked against the last lookup that
+                                                                                  missed its write. Three mutants still pass, and each
+                                                                                  leaves every output unchanged
 ====  ================================================================  ========  ======================================================  ==============================================

@@ -22,6 +22,7 @@ FILTER_BANKS = 4
 FILTER_BITS = 14
 FILTER_SIZE = 1 << FILTER_BITS
 COUNTER_MAX = 15
+ENTRIES = 12
 HASH_ROWS = FILTER_BANKS * FILTER_BITS + SUBTABLES * BUCKET_BITS
 BUCKET_ROW_BASE = FILTER_BANKS * FILTER_BITS
 
@@ -570,6 +571,23 @@ def case_ordering(rng):
     bucket_solver = KeySolver(bucket_rows())
     filter_solver = KeySolver(filter_rows())
 
+    # One insert at a time, so that each entry of the in-flight table holds
+    # one, with its key looked up every second cycle. The keys share their
+    # counters with the first one, so that the lookup right before each write
+    # is not screened and the bench times the status against it. A copy of
+    # the generator draws them, which leaves the later sections as they were.
+    start = random.Random()
+    start.setstate(rng.getstate())
+    shared = start.getrandbits(KEY_BITS)
+    script.update(INSERT, shared, 0, *payload(start))
+    sharing = distinct_keys(filter_solver, start, pack_filter(filter_indices(shared)), ENTRIES - 1, [shared])
+    for key in sharing:
+        script.stream(key, 1)
+        script.update(INSERT, key, 0, *payload(start))
+    for key in [shared] + sharing:
+        script.update(TEARDOWN, key, 1)
+    script.drain()
+
     # A second insert probes the shared bucket at every distance after the
     # first one's write, so that it must see the write in the write buffer
     chosen = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
@@ -701,6 +719,98 @@ def case_ordering(rng):
             script.lookups(fillers + spares)
             script.update(TEARDOWN, spares[2], 1)
             script.update(INSERT, place[s, way], 0, *payload(rng))
+    for key in fillers:
+        script.update(TEARDOWN, key, 1)
+    script.drain()
+    script.register(ADDR_FLOWS, engine.flows)
+
+    # A modify's write is held in the write buffer by a probe in every cycle,
+    # from lookups of its key every second cycle and from inserts of present
+    # keys in between, until after its status. The lookups made after the
+    # status find the new payload only in the pending word. Every way of
+    # every subtable is written so.
+    chosen = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
+    keys = distinct_keys(bucket_solver, rng, pack_buckets(chosen), 35, keys)
+    fillers, spares = keys[:32], keys[32:]
+    for key in fillers:
+        script.update(INSERT, key, 1, *payload(rng))
+    script.drain()
+    place = {engine.find(key): key for key in fillers}
+    for s in range(SUBTABLES):
+        for way in range(WAYS):
+            key = place[s, way]
+            script.stream(key, 1)
+            script.update(MODIFY, key, 1, *payload(rng))
+            for other in rng.sample([k for k in fillers if k != key], 16):
+                if script.update(INSERT, other, 1, *payload(rng)) != EXISTS:
+                    raise AssertionError("an insert of a present key wrote")
+            script.drain()
+    script.lookups(fillers)
+
+    # A teardown frees the only free way of full buckets and an insert takes
+    # it, with none to two inserts of present keys between them. A third
+    # insert right behind finds the buckets full while both are in flight.
+    # This runs at gaps of one to four cycles.
+    positions = sorted(place)
+    for gap in (1, 2, 3, 4):
+        for between in (0, 1, 2):
+            s, way = positions[(8 * gap + 11 * between) % len(positions)]
+            freed = place[s, way]
+            script.update(TEARDOWN, freed, gap)
+            for other in rng.sample([k for k in fillers if k != freed], between):
+                script.update(INSERT, other, gap, *payload(rng))
+            script.update(INSERT, spares[0], gap, *payload(rng))
+            if script.update(INSERT, spares[1], gap, *payload(rng)) != FULL:
+                raise AssertionError("the freed way was not the only one")
+            if engine.find(spares[0]) != (s, way):
+                raise AssertionError("insert missed the freed way")
+            script.drain()
+            script.lookups([freed] + spares[:2])
+            script.update(TEARDOWN, spares[0], 1)
+            script.update(INSERT, freed, 0, *payload(rng))
+
+    # Two free ways, taken by an insert and by a later insert with five or six
+    # updates between them, the last of which inserts the first key again.
+    # The first insert's counters wait behind an insert and a teardown of one
+    # key, while a screened lookup every second cycle holds half of the
+    # filter's cycles, so that a third insert probes before the first one's
+    # write and must still find the buckets full. Reserved updates ahead of
+    # each round move it by one entry of the in-flight table, so that the
+    # twelve rounds start at every entry.
+    opened = [place[positions[3]], place[positions[21]]]
+    for key in opened:
+        script.update(TEARDOWN, key, 1)
+    script.drain()
+    first, second, third = spares
+    screened = rng.getrandbits(KEY_BITS)
+    for between in (5, 6):
+        earlier_count = ENTRIES - 4 - between
+        length = 2 * earlier_count + between + 4
+        for round_number in range(ENTRIES):
+            for _ in range((1 - length) % ENTRIES):
+                script.update(RESERVED, first, 1)
+            chained = rng.getrandbits(KEY_BITS)
+            earlier = [(INSERT, chained), (TEARDOWN, chained)]
+            earlier += [(INSERT, rng.getrandbits(KEY_BITS)) for _ in range(earlier_count - 2)]
+            present = rng.sample([k for k in fillers if k not in opened], between - 1)
+            script.stream(screened, 1)
+            for op, key in earlier:
+                script.update(op, key, 1, *payload(rng))
+            script.update(INSERT, first, 1, *payload(rng))
+            for key in present + [first]:
+                script.update(INSERT, key, 1, *payload(rng))
+            script.update(INSERT, second, 1, *payload(rng))
+            script.update(INSERT, first, 1, *payload(rng))
+            if script.update(INSERT, third, 1, *payload(rng)) != FULL:
+                raise AssertionError("more than two ways were free")
+            script.drain()
+            script.lookups([first, second, third])
+            for key in [key for op, key in earlier[2:]] + [first, second]:
+                script.update(TEARDOWN, key, 1)
+            script.drain()
+    for key in opened:
+        script.update(INSERT, key, 1, *payload(rng))
+
     for key in fillers:
         script.update(TEARDOWN, key, 1)
     script.drain()

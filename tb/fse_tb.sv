@@ -109,11 +109,16 @@ module fse_tb;
   localparam int    APB_WAIT_LIMIT   = 24;
   localparam int    READY_STABLE     = 60;
   localparam int    POOL             = 4096;
-  localparam int    SCRIPT_DEPTH     = 2048;
+  localparam int    SCRIPT_DEPTH     = 4096;
   localparam int    RESULT_ANY       = 15;
   localparam real   PCLK_HALF_NS     = 5.0;
   localparam real   PCLK_PHASE_NS    = 3.137;
   localparam real   SAMPLE_LEAD_NS   = 0.001;
+
+  // A lookup's request is on the bus in its cycle 5. A write that it missed
+  // goes on the bus in cycle 6 at the earliest and its entry then stays seven
+  // cycles, so the status comes no earlier than cycle 14.
+  localparam int    HOLD_STATUS      = 14;
 
   typedef struct {
     longint    seq;
@@ -124,6 +129,7 @@ module fse_tb;
     longint    accepted;
     int        expected;
     int        owner;
+    longint    missed_by;
   } update_t;
 
   typedef struct {
@@ -198,6 +204,9 @@ module fse_tb;
   longint           lookups_ignored;
   longint           status_by_code [8];
   longint           status_latency_max;
+  longint           hold_margin_min;
+  longint           hold_checked;
+  longint           insert_status_cycle [longint];
 
   // Statistics as the core counts them, and the uncertainty of a clear
   longint           total [5];
@@ -404,6 +413,9 @@ module fse_tb;
     check.expect_state  = lookup_expect_state;
     check.expect_flow   = lookup_expect_flow;
     check.add_view(board.view(check.key));
+    foreach (inflight[i])
+      if (inflight[i].key == check.key)
+        check.insert_seq = inflight[i].op == OP_INSERT ? inflight[i].seq : -1;
     check.views_done = last_seq < applied_seq;
     if (!check.views_done)
       awaiting_views.push_back(check);
@@ -449,6 +461,17 @@ module fse_tb;
     if (entry.expected >= 0 && entry.expected != int'(code))
       fail($sformatf("scoreboard gives status %0d for op %0d key %026h, the case expects %0d",
                      code, entry.op, entry.key, entry.expected));
+    if (entry.op == OP_INSERT && code == ST_OK) begin
+      insert_status_cycle[entry.seq] = cycle;
+      if (entry.missed_by >= 0) begin
+        if (cycle - entry.missed_by < HOLD_STATUS)
+          fail($sformatf("insert of key %026h returned its status %0d cycles after a lookup that missed its write, expected at least %0d",
+                         entry.key, cycle - entry.missed_by, HOLD_STATUS));
+        if (cycle - entry.missed_by < hold_margin_min)
+          hold_margin_min = cycle - entry.missed_by;
+        hold_checked++;
+      end
+    end
     applied_seq++;
     status_by_code[code]++;
     if (cycle - entry.accepted > status_latency_max)
@@ -486,6 +509,7 @@ module fse_tb;
     entry.accepted = cycle;
     entry.expected   = offer_expect;
     entry.owner    = offer_owner;
+    entry.missed_by = -1;
     accepted_seq++;
     inflight.push_back(entry);
     if (inflight.size() > MAX_IN_FLIGHT)
@@ -500,6 +524,20 @@ module fse_tb;
       accept_last = cycle;
       accept_count++;
     end
+  endfunction
+
+  // A lookup that was not screened and missed a key whose insert was the
+  // youngest update of that key in flight went on the bus before the write
+  function automatic void note_miss(fse_tb_lookup check);
+    foreach (inflight[i])
+      if (inflight[i].seq == check.insert_seq) begin
+        if (check.presented > inflight[i].missed_by)
+          inflight[i].missed_by = check.presented;
+        return;
+      end
+    if (insert_status_cycle.exists(check.insert_seq))
+      fail($sformatf("insert of key %026h returned its status in cycle %0d, before the result of a lookup of cycle %0d that missed its write",
+                     check.key, insert_status_cycle[check.insert_seq], check.presented));
   endfunction
 
   function automatic void take_result();
@@ -526,6 +564,8 @@ module fse_tb;
     check.screened     = res_screened;
     check.state        = res_state;
     check.flow         = res_flow;
+    if (!res_hit && !res_screened && check.insert_seq >= 0)
+      note_miss(check);
     total[STAT_LOOKUPS]++;
     if (res_hit)
       total[STAT_HITS]++;
@@ -1852,6 +1892,8 @@ module fse_tb;
     lookups_resolved    = 0;
     lookups_ignored     = 0;
     status_latency_max  = 0;
+    hold_margin_min     = 1000000;
+    hold_checked        = 0;
     window_active       = 0;
     clear_active        = 0;
     apb_since_release   = 1000;
@@ -1919,6 +1961,9 @@ module fse_tb;
              lookups_resolved, lookups_ignored, total_statuses(), core_resets, dropped_updates);
     $display("NOTE upd_ready rose %0d to %0d cycles after rst_n was released, statuses came at most %0d cycles after acceptance",
              ready_delay_min, ready_delay_max, status_latency_max);
+    if (hold_checked > 0)
+      $display("NOTE %0d inserts returned their status at least %0d cycles after a lookup that missed their write",
+               hold_checked, hold_margin_min);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;

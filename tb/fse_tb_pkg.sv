@@ -273,6 +273,7 @@ package fse_tb_pkg;
     bit [15:0] tag;
     longint    presented;
     longint    last_seq;
+    longint    insert_seq;
     int        expect_result;
     bit [2:0]  expect_state;
     bit [19:0] expect_flow;
@@ -294,6 +295,7 @@ package fse_tb_pkg;
 
     function new();
       expect_result = -1;
+      insert_seq    = -1;
     endfunction
 
     function void add_view(view_t v);

@@ -40,7 +40,7 @@ commit that made each.
 | Clock-pin slew | 60 ps at TT | partition met on all 1,498 pins | S09 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 17 of 20 (85%) | sign-off `mutants` |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off `mutants` |
 
 Die areas: `fse_subtable` 162.00 x 149.04 um (24,144 um2), `fse_engine`
 855.79 x 159.22 um (136,259 um2). The partition's outline was set from its
@@ -60,6 +60,7 @@ failing test, named in its commit. Changes since the freeze:
 |---|---|---|---|
 | 33830ff | `rtl/top/fse_engine.sv` | both reset stations cleared at once by the core reset, released through the chain as before | gatesim of run E10 failed in all 24 runs: from a random or all-ones start a partition ran two edges on the stations' power-on values, and `a_single_pending` fired |
 | 33830ff | `rtl/top/fse_update_seq.sv` | `place` declared as a packed array | rtl check of run E10: synthesis kept `place` as a memory and renamed its flops by merged word, so 92 registers were paired with the wrong RTL entries and 64 had no partner |
+| 00fd4af | `rtl/top/fse_filter_bank.sv`, `rtl/top/fse_update_seq.sv` | assertions `write_free`, `no_underflow` and the sequencer's four restored, kept out of synthesis and checked from the first reset on; the top's synthesized netlist is unchanged | design review, finding F1: they had been removed because they fired from the random starts of gatesim before the testbench asserted its reset |
 
 The testbench asserts its power-on reset at 0.1 ns, ahead of the first
 rising clock edge, for the same gatesim failure.
@@ -69,18 +70,31 @@ tester keeps them high while the chains shift (the scan flush drives them so).
 The test-mode reset bypass is therefore timed in no mode, because the project
 has no capture mode. This is a known gap.
 
-Mutants that survive the bench, and so stand as known weaknesses of the
-tests: `fse_way.sv:61` (`forward` stuck at 0), `fse_update_seq.sv:777` to
-`779` (four mutants of the `same_place` decision) and
-`fse_update_seq.sv:792` (a bit of `HOLD_CYCLES`), as the CI run on commit
-d77e9f3 lists them.
+Mutants that survived the bench in the CI run on commit d77e9f3 were
+`fse_way.sv:61` (`forward` stuck at 0 in `u_subtable1`, way 0),
+`fse_update_seq.sv:777` to `779` (four mutants of the `same_place` decision,
+each on one pair of entries) and `fse_update_seq.sv:792` (the load of `hold`
+in one entry). The tests of design review finding F2 catch the first and the
+`same_place` mutants of line 778 and of the compare on line 779. Three stand as
+survivors, and each leaves every output unchanged:
+
+- line 777 (entries 5 and 6) and `choose_valid` stuck at 1 on line 779
+  (entries 4 and 7) change a `same_place` bit that is written again when the
+  younger entry of the pair is decided, before any decision reads it;
+- line 792 turns the load of entry 4's hold count into a decrement, but the
+  count has always run down to 0 when it is loaded, so it still wraps to 7.
+
+A hold count of 6 in every entry, applied by hand, changes only the cycle of
+each status, because a probe's result returns seven cycles after it goes on
+the bus and a count of 5 covers that. The bench catches it by the status
+timing of specification section 4.5.
 
 ## Status
 
 | Item | Status |
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
-| RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with two changes since (table above) |
+| RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
 | Partition | run S09 routed to GDS, LEF, three Liberty views and their mean clock latencies; `signoff run` whole: 22 checks pass, figures recorded; open: routing (29 markers at the SRAM pin edges in the middle M6 band), lvs (3 shorts from them), slack (output -25.9 ps), clocks (port skew 43.2 ps at FF), electrical (449 ps) (`signoff/pending`). Run S10 (feed-through repeaters, slew margins, no blockage beyond the bands) routed with 10 markers, but its database was lost in the stage's post-processing and it was not signed off (`runs/fse_subtable_10_route.rst`) |
 | Top | run E11 reached global routing on the S09 views (setup -161.4 ps on a 700 um scan hop, -139 ps on inputs behind hold cells; `runs/fse_engine_11_trial.rst`) and was stopped; the last routed top is run E10, on the partition views of S05e (same LEF); `signoff run` whole: ir, clocks, crossings (once listed), equiv, size, structure, grid, macros, power and 15 more pass their items; open with figures: routing (46 markers, 16 shorts), lvs (222 shorts, 1,804 untapped n-wells at x = 790 to 830 um, inside u_subtable3, whose S05e GDS it used; S08 and S09 pass wells alone), slack (setup -46.5 ps, hold -23.0 ps at SS; reset recovery in shift, since held by case analysis), electrical, gatesim and rtl (both since answered in the RTL, not yet run on a layout), drc (30 markers in 4 rules), levels, record: SIGNOFF FAIL, the failures being pending rows written before the layout existed; 22 routed points on M6 in the reserved bands |
 | Flat timing, clock trees across levels | run on E10 with S08 and the sign-off's extraction: flat timing fails on the request to `u_subtable3` (-96.7 ps) and on the scan input of `u_subtable0` in the functional mode; in shift, with the gated clocks let through (fixed since), the scan paths meet (4,547 ps setup, 24.5 ps hold at slow); bus skew 72 to 150 ps against 20 ps (`doc/bus_plan.rst`) |
