@@ -60,7 +60,7 @@ failing test, named in its commit. Changes since the freeze:
 |---|---|---|---|
 | 33830ff | `rtl/top/fse_engine.sv` | both reset stations cleared at once by the core reset, released through the chain as before | gatesim of run E10 failed in all 24 runs: from a random or all-ones start a partition ran two edges on the stations' power-on values, and `a_single_pending` fired |
 | 33830ff | `rtl/top/fse_update_seq.sv` | `place` declared as a packed array | rtl check of run E10: synthesis kept `place` as a memory and renamed its flops by merged word, so 92 registers were paired with the wrong RTL entries and 64 had no partner |
-| 00fd4af | `rtl/top/fse_filter_bank.sv`, `rtl/top/fse_update_seq.sv` | assertions `write_free`, `no_underflow` and the sequencer's four restored, kept out of synthesis and checked from the first reset on; the top's synthesized netlist is unchanged | design review, finding F1: they had been removed because they fired from the random starts of gatesim before the testbench asserted its reset |
+| 0e6b6a5 | `rtl/top/fse_filter_bank.sv`, `rtl/top/fse_update_seq.sv` | assertions `write_free`, `no_underflow` and the sequencer's four restored, kept out of synthesis and checked from the first reset on; the top's synthesized netlist is unchanged | design review, finding F1: they had been removed because they fired from the random starts of gatesim before the testbench asserted its reset |
 
 The testbench asserts its power-on reset at 0.1 ns, ahead of the first
 rising clock edge, for the same gatesim failure.
