@@ -94,7 +94,7 @@ proc balance_clock {source} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set delay_master [lindex $cts_buffers 0]
-  set delay_step [dict get $gate_delay step]
+  set delay_step [dict get $gate_delay [expr {$source eq "placement" ? "step" : "route_step"}]]
   set rounds [dict get $gate_delay rounds]
   set prefix [expr {$source eq "placement" ? "clkbuf" : "clkbuf_route"}]
 

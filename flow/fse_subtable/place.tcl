@@ -69,6 +69,44 @@ foreach bterm [$block getBTerms] {
   incr feeds
 }
 puts "place: $feeds feed-throughs buffered at both ports"
+
+# Request bits that the partition also captures: buffer_ports leaves one
+# input buffer driving both the input register and the 158 um wire to the
+# output buffer. That wire gets a driver of its own beside the input and a
+# repeater halfway, and the input buffer keeps the register alone. Without
+# them the register's D pin saw 243 ps of slew and req_out_key missed by
+# 36.3 ps on global routes (run S11, first try).
+proc only_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+set taps 0
+foreach output [$block getBTerms] {
+  if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+  set output_buffer [only_driver [$output getNet]]
+  if {$output_buffer eq "" || [string match feed_* [$output_buffer getName]]} continue
+  set wire [[$output_buffer findITerm A] getNet]
+  if {$wire eq "NULL"} continue
+  set input_buffer [only_driver $wire]
+  if {$input_buffer eq "" || ![string match BUF* [[$input_buffer getMaster] getName]]} continue
+  set source [[$input_buffer findITerm A] getNet]
+  if {$source eq "NULL" || ![llength [$source getBTerms]]} continue
+  set input [lindex [$source getBTerms] 0]
+  if {[$input getIoType] ne "INPUT"} continue
+
+  insert_buffer -buffer_cell $feed_driver -load_pins [get_pins [$output_buffer getName]/A] \
+    -location [pin_point $input] -buffer_name "feed_in_tap_$taps"
+  set tap_wire [[$output_buffer findITerm A] getNet]
+  lassign [pin_point $input] x1 y1
+  lassign [pin_point $output] x2 y2
+  insert_buffer -buffer_cell $feed_driver -net [get_nets [list [$tap_wire getName]]] \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] -buffer_name "feed_mid_tap_$taps"
+  incr taps
+}
+puts "place: $taps captured request bits get their own feed-through driver"
+if {!$taps} { error "place: no captured request bits found" }
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -115,7 +115,9 @@ set cts_root_buffer  BUFx12_ASAP7_75t_L
 set cts_cluster_diameter 30
 # A leaf buffer farther than this from its registers' centre is moved there
 set leaf_move_um 10
-set gate_delay       {step 15 rounds 8}
+# A pad buffer's delay: about 15 ps on placement estimates, 25 to 45 ps on
+# global routes (run S11), where a 15 ps step overshot its target by 30 ps
+set gate_delay       {step 15 route_step 30 rounds 8}
 # Clock gates after synthesis, by drive
 set gate_master      ICGx4
 set route_layers     {M2 M6}
@@ -126,7 +128,7 @@ set congestion_iterations   30
 # Detailed routing passes at most; ROUTE_END_ITER overrides
 set route_end_iteration     30
 # Rounds of routing the nets at markers again
-set marker_rounds           2
+set marker_rounds           1
 
 
 # Threshold-voltage ECO on the routed block: passes, and failing paths a pass
