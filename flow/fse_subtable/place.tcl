@@ -87,6 +87,7 @@ foreach output [$block getBTerms] {
   if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
   set output_buffer [only_driver [$output getNet]]
   if {$output_buffer eq "" || [string match feed_* [$output_buffer getName]]} continue
+  if {![string match BUF* [[$output_buffer getMaster] getName]]} continue
   set wire [[$output_buffer findITerm A] getNet]
   if {$wire eq "NULL"} continue
   set input_buffer [only_driver $wire]
