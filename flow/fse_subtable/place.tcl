@@ -108,6 +108,16 @@ foreach output [$block getBTerms] {
 }
 puts "place: $taps captured request bits get their own feed-through driver"
 if {!$taps} { error "place: no captured request bits found" }
+
+# Timing repair on placement estimates removed 293 buffers, among them all
+# but 10 of the captured bits' drivers (run S11, second try): the
+# feed-through buffers are kept as placed.
+set feed_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match feed_* [$inst getName]]} { lappend feed_buffers [$inst getName] }
+}
+set_dont_touch [get_cells $feed_buffers]
+puts "place: [llength $feed_buffers] feed-through buffers kept from repair"
 estimate_parasitics -placement
 repair_design
 detailed_placement
