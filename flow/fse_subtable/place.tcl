@@ -70,19 +70,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $feeds feed-throughs buffered at both ports"
 
-# Request bits that the partition also captures: buffer_ports leaves one
-# input buffer driving both the input register and the 158 um wire to the
-# output buffer. That wire gets a driver of its own beside the input and a
-# repeater halfway, and the input buffer keeps the register alone. Without
-# them the register's D pin saw 243 ps of slew and req_out_key missed by
-# 36.3 ps on global routes (run S11, first try).
+# Port-to-port paths through an input buffer: request bits that the
+# partition also captures, and result lanes that repair had already
+# buffered. buffer_ports leaves the input buffer driving the 158 um wire to
+# the output buffer. The input buffer becomes a feed-through driver and a
+# repeater goes halfway in front of the output buffer. Without them the
+# input register's D pin saw 243 ps of slew and req_out_key missed by
+# 36.3 ps on global routes (run S11, first try). A second driver beside the
+# input, tried first, cost 69 ps at placement.
 proc only_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return ""
 }
+set feed_master [[ord::get_db] findMaster $feed_driver]
 set taps 0
+set tap_drivers {}
 foreach output [$block getBTerms] {
   if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
   set output_buffer [only_driver [$output getNet]]
@@ -97,22 +101,21 @@ foreach output [$block getBTerms] {
   set input [lindex [$source getBTerms] 0]
   if {[$input getIoType] ne "INPUT"} continue
 
-  insert_buffer -buffer_cell $feed_driver -load_pins [get_pins [$output_buffer getName]/A] \
-    -location [pin_point $input] -buffer_name "feed_in_tap_$taps"
-  set tap_wire [[$output_buffer findITerm A] getNet]
+  $input_buffer swapMaster $feed_master
   lassign [pin_point $input] x1 y1
   lassign [pin_point $output] x2 y2
-  insert_buffer -buffer_cell $feed_driver -net [get_nets [list [$tap_wire getName]]] \
+  insert_buffer -buffer_cell $feed_driver -load_pins [get_pins [$output_buffer getName]/A] \
     -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] -buffer_name "feed_mid_tap_$taps"
+  lappend tap_drivers [$input_buffer getName]
   incr taps
 }
-puts "place: $taps captured request bits get their own feed-through driver"
-if {!$taps} { error "place: no captured request bits found" }
+puts "place: $taps port-to-port paths through an input buffer get a repeater halfway"
+if {!$taps} { error "place: no port-to-port paths through an input buffer found" }
 
 # Timing repair on placement estimates removed 293 buffers, among them all
-# but 10 of the captured bits' drivers (run S11, second try): the
-# feed-through buffers are kept as placed.
-set feed_buffers {}
+# but 10 of the feed-through drivers of the first try (run S11, second
+# try): the feed-through buffers and their drivers are kept as placed.
+set feed_buffers $tap_drivers
 foreach inst [$block getInsts] {
   if {[string match feed_* [$inst getName]]} { lappend feed_buffers [$inst getName] }
 }

@@ -26,11 +26,15 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set feed_nets {}
 foreach inst [$block getInsts] {
-  if {![string match feed_in_* [$inst getName]] && ![string match feed_mid_* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  $net setSigType CLOCK
-  lappend feed_nets $net
+  set name [$inst getName]
+  if {[string match feed_in_* $name] || [string match feed_mid_* $name]} {
+    lappend feed_nets [[$inst findITerm Y] getNet]
+  }
+  # The wire into a halfway repeater, whoever drives it
+  if {[string match feed_mid_* $name]} { lappend feed_nets [[$inst findITerm A] getNet] }
 }
+set feed_nets [lsort -unique $feed_nets]
+foreach net $feed_nets { $net setSigType CLOCK }
 puts "route: [llength $feed_nets] feed-through nets on [join $clock_layers -]"
 if {![llength $feed_nets]} { error "route: no feed-through nets found" }
 
