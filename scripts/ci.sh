@@ -42,6 +42,9 @@ export -f signoff_step
 step engine-function bash -c 'signoff_step build/ci/engine-function.out signoff/fse_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-engine-function'
 step subtable-function bash -c 'signoff_step build/ci/subtable-function.out signoff/fse_subtable.toml --only lock,design,bench --out build/signoff/ci-subtable-function'
 
+# Result lane timing at the partition ports, which the sign-off's bench may not read
+step bench-lanes make -f tb/bench.mk bench-lanes bench-lanes-selftest
+
 # Partition flow through global placement, with its own checks
 step subtable-flow make ci-subtable
 

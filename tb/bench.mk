@@ -5,6 +5,7 @@
 
 BENCH_DIR    ?= build/tb2
 BENCH_PERIOD ?= 0.84
+BENCH_JOBS   ?= 8
 BENCH_RUNS   ?= workload:1 collide same_key counter saturate gaps registers \
                 core_reset:2 apb_reset:3 both_reset:4 random:5 ordering
 
@@ -17,29 +18,70 @@ BENCH_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 BENCH_TB     := tb/fse_tb_pkg.sv tb/fse_tb.sv
 BENCH_BIN    := $(BENCH_DIR)/obj/fse_tb
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-lanes bench-lanes-selftest
 
 bench-build: $(BENCH_BIN)
 
 # The clock gate wrapper instantiates the kit's ICG, read in place
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
-	TMPDIR=/tmp verilator --binary --timing -Wno-fatal -O2 -j 8 \
+	TMPDIR=/tmp verilator --binary --timing -Wno-fatal -O2 -j $(BENCH_JOBS) \
 	  -Mdir $(BENCH_DIR)/obj -o fse_tb --top-module fse_tb \
 	  $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
-bench: $(BENCH_BIN)
-	@failed=0; \
+# One run per bench run, given the binary
+define bench_runs
+@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  test=$${run%%:*}; seed=1; \
 	  case $$run in *:*) seed=$${run##*:};; esac; \
-	  log=$(BENCH_DIR)/$$test.$$seed.log; \
+	  log=$(2)/$$test.$$seed.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(1) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  [ "$$verdict" = "BENCH PASS" ] || { failed=1; verdict=$${verdict:-no verdict}; }; \
 	  printf '%-12s seed %-3s %6.2f s  %s\n' $$test $$seed $$(awk "BEGIN { print $$end - $$start }") "$$verdict"; \
 	done; \
 	exit $$failed
+endef
+
+bench: $(BENCH_BIN)
+	$(call bench_runs,$(BENCH_BIN),$(BENCH_DIR))
+
+# ============================================================================
+# Result lane check
+# ============================================================================
+# The lane check reads the partitions' ports, which the sign-off's bench may
+# not, so it has a build of its own. LANE_DESIGN can name netlists in place of
+# the RTL, with the cell models they need.
+LANE_DIR    ?= $(BENCH_DIR)/lanes
+LANE_DESIGN ?= $(BENCH_RTL) $(BENCH_CELLS)
+LANE_BIN    := $(LANE_DIR)/obj/fse_tb
+
+define lane_build
+mkdir -p $(1)
+TMPDIR=/tmp verilator --binary --timing -Wno-fatal -O2 -j $(BENCH_JOBS) \
+	  -Mdir $(1)/obj -o fse_tb --top-module fse_tb \
+	  $(2) $(BENCH_TB) tb/fse_lane_check.sv > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+$(LANE_BIN): $(filter-out $(BENCH_CELLS),$(LANE_DESIGN)) $(BENCH_TB) tb/fse_lane_check.sv
+	$(call lane_build,$(LANE_DIR),$(LANE_DESIGN))
+
+bench-lanes: $(LANE_BIN)
+	$(call bench_runs,$(LANE_BIN),$(LANE_DIR))
+
+# Self-test: u_subtable2's lane one cycle late must fail the workload run
+LANE_BAD_DIR := $(BENCH_DIR)/lane_delay
+LANE_BAD_RTL := $(filter-out rtl/top/fse_engine.sv,$(BENCH_RTL)) $(LANE_BAD_DIR)/fse_engine.sv
+
+bench-lanes-selftest:
+	mkdir -p $(LANE_BAD_DIR)
+	python3 tests/cases/lane_delay.py rtl/top/fse_engine.sv $(LANE_BAD_DIR)/fse_engine.sv
+	$(call lane_build,$(LANE_BAD_DIR),$(LANE_BAD_RTL) $(BENCH_CELLS))
+	@sh scripts/expect_fail.sh lane_delay $(LANE_BAD_DIR)/workload.log \
+	  '^BENCH FAIL cycle [0-9]+: result lane 2 at the merge' -- \
+	  $(LANE_BAD_DIR)/obj/fse_tb +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)

@@ -31,7 +31,7 @@ commit that made each.
 | Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -96.7 ps at SS, all others met; bus skew 72 to 150 ps | E10 with S08 |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
-| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable | bench `workload` |
+| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable | bench `workload`, lane check |
 | Partition utilization | 54% | 55.5% routed, no fill | S09 |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
 | SLVT share | at most 25% at each level | partition 5.8%, top 5.0% | S09, E10 |
@@ -113,6 +113,7 @@ installed, with the ASAP7 kit in `$PDK_ROOT` and its platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: RTL sign-off checks, partition flow through global placement, early constraint checks of both levels, own checks with self-tests |
 | `make -f tb/bench.mk bench` | every bench run |
+| `make -f tb/bench.mk bench-lanes` | every bench run with the result lane check at the partition ports; `bench-lanes-selftest` runs it on a top whose `u_subtable2` lane is one cycle late |
 | `make subtable-place`, `make engine-place` | the flow of a level through placement (other stages likewise) |
 | `make model` | the Murphi ordering models (outside CI; needs the `rumur` package) |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
@@ -120,5 +121,15 @@ installed, with the ASAP7 kit in `$PDK_ROOT` and its platform in `$FLOW_HOME`.
 The project's own checks cover only what the sign-off does not measure:
 floorplan and scan rules, utilization, channel widths, SLVT share,
 four-state reset, scan flush, flat timing across both levels, clock trees
-across levels and the sum of both levels' static drop (`scripts/`). Each has
-a self-test on a bad input.
+across levels and the sum of both levels' static drop (`scripts/`), and the
+timing of the four result lanes (`tb/fse_lane_check.sv`). Each has a
+self-test on a bad input.
+
+The lane check is an own check because it reads the ports of `u_subtable0`
+to `u_subtable3`, and the sign-off's bench may not reach inside the design.
+From the engine's ports alone a late lane shows only as a changed placement:
+with `u_subtable2`'s lane one cycle late, the sign-off's bench passes the
+`workload` run and fails `collide`, `saturate`, `random` and `ordering` on
+statuses. The lane check fails the `workload` run at cycle 311, where a free-way
+mask of `u_subtable2` reaches the merge a cycle late. Its build takes the RTL by default and netlists through
+`LANE_DESIGN`.
