@@ -8,6 +8,7 @@ include flow/fse_subtable/subtable.mk
 -include flow/fse_engine/engine.mk model/model.mk tb/bench.mk
 include checks.mk ci.mk
 -include signoff.mk
+include handoff.mk
 
 .PHONY: help
 help:
@@ -17,3 +18,5 @@ help:
 	@echo "  make subtable-detail-route   detailed route again from the global route"
 	@echo "  make subtable-lef   early abstract for the top"
 	@echo "  make ci-subtable    flow through global placement, with its checks"
+	@echo "Both levels, once signed off:"
+	@echo "  make handoff        views for chip integration in build/handoff"

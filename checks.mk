@@ -26,7 +26,7 @@ OUTLINE_FROZEN ?= 0
         check-floorplan-engine-selftest check-reset-engine-selftest ir-sum ir-sum-selftest
 
 checks-selftest: check-floorplan-selftest check-vt-selftest check-reset-selftest check-scan-selftest \
-                 ir-sum-selftest
+                 ir-sum-selftest handoff-selftest
 
 checks-ci: check-floorplan-subtable check-vt-subtable check-reset-subtable check-scan-subtable \
            checks-selftest

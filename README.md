@@ -117,6 +117,7 @@ installed, with the ASAP7 kit in `$PDK_ROOT` and its platform in `$FLOW_HOME`.
 | `make subtable-place`, `make engine-place` | the flow of a level through placement (other stages likewise) |
 | `make model` | the Murphi ordering models (outside CI; needs the `rumur` package) |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
+| `make handoff` | after `make signoff`, the views of both levels for the chip in `build/handoff` (Olongapo-FSE integration notes, section 2) |
 
 The project's own checks cover only what the sign-off does not measure:
 floorplan and scan rules, utilization, channel widths, SLVT share,
