@@ -1,64 +1,304 @@
 ..
    --------------------------------------------------------------------------
-   integration.rst : notes for chip integration
+   integration.rst : views and rules for chip integration
    --------------------------------------------------------------------------
 
 ==================================
 Olongapo-FSE integration notes
 ==================================
 
-1. Deliverables
-===============
+1. Design
+=========
 
-The engine is handed over as a top level, ``fse_engine``, with its partition,
-``fse_subtable``, already placed four times inside it. The views are built by
-``make handoff`` into ``build/handoff`` and are listed below.
+The engine is handed over as one hard block, ``fse_engine``, a strip of
+855.792 x 159.216 um. Its partition, ``fse_subtable`` (162.000 x
+149.040 um), is placed four times inside it as ``u_subtable0`` to
+``u_subtable3``, west to east, and its GDS is merged into the engine's. The
+chip places the engine and sees no partition, but the partition's views are
+handed over too, for flat timing and for checks that look inside the block.
 
-=====================  ==============================================  ==========================
-View                   Content                                         Built from
-=====================  ==============================================  ==========================
-GDS                    ``fse_engine.gds``, ``fse_subtable.gds``        final databases
-LEF                    ``fse_subtable.lef``                            the partition's abstract
-Liberty                ``fse_subtable`` at SS, TT and FF               the partition's abstract
-Verilog netlist        ``fse_engine.v``, ``fse_subtable.v``            sign-off's final netlists
-SPEF                   one file per corner and level                   sign-off's extraction
-SDC                    ``fse_engine.sdc``, ``fse_subtable.sdc``        ``constraints/``
-=====================  ==============================================  ==========================
+Figures marked with a run name were measured on run E10 of the top and run
+S09 of the partition. E10 was built on the partition views of run S05e. The
+column "Release" of each such table is filled from the release run's own
+hand-off and sign-off reports, and until then the run figures stand.
 
-The top's own LEF and Liberty are not built yet.
+2. Views
+========
 
-2. Placement
+``make handoff`` writes every view of both levels into
+``build/handoff/fse_subtable`` and ``build/handoff/fse_engine``, with a
+``SHA256SUMS`` file over all of them. It reads the signed-off databases and
+the sign-off's own netlists and extraction, which ``make signoff`` leaves
+in place, and builds none of them. A missing input stops it with the file's
+name, and so does a top that was built on partition views other than the
+ones handed over.
+
+The views of each level (LEVEL is ``fse_engine`` or ``fse_subtable``) are
+listed below.
+
+===================================  ==================================================  ================================================
+File                                 Use                                                 Made from
+===================================  ==================================================  ================================================
+``LEVEL.gds``                        layout for the chip's stream-out and checks          the final database, with the partition merged
+``LEVEL.lef``                        abstract for placement and routing                   the final database, by ``write_abstract_lef``
+``LEVEL_SS.lib``, ``_TT``, ``_FF``   timing model at each corner                          the final database and the sign-off extraction
+``LEVEL.v``                          netlist for flat timing, equivalence and LVS         the sign-off's netlist, without physical cells
+``LEVEL_SS.spef``, ``_TT``, ``_FF``  parasitics at each extraction corner                 the sign-off's extraction, copied unchanged
+``LEVEL_func.sdc``, ``_shift.sdc``   constraints of each mode, for the level alone       OpenSTA ``write_sdc``, see below
+``fse_engine_SS.clock``, ...         clock insertion delay at each corner (section 5)     the top's Liberty session
+===================================  ==================================================  ================================================
+
+Each Liberty view is written in an OpenROAD session of its own with one
+corner loaded, because with several corners every view gets the slow
+clock-to-output. The constraints are read without ``set_driving_cell`` for
+these views, since ``write_timing_model`` would count the clock port's
+driver into every arc. The top is timed in its views with the partition's
+Liberty at the same corner. The LEF of the top covers every layer it uses,
+except M6 inside the reserved bands of section 3.3, and it is not written
+when a routed point of the engine lies in them.
+
+The SDC of each mode is written by OpenSTA after it has read the sign-off's
+netlist, its extraction at the three corners and the project's constraints
+in that mode. The reference register of every port budget is thereby fixed
+to the one nearest the mean clock arrival at all three corners, and the file
+needs no script of the project. Times are in ps and capacitances in fF, as
+in the kit's Liberty. The SDC holds the driving cell and load of section 6,
+so the chip replaces them with its own when it times the block in place.
+Read back by OpenSTA with the partition's netlist and SS extraction of run
+S09, the partition's func SDC gives the sign-off's figures at SS (setup
+-25.9 ps, hold 8.1 ps).
+
+3. Placement
 ============
 
-The engine is placed as one block in R0 or MX. Its west edge faces the parser
-and carries the lookup pins, and its south edge carries the update, APB,
-clock, reset and test pins. The east edge borders the next engine and has no
-pins. Layers M1 to M7 are the engine's. M8 and M9 carry the engine's supply
-mesh and may be shared with the chip's mesh at the same pitch.
+3.1 Outline and layers
+----------------------
 
-A third of M6 is left free for the chip's descriptor buses, in three
-horizontal bands of equal height, each a ninth of the partition's height and
-centred in one of its thirds. No shape of the engine lies on M6 inside them.
+The engine is placed in R0 or MX. Layers M1 to M7 belong to the engine,
+apart from the bands of section 3.3. M8 and M9 carry its supply mesh, straps
+1.6 um wide at an 8 um pitch in both layers, which the chip's mesh can share
+at the same pitch. M7 runs vertically in this kit, so no chip wire crosses
+the engine east to west except in the M6 bands.
 
-3. Clocks and resets
-====================
+3.2 Pins
+--------
 
-``clk`` and ``pclk`` are asynchronous. Port budgets are counted from the mean
-clock arrival at the engine's registers (those inside the partitions aside),
-so the chip's clock tree must present the external launch and capture
-registers at that arrival. The insertion delay from ``clk`` to that mean is
-given in the README's table of results for each corner.
+The signal pins lie on two edges, on M4 along the west edge and on M5 along
+the south edge, all within the top's region (x below 162 um). The east edge
+borders the next engine and the north edge has no pins. The pins by edge
+are listed below with their span in run E10. The LEF gives every pin's
+place.
 
-``rst_n`` and ``presetn`` may be asserted at any time and are released
-synchronously inside the engine. Each must be held for its minimum length,
-which the specification gives.
+=======  =====  ========================================================  =====  ==============
+Edge     Layer  Ports                                                     Pins   Span, um
+=======  =====  ========================================================  =====  ==============
+west     M4     ``lkp_valid``, ``lkp_key``, ``lkp_tag``                   121    y 54.9 to 73.0
+west     M4     ``res_valid``, ``res_tag``, ``res_hit``,                  42     y 13.4 to 73.1
+                ``res_screened``, ``res_state``, ``res_flow``
+south    M5     ``upd_valid``, ``upd_op``, ``upd_key``, ``upd_state``     130    x 143.1 to 161.0
+                ``upd_flow``
+south    M5     ``upd_ready``, ``sts_valid``, ``sts_code``                5      x 42.9 to 143.6
+south    M5     ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``   83     x 1.0 to 49.2
+                ``pwrite``, ``pwdata``, ``prdata``, ``pready``,
+                ``pslverr``
+south    M5     ``clk``, ``rst_n``                                        2      x 20.3 and 52.8
+south    M5     ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``     18     x 4.9 to 159.4
+=======  =====  ========================================================  =====  ==============
 
-4. Test
+The supply pins of the LEF are the ends of the supply straps at the die's
+edges, on M1 to M9. The engine is fed from above through the bumps of
+section 4.
+
+3.3 Reserved M6 bands
+---------------------
+
+A third of M6 is left to the chip's descriptor buses, in three horizontal
+bands of equal height, each a ninth of the partition's height and centred
+in one of its thirds. The bands run the whole length of the engine, over
+every partition, channel and the top's region, and no shape of the engine
+lies on M6 inside them. The bands of run E10 are listed below, in the
+engine's coordinates and in those of each partition (placed at y =
+10.176 um). A track counts where an M6 wire 32 nm wide on the kit's grid
+(pitch 64 nm, offset 16 nm from the engine's origin) keeps 32 nm from the
+band's edge.
+
+====  ==================  =======================  ======  ======  ==========
+Band  Engine, y in um     Partition, y in um       Height  Tracks  Release
+====  ==================  =======================  ======  ======  ==========
+1     26.736 to 43.296    16.560 to 33.120         16.56   257     open
+2     76.416 to 92.976    66.240 to 82.800         16.56   257     open
+3     126.096 to 142.656  115.920 to 132.480       16.56   258     open
+====  ==================  =======================  ======  ======  ==========
+
+The chip's M6 tracks must fall on the engine's. In R0 the engine's origin
+is therefore placed on a multiple of 64 nm in y, and in MX 48 nm above one,
+because the engine's height is not a whole number of tracks. In MX the
+bands lie at the mirrored heights, which the LEF gives. Run E10 left 22 routed points of its
+own on M6 inside the bands (at x 19 to 155 um, in the top's region). The
+release run must have none, and ``make handoff`` writes no LEF until then.
+
+4. Power
+========
+
+The supplies are fed at bumps of 16 um on a 50 um grid for each rail. VDD
+bumps stand at x = 12.5 + 50i um and y = 12.5 + 50j um, and VSS bumps half
+a pitch further in both directions, at x = 37.5 + 50i um and y = 37.5 + 50j
+um, in the engine's coordinates. Run E10 has 51 bumps of each rail. Each
+bump feeds the M9 straps of its net under its pad, and the chip's bumps
+must land on the same points.
+
+The static drop at the workload's power (run E10, TT, 76.07 mW in all, of
+which 58.76 mW are the SRAM and partition estimates) is listed below. The
+sum of both levels is kept within 3% of the supply (``make ir-sum``).
+
+========  =================  =================  =========  ==========
+Net       Partition (S09)    Top (E10)          Sum        Release
+========  =================  =================  =========  ==========
+VDD       0.320% (2.24 mV)   1.939% (13.6 mV)   2.259%     open
+VSS       0.373% (2.61 mV)   2.201% (15.4 mV)   2.574%     open
+========  =================  =================  =========  ==========
+
+5. Clocks
+=========
+
+``clk`` and ``pclk`` are asynchronous. Port budgets count from the mean
+clock arrival at the top's own registers (those inside the partitions
+aside), so the chip's tree must present its launch and capture registers of
+these ports at that arrival. The insertion delay from the ``clk`` pin is
+given below for run E10, from an ideal edge at the pin, as the hand-off's
+``.clock`` files give it. The last column is the sign-off's mean, which
+counts the ``BUFx4_ASAP7_75t_R`` that the constraints put on the pin as well.
+
+======  ==========  ========  ========  ======  ================  ==========
+Corner  Mean, ps    Earliest  Latest    Spread  Sign-off mean     Release
+======  ==========  ========  ========  ======  ================  ==========
+SS      799.6       709.9     830.0     120.1   834.9             open
+TT      595.8       543.0     621.2     78.2    614.7             open
+FF      474.2       444.3     497.3     53.0    485.9             open
+======  ==========  ========  ========  ======  ================  ==========
+
+Every register on a port path is clocked within 42 ps (5% of the period) of
+the mean, 19.3 ps at SS in run E10. ``pclk`` reaches its 47 registers 50.6
+ps after the pin at SS, within 1.8 ps of one another.
+
+6. Port timing
+==============
+
+The budgets below hold in both modes unless a mode is named. An input delay
+is the time after the clock edge at the reference register by which the
+chip brings the signal to the pin, and an output delay is the time that the
+chip keeps after the pin before the next capturing edge. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Setup
+uncertainty is 25 ps, hold uncertainty 8 ps, and the derates are 5% early
+and late (10% on the SRAMs).
+
+=========================================================================  ====  =====  ========  =======  ===================
+Ports                                                                      Dir   Clock  Max, ps   Min, ps  Note
+=========================================================================  ====  =====  ========  =======  ===================
+``lkp_valid``, ``lkp_key``, ``lkp_tag``                                    in    clk    336       0
+``res_*``                                                                  out   clk    378       0
+``upd_valid``, ``upd_op``, ``upd_key``, ``upd_state``, ``upd_flow``        in    clk    420       0
+``upd_ready``, ``sts_valid``, ``sts_code``                                 out   clk    420       0
+``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``                   in    pclk   5,000     0
+``prdata``, ``pready``, ``pslverr``                                        out   pclk   5,000     0
+``scan_in[6:0]``                                                           in    clk    420       0        5,000 in shift
+``scan_out[6:0]``                                                          out   clk    420       0        5,000 in shift
+``scan_in[7]``                                                             in    pclk   420       0        5,000 in shift
+``scan_out[7]``                                                            out   pclk   420       0        5,000 in shift
+``rst_n``, ``presetn``                                                     in    none   840       no hold  to the synchronizers
+``scan_en``, ``test_mode``                                                 in    none   static    static   set by the mode
+=========================================================================  ====  =====  ========  =======  ===================
+
+The modes differ as listed below.
+
+======  ==========  ==========  ===========  =============  ===================
+Mode    ``clk``     ``pclk``    ``scan_en``  ``test_mode``  Resets
+======  ==========  ==========  ===========  =============  ===================
+func    840 ps      10 ns       0            0              through synchronizers
+shift   10 ns       10 ns       1            1              held at 1
+======  ==========  ==========  ===========  =============  ===================
+
+In shift both clocks are timed as one 10 ns clock with coincident rising
+edges. The worst output slack of run E10 from its sign-off is listed below,
+in ps. Inputs end at registers and are counted in the level's setup and
+hold figures.
+
+======  ======  ===========  ===========  ==========
+Mode    Corner  Setup        Hold         Release
+======  ======  ===========  ===========  ==========
+func    SS      68.3         105.7        open
+func    TT      163.7        71.4         open
+func    FF      214.1        51.5         open
+shift   SS      -307.3       105.7        open
+shift   TT      -231.9       71.4         open
+shift   FF      -197.0       51.5         open
+======  ======  ===========  ===========  ==========
+
+The shift-mode misses run from ``presetn`` to ``prdata`` with
+``test_mode`` at 1 (34 of 89 outputs at SS) and are open in the sign-off.
+
+7. Resets
+=========
+
+Each domain has one reset, asserted low at any time and released through a
+two-flop synchronizer inside the engine. The wire from each reset pin to its
+synchronizer is bounded to 840 ps. The chip's reset sequence is listed
+below.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Both clocks run. ``scan_en`` and ``test_mode`` are 0.
+2     ``rst_n`` is held low for at least 4 ``clk`` cycles and ``presetn`` for
+      at least 4 ``pclk`` cycles. ``upd_ready``, ``res_valid``,
+      ``sts_valid`` and ``pready`` are 0 from the moment their reset falls.
+3     ``rst_n`` rises in cycle r. Lookups from cycle r + 2 are accepted, and
+      screened while the tables are cleared.
+4     ``upd_ready`` rises in cycle r + 266. STATUS.READY follows two to three
+      ``pclk`` cycles later.
+5     The APB port is ordinary from the third ``pclk`` cycle after
+      ``presetn`` rises.
+====  ==========================================================================
+
+8. Test
 =======
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 and 1
-pass through the four partitions before the top's own flip-flops, chains 2 to
-6 are the top's core flip-flops and chain 7 is the APB domain. During shift
-``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. The scan
-flip-flops have only an inverted output, so a chain can invert between cells.
-The chain lengths and inversions are printed by the scan flush check.
+The engine has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 and 1 pass through the four partitions, west to east, before the
+top's own flip-flops, chains 2 to 6 hold the top's other core flip-flops and
+chain 7 is the APB domain. Every flip-flop is scanned except the four of the
+two reset synchronizers. The chain lengths are listed below, from the top's
+chain report of run E10 and 749 cells in each partition chain (run S08).
+
+=====  =====  =========  =========  =====  ==========
+Chain  Clock  Partition  Top        Cells  Release
+=====  =====  =========  =========  =====  ==========
+0      clk    4 x 749    918        3,914  open
+1      clk    4 x 749    917        3,913  open
+2      clk    none       917        917    open
+3      clk    none       918        918    open
+4      clk    none       917        917    open
+5      clk    none       918        918    open
+6      clk    none       918        918    open
+7      pclk   none       45         45     open
+=====  =====  =========  =========  =====  ==========
+
+A test is run as listed below.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     ``rst_n`` and ``presetn`` are 1 and stay 1 throughout.
+2     ``test_mode`` and ``scan_en`` go to 1. The clock gates open and the reset
+      pins drive the domains directly, past the synchronizers.
+3     Both clocks run at 10 ns with coincident rising edges. A pattern is
+      shifted in for as many cycles as the longest chain has cells.
+4     The response of each chain appears at ``scan_out[k]`` after as many
+      cycles as it has cells.
+====  ==========================================================================
+
+The scan flip-flops have only an inverted output, so a chain can invert
+between cells. The scan flush check gives each chain's length, inversion and
+first known output (each partition chain is inverted from end to end in run
+S08). Only the shift mode is constrained, so capture with ``scan_en`` at 0
+and the reset bypass of ``test_mode`` are timed in no mode.
