@@ -101,8 +101,12 @@ foreach output [$block getBTerms] {
   set input [lindex [$source getBTerms] 0]
   if {[$input getIoType] ne "INPUT"} continue
 
+  # The driver goes beside its pin: left where repair had put it, about
+  # 100 um of the pin's wire (23 fF) cost 68 ps at the result lanes'
+  # inputs on global routes (run S11)
   $input_buffer swapMaster $feed_master
   lassign [pin_point $input] x1 y1
+  $input_buffer setLocation [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   lassign [pin_point $output] x2 y2
   insert_buffer -buffer_cell $feed_driver -load_pins [get_pins [$output_buffer getName]/A] \
     -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] -buffer_name "feed_mid_tap_$taps"
