@@ -126,9 +126,12 @@ proc marker_nets {report} {
   return [list [regexp -all -line {^\s*violation type:} $text] $names]
 }
 
+# A round can also end worse, as in run S11 (9 markers before, 18 after),
+# so routed.odb keeps the round with the fewest.
 set drc_report [file join $out route_drc.rpt]
 lassign [marker_nets $drc_report] violations names
 puts "route: $violations violations after detailed routing"
+set fewest $violations
 for {set round 1} {$violations && $round <= $marker_rounds} {incr round} {
   foreach net $feed_nets { $net setSigType CLOCK }
   foreach name $names {
@@ -143,8 +146,15 @@ for {set round 1} {$violations && $round <= $marker_rounds} {incr round} {
   puts "route: $violations violations after marker repair round $round, [llength $names] nets"
   foreach net $feed_nets { $net setSigType SIGNAL }
   connect_supplies
-  write_db [file join $out routed.odb]
+  set repaired [file join $out routed_repair_$round.odb]
+  write_db $repaired
+  if {$violations < $fewest} {
+    file copy -force $repaired [file join $out routed.odb]
+    file copy -force $drc_report [file join $out route_drc.rpt]
+    set fewest $violations
+  }
 }
+puts "route: routed.odb holds $fewest violations"
 
 save_image -resolution 0.1 [file join $out routed.png]
 stage_report route
