@@ -16,6 +16,12 @@ source $::env(FLOW_SETTINGS)
 set out $::env(STAGE_DIR)
 load_checkpoint [file join $out routed.odb] 1
 set block [ord::get_db_block]
+
+# The feed-through buffers were kept from repair up to routing, and their
+# Vt may change from here on
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 set db    [ord::get_db]
 
 # The extraction reaches the timer only through a SPEF, read at each corner

@@ -13,6 +13,12 @@ set design $::env(DESIGN_NAME)
 # the router left it
 set db    [ord::get_db]
 set block [ord::get_db_block]
+
+# The feed-through buffers were kept from repair up to routing, and their
+# Vt may change from here on
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 set swaps 0
 set handle [open [file join $out eco.swaps]]
 foreach line [split [read $handle] \n] {
