@@ -42,6 +42,10 @@ S07b   fse_subtable  final       -54.5     -329.6      -27.6     6         23   
 S08    fse_subtable  final       -51.3     -376.0      8.3       4         10     1,636.2     11,786   55.3%   ``fse_subtable_08_signoff.rst``
 S09    fse_subtable  final       -25.9     -249.4      23.0      8         29     1,697.5     12,450   55.5%   ``fse_subtable_09_signoff.rst``
 S10    fse_subtable  groute      -62.7     -1,782.0    1.5       3         10     n/a         12,078   55.5%   ``fse_subtable_10_route.rst``
+S11a   fse_subtable  groute      -44.6     n/a         n/a       2         n/a    n/a         11,884   55.4%   ``fse_subtable_11_signoff.rst``
+S11b   fse_subtable  cts         -12.4     -36.4       10.0      n/a       n/a    n/a         10,426   54.9%   ``fse_subtable_11_signoff.rst``
+S11c   fse_subtable  groute      -21.1     -145.3      15.5      3         n/a    n/a         11,973   55.5%   ``fse_subtable_11_signoff.rst``
+S11d   fse_subtable  final       0.2       0.0         10.7      3         9      1,695.2     11,973   55.5%   ``fse_subtable_11_signoff.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -82,7 +86,10 @@ stopped 30% into its second pass. E10d's WNS and hold are the sign-off's
 (SS), its DRC count the router's last. E11a and E11b are the trial on the
 frozen RTL, E11c and E11d the first try with the reset stations' clear, E11e and E11f
 the second try on the S09 views. S10's DRC count is the detailed router's
-last, from a run whose database was not written.
+last, from a run whose database was not written. S11a is the fourth try of
+S11 (before the port-to-port repeaters), S11b to S11d the sixth; S11d's WNS
+and hold are the sign-off's (SS), its DRC count the sign-off's routing
+markers.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that

@@ -15,10 +15,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $drc_file \
   -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -or_seed 1 -verbose 1
 
+# The database is written before anything that can fail
+global_connect
+write_db $build/routed.odb
+
 set handle [open $drc_file]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 puts "route: $violations violations after detailed routing"
-
-global_connect
-write_db $build/routed.odb
