@@ -182,6 +182,14 @@ foreach inst [$block getInsts] {
 puts "cts: $leaf_moves leaf buffers moved beside their registers"
 detailed_placement
 
+# A moved leaf buffer hangs on a long wire from its parent: its input saw
+# 246 ps of slew at TT in flat timing (run E12 with S11), against the 60 ps
+# that the clock-tree check holds every tree pin to. Long clock wires get
+# repeaters.
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Gated branches and port registers
 # ----------------------------------------------------------------------------
