@@ -125,6 +125,15 @@ set_input_delay  {*}$apb  -max $scan_budget [get_ports {scan_in[7]}]
 set_output_delay {*}$apb  -min 0            [get_ports {scan_out[7]}]
 set_output_delay {*}$apb  -max $scan_budget [get_ports {scan_out[7]}]
 
+# Scan hop back from the far partition
+if {$mode eq "func"} {
+  # u_subtable3's scan outputs feed only the heads of chains 0 and 1, about
+  # 700 um west in the top's region. In func scan_en is held at 0, so those
+  # heads capture D and never SI, and the shift mode times the hop at 10 ns.
+  # The SI setup check stays in the Liberty in every mode, so it is cut here.
+  set_false_path -setup -through [get_pins {u_subtable3/scan_out[*]}]
+}
+
 # With scan_en free in the flow, every scan flop's SI is also timed at the
 # core clock. Only the shift mode captures through SI, at 10 ns, and func
 # holds scan_en at 0 by case analysis, so the flow checks SI for hold only.

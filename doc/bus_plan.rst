@@ -59,40 +59,60 @@ match, and the latency becomes 13 cycles.
 3. Measured
 ===========
 
-Flat timing of the top of run E10 with the partition of run S08 (both
+Flat timing of the top of run E12 with the partition of run S11 (both
 final netlists, each level's sign-off extraction, ``read_spef -path`` for
-each partition copy; the two partition builds share one LEF), by
-``make flat-timing``. Slack in ps, worst over the bus's bits; the slew,
-capacitance and fanout columns count the bus's pins over their limits.
+each partition copy), by ``make flat-timing``. The top of E12 was built on
+the partition views of run S09, whose LEF has the same pins. Slack in ps,
+worst over the bus's bits. No bus pin is over its slew, capacitance or
+fanout limit.
 
-=========  ============  ==========  =========  ==========  =========  =====
-Bus        Position      Setup, SS   Hold, SS   Setup, FF   Hold, FF   Over
-=========  ============  ==========  =========  ==========  =========  =====
-request    u_subtable0   327.1       70.0       531.8       30.7       0
-request    u_subtable1   222.4       192.1      439.5       108.2      0
-request    u_subtable2   77.5        295.1      323.2       168.4      0
-request    u_subtable3   -96.7       404.5      193.4       229.8      0
-result     u_subtable0   341.2       51.2       585.3       15.7       0
-result     u_subtable1   382.3       47.9       528.4       48.7       0
-result     u_subtable2   224.9       131.4      368.2       116.6      0
-result     u_subtable3   147.4       207.8      284.8       188.9      0
-reset      u_subtable0   274.3       199.7      459.1       103.7      0
-reset      u_subtable3   274.6       199.7      459.0       103.9      0
-scan       u_subtable0   -40.8       31.3       173.5       10.5       0
-scan       u_subtable1   176.1       216.2      512.3       90.6       0
-=========  ============  ==========  =========  ==========  =========  =====
+=========  ============  ==========  =========  ==========  =========
+Bus        Position      Setup, SS   Hold, SS   Setup, FF   Hold, FF
+=========  ============  ==========  =========  ==========  =========
+request    u_subtable0   381.0       -15.9      576.6       -7.8
+request    u_subtable1   230.6       113.6      467.4       65.8
+request    u_subtable2   81.6        240.9      349.4       134.0
+request    u_subtable3   -76.7       371.0      227.3       206.9
+result     u_subtable0   375.5       65.5       589.3       20.4
+result     u_subtable1   367.4       127.6      549.1       73.9
+result     u_subtable2   250.0       218.0      460.5       135.2
+result     u_subtable3   145.6       280.3      370.9       192.1
+reset      u_subtable0   421.3       76.7       n/a         n/a
+reset      u_subtable3   420.5       77.3       n/a         n/a
+scan       u_subtable0   101.0       26.6       n/a         n/a
+scan       u_subtable1   424.7       166.2      n/a         n/a
+=========  ============  ==========  =========  ==========  =========
 
-In the functional mode the request to the far partition misses by 96.7 ps
-at SS: measured at the partition's ports, the request arrives at
-``u_subtable3`` 742.4 ps after the mean clock, after three feed-throughs,
-where the script's limit for that port is 662 ps. The result
-lane leaves each partition 249 to 253 ps after the mean against 230 ps. The
-scan input to ``u_subtable0`` misses by 40.8 ps in the functional mode,
-where it is not a functional path. In the shift mode the clock gates' SE
-pins are held at 1, and OpenSTA passes no rising edge through such a gate,
-so the first scan flop of each partition had no clock. The script now moves
-the scan enable's case onto every pin it reaches except the gates' SE pins;
-with that, the scan paths meet in shift (setup 4,547.4 ps, hold 24.5 ps at
-the slow corner, same data). The figures are of these runs only: the top was built on the
-partition views of run S05e, whose feed-through arcs (129.7 ps) are faster
-than those of S08.
+The request arrives at each partition's input register 289.4, 452.2,
+602.2 and 768.3 ps after the mean clock at SS, so each partition and its
+channel take 150 to 166 ps, against the 662 ps that the far position
+allows. The result lanes leave their partitions 239.5 to 241.9 ps after
+the mean against 230 ps and are met at the top. The hold miss at
+``u_subtable0`` comes from the partition's clock: S11's registers sit
+260.0 ps after its clock pin at SS, against the 226.4 ps of S09 that the
+top's trunk was balanced on. In shift every bus meets setup by more than
+4.6 ns, and the scan input to ``u_subtable0`` now meets in func as well
+(101.0 ps, -40.8 ps on run E10), because the flow no longer repairs scan
+data pins for setup.
+
+The bus skew at SS between launch and capture registers is 10.1 to
+81.7 ps (72 to 150 ps on run E10 with S08), against the 20 ps of the
+specification. The partitions' registers arrive at 779 to 829 ps and the
+top's port registers at about 761 to 789 ps, so the far partitions' request
+is captured up to 82 ps before the top launched it.
+
+4. Stations or feed-throughs
+============================
+
+The feed-throughs were repeated on M4 to M6 (run S11): a BUFx12f driver at
+the input side and a repeater halfway, for the request and the result
+lanes alike. Even so the request into ``u_subtable3`` misses by 76.7 ps at
+SS. In S11 a result lane's driver sat about 100 um from its input pin, and
+the pin's 23 fF wire cost 68 ps. The flow now places each driver beside
+its pin, which is not yet routed. Whether the request's drivers lost as
+much has not been measured. If they did, the far request would meet with
+some 100 ps to spare, and the feed-throughs stay. If the far request
+still misses on the next partition run, one station in each direction goes
+between ``u_subtable1`` and ``u_subtable2``, with latency 13 for every
+subtable and the RTL, bench and model changed to match. The far request
+stays open in ``signoff/pending`` until then.

@@ -124,3 +124,30 @@ F2    Mutants survive the bench: the way's pending-word forward stuck   serious 
                                                                                   missed its write. Three mutants still pass, and each
                                                                                   leaves every output unchanged
 ====  ================================================================  ========  ======================================================  ==============================================
+
+The findings of the review of the closure runs (partition S09, top E11)
+are listed below.
+
+====  ================================================================  ========  ======================================================  ==============================================
+No.   Failing case                                                      Severity  Fix                                                     Covered by
+====  ================================================================  ========  ======================================================  ==============================================
+F3    Router markers at the SRAM pin edges in the pair channels, and    serious   Not fixed in the floorplan. Runs S09 (channel rows      sign-off ``routing`` and ``lvs`` of the
+      lvs shorts from them (29 in run S09).                                       blocked beyond the bands, 29), S10 (no blockage, 10)    partition; listed in ``signoff/pending``
+                                                                                  and S11 (balanced tree, 9, lvs clean) leave 9; a
+                                                                                  second routing of the marker nets raised them to 18
+F4    A feed-through took 160 ps over 158 um and the far request        serious   Repeated feed-throughs, no station: every port-to-port  partition sign-off ``slack`` (run S11); flat
+      missed into ``u_subtable3``.                                                path has a BUFx12f driver and a repeater halfway on M4  timing (bus plan)
+                                                                                  to M6; latency stays 11 cycles
+F5    A 700 um scan hop from ``u_subtable3`` to the top drew setup      serious   The flow checks SI for hold only; sign-off holds        top global route (run E12: no scan hop among
+      repair at the functional clock.                                             scan_en at 0 in func and times the hop in shift         the worst paths); sign-off ``slack`` in shift
+F6    The top's port registers came out away from the mean that the     serious   Clock gates ICGx4; the top's port registers padded to   sign-off ``clocks`` of the top (run E12)
+      budgets count from, and hold cells broke setup on inputs.                   the mean at the tree
+F7    The top was built and streamed on partition views that no         serious   The stream is keyed on the views' content, and          sign-off ``levels``; run E12 is on S09's views
+      signed-off partition run made.                                              ``make signoff`` builds the partition first             and stays open there
+F8    A stage lost its database in a report that failed.                minor     Both levels' route stages write the database before     run S11 (its first routed database kept)
+                                                                                  any report
+F9    Clock slew at the partitions' tree pins exceeded the limit in     serious   Partition leaves beside their registers and a leaf for  flat ``clock_tree`` (bus plan)
+      flat timing (216.5 ps at SS, run E10 with S08).                             registers on inner nets; TT, SS and FF are reported
+F10   Top hold at SS (-23.0 ps) and slew at both levels.                serious   Hold margin of 20 ps on global routes at the top; slew  sign-off ``slack`` and ``electrical``
+                                                                                  margin of 20 ps on global routes in the partition
+====  ================================================================  ========  ======================================================  ==============================================

@@ -9,11 +9,11 @@ flows, and an APB slave gives statistics. It is built in ASAP7 at 1,190.48 MHz
 (840 ps): a top, `fse_engine`, and one partition, `fse_subtable`, placed four
 times, with 40 SRAMs.
 
-![Placed engine](doc/images/fse_engine_placed.png)
+![Routed engine](runs/fse_engine_routed.png)
 
-The placed engine above: the top's region with its eight filter SRAMs at the
-west end, the four partitions to the east, and the three M6 bands kept for
-the chip's descriptor buses.
+The routed engine of run E12 above: the top's region with its eight filter
+SRAMs at the west end, the four partitions to the east, and the three M6
+bands kept for the chip's descriptor buses.
 
 **The design is not signed off.** The status of each level and every open item
 are given below and in `signoff/pending`.
@@ -26,18 +26,18 @@ commit that made each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup -3.4 ps, output -25.9 ps (result feed-throughs), hold met | S09 |
-| Core clock, top | as above | sign-off setup -46.5 ps, hold -23.0 ps at SS (partition timed by its Liberty) | E10 |
-| Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -96.7 ps at SS, all others met; bus skew 72 to 150 ps | E10 with S08 |
+| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +0.2 ps, hold +10.7 ps, every port budget met | S11 |
+| Core clock, top | as above | sign-off setup -23.7 ps at SS, hold -3.9 ps at FF (partition timed by the S09 Liberty) | E12 |
+| Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -76.7 ps at SS, request to `u_subtable0` hold -15.9 ps at SS, all others met; bus skew 10.1 to 81.7 ps | E12 with S11 |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
 | Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable | bench `workload`, lane check |
-| Partition utilization | 54% | 55.5% routed, no fill | S09 |
+| Partition utilization | 54% | 55.5% routed, no fill | S11 |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
-| SLVT share | at most 25% at each level | partition 5.8%, top 5.0% | S09, E10 |
+| SLVT share | at most 25% at each level | partition 4.1%, top 4.4% (flow reports) | S11, E12 |
 | Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.48% VDD, 0.47% VSS; top 1.94% VDD, 2.20% VSS; sum 2.42% and 2.67% (`make ir-sum`) | S08, E10 |
-| Port-register skew | 42 ps (5% of the period) of the mean | partition 43.2 ps at FF, 42.8 ps at TT, met at SS; top's own port registers 322.5 to 352.7 ps against a mean of 339.8 ps at the tree | S09, E10 |
-| Clock-pin slew | 60 ps at TT | partition met on all 1,498 pins | S09 |
+| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`) | S11, E12 |
+| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`); across levels 79.1 ps at the top and 245.9 ps inside the partitions at moved leaf buffers' inputs (`make clock-tree`) | S11, E12 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off `mutants` |
@@ -95,9 +95,9 @@ timing of specification section 4.5.
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
-| Partition | run S09 routed to GDS, LEF, three Liberty views and their mean clock latencies; `signoff run` whole: 22 checks pass, figures recorded; open: routing (29 markers at the SRAM pin edges in the middle M6 band), lvs (3 shorts from them), slack (output -25.9 ps), clocks (port skew 43.2 ps at FF), electrical (449 ps) (`signoff/pending`). Run S10 (feed-through repeaters, slew margins, no blockage beyond the bands) routed with 10 markers, but its database was lost in the stage's post-processing and it was not signed off (`runs/fse_subtable_10_route.rst`) |
-| Top | run E11 reached global routing on the S09 views (setup -161.4 ps on a 700 um scan hop, -139 ps on inputs behind hold cells; `runs/fse_engine_11_trial.rst`) and was stopped; the last routed top is run E10, on the partition views of S05e (same LEF); `signoff run` whole: ir, clocks, crossings (once listed), equiv, size, structure, grid, macros, power and 15 more pass their items; open with figures: routing (46 markers, 16 shorts), lvs (222 shorts, 1,804 untapped n-wells at x = 790 to 830 um, inside u_subtable3, whose S05e GDS it used; S08 and S09 pass wells alone), slack (setup -46.5 ps, hold -23.0 ps at SS; reset recovery in shift, since held by case analysis), electrical, gatesim and rtl (both since answered in the RTL, not yet run on a layout), drc (30 markers in 4 rules), levels, record: SIGNOFF FAIL, the failures being pending rows written before the layout existed; 22 routed points on M6 in the reserved bands |
-| Flat timing, clock trees across levels | run on E10 with S08 and the sign-off's extraction: flat timing fails on the request to `u_subtable3` (-96.7 ps) and on the scan input of `u_subtable0` in the functional mode; in shift, with the gated clocks let through (fixed since), the scan paths meet (4,547 ps setup, 24.5 ps hold at slow); bus skew 72 to 150 ps against 20 ps (`doc/bus_plan.rst`) |
+| Partition | run S11 (`runs/fse_subtable_11_signoff.rst`): clock gates ICGx4, every branch and leaf balanced to the latest gated branch on placement and again on global routes, a repeater halfway along every port-to-port path; `signoff run` whole: SIGNOFF OPEN, 26 checks pass, slack, lvs and clocks among them; open: routing (9 markers at SRAM pin edges), electrical (4 pins over the slew limit at SS) |
+| Top | run E12 (`runs/fse_engine_12_route.rst`), built and streamed on the S09 views (same LEF pins as S11): `signoff run` whole: 21 checks pass, clocks, electrical, gatesim and rtl among them; open: slack (setup -23.7 ps at SS, hold -3.9 ps at FF, after the scan hop's false path in func), routing (63 markers in the top's region at the lowest M6 band), drc (14), lvs (1,628 untapped n-wells inside `u_subtable3`, 2 shorts), levels (S09 views) |
+| Flat timing, clock trees across levels | run on E12 with S11 and the sign-offs' extraction: request into `u_subtable3` -76.7 ps at SS, request into `u_subtable0` hold -15.9 ps; scan paths meet in both modes; bus skew 10.1 to 81.7 ps against 20 ps; clock slew at TT over 60 ps on 2 top pins and 25 pins a partition (`doc/bus_plan.rst`) |
 | Sign-off | not signed off at either level |
 
 The figures above come from the commit that carries this README.
