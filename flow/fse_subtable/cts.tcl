@@ -185,9 +185,10 @@ detailed_placement
 # A moved leaf buffer hangs on a long wire from its parent: its input saw
 # 246 ps of slew at TT in flat timing (run E12 with S11), against the 60 ps
 # that the clock-tree check holds every tree pin to. Long clock wires get
-# repeaters.
+# repeaters. The command's own length, from the Liberty's 320 ps, was 173 um
+# and added none (run S12).
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_wire_um
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -115,6 +115,9 @@ set cts_root_buffer  BUFx12_ASAP7_75t_L
 set cts_cluster_diameter 30
 # A leaf buffer farther than this from its registers' centre is moved there
 set leaf_move_um 10
+# Longest clock wire after the leaf moves, in um: a first value for the
+# 60 ps of clock slew at TT, not yet run
+set clock_wire_um 60
 # A pad buffer's delay: about 15 ps on placement estimates, 25 to 45 ps on
 # global routes (run S11), where a 15 ps step overshot its target by 30 ps
 set gate_delay       {step 15 route_step 30 rounds 8}
