@@ -46,6 +46,7 @@ S11a   fse_subtable  groute      -44.6     n/a         n/a       2         n/a  
 S11b   fse_subtable  cts         -12.4     -36.4       10.0      n/a       n/a    n/a         10,426   54.9%   ``fse_subtable_11_signoff.rst``
 S11c   fse_subtable  groute      -21.1     -145.3      15.5      3         n/a    n/a         11,973   55.5%   ``fse_subtable_11_signoff.rst``
 S11d   fse_subtable  final       0.2       0.0         10.7      3         9      1,695.2     11,973   55.5%   ``fse_subtable_11_signoff.rst``
+S12    fse_subtable  groute      -4.0      -9.3        -24.1     0         n/a    n/a         11,957   55.5%   ``fse_subtable_12_trial.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
