@@ -677,17 +677,22 @@ def case_ordering(rng):
     script.drain()
     script.register(ADDR_FLOWS, engine.flows)
 
+    # 32 flows filling one chosen bucket in every subtable, and spare keys
+    # of the same buckets
+    def fill_buckets(count, keys):
+        chosen = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
+        keys = distinct_keys(bucket_solver, rng, pack_buckets(chosen), count, keys)
+        fillers = keys[:32]
+        for key in fillers:
+            script.update(INSERT, key, 1, *payload(rng))
+        script.drain()
+        return keys, fillers, keys[32:], {engine.find(key): key for key in fillers}
+
     # The only free way of full buckets is written and cleared while a flow
     # of the same bucket is looked up every second cycle. Each lookup probe
     # then follows the pending word, at every way whose number differs from
     # the written one in one bit.
-    chosen = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
-    keys = distinct_keys(bucket_solver, rng, pack_buckets(chosen), 36, keys)
-    fillers, spares = keys[:32], keys[32:]
-    for key in fillers:
-        script.update(INSERT, key, 1, *payload(rng))
-    script.drain()
-    place = {engine.find(key): key for key in fillers}
+    keys, fillers, spares, place = fill_buckets(36, keys)
     for s in range(SUBTABLES):
         for way in range(WAYS):
             script.update(TEARDOWN, place[s, way], 0)
@@ -729,13 +734,7 @@ def case_ordering(rng):
     # keys in between, until after its status. The lookups made after the
     # status find the new payload only in the pending word. Every way of
     # every subtable is written so.
-    chosen = [rng.getrandbits(BUCKET_BITS) for _ in range(SUBTABLES)]
-    keys = distinct_keys(bucket_solver, rng, pack_buckets(chosen), 35, keys)
-    fillers, spares = keys[:32], keys[32:]
-    for key in fillers:
-        script.update(INSERT, key, 1, *payload(rng))
-    script.drain()
-    place = {engine.find(key): key for key in fillers}
+    keys, fillers, spares, place = fill_buckets(35, keys)
     for s in range(SUBTABLES):
         for way in range(WAYS):
             key = place[s, way]

@@ -7,6 +7,7 @@ source $::env(FLOW_SETTINGS)
 
 load_checkpoint [file join $::env(STAGE_DIR) placed.odb]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -124,23 +125,12 @@ proc register_sinks {net} {
   }
   return [list $registers $buffers]
 }
-proc centre_of {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-}
 set stray_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   lassign [register_sinks $net] registers buffers
   if {!$buffers || ![llength $registers]} continue
-  lassign [centre_of $registers] cx cy
+  lassign [iterm_centre $registers] cx cy
   set pins {}
   foreach iterm $registers { lappend pins [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK] }
   insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins $pins \
@@ -169,7 +159,7 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
   lassign [register_sinks [$output getNet]] registers buffers
   if {$buffers || ![llength $registers]} continue
-  lassign [centre_of $registers] cx cy
+  lassign [iterm_centre $registers] cx cy
   lassign [$inst getLocation] bx by
   if {abs($cx - $bx) + abs($cy - $by) > $leaf_move_um * $dbu} {
     $inst setLocation $cx $cy
@@ -195,7 +185,6 @@ detailed_placement
 # Gated branches and port registers
 # ----------------------------------------------------------------------------
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] clock_balance.tcl]
 balance_clock placement
 detailed_placement
 
