@@ -94,7 +94,11 @@ analysis does not remove the SDFH's SI check. The hop from
 outputs, with its reason beside it in the constraints. With that,
 ``signoff run --only sdc,exceptions,constrained,slack`` on the same
 database gives setup -23.7 ps (23 endpoints, 158.8 ps in all), and the
-scan hop is gone from the misses.
+scan hop is gone from the misses. The whole sign-off, run again with that
+constraint and the pending rows of this run, gives SIGNOFF OPEN: 24 checks
+pass, and slack, routing, drc, lvs and levels stay open with the figures
+above. ``make ir-sum`` on S11 and E12 gives 2.23% (VDD) and 2.41% (VSS)
+against 3%.
 
 4. Flat timing and clock trees
 ==============================

@@ -76,7 +76,7 @@ E11e   fse_engine    cts         -58.4     -4,067.7    1.6       n/a       n/a  
 E11f   fse_engine    groute      -161.4    -15,982.5   5.3       0         n/a    6,715.2     43,982   42.7%   ``fse_engine_11_trial.rst``
 E12a   fse_engine    cts         -8.5      -370.0      2.2       n/a       n/a    6,352.4     40,413   40.4%   ``fse_engine_12_route.rst``
 E12b   fse_engine    groute      -9.4      -174.3      -1.5      0         n/a    6,725.5     44,067   42.8%   ``fse_engine_12_route.rst``
-E12c   fse_engine    final       -26.0     n/a         -3.9      0         63     6,451.6     44,067   42.8%   ``fse_engine_12_route.rst``
+E12c   fse_engine    final       -23.7     n/a         -3.9      0         63     6,451.6     44,067   42.8%   ``fse_engine_12_route.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -90,7 +90,8 @@ stopped 30% into its second pass. E10d's WNS and hold are the sign-off's
 (SS), its DRC count the router's last. E11a and E11b are the trial on the
 frozen RTL, E11c and E11d the first try with the reset stations' clear, E11e and E11f
 the second try on the S09 views. E12c's WNS and hold are the sign-off's
-(SS setup, FF hold), its DRC count the sign-off's routing markers. S10's DRC count is the detailed router's
+(SS setup, FF hold) with the scan hop's false path in func (-26.0 ps
+without it), its DRC count the sign-off's routing markers. S10's DRC count is the detailed router's
 last, from a run whose database was not written. S11a is the fourth try of
 S11 (before the port-to-port repeaters), S11b to S11d the sixth; S11d's WNS
 and hold are the sign-off's (SS), its DRC count the sign-off's routing

@@ -35,7 +35,7 @@ commit that made each.
 | Partition utilization | 54% | 55.5% routed, no fill | S11 |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
 | SLVT share | at most 25% at each level | partition 4.1%, top 4.4% (flow reports) | S11, E12 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.48% VDD, 0.47% VSS; top 1.94% VDD, 2.20% VSS; sum 2.42% and 2.67% (`make ir-sum`) | S08, E10 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.39% VDD, 0.44% VSS; top 1.85% VDD, 1.96% VSS; sum 2.23% and 2.41% (`make ir-sum`) | S11, E12 |
 | Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`) | S11, E12 |
 | Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`); across levels 79.1 ps at the top and 245.9 ps inside the partitions at moved leaf buffers' inputs (`make clock-tree`) | S11, E12 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
@@ -96,7 +96,7 @@ timing of specification section 4.5.
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
 | Partition | run S11 (`runs/fse_subtable_11_signoff.rst`): clock gates ICGx4, every branch and leaf balanced to the latest gated branch on placement and again on global routes, a repeater halfway along every port-to-port path; `signoff run` whole: SIGNOFF OPEN, 26 checks pass, slack, lvs and clocks among them; open: routing (9 markers at SRAM pin edges), electrical (4 pins over the slew limit at SS) |
-| Top | run E12 (`runs/fse_engine_12_route.rst`), built and streamed on the S09 views (same LEF pins as S11): `signoff run` whole: 21 checks pass, clocks, electrical, gatesim and rtl among them; open: slack (setup -23.7 ps at SS, hold -3.9 ps at FF, after the scan hop's false path in func), routing (63 markers in the top's region at the lowest M6 band), drc (14), lvs (1,628 untapped n-wells inside `u_subtable3`, 2 shorts), levels (S09 views) |
+| Top | run E12 (`runs/fse_engine_12_route.rst`), built and streamed on the S09 views (same LEF pins as S11): `signoff run` whole: SIGNOFF OPEN, 24 checks pass, clocks, electrical, gatesim and rtl among them; open: slack (setup -23.7 ps at SS, hold -3.9 ps at FF, after the scan hop's false path in func), routing (63 markers in the top's region at the lowest M6 band), drc (14), lvs (1,628 untapped n-wells inside `u_subtable3`, 2 shorts), levels (S09 views) |
 | Flat timing, clock trees across levels | run on E12 with S11 and the sign-offs' extraction: request into `u_subtable3` -76.7 ps at SS, request into `u_subtable0` hold -15.9 ps; scan paths meet in both modes; bus skew 10.1 to 81.7 ps against 20 ps; clock slew at TT over 60 ps on 2 top pins and 25 pins a partition (`doc/bus_plan.rst`) |
 | Sign-off | not signed off at either level |
 
