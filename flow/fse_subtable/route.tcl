@@ -34,9 +34,86 @@ foreach inst [$block getInsts] {
   if {[string match feed_mid_* $name]} { lappend feed_nets [[$inst findITerm A] getNet] }
 }
 set feed_nets [lsort -unique $feed_nets]
-foreach net $feed_nets { $net setSigType CLOCK }
 puts "route: [llength $feed_nets] feed-through nets on [join $clock_layers -]"
 if {![llength $feed_nets]} { error "route: no feed-through nets found" }
+
+# Input registers on a feed-through's wire
+# ------------------------------------------------------------------------
+# With the feed-through's driver beside its pin, a request bit reached its
+# input register 24 ps short of hold (run S12), and hold repair could not
+# lengthen the wire, whose other load is the feed-through with 27 ps of
+# setup slack. Each such register gets a buffer of its own ahead of D.
+set dbu [$block getDbUnitsPerMicron]
+set pads 0
+if {!$resume} {
+  foreach net $feed_nets {
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential]} continue
+      lappend pins [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $pins]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    insert_buffer -buffer_cell $feed_pad -load_pins $pins -location [list $x $y] \
+      -buffer_name "feed_pad_$pads"
+    incr pads
+  }
+  if {$pads} { detailed_placement }
+}
+puts "route: $pads input registers behind a feed-through get a buffer of their own"
+foreach net $feed_nets { $net setSigType CLOCK }
+
+# SRAM pin edges
+# ------------------------------------------------------------------------
+# Every marker of run S11 was a wire on the first M2, M3 or M5 track beside
+# an SRAM's pin edge, too close to the SRAM's obstruction. A strip along
+# each pin edge keeps those layers a few tracks away. M4 carries the pins
+# and stays open, and M5 is left open where a supply strap runs there.
+if {!$resume} {
+  set strips 0
+  set strip [expr {round($pin_edge_keepout * $dbu)}]
+  set straps {}
+  foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
+        lappend straps [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pin_x [lindex [[$inst findITerm clk] getAvgXY] 1]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+      set low  [expr {[$box xMin] - $strip}]
+      set high [$box xMin]
+    } else {
+      set low  [$box xMax]
+      set high [expr {[$box xMax] + $strip}]
+    }
+    foreach layer_name $pin_edge_keepout_layers {
+      if {$layer_name eq "M5"} {
+        set crossed 0
+        foreach span $straps {
+          if {[lindex $span 0] < $high && [lindex $span 1] > $low} { set crossed 1 }
+        }
+        if {$crossed} continue
+      }
+      set layer [[[ord::get_db] getTech] findLayer $layer_name]
+      odb::dbObstruction_create $block $layer $low [$box yMin] $high [$box yMax]
+      incr strips
+    }
+  }
+  puts "route: $strips keep-out strips along the SRAM pin edges"
+}
 
 # ----------------------------------------------------------------------------
 # Global route
