@@ -26,6 +26,54 @@ foreach {layer adjustment} $global_route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# ----------------------------------------------------------------------------
+# Reserved band under M7
+# ----------------------------------------------------------------------------
+# The global router counts a band as full on M6 but still stacks M5 to M7
+# vias through it, and the detailed router cannot legalize those stacks
+# (23 of them left on the obstruction in run E12). M7 is therefore closed over
+# the band below the SRAMs, across the top's region only, since over the
+# partitions M7 must cross the bands.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set region_east [expr {[[[$block findInst u_subtable0] getBBox] xMin] / double($dbu)}]
+set sram_south  [expr {[[$block getDieArea] yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set sram_south [expr {min($sram_south, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
+
+set row_bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne $reserved_layer} continue
+  if {[$box yMax] / double($dbu) >= $sram_south} continue
+  lappend row_bands [list [$box yMin] [$box yMax]]
+  set_global_routing_region_adjustment \
+    [list 0 [expr {[$box yMin] / double($dbu) - $band_margin_um}] \
+      $region_east [expr {[$box yMax] / double($dbu) + $band_margin_um}]] \
+    -layer M7 -adjustment 1.0
+}
+
+proc band_guides {block bands east} {
+  global reserved_layer
+  set count 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ne $reserved_layer} continue
+      set box [$guide getBox]
+      if {[$box xMin] >= $east} continue
+      foreach band $bands {
+        lassign $band y1 y2
+        if {[$box yMin] >= $y1 && [$box yMax] <= $y2} { incr count; break }
+      }
+    }
+  }
+  return $count
+}
+set east_dbu [expr {round($region_east * $dbu)}]
+
 set congestion_file $build/reports/congestion.rpt
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $congestion_file -allow_congestion -verbose
@@ -44,6 +92,12 @@ set overflow [congested_edges $congestion_file]
 puts "global_route: $overflow congested edges"
 if {$overflow > $overflow_limit} {
   error "global_route: $overflow congested edges, over the limit of $overflow_limit"
+}
+
+# Stops here rather than after hours of detailed routing
+set stacks [band_guides $block $row_bands $east_dbu]
+if {$stacks > 0} {
+  error "global_route: $stacks $reserved_layer guides inside the reserved band of the top's rows"
 }
 
 # ----------------------------------------------------------------------------
@@ -66,6 +120,11 @@ set overflow [congested_edges $congestion_file]
 puts "global_route: $overflow congested edges after repair"
 if {$overflow > $overflow_limit} {
   error "global_route: $overflow congested edges after repair"
+}
+
+set stacks [band_guides $block $row_bands $east_dbu]
+if {$stacks > 0} {
+  error "global_route: $stacks $reserved_layer guides inside the reserved band after repair"
 }
 
 # ----------------------------------------------------------------------------

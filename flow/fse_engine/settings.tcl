@@ -167,6 +167,10 @@ set global_route_adjustment {
   M6 0.05
   M7 0.05
 }
+# M7 is kept off the reserved band that crosses the top's rows, this far
+# beyond each edge of the band (two GCells)
+set band_margin_um          1.2
+
 set congestion_iterations   30
 set overflow_limit          0
 set route_repair_iterations 60
