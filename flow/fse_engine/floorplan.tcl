@@ -110,9 +110,12 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
+# The partition's tap master: the sign-off's well check counts as taps only
+# the masters that the top places itself, and took every well inside the
+# partitions for untapped while the top used the L twin (run E12)
 tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_L \
-  -endcap_master TAPCELL_ASAP7_75t_L \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo_um \
   -halo_width_y $macro_halo_um
 

@@ -73,10 +73,11 @@ foreach net $feed_nets { $net setSigType CLOCK }
 
 # SRAM pin edges
 # ------------------------------------------------------------------------
-# Every marker of run S11 was a wire on the first M2, M3 or M5 track beside
-# an SRAM's pin edge, too close to the SRAM's obstruction. A strip along
-# each pin edge keeps those layers a few tracks away. M4 carries the pins
-# and stays open, and M5 is left open where a supply strap runs there.
+# Every marker of run S11 was a wire or a via's landing on the first M3 or
+# M5 track beside an SRAM's pin edge, too close to the SRAM's obstruction.
+# A strip along each pin edge keeps those layers a few tracks away. M4
+# carries the pins and stays open, and M5 is left open where a supply
+# strap runs there.
 if {!$resume} {
   set strips 0
   set strip [expr {round($pin_edge_keepout * $dbu)}]

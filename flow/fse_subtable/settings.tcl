@@ -109,9 +109,11 @@ set route_hold_margin 40
 set feed_driver      BUFx12f_ASAP7_75t_L
 # Own buffer of an input register behind a feed-through
 set feed_pad         BUFx2_ASAP7_75t_R
-# Strip beside each SRAM pin edge that routing keeps out of, in um
+# Strip beside each SRAM pin edge that routing keeps out of, in um. M2
+# stays open: with it closed, 11 edges where an SRAM edge cuts the middle
+# band had no horizontal track left on global routes (run S13, first try).
 set pin_edge_keepout        0.15
-set pin_edge_keepout_layers {M2 M3 M5}
+set pin_edge_keepout_layers {M3 M5}
 set setup_margin     0
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer  BUFx12_ASAP7_75t_L
