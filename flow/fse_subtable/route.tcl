@@ -71,51 +71,6 @@ if {!$resume} {
 puts "route: $pads input registers behind a feed-through get a buffer of their own"
 foreach net $feed_nets { $net setSigType CLOCK }
 
-# SRAM pin edges
-# ------------------------------------------------------------------------
-# Every marker of run S11 was a wire or a via's landing on the first M3 or
-# M5 track beside an SRAM's pin edge, too close to the SRAM's obstruction.
-# A strip along each pin edge keeps those layers a few tracks away. M4
-# carries the pins and stays open, and M5 is left open where a supply
-# strap runs there.
-if {!$resume} {
-  set strips 0
-  set strip [expr {round($pin_edge_keepout * $dbu)}]
-  set straps {}
-  foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
-    foreach shape [$swire getWires] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
-        lappend straps [list [$shape xMin] [$shape xMax]]
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set pin_x [lindex [[$inst findITerm clk] getAvgXY] 1]
-    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-      set low  [expr {[$box xMin] - $strip}]
-      set high [$box xMin]
-    } else {
-      set low  [$box xMax]
-      set high [expr {[$box xMax] + $strip}]
-    }
-    foreach layer_name $pin_edge_keepout_layers {
-      if {$layer_name eq "M5"} {
-        set crossed 0
-        foreach span $straps {
-          if {[lindex $span 0] < $high && [lindex $span 1] > $low} { set crossed 1 }
-        }
-        if {$crossed} continue
-      }
-      set layer [[[ord::get_db] getTech] findLayer $layer_name]
-      odb::dbObstruction_create $block $layer $low [$box yMin] $high [$box yMax]
-      incr strips
-    }
-  }
-  puts "route: $strips keep-out strips along the SRAM pin edges"
-}
-
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -176,6 +131,51 @@ if {!$resume} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# SRAM pin edges
+# Every marker of run S11 was a wire or a via's landing on the first M3 or
+# M5 track beside an SRAM's pin edge, too close to the SRAM's obstruction.
+# A strip along each pin edge keeps those layers a few tracks away. M4
+# carries the pins and stays open, and M5 is left open where a supply
+# strap runs there. The strips go in after global routing: seen by the
+# global router, they left 10 to 11 SRAM edges in the middle band without a
+# horizontal track, and the clock balance's incremental routes then failed
+# on the congestion (GRT-0232, run S13 first tries).
+set strips 0
+set strip [expr {round($pin_edge_keepout * $dbu)}]
+set straps {}
+foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
+  foreach shape [$swire getWires] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
+      lappend straps [list [$shape xMin] [$shape xMax]]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pin_x [lindex [[$inst findITerm clk] getAvgXY] 1]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    set low  [expr {[$box xMin] - $strip}]
+    set high [$box xMin]
+  } else {
+    set low  [$box xMax]
+    set high [expr {[$box xMax] + $strip}]
+  }
+  foreach layer_name $pin_edge_keepout_layers {
+    if {$layer_name eq "M5"} {
+      set crossed 0
+      foreach span $straps {
+        if {[lindex $span 0] < $high && [lindex $span 1] > $low} { set crossed 1 }
+      }
+      if {$crossed} continue
+    }
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer $low [$box yMin] $high [$box yMax]
+    incr strips
+  }
+}
+puts "route: $strips keep-out strips along the SRAM pin edges"
+
 # ROUTE_END_ITER caps the router's passes, for a database on time
 set passes [list -droute_end_iter $route_end_iteration]
 if {[info exists ::env(ROUTE_END_ITER)]} { set passes [list -droute_end_iter $::env(ROUTE_END_ITER)] }

@@ -109,9 +109,7 @@ set route_hold_margin 40
 set feed_driver      BUFx12f_ASAP7_75t_L
 # Own buffer of an input register behind a feed-through
 set feed_pad         BUFx2_ASAP7_75t_R
-# Strip beside each SRAM pin edge that routing keeps out of, in um. M2
-# stays open: with it closed, 11 edges where an SRAM edge cuts the middle
-# band had no horizontal track left on global routes (run S13, first try).
+# Strip beside each SRAM pin edge that detailed routing keeps out of, in um
 set pin_edge_keepout        0.15
 set pin_edge_keepout_layers {M3 M5}
 set setup_margin     0
@@ -149,6 +147,5 @@ set eco_paths  100
 # cuts inside the middle M6 band, though the pin is reached from the channel.
 # A few such edges are left to the detailed router, which must end clean.
 # Their count follows the placement: 4 in run S06, 6 in the first try of
-# S07, all at SRAM edges at y = 70 to 73 um, and 10 with the pin-edge
-# keep-outs at y = 68 to 76 um (run S13).
-set overflow_limit 12
+# S07, all at SRAM edges at y = 70 to 73 um.
+set overflow_limit 8
