@@ -61,4 +61,9 @@ write_spef [file join $out final.spef]
 foreach corner [dict keys $::env(FLOW_CORNERS)] {
   read_spef -corner $corner [file join $out final.spef]
 }
+
+# Port budgets from the register nearest the mean on the extracted wires,
+# as in the ECO stage
+read_constraints 1
+set_propagated_clock [all_clocks]
 stage_report final
