@@ -47,6 +47,9 @@ S11b   fse_subtable  cts         -12.4     -36.4       10.0      n/a       n/a  
 S11c   fse_subtable  groute      -21.1     -145.3      15.5      3         n/a    n/a         11,973   55.5%   ``fse_subtable_11_signoff.rst``
 S11d   fse_subtable  final       0.2       0.0         10.7      3         9      1,695.2     11,973   55.5%   ``fse_subtable_11_signoff.rst``
 S12    fse_subtable  groute      -4.0      -9.3        -24.1     0         n/a    n/a         11,957   55.5%   ``fse_subtable_12_trial.rst``
+S13a   fse_subtable  cts         -7.0      -17.5       6.1       n/a       n/a    n/a         10,422   54.9%   ``fse_subtable_13_signoff.rst``
+S13b   fse_subtable  groute      -58.1     -123.2      -5.5      3         n/a    n/a         11,939   55.5%   ``fse_subtable_13_signoff.rst``
+S13c   fse_subtable  final       2.6       0.0         3.2       3         0      1,687.6     11,939   55.5%   ``fse_subtable_13_signoff.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -77,6 +80,10 @@ E11f   fse_engine    groute      -161.4    -15,982.5   5.3       0         n/a  
 E12a   fse_engine    cts         -8.5      -370.0      2.2       n/a       n/a    6,352.4     40,413   40.4%   ``fse_engine_12_route.rst``
 E12b   fse_engine    groute      -9.4      -174.3      -1.5      0         n/a    6,725.5     44,067   42.8%   ``fse_engine_12_route.rst``
 E12c   fse_engine    final       -23.7     n/a         -3.9      0         63     6,451.6     44,067   42.8%   ``fse_engine_12_route.rst``
+E13a   fse_engine    cts         -7.4      -17.5       -24.9     n/a       n/a    6,348.6     40,397   40.3%   ``fse_engine_13_route.rst``
+E13b   fse_engine    groute      -13.1     -81.6       -28.1     0         n/a    6,716.2     43,997   42.7%   ``fse_engine_13_route.rst``
+E13c   fse_engine    final       -27.8     n/a         -35.1     0         11     6,442.3     43,997   42.7%   ``fse_engine_13_route.rst``
+E14    fse_engine    groute      -12.4     -812.5      7.5       0         n/a    6,725.6     44,065   42.7%   ``fse_engine_13_route.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -95,7 +102,9 @@ without it), its DRC count the sign-off's routing markers. S10's DRC count is th
 last, from a run whose database was not written. S11a is the fourth try of
 S11 (before the port-to-port repeaters), S11b to S11d the sixth; S11d's WNS
 and hold are the sign-off's (SS), its DRC count the sign-off's routing
-markers.
+markers. S13c and E13c give the sign-off's WNS and hold (SS), and their
+routing markers; E13c's hold is at SS (-31.2 ps at FF). E14 is the trial of
+the E13 flow on the views of run S13, stopped in detailed routing.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that

@@ -31,24 +31,18 @@ foreach {layer adjustment} $global_route_adjustment {
 # ----------------------------------------------------------------------------
 # The global router counts a band as full on M6 but still stacks M5 to M7
 # vias through it, and the detailed router cannot legalize those stacks
-# (23 of them left on the obstruction in run E12). M7 is therefore closed over
-# the band below the SRAMs, across the top's region only, since over the
-# partitions M7 must cross the bands.
+# (23 of them left on the obstruction in run E12, 4 in the two bands over
+# the SRAMs in run E13, where only the lowest band was closed). M7 is
+# therefore closed over every band across the top's region only, since over
+# the partitions M7 must cross the bands.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set region_east [expr {[[[$block findInst u_subtable0] getBBox] xMin] / double($dbu)}]
-set sram_south  [expr {[[$block getDieArea] yMax] / double($dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set sram_south [expr {min($sram_south, [[$inst getBBox] yMin] / double($dbu))}]
-  }
-}
 
 set row_bands {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] ne $reserved_layer} continue
-  if {[$box yMax] / double($dbu) >= $sram_south} continue
   lappend row_bands [list [$box yMin] [$box yMax]]
   set_global_routing_region_adjustment \
     [list 0 [expr {[$box yMin] / double($dbu) - $band_margin_um}] \

@@ -23,3 +23,7 @@ set handle [open $drc_file]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 puts "route: $violations violations after detailed routing"
+
+# Picture of the routed strip, supplies hidden
+save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/routed.png

@@ -5,33 +5,10 @@ source $::env(FLOW_COMMON)/load.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_SETTINGS)
 
-load_checkpoint [file join $::env(STAGE_DIR) routed.odb] 1
+load_checkpoint [file join $::env(STAGE_DIR) patched.odb] 1
 set out $::env(STAGE_DIR)
 set design $::env(DESIGN_NAME)
-
-# The threshold-voltage swaps of the ECO stage, on the routed database as
-# the router left it
-set db    [ord::get_db]
 set block [ord::get_db_block]
-
-# The feed-through buffers were kept from repair up to routing, and their
-# Vt may change from here on
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
-}
-set swaps 0
-set handle [open [file join $out eco.swaps]]
-foreach line [split [read $handle] \n] {
-  if {[string match #* $line] || [string trim $line] eq ""} continue
-  lassign [split [string trim $line] " "] name master_name
-  set inst   [$block findInst $name]
-  set master [$db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} { error "final: eco.swaps names $name $master_name, which do not exist" }
-  $inst swapMaster $master
-  incr swaps
-}
-close $handle
-puts "final: $swaps ECO swaps applied"
 
 # ----------------------------------------------------------------------------
 # Fill

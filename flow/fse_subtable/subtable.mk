@@ -55,20 +55,22 @@ $(SUB_DIR)/synth.v: $(SUB_DIR)/synth.inputs
 # Physical stages
 # ----------------------------------------------------------------------------
 # Each stage reads the checkpoint before it and writes its own, with a report.
-SUB_STAGES := floorplan pdn place cts route eco final
+SUB_STAGES := floorplan pdn place cts route eco patch final
 SUB_FLOORPLAN_IN := $(SUB_DIR)/synth.v
 SUB_PDN_IN       := $(SUB_DIR)/floorplan.odb
 SUB_PLACE_IN     := $(SUB_DIR)/pdn.odb $(SUB_FLOW)/global_place.tcl
 SUB_CTS_IN       := $(SUB_DIR)/placed.odb $(SUB_FLOW)/port_registers.tcl $(SUB_FLOW)/clock_balance.tcl
 SUB_ROUTE_IN     := $(SUB_DIR)/cts.odb $(SUB_FLOW)/port_registers.tcl $(SUB_FLOW)/clock_balance.tcl
 SUB_ECO_IN       := $(SUB_DIR)/routed.odb
-SUB_FINAL_IN     := $(SUB_DIR)/routed.odb $(SUB_DIR)/eco.swaps
+SUB_PATCH_IN     := $(SUB_DIR)/routed.odb $(SUB_DIR)/eco.swaps
+SUB_FINAL_IN     := $(SUB_DIR)/patched.odb
 SUB_OUT_floorplan := floorplan.odb
 SUB_OUT_pdn       := pdn.odb
 SUB_OUT_place     := placed.odb
 SUB_OUT_cts       := cts.odb
 SUB_OUT_route     := routed.odb
 SUB_OUT_eco       := eco.swaps
+SUB_OUT_patch     := patched.odb
 SUB_OUT_final     := final.odb
 
 # The SRAM has no GDS in the kit and stays an empty cell

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# patch.tcl : fse_subtable repair on extracted parasitics
+# ----------------------------------------------------------------------------
+source $::env(FLOW_COMMON)/load.tcl
+source $::env(FLOW_COMMON)/report.tcl
+source $::env(FLOW_SETTINGS)
+
+set out $::env(STAGE_DIR)
+load_checkpoint [file join $out routed.odb] 1
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
+set swaps 0
+set handle [open [file join $out eco.swaps]]
+foreach line [split [read $handle] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  lassign [split [string trim $line] " "] name master_name
+  set inst   [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} { error "patch: eco.swaps names $name $master_name, which do not exist" }
+  $inst swapMaster $master
+  incr swaps
+}
+close $handle
+puts "patch: $swaps ECO swaps applied"
+
+# The ECO stage's extraction of the routed block. Extraction in this session
+# would drop the router's patches from the database that is written.
+foreach corner [dict keys $::env(FLOW_CORNERS)] {
+  read_spef -corner $corner [file join $out eco.spef]
+}
+read_constraints 1
+set_propagated_clock [all_clocks]
+stage_report patch_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Slew and capacitance as the routed wires give them, where the ECO's swaps
+# could not reach: in run S13 an HB4xp67 hold buffer drove a long scan
+# wire at 345 ps. Every placed cell is locked, so that only new and resized
+# cells move, and hold is repaired after, on the same parasitics.
+set patch_buffer BUFx4_ASAP7_75t_L
+set masters {}
+set held {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+global_route -start_incremental
+
+# A resize judged on estimated wires left the net 2 ps under its old slew
+# (run S13, first patch), so each driver of a net over the limit gets a
+# buffer beside it that drives the whole net.
+with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+set slow_nets {}
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+  set net [get_nets -of_objects [get_pins $name]]
+  if {[get_full_name $net] ni $slow_nets} { lappend slow_nets [get_full_name $net] }
+}
+set buffers 0
+foreach name $slow_nets {
+  set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  insert_buffer -net $name -buffer_cell $patch_buffer \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name patch_buffer
+  incr buffers
+}
+puts "patch: $buffers nets over the slew or capacitance limit get a buffer at their driver"
+repair_timing -hold -hold_margin 5
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+}
+puts "patch: [llength $changed] cells new or resized"
+detailed_placement
+foreach inst $held {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "patch: [dict size $nets] nets routed again"
+global_route -end_incremental -allow_congestion
+
+# The router takes every net again from its guides, so a patch costs a
+# whole detailed route
+if {[dict size $nets]} {
+  detailed_route -output_drc [file join $out patch_drc.rpt] -drc_report_iter_step 1 -or_seed 1 \
+    -verbose 1 -droute_end_iter $route_end_iteration
+  set handle [open [file join $out patch_drc.rpt]]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "patch: $markers markers after routing"
+}
+connect_supplies
+check_placement
+write_db [file join $out patched.odb]
+stage_report patch
