@@ -131,10 +131,11 @@ are listed below.
 ====  ================================================================  ========  ======================================================  ==============================================
 No.   Failing case                                                      Severity  Fix                                                     Covered by
 ====  ================================================================  ========  ======================================================  ==============================================
-F3    Router markers at the SRAM pin edges in the pair channels, and    serious   Not fixed in the floorplan. Runs S09 (channel rows      sign-off ``routing`` and ``lvs`` of the
-      lvs shorts from them (29 in run S09).                                       blocked beyond the bands, 29), S10 (no blockage, 10)    partition; listed in ``signoff/pending``
-                                                                                  and S11 (balanced tree, 9, lvs clean) leave 9; a
-                                                                                  second routing of the marker nets raised them to 18
+F3    Router markers at the SRAM pin edges in the pair channels, and    serious   M3 and M5 kept out of a 0.15 um strip along every SRAM  sign-off ``routing`` and ``lvs`` of the
+      lvs shorts from them (29 in run S09).                                       pin edge for the detailed router, where each marker     partition (run S13)
+                                                                                  of run S11 had its wire or via landing on the first
+                                                                                  track. Run S13 routed with no marker and lvs clean.
+                                                                                  The bands are unchanged
 F4    A feed-through took 160 ps over 158 um and the far request        serious   Repeated feed-throughs, no station: every port-to-port  partition sign-off ``slack`` (run S11); flat
       missed into ``u_subtable3``.                                                path has a BUFx12f driver and a repeater halfway on M4  timing (bus plan)
                                                                                   to M6; latency stays 11 cycles

@@ -7,6 +7,8 @@
 fse_subtable run 13: SRAM pin-edge keep-outs, input pads
 =========================================================
 
+Run S13 is the first partition run to give SIGNOFF PASS.
+
 1. Cause
 ========
 
@@ -40,12 +42,17 @@ estimated.
   sign-off does, swaps to SLVT with 3 ps of setup margin, takes the drivers
   of slew misses to SLVT, and moves cells on paths within 5 ps of hold one
   flavour slower where setup keeps its margin and no slew limit breaks.
+- A patch stage between the ECO and the final stage reads the ECO's
+  extraction and puts a buffer beside the driver of every net still over
+  its slew or capacitance limit, repairs hold on the same parasitics, and
+  routes the block again with only the new and resized cells free to move.
 - The feed-through drivers beside their pins (from S12) and a 60 um limit
   on clock wires after the leaf moves go into a full run for the first time.
 
-The run was made with ``make subtable-abstract`` on eight threads (CPUs 0
-to 6), from the floorplan, at commit 5d5cce5 for its route and ECO
-stages.
+The run was made with ``make subtable-abstract`` on eight threads, from the
+floorplan, with the route stage of commit 6330016 (CPUs 0 to 6), the ECO
+stage of commit 5d5cce5 and the patch stage of commit 9df3362 as amended
+below (CPUs 7 to 14).
 
 3. Tries
 ========
@@ -75,6 +82,18 @@ Try    ECO                                                 Sign-off slack
 3      setup margin of 3 ps                                setup +2.6 ps, hold +3.2 ps
 =====  ==================================================  ===========================================
 
+The patch stage took two tries for the one net left over its slew limit.
+
+=====  ==================================================  ===========================================
+Try    Patch                                               Sign-off
+=====  ==================================================  ===========================================
+1      ``repair_design`` on the extraction: the hold       343 ps, 2 ps under the old slew; 0 markers
+       buffer resized to HB1xp67, judged on estimated
+       wires
+2      a BUFx4 beside the driver of each net over its      slew met; 0 markers; SIGNOFF PASS
+       limit
+=====  ==================================================  ===========================================
+
 4. Results
 ==========
 
@@ -94,7 +113,8 @@ Router markers         n/a         n/a         n/a         0           n/a
 Detailed routing went from 9,182 markers to 0 in 22 passes (about 43
 minutes), with the 14 keep-out strips in place, and the marker-repair round
 was not needed. The ECO took 92 cells to SLVT and 7 one flavour slower.
-Mean clock latency at the port registers is 270.7 ps at SS, 201.7 ps at TT
+The views of this database (``build/part_s13``, which run E14 used) give a
+mean clock latency at the port registers of 270.7 ps at SS, 201.7 ps at TT
 and 162.5 ps at FF.
 
 The worst path on global routes runs through one buffer of 73 loads, whose
@@ -107,20 +127,26 @@ before its launch under the write-buffer gate::
 
 ``signoff run signoff/fse_subtable.toml --record``, whole, on the third
 ECO: SIGNOFF OPEN, 27 checks pass, among them routing (0 markers), slack
-(setup +2.6 ps, hold +3.2 ps), clocks and lvs. The pending row of routing
-is removed. Open:
+(setup +2.6 ps, hold +3.2 ps), clocks and lvs. Open was electrical: slew at
+SS on the 3 pins of one net, 345 ps at worst against 320 ps, behind an
+HB4xp67 hold buffer (``hold4948``, SLVT) that hold repair on global routes
+had put on a long scan wire into ``_08295_/A`` and
+``pending_word[59]_reg/SI``. No threshold swap reaches it.
 
-=============  ============================================================
-Check          Figure
-=============  ============================================================
-electrical     slew at SS on the 3 pins of one net, 345 ps at worst
-               against 320 ps: an HB4xp67 hold buffer (``hold4948``, SLVT)
-               that hold repair on global routes put on a long scan wire
-               into ``_08295_/A`` and ``pending_word[59]_reg/SI``
-=============  ============================================================
+The patch stage's second try put one BUFx4 beside ``hold4948`` and routed
+the block again from its guides: 119 markers after the first pass and 0
+after the sixth, in about 20 minutes. The flow read setup +3.2 ps and hold
++5.1 ps after it, as before.
+
+``signoff run signoff/fse_subtable.toml --record``, whole, on the patched
+block: **SIGNOFF PASS**, 28 checks pass, with setup +2.4 ps and hold
++4.6 ps at SS, routing and lvs clean, every port budget, port-register
+skew and clock-pin slew met. The pending rows of routing and electrical
+are removed. Mean clock latency at the port registers is 269.9 ps at SS,
+201.1 ps at TT and 162.0 ps at FF.
 
 5. Open points
 ==============
 
-- The slew of ``hold4948``'s net, which no threshold swap reaches.
-- The top on these views, and flat timing with them.
+- A top built and streamed on these views, and flat timing with them.
+- The margins are small: 2.4 ps of setup and 4.6 ps of hold at SS.

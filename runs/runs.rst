@@ -49,7 +49,7 @@ S11d   fse_subtable  final       0.2       0.0         10.7      3         9    
 S12    fse_subtable  groute      -4.0      -9.3        -24.1     0         n/a    n/a         11,957   55.5%   ``fse_subtable_12_trial.rst``
 S13a   fse_subtable  cts         -7.0      -17.5       6.1       n/a       n/a    n/a         10,422   54.9%   ``fse_subtable_13_signoff.rst``
 S13b   fse_subtable  groute      -58.1     -123.2      -5.5      3         n/a    n/a         11,939   55.5%   ``fse_subtable_13_signoff.rst``
-S13c   fse_subtable  final       2.6       0.0         3.2       3         0      1,687.6     11,939   55.5%   ``fse_subtable_13_signoff.rst``
+S13c   fse_subtable  final       2.4       0.0         4.6       3         0      1,687.7     11,940   55.5%   ``fse_subtable_13_signoff.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
