@@ -59,60 +59,83 @@ match, and the latency becomes 13 cycles.
 3. Measured
 ===========
 
-Flat timing of the top of run E12 with the partition of run S11 (both
+Flat timing of the top of run E13 with the partition of run S13 (both
 final netlists, each level's sign-off extraction, ``read_spef -path`` for
-each partition copy), by ``make flat-timing``. The top of E12 was built on
-the partition views of run S09, whose LEF has the same pins. Slack in ps,
-worst over the bus's bits. No bus pin is over its slew, capacitance or
-fanout limit.
+each partition copy), by ``make flat-timing``. The top of E13 was built on
+the partition views of run S11, whose LEF has the same pins, and its trunk
+was balanced on S11's mean latency (260.0 ps at SS, 269.9 ps in S13).
+Slack in ps in func, worst over the bus's bits. No bus pin is over its
+slew, capacitance or fanout limit.
 
 =========  ============  ==========  =========  ==========  =========
 Bus        Position      Setup, SS   Hold, SS   Setup, FF   Hold, FF
 =========  ============  ==========  =========  ==========  =========
-request    u_subtable0   381.0       -15.9      576.6       -7.8
-request    u_subtable1   230.6       113.6      467.4       65.8
-request    u_subtable2   81.6        240.9      349.4       134.0
-request    u_subtable3   -76.7       371.0      227.3       206.9
-result     u_subtable0   375.5       65.5       589.3       20.4
-result     u_subtable1   367.4       127.6      549.1       73.9
-result     u_subtable2   250.0       218.0      460.5       135.2
-result     u_subtable3   145.6       280.3      370.9       192.1
-reset      u_subtable0   421.3       76.7       n/a         n/a
-reset      u_subtable3   420.5       77.3       n/a         n/a
-scan       u_subtable0   101.0       26.6       n/a         n/a
-scan       u_subtable1   424.7       166.2      n/a         n/a
+request    u_subtable0   335.8       30.2       556.2       17.1
+request    u_subtable1   193.4       166.2      460.1       100.7
+request    u_subtable2   51.1        292.8      358.8       174.5
+request    u_subtable3   -98.2       418.5      251.1       251.3
+result     u_subtable0   405.6       81.5       613.3       19.6
+result     u_subtable1   404.8       79.1       576.8       43.1
+result     u_subtable2   286.3       178.4      487.0       113.4
+result     u_subtable3   174.3       250.0      395.5       176.7
+reset      u_subtable0   353.2       84.7       508.4       52.6
+reset      u_subtable3   352.7       85.1       508.1       52.9
+scan       u_subtable0   -19.7       105.4      178.8       50.8
+scan       u_subtable1   364.8       207.0      580.0       98.0
 =========  ============  ==========  =========  ==========  =========
 
-The request arrives at each partition's input register 289.4, 452.2,
-602.2 and 768.3 ps after the mean clock at SS, so each partition and its
-channel take 150 to 166 ps, against the 662 ps that the far position
-allows. The result lanes leave their partitions 239.5 to 241.9 ps after
-the mean against 230 ps and are met at the top. The hold miss at
-``u_subtable0`` comes from the partition's clock: S11's registers sit
-260.0 ps after its clock pin at SS, against the 226.4 ps of S09 that the
-top's trunk was balanced on. In shift every bus meets setup by more than
-4.6 ns, and the scan input to ``u_subtable0`` now meets in func as well
-(101.0 ps, -40.8 ps on run E10), because the flow no longer repairs scan
-data pins for setup.
+The request arrives at each partition's input register 298.0, 461.3,
+608.8 and 763.8 ps after the mean clock at SS, so each partition and its
+channel take 148 to 163 ps, against the 662 ps that the far position
+allows. The result lanes leave their partitions 231.1 to 233.5 ps after
+the mean against 230 ps and are met at the top. The request's hold at
+``u_subtable0`` now meets (-15.9 ps on E12 with S11). In shift every bus
+meets setup by more than 4.5 ns. The scan input into ``u_subtable0``
+misses by 19.7 ps in func (+101.0 ps on E12 with S11), where the scan
+enable is held at 0 and SI carries no data, but the sign-off still times it.
 
-The bus skew at SS between launch and capture registers is 10.1 to
-81.7 ps (72 to 150 ps on run E10 with S08), against the 20 ps of the
-specification. The partitions' registers arrive at 779 to 829 ps and the
-top's port registers at about 761 to 789 ps, so the far partitions' request
-is captured up to 82 ps before the top launched it.
+The bus skew at SS between launch and capture registers is 31.8 to
+109.3 ps (10.1 to 81.7 ps on E12 with S11), against the 20 ps of the
+specification. The top's request registers arrive at 794 to 823 ps and the
+partitions' registers at 799 to 826 ps in ``u_subtable0`` and 726 to 753 ps
+in ``u_subtable3``, so the far partitions capture the request before the
+top launched it, and the skew grows along the strip.
+
+``make ir-sum`` on S13 and E13 gives 2.19% (VDD) and 2.44% (VSS) of
+static drop against 3%.
 
 4. Stations or feed-throughs
 ============================
 
-The feed-throughs were repeated on M4 to M6 (run S11): a BUFx12f driver at
-the input side and a repeater halfway, for the request and the result
-lanes alike. Even so the request into ``u_subtable3`` misses by 76.7 ps at
-SS. In S11 a result lane's driver sat about 100 um from its input pin, and
-the pin's 23 fF wire cost 68 ps. The flow now places each driver beside
-its pin, which is not yet routed. Whether the request's drivers lost as
-much has not been measured. If they did, the far request would meet with
-some 100 ps to spare, and the feed-throughs stay. If the far request
-still misses on the next partition run, one station in each direction goes
-between ``u_subtable1`` and ``u_subtable2``, with latency 13 for every
-subtable and the RTL, bench and model changed to match. The far request
-stays open in ``signoff/pending`` until then.
+The feed-throughs are repeated on M4 to M6: a BUFx12f driver beside the
+input pin and a repeater halfway, for the request and the result lanes
+alike (run S13). Each partition and its channel take 148 to 163 ps of the
+request, about the 160 ps that the budgets allow them, and moving the
+drivers to their pins, which took 21 ps from the result lanes on global
+routes, did not shorten the request's crossing (150 to 166 ps in S11).
+
+The far request misses by 98.2 ps at SS. Most of it is the top's own
+segment: the request reaches ``u_subtable0`` 298.0 ps after the mean,
+against the 128 ps (120 ps launch and one 8 ps channel) that the budgets
+plan for it. The worst bit in flat timing at SS::
+
+     73.0   916.8 v bus_key[101]_reg/QN (SDFHx1_ASAP7_75t_L)
+    112.4  1029.1 v hold11805/Y (HB4xp67_ASAP7_75t_R)
+     65.1  1094.2 ^ _34581_/Y (INVx1_ASAP7_75t_L)      10.4 fF, 132.7 ps slew
+     45.1  1139.3 ^ u_subtable0/input3267/Y (BUFx12f_ASAP7_75t_L)
+
+A hold buffer of 112 ps and a weak inverter on the wire to the partition
+make up the 170 ps over the plan. The launch registers sit at x = 124 to
+170 um, beside ``u_subtable0``. The pad is one of the buffers of the
+top's hold repair, which worked on the S11 views. With the
+S13 views, whose input registers carry their own pads, the same top flow
+read hold +7.5 ps on global routes (trial E14), so the pad should no
+longer be needed.
+
+The feed-throughs stay. The next top run, on the S13 views, must show the
+request's launch without hold padding and with a driver sized for the
+wire. If the far request still misses then, one station in each
+direction goes between ``u_subtable1`` and ``u_subtable2``, with latency
+13 for every subtable and the RTL, bench and model changed to match.
+Neither has been run. The far request stays open in ``signoff/pending``.
+

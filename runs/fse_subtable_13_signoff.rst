@@ -51,8 +51,8 @@ estimated.
 
 The run was made with ``make subtable-abstract`` on eight threads, from the
 floorplan, with the route stage of commit 6330016 (CPUs 0 to 6), the ECO
-stage of commit 5d5cce5 and the patch stage of commit 9df3362 as amended
-below (CPUs 7 to 14).
+stage of commit 5d5cce5 and the patch stage of commit 9df3362, whose
+first try below was not committed (CPUs 7 to 14).
 
 3. Tries
 ========
@@ -144,6 +144,9 @@ block: **SIGNOFF PASS**, 28 checks pass, with setup +2.4 ps and hold
 skew and clock-pin slew met. The pending rows of routing and electrical
 are removed. Mean clock latency at the port registers is 269.9 ps at SS,
 201.1 ps at TT and 162.0 ps at FF.
+
+The layout picture, ``fse_subtable_routed.png``, is of this run's detailed
+route, before the patch's one buffer.
 
 5. Open points
 ==============

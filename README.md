@@ -11,12 +11,14 @@ times, with 40 SRAMs.
 
 ![Routed engine](runs/fse_engine_routed.png)
 
-The routed engine of run E12 above: the top's region with its eight filter
+The routed engine of run E13 above: the top's region with its eight filter
 SRAMs at the west end, the four partitions to the east, and the three M6
 bands kept for the chip's descriptor buses.
 
-**The design is not signed off.** The status of each level and every open item
-are given below and in `signoff/pending`.
+**The engine is not signed off.** The partition `fse_subtable` is signed off
+(run S13, SIGNOFF PASS); the top and the checks across levels are not. The
+status of each level and every open item are given below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -26,18 +28,18 @@ commit that made each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +0.2 ps, hold +10.7 ps, every port budget met | S11 |
-| Core clock, top | as above | sign-off setup -23.7 ps at SS, hold -3.9 ps at FF (partition timed by the S09 Liberty) | E12 |
-| Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -76.7 ps at SS, request to `u_subtable0` hold -15.9 ps at SS, all others met; bus skew 10.1 to 81.7 ps | E12 with S11 |
+| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +2.4 ps, hold +4.6 ps, every port budget met | S13 |
+| Core clock, top | as above | sign-off setup -27.8 ps at SS, hold -35.1 ps at SS (partition timed by the S11 Liberty) | E13 |
+| Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -98.2 ps at SS, scan into `u_subtable0` -19.7 ps in func, all others met; bus skew 31.8 to 109.3 ps | E13 with S13 |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
 | Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable | bench `workload`, lane check |
-| Partition utilization | 54% | 55.5% routed, no fill | S11 |
+| Partition utilization | 54% | 55.5% routed, no fill | S13 |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
-| SLVT share | at most 25% at each level | partition 4.1%, top 4.4% (flow reports) | S11, E12 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.39% VDD, 0.44% VSS; top 1.85% VDD, 1.96% VSS; sum 2.23% and 2.41% (`make ir-sum`) | S11, E12 |
-| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`) | S11, E12 |
-| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`); across levels 79.1 ps at the top and 245.9 ps inside the partitions at moved leaf buffers' inputs (`make clock-tree`) | S11, E12 |
+| SLVT share | at most 25% at each level | partition 3.7%, top 4.1% (flow reports) | S13, E13 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.34% VDD, 0.36% VSS; top 1.85% VDD, 2.08% VSS; sum 2.19% and 2.44% (`make ir-sum`) | S13, E13 |
+| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`) | S13, E13 |
+| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`); across levels 80.7 ps at the top (6 pins) and 71.8 ps inside each partition (3 pins) (`make clock-tree`) | S13, E13 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off `mutants` |
@@ -95,10 +97,10 @@ timing of specification section 4.5.
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
-| Partition | run S11 (`runs/fse_subtable_11_signoff.rst`): clock gates ICGx4, every branch and leaf balanced to the latest gated branch on placement and again on global routes, a repeater halfway along every port-to-port path; `signoff run` whole: SIGNOFF OPEN, 26 checks pass, slack, lvs and clocks among them; open: routing (9 markers at SRAM pin edges), electrical (4 pins over the slew limit at SS) |
-| Top | run E12 (`runs/fse_engine_12_route.rst`), built and streamed on the S09 views (same LEF pins as S11): `signoff run` whole: SIGNOFF OPEN, 24 checks pass, clocks, electrical, gatesim and rtl among them; open: slack (setup -23.7 ps at SS, hold -3.9 ps at FF, after the scan hop's false path in func), routing (63 markers in the top's region at the lowest M6 band), drc (14), lvs (1,628 untapped n-wells inside `u_subtable3`, 2 shorts), levels (S09 views) |
-| Flat timing, clock trees across levels | run on E12 with S11 and the sign-offs' extraction: request into `u_subtable3` -76.7 ps at SS, request into `u_subtable0` hold -15.9 ps; scan paths meet in both modes; bus skew 10.1 to 81.7 ps against 20 ps; clock slew at TT over 60 ps on 2 top pins and 25 pins a partition (`doc/bus_plan.rst`) |
-| Sign-off | not signed off at either level |
+| Partition | run S13 (`runs/fse_subtable_13_signoff.rst`): M3 and M5 kept out of a strip along every SRAM pin edge for the detailed router, a buffer of its own ahead of each input register behind a feed-through, ECO swaps with margins and a patch stage for slew; `signoff run` whole: **SIGNOFF PASS**, 28 checks pass |
+| Top | run E13 (`runs/fse_engine_13_route.rst`), built and streamed on the S11 views (same LEF pins as S13): `signoff run` whole: SIGNOFF FAIL, 23 checks pass, wells among them; failed: electrical (8 pins at 325 ps); open: slack (setup -27.8 ps, hold -35.1 ps at SS), routing (11 markers at via stacks in the upper M6 bands), drc (2), lvs (1 short), levels (S11 views). Trial E14 on the S13 views read hold +7.5 ps on global routes and was stopped in detailed routing |
+| Flat timing, clock trees across levels | run on E13 with S13 and the sign-offs' extraction: request into `u_subtable3` -98.2 ps at SS, scan into `u_subtable0` -19.7 ps in func, all else met; bus skew 31.8 to 109.3 ps against 20 ps; clock slew at TT over 60 ps on 6 top pins and 3 pins a partition (`doc/bus_plan.rst`) |
+| Sign-off | the partition is signed off (S13); the top is not |
 
 The figures above come from the commit that carries this README.
 
