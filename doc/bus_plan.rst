@@ -127,14 +127,14 @@ plan for it. The worst bit in flat timing at SS::
 A hold buffer of 112 ps and a weak inverter on the wire to the partition
 make up the 170 ps over the plan. The launch registers sit at x = 124 to
 170 um, beside ``u_subtable0``. The pad is one of the buffers of the
-top's hold repair, which worked on the S11 views. With the
-S13 views, whose input registers carry their own pads, the same top flow
-read hold +7.5 ps on global routes (trial E14), so the pad should no
-longer be needed.
+top's hold repair. On the S13 views the same top flow, taken to global
+routing (trial E15), still put hold buffers on 58 of the 104 launch
+registers' outputs (74 in E13), so the hold that the repair meets there
+must be traced first.
 
 The feed-throughs stay. The next top run, on the S13 views, must show the
-request's launch without hold padding and with a driver sized for the
-wire. If the far request still misses then, one station in each
+request's launch without hold padding, or with its hold met at the
+partition's input instead, and with a driver sized for the wire. If the far request still misses then, one station in each
 direction goes between ``u_subtable1`` and ``u_subtable2``, with latency
 13 for every subtable and the RTL, bench and model changed to match.
 Neither has been run. The far request stays open in ``signoff/pending``.

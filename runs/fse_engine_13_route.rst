@@ -97,7 +97,21 @@ and hold +7.5 ps at FF, against -13.1 ps and -28.1 ps here: the trunk is
 balanced on S13's mean latency of 270.7 ps at SS, and the update inputs no
 longer miss hold. Nothing of it was signed off.
 
-5. Open points
+5. Trial with M7 closed over every band
+=======================================
+
+With M7 closed over all three bands of the top's region (commit 15755b6),
+the flow was taken to global routing on the signed-off views of run S13
+(``make engine-global-route ENGINE_PART_DIR=build/part_s13p
+ENGINE_BUILD=build/fse_engine_e15``, CPUs 7 to 14, record E15). No M6
+guide was left inside a band of the top's region, and no edge
+overflowed. After repair it read setup -21.8 ps and hold -3.0 ps at FF,
+against -12.4 ps and +7.5 ps in E14, where only the lowest band was
+closed. Hold buffers still sit on 58 of the 104 ``bus_key`` registers'
+outputs (74 in E13), which slow the request's launch (bus plan, section
+4). It was not routed further.
+
+6. Open points
 ==============
 
 - M7 closed over every band in the top's region (committed after this run,

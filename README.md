@@ -98,7 +98,7 @@ timing of specification section 4.5.
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
 | Partition | run S13 (`runs/fse_subtable_13_signoff.rst`): M3 and M5 kept out of a strip along every SRAM pin edge for the detailed router, a buffer of its own ahead of each input register behind a feed-through, ECO swaps with margins and a patch stage for slew; `signoff run` whole: **SIGNOFF PASS**, 28 checks pass |
-| Top | run E13 (`runs/fse_engine_13_route.rst`), built and streamed on the S11 views (same LEF pins as S13): `signoff run` whole: SIGNOFF FAIL, 23 checks pass, wells among them; failed: electrical (8 pins at 325 ps); open: slack (setup -27.8 ps, hold -35.1 ps at SS), routing (11 markers at via stacks in the upper M6 bands), drc (2), lvs (1 short), levels (S11 views). Trial E14 on the S13 views read hold +7.5 ps on global routes and was stopped in detailed routing |
+| Top | run E13 (`runs/fse_engine_13_route.rst`), built and streamed on the S11 views (same LEF pins as S13): `signoff run` whole: SIGNOFF FAIL, 23 checks pass, wells among them; failed: electrical (8 pins at 325 ps); open: slack (setup -27.8 ps, hold -35.1 ps at SS), routing (11 markers at via stacks in the upper M6 bands), drc (2), lvs (1 short), levels (S11 views). Trials on the S13 views read hold +7.5 ps (E14) and, with M7 closed over every band, -3.0 ps (E15) on global routes, and were not routed further |
 | Flat timing, clock trees across levels | run on E13 with S13 and the sign-offs' extraction: request into `u_subtable3` -98.2 ps at SS, scan into `u_subtable0` -19.7 ps in func, all else met; bus skew 31.8 to 109.3 ps against 20 ps; clock slew at TT over 60 ps on 6 top pins and 3 pins a partition (`doc/bus_plan.rst`) |
 | Sign-off | the partition is signed off (S13); the top is not |
 
