@@ -100,7 +100,7 @@ longer miss hold. Nothing of it was signed off.
 5. Trial with M7 closed over every band
 =======================================
 
-With M7 closed over all three bands of the top's region (commit 15755b6),
+With M7 closed over all three bands of the top's region (commit 9df3362),
 the flow was taken to global routing on the signed-off views of run S13
 (``make engine-global-route ENGINE_PART_DIR=build/part_s13p
 ENGINE_BUILD=build/fse_engine_e15``, CPUs 7 to 14, record E15). No M6
