@@ -98,6 +98,12 @@ if {$stacks > 0} {
 # Repair on global routes
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when read. Read above, before any wire was
+# estimated, they pick it on the bare tree, so they are read again on the
+# global routes before repair, as the sign-off reads them on its extraction.
+engine_read_sdc 1
+estimate_parasitics -global_routing
 engine_report_metrics $build/reports/global_route_metrics.txt
 
 repair_design -slew_margin 10 -cap_margin 10
