@@ -14,13 +14,11 @@ engine_read_sdc 1
 # ----------------------------------------------------------------------------
 # Threshold-voltage ECO
 # ----------------------------------------------------------------------------
-# Every cell on the paths that miss setup at SS, on the routed top's own
-# extraction, goes to its SLVT twin, which shares the layout: no wire
-# changes, and the extraction stays valid. Up to ten passes of 100 paths.
-# Extraction drops the router's patches from the database, so the search
-# runs in a session of its own (this script with ENGINE_ECO_ONLY set), which
-# writes the list of swaps; this session applies it to the routed database
-# as the router left it.
+# The kit's three flavours of a cell share one layout, so a swap changes no
+# wire and the extraction stays valid. Extraction drops the router's
+# patches from the database, so the search runs in a session of its own
+# (this script with ENGINE_ECO_ONLY set), which writes the list of swaps;
+# the main session applies it to the routed database as the router left it.
 set eco_passes 10
 set eco_paths  100
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -28,23 +26,42 @@ write_spef $build/eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco.spef
 }
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when read: read again on the extracted wires,
+# as the sign-off reads them. Read before the extraction, as up to run E13,
+# this session passed paths that the sign-off failed by up to 35 ps.
+engine_read_sdc 1
 engine_report_metrics $build/reports/eco_before_metrics.txt
 
-# Registers and clock gates keep their flavour: a faster clock-to-output
-# broke hold on scan paths in the partition (run S07)
+# The SLVT twin of a standard cell, or "" for a macro, a tap, a register or
+# clock gate (a faster clock-to-output broke hold on scan paths in the
+# partition, run S07), or a cell that is SLVT already
 proc slvt_twin {master_name} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base flavour]} { return "" }
   if {[regexp {^(TAPCELL|FILLER|SDF|DFF|ICG)} $base]} { return "" }
   return ${base}_ASAP7_75t_SL
 }
 
+# One flavour slower, SLVT to LVT to RVT, under the same exclusions
+proc slower_twin {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master_name -> base flavour]} { return "" }
+  if {[regexp {^(TAPCELL|FILLER|SDF|DFF|ICG)} $base]} { return "" }
+  return [expr {$flavour eq "SL" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_R"}]
+}
+
 set db [ord::get_db]
+set block [ord::get_db_block]
 set routed_masters {}
-foreach inst [[ord::get_db_block] getInsts] { dict set routed_masters [$inst getName] [[$inst getMaster] getName] }
+foreach inst [$block getInsts] { dict set routed_masters [$inst getName] [[$inst getMaster] getName] }
+
+# Setup: every cell on the paths within the margin at SS goes to SLVT. The
+# partition's sign-off read 0.4 ps less setup than its own ECO on the same
+# extraction (run S13), hence the margin.
+set eco_setup_margin 3
 set swaps 0
 for {set pass 0} {$pass < $eco_passes} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 \
-               -slack_max 0 -corner slow]
+               -slack_max $eco_setup_margin -corner slow]
   if {![llength $paths]} { break }
   set worst [get_property [lindex $paths 0] slack]
   set swapped 0
@@ -67,15 +84,119 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
   if {!$swapped} { break }
 }
 puts "eco: $swaps cells to SLVT"
+
+# Slew: the driver of each pin over its limit goes to SLVT, whose output
+# edge is faster on the same wire (8 pins of run E13 were up to 5 ps over).
+proc slew_violators {} {
+  set found {}
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    lappend found $pin
+  }
+  return $found
+}
+set slew_swaps 0
+foreach name [lsort -unique [slew_violators]] {
+  set net [get_nets -of_objects [get_pins $name]]
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {$inst eq "" || $inst eq "NULL"} continue
+    set twin [slvt_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+      puts "eco: slew at $name, driver [$inst getName] ([[$inst getMaster] getName]) has no faster twin"
+      continue
+    }
+    $inst swapMaster [$db findMaster $twin]
+    incr slew_swaps
+  }
+}
+set slew_left [llength [slew_violators]]
+puts "eco: $slew_swaps slew drivers to SLVT, $slew_left pins left over the limit"
+
+# Hold: cells on a path within the hold margin go one flavour slower, and a
+# swap stays only if every path through the cell keeps the setup margin and
+# no pin of its output nets goes over the slew limit. The partition's sign-off read 1.9 ps less
+# hold than its ECO (run S13).
+proc setup_through {name} {
+  set paths [find_timing_paths -path_delay max -through [get_cells $name] -group_path_count 1]
+  if {![llength $paths]} { return 1.0e6 }
+  return [get_property [lindex $paths 0] slack]
+}
+# The cell's own output nets stay within the library's slew limit (ps); a
+# report over the whole top after each swap would take hours.
+set max_slew_ps 320
+proc output_slew_ok {inst} {
+  global max_slew_ps
+  foreach output [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {![llength $net]} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {[get_property $load slew_max] > $max_slew_ps} { return 0 }
+    }
+  }
+  return 1
+}
+set eco_hold_margin 5
+set hold_swaps 0
+for {set pass 0} {$pass < $eco_passes} {incr pass} {
+  set paths [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 \
+               -slack_max $eco_hold_margin]
+  if {![llength $paths]} { break }
+  set worst [get_property [lindex $paths 0] slack]
+  # A timing query after a swap leaves the paths found before it stale, so
+  # the instances are collected first
+  set candidates {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "" && $inst ne "NULL" && $inst ni $candidates} { lappend candidates $inst }
+    }
+  }
+  set swapped 0
+  foreach inst $candidates {
+    set old_master [$inst getMaster]
+    set twin [slower_twin [$old_master getName]]
+    if {$twin eq ""} continue
+    $inst swapMaster [$db findMaster $twin]
+    if {[setup_through [$inst getName]] < $eco_setup_margin || ![output_slew_ok $inst]} {
+      $inst swapMaster $old_master
+      continue
+    }
+    incr swapped
+  }
+  puts [format "eco: hold pass %d, %d paths from %.1f ps, %d cells slower" $pass [llength $paths] \
+    $worst $swapped]
+  incr hold_swaps $swapped
+  if {!$swapped} { break }
+}
+puts "eco: $hold_swaps cells slower for hold"
+
 engine_report_metrics $build/reports/eco_metrics.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance input_pin fanout} -digits 1 > $build/reports/eco_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance input_pin fanout} -digits 1 > $build/reports/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $build/reports/eco_electrical.txt
 set handle [open $build/eco.swaps w]
 puts $handle "# instance master, from the ECO session of final.tcl on routed.odb"
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[dict exists $routed_masters [$inst getName]] &&
       [dict get $routed_masters [$inst getName]] ne [[$inst getMaster] getName]} {
     puts $handle "[$inst getName] [[$inst getMaster] getName]"
   }
 }
+close $handle
+
+# What the swaps leave, for the main session's decision on a patch
+set setup_left [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set handle [open $build/eco_left.txt w]
+puts $handle [format "setup_ps %.1f" $setup_left]
+puts $handle [format "hold_ps %.1f" $hold_left]
+puts $handle [format "slew_pins %d" [llength [slew_violators]]]
 close $handle
 
 exit
@@ -119,6 +240,187 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 puts "final: $swaps ECO swaps applied"
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+# Where the swaps leave a setup, hold or slew miss, cells are added on the
+# extraction of the routed top, as the partition's patch stage does, and
+# the router runs again. The router takes every net again from its guides,
+# so a patch costs a whole detailed route (about 80 minutes on 8 threads).
+set handle [open $build/eco_left.txt]
+set left [read $handle]
+close $handle
+foreach key {setup_ps hold_ps slew_pins} {
+  if {![regexp -line "^$key (\\S+)$" $left -> value]} { error "final: no $key in eco_left.txt" }
+  set eco_left($key) $value
+}
+puts "final: after the swaps, setup $eco_left(setup_ps) ps, hold $eco_left(hold_ps) ps, $eco_left(slew_pins) pins over the slew limit"
+set patch_buffer BUFx4_ASAP7_75t_L
+# Worst hold slack (ps) over the named endpoint pins
+proc hold_left {names} {
+  set worst ""
+  foreach name $names {
+    set slack [get_property [get_pins $name] slack_min]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 0} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco.spef
+  }
+  engine_read_sdc 1
+
+  set route_dont_use {}
+  foreach cell [get_lib_cells $place_dont_use] {
+    if {![string match HB* [get_name $cell]]} { lappend route_dont_use $cell }
+  }
+  set_dont_use $route_dont_use
+
+  # Every placed cell is locked, so that only new and resized cells move
+  set masters {}
+  set held {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  # M7 stays closed over the reserved bands of the top's region, as in the
+  # global route stage
+  set dbu [$block getDbUnitsPerMicron]
+  set region_east [expr {[[[$block findInst u_subtable0] getBBox] xMin] / double($dbu)}]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $reserved_layer} continue
+    set_global_routing_region_adjustment \
+      [list 0 [expr {[$box yMin] / double($dbu) - $band_margin_um}] \
+        $region_east [expr {[$box yMax] / double($dbu) + $band_margin_um}]] \
+      -layer M7 -adjustment 1.0
+  }
+  foreach {layer adjustment} $global_route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+
+  # Each driver of a net over the slew or capacitance limit gets a buffer
+  # beside it that drives the whole net
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set slow_nets {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    if {$net ni $slow_nets} { lappend slow_nets $net }
+  }
+  foreach name $slow_nets {
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    insert_buffer -net $name -buffer_cell $patch_buffer \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name patch_buffer
+  }
+  puts "final: [llength $slow_nets] nets over the slew or capacitance limit get a buffer at their driver"
+  # Sizing and Vt moves only: a new buffer on a routed net needs that net's
+  # global route, which the incremental router has only for changed nets
+  # (RSZ-0074 on a trial on run E13's routed top)
+  repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -repair_tns 0 \
+    -max_iterations $route_repair_iterations -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin_ps
+
+  # Repair leaves some endpoints short of hold (RSZ-0064: 9 endpoints,
+  # -24.4 ps at worst, on paths from the update inputs, in a trial on run
+  # E13's routed top). A delay cell ahead of the endpoint also slows the
+  # endpoint's long paths from registers (setup -21 ps in that trial), so it
+  # goes ahead of the input pin on the short path that has the most setup
+  # slack through it, and grows while hold is short and that pin's setup
+  # slack stays at the margin.
+  set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  # A site whose setup slack could not carry the smallest delay cell (about
+  # 25 ps at SS) is passed over. One round only: a second search for paths
+  # after the insertions crashed OpenSTA in that trial.
+  set hold_pad_setup_ps 25
+  set pads 0
+  set sites {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $hold_margin_ps] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} continue
+    set best ""
+    set best_slack ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      set slack [get_property $pin slack_max]
+      if {$best eq "" || $slack > $best_slack} {
+        set best [get_full_name $pin]
+        set best_slack $slack
+      }
+    }
+    if {$best eq "" || $best_slack < $setup_margin_ps + $hold_pad_setup_ps} continue
+    dict lappend sites $best [get_full_name $endpoint]
+  }
+  dict for {site endpoints} $sites {
+    set iterm [sta::sta_to_db_pin [get_pins $site]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -load_pins [get_pins $site] -buffer_cell [lindex $delay_cells 0] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name hold_pad -net_name hold_pad_net
+    set pad [[[$iterm getNet] getFirstOutput] getInst]
+    set pad_input [get_pins [$pad getName]/A]
+    foreach master [lrange $delay_cells 1 end] {
+      if {[hold_left $endpoints] >= $hold_margin_ps} break
+      set previous [$pad getMaster]
+      $pad swapMaster [$db findMaster $master]
+      if {[get_property $pad_input slack_max] < $setup_margin_ps} {
+        $pad swapMaster $previous
+        break
+      }
+    }
+    puts [format "final: %s behind %s for %d endpoints, hold %.1f ps, setup %.1f ps through it" \
+      $site [[$pad getMaster] getName] [llength $endpoints] [hold_left $endpoints] \
+      [get_property $pad_input slack_max]]
+    incr pads
+  }
+  puts "final: $pads delay cells ahead of endpoints that repair left short of hold"
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+  }
+  puts "final: [llength $changed] cells new or resized"
+  detailed_placement
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "final: [dict size $nets] nets routed again"
+  global_route -end_incremental -allow_congestion
+  set drc_file $build/reports/patch_drc.rpt
+  detailed_route -output_drc $drc_file -droute_end_iter $route_end_iteration \
+    -drc_report_iter_step 1 -or_seed 1 -verbose 1
+  set handle [open $drc_file]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "final: $markers markers after the patch's detailed route"
+  global_connect
+  check_placement -verbose
+  write_db $build/patched.odb
+}
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -190,6 +492,8 @@ write_spef $build/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/final.spef
 }
+# As in the ECO session, the constraints are read again on the extraction
+engine_read_sdc 1
 
 # ----------------------------------------------------------------------------
 # Reports
