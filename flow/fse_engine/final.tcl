@@ -257,6 +257,7 @@ foreach key {setup_ps hold_ps slew_pins} {
 }
 puts "final: after the swaps, setup $eco_left(setup_ps) ps, hold $eco_left(hold_ps) ps, $eco_left(slew_pins) pins over the slew limit"
 set patch_buffer BUFx4_ASAP7_75t_L
+set split_buffer BUFx2_ASAP7_75t_L
 # Worst hold slack (ps) over the named endpoint pins
 proc hold_left {names} {
   set worst ""
@@ -320,6 +321,42 @@ if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name patch_buffer
   }
   puts "final: [llength $slow_nets] nets over the slew or capacitance limit get a buffer at their driver"
+  # A launch register drives its path's load and others on one net, and
+  # cannot be sized (run E16: bus_key[35]_reg's QN drove 10.5 fF, a hold
+  # buffer, its own feedback gate and the inverter to the partition 27 um
+  # away, in 118.8 ps at SS, and the request into u_subtable3 missed by
+  # 20.1 ps after the swaps). On each path that misses setup, the loads of
+  # the launch register's output other than the path's own go behind a
+  # buffer beside the register.
+  set splits {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set driver ""
+    set load ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$driver eq ""} {
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} { set driver $pin }
+      } else {
+        set load $pin
+        break
+      }
+    }
+    if {$driver eq "" || $load eq "" || [get_property $load is_port]} continue
+    set others {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+      if {[get_full_name $pin] ne [get_full_name $load]} { lappend others [get_full_name $pin] }
+    }
+    if {[llength $others]} { dict set splits [get_full_name $driver] $others }
+  }
+  dict for {driver others} $splits {
+    lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
+    insert_buffer -load_pins [get_pins $others] -buffer_cell $split_buffer \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name split_buffer -net_name split_net
+  }
+  puts "final: [dict size $splits] launch outputs on setup misses keep only their path's load"
+
   # Sizing and Vt moves only: a new buffer on a routed net needs that net's
   # global route, which the incremental router has only for changed nets
   # (RSZ-0074 on a trial on run E13's routed top)
@@ -334,11 +371,14 @@ if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 
   # goes ahead of the input pin on the short path that has the most setup
   # slack through it, and grows while hold is short and that pin's setup
   # slack stays at the margin.
-  set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                   HB4xp67_ASAP7_75t_R}
   # A site whose setup slack could not carry the smallest delay cell (about
-  # 25 ps at SS) is passed over. One round only: a second search for paths
-  # after the insertions crashed OpenSTA in that trial.
-  set hold_pad_setup_ps 25
+  # 15 ps at SS) is passed over, and a cell that breaks setup there all the
+  # same is taken out again (run E16: an HB1 left -6.6 ps). One round only:
+  # a second search for paths after the insertions crashed OpenSTA in that
+  # trial.
+  set hold_pad_setup_ps 15
   set pads 0
   set sites {}
   foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
@@ -367,6 +407,13 @@ if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 
       -buffer_name hold_pad -net_name hold_pad_net
     set pad [[[$iterm getNet] getFirstOutput] getInst]
     set pad_input [get_pins [$pad getName]/A]
+    if {[get_property $pad_input slack_max] < $setup_margin_ps} {
+      set pad_name [$pad getName]
+      if {$pad_name eq "" || [llength [get_cells -quiet $pad_name]] != 1} { error "final: no pad cell at $site" }
+      puts "final: $site left as it was, a [lindex $delay_cells 0] there breaks setup"
+      remove_buffers $pad_name
+      continue
+    }
     foreach master [lrange $delay_cells 1 end] {
       if {[hold_left $endpoints] >= $hold_margin_ps} break
       set previous [$pad getMaster]
