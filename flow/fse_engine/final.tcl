@@ -258,6 +258,8 @@ foreach key {setup_ps hold_ps slew_pins} {
 puts "final: after the swaps, setup $eco_left(setup_ps) ps, hold $eco_left(hold_ps) ps, $eco_left(slew_pins) pins over the slew limit"
 set patch_buffer BUFx4_ASAP7_75t_L
 set split_buffer BUFx2_ASAP7_75t_L
+# Delay of one pad buffer ahead of a tap, at SS on the short wire beside it
+set tap_pad_ps 15
 # Worst hold slack (ps) over the named endpoint pins
 proc hold_left {names} {
   set worst ""
@@ -321,6 +323,40 @@ if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name patch_buffer
   }
   puts "final: [llength $slow_nets] nets over the slew or capacitance limit get a buffer at their driver"
+  # The partitions' clock pins, balanced by the tree stage on estimated
+  # wires, fall along the strip once routed (run E16: u_subtable0 to
+  # u_subtable3 about 30 ps apart each, the far request -31 ps at SS, the
+  # results from u_subtable3 +198 ps). Each tap that leads the latest by
+  # more than half a pad buffer gets pad buffers ahead of it, measured again
+  # after each, as the tree stage does.
+  proc tap_arrival_ps {part} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $part/clk] vertices] 0] rise]
+    return [expr {[dict get $times clk slow] * 1e12}]
+  }
+  set parts {u_subtable0 u_subtable1 u_subtable2 u_subtable3}
+  set tap_pads 0
+  for {set round 0} {$round < 8} {incr round} {
+    set arrivals {}
+    foreach part $parts { dict set arrivals $part [tap_arrival_ps $part] }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set padded 0
+    dict for {part time} $arrivals {
+      puts [format "final: tap round %d, %s at %.1f ps" $round $part $time]
+      if {$latest - $time <= $tap_pad_ps / 2.0} continue
+      set tap_input [sta::sta_to_db_pin [get_pins ${part}_clk_tap/A]]
+      lassign [$tap_input getAvgXY] found x y
+      insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins ${part}_clk_tap/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
+        -buffer_name clk_patch_pad -net_name clk_patch_net
+      [$tap_input getNet] setSigType CLOCK
+      incr tap_pads
+      incr padded
+    }
+    if {!$padded} break
+  }
+  puts "final: $tap_pads pad buffers ahead of partition taps"
+
   # A launch register drives its path's load and others on one net, and
   # cannot be sized (run E16: bus_key[35]_reg's QN drove 10.5 fF, a hold
   # buffer, its own feedback gate and the inverter to the partition 27 um
