@@ -258,8 +258,9 @@ foreach key {setup_ps hold_ps slew_pins} {
 puts "final: after the swaps, setup $eco_left(setup_ps) ps, hold $eco_left(hold_ps) ps, $eco_left(slew_pins) pins over the slew limit"
 set patch_buffer BUFx4_ASAP7_75t_L
 set split_buffer BUFx2_ASAP7_75t_L
-# Delay of one pad buffer ahead of a tap, at SS on the short wire beside it
-set tap_pad_ps 15
+# Delay of one pad buffer ahead of a tap at SS, on the short wire beside it
+# (24 ps in the first try of this stage on run E16)
+set tap_pad_ps 24
 # Worst hold slack (ps) over the named endpoint pins
 proc hold_left {names} {
   set worst ""
@@ -327,8 +328,8 @@ if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 
   # wires, fall along the strip once routed (run E16: u_subtable0 to
   # u_subtable3 about 30 ps apart each, the far request -31 ps at SS, the
   # results from u_subtable3 +198 ps). Each tap that leads the latest by
-  # more than half a pad buffer gets pad buffers ahead of it, measured again
-  # after each, as the tree stage does.
+  # more than half a pad buffer gets as many pad buffers ahead of it as the
+  # lead holds, and the taps are measured again, as the tree stage does.
   proc tap_arrival_ps {part} {
     sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [[get_pins $part/clk] vertices] 0] rise]
@@ -336,21 +337,28 @@ if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 
   }
   set parts {u_subtable0 u_subtable1 u_subtable2 u_subtable3}
   set tap_pads 0
-  for {set round 0} {$round < 8} {incr round} {
+  set target ""
+  for {set round 0} {$round < 4} {incr round} {
     set arrivals {}
     foreach part $parts { dict set arrivals $part [tap_arrival_ps $part] }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    # The target is the latest tap as routed: chasing a moving latest padded
+    # every tap in turn in the first try of this stage (18 pads, all four
+    # taps 70 ps later)
+    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
     set padded 0
     dict for {part time} $arrivals {
-      puts [format "final: tap round %d, %s at %.1f ps" $round $part $time]
-      if {$latest - $time <= $tap_pad_ps / 2.0} continue
-      set tap_input [sta::sta_to_db_pin [get_pins ${part}_clk_tap/A]]
-      lassign [$tap_input getAvgXY] found x y
-      insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins ${part}_clk_tap/A] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
-        -buffer_name clk_patch_pad -net_name clk_patch_net
-      [$tap_input getNet] setSigType CLOCK
-      incr tap_pads
+      puts [format "final: tap round %d, %s at %.1f ps (target %.1f ps)" $round $part $time $target]
+      if {$target - $time <= $tap_pad_ps / 2.0} continue
+      set count [expr {max(1, round(($target - $time) / $tap_pad_ps))}]
+      for {set pad 0} {$pad < $count} {incr pad} {
+        set tap_input [sta::sta_to_db_pin [get_pins ${part}_clk_tap/A]]
+        lassign [$tap_input getAvgXY] found x y
+        insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins ${part}_clk_tap/A] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
+          -buffer_name clk_patch_pad -net_name clk_patch_net
+        [$tap_input getNet] setSigType CLOCK
+        incr tap_pads
+      }
       incr padded
     }
     if {!$padded} break
