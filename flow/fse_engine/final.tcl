@@ -246,8 +246,8 @@ puts "final: $swaps ECO swaps applied"
 # ----------------------------------------------------------------------------
 # Where the swaps leave a setup, hold or slew miss, cells are added on the
 # extraction of the routed top, as the partition's patch stage does, and
-# the router runs again. The router takes every net again from its guides,
-# so a patch costs a whole detailed route (about 80 minutes on 8 threads).
+# every net is routed again from its guide, so a patch costs a whole
+# detailed route (about 75 minutes on 8 threads).
 set handle [open $build/eco_left.txt]
 set left [read $handle]
 close $handle
@@ -364,6 +364,10 @@ if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 
     if {!$padded} break
   }
   puts "final: $tap_pads pad buffers ahead of partition taps"
+  # The clock network changed under the timer: the constraints are read
+  # again so that every arrival is found anew (a search for paths after the
+  # pads and repairs aborted OpenSTA in the first try of this stage)
+  engine_read_sdc 1
 
   # A launch register drives its path's load and others on one net, and
   # cannot be sized (run E16: bus_key[35]_reg's QN drove 10.5 fF, a hold
@@ -407,6 +411,7 @@ if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 
   repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -repair_tns 0 \
     -max_iterations $route_repair_iterations -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin_ps
+  engine_read_sdc 1
 
   # Repair leaves some endpoints short of hold (RSZ-0064: 9 endpoints,
   # -24.4 ps at worst, on paths from the update inputs, in a trial on run
@@ -499,8 +504,18 @@ if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "final: [dict size $nets] nets routed again"
+  puts "final: [dict size $nets] nets changed"
   global_route -end_incremental -allow_congestion
+  # The router stopped on a pin without access point beside a new cell, on
+  # a net that the patch had not touched (DRT-1231, run E16). Every signal
+  # wire goes, and every net is routed again from its guide.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "final: wires of $destroyed nets taken off, all routed again from their guides"
   set drc_file $build/reports/patch_drc.rpt
   detailed_route -output_drc $drc_file -droute_end_iter $route_end_iteration \
     -drc_report_iter_step 1 -or_seed 1 -verbose 1
