@@ -270,7 +270,9 @@ proc hold_left {names} {
   }
   return $worst
 }
-if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 0} {
+# ENGINE_PATCH=0 leaves the patch out, for a trial of the swaps alone
+set patch_wanted [expr {![info exists ::env(ENGINE_PATCH)] || $::env(ENGINE_PATCH) ne "0"}]
+if {$patch_wanted && ($eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 0)} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build/eco.spef
   }
@@ -429,24 +431,56 @@ if {$eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 
   # trial.
   set hold_pad_setup_ps 15
   set pads 0
+  # The endpoints and their short paths are found from the timer's slacks at
+  # pins, and no path object is kept: reading a path's points after the tap
+  # pads and repairs aborted OpenSTA (E16c, E16d).
+  with_output_to_variable text {
+    report_checks -path_delay min -format end -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $hold_margin_ps
+  }
+  set short {}
+  foreach {line name} [regexp -all -inline -line {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \((?:VIOLATED|MET)\)} $text] {
+    if {[llength [get_pins -quiet $name]] != 1} continue
+    if {$name ni $short} { lappend short $name }
+  }
+  # Back from the endpoint, through the input with the least hold slack of
+  # each cell, up to a register, a macro, a partition or a port
+  proc short_path_pins {name} {
+    set pins {}
+    set pin [get_pins $name]
+    for {set depth 0} {$depth < 40} {incr depth} {
+      lappend pins [get_full_name $pin]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} break
+      set cell [get_cells -of_objects $driver]
+      if {[regexp {^(SDF|DFF|ICG|fakeram|fse_subtable)} [get_property $cell ref_name]]} break
+      set next ""
+      set next_slack ""
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+        set slack [get_property $input slack_min]
+        if {$next eq "" || $slack < $next_slack} {
+          set next $input
+          set next_slack $slack
+        }
+      }
+      if {$next eq ""} break
+      set pin $next
+    }
+    return $pins
+  }
   set sites {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-                  -slack_max $hold_margin_ps] {
-    set endpoint [get_property $path endpoint]
-    if {[get_property $endpoint is_port]} continue
+  foreach name $short {
     set best ""
     set best_slack ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
-      set slack [get_property $pin slack_max]
+    foreach pin_name [short_path_pins $name] {
+      set slack [get_property [get_pins $pin_name] slack_max]
       if {$best eq "" || $slack > $best_slack} {
-        set best [get_full_name $pin]
+        set best $pin_name
         set best_slack $slack
       }
     }
     if {$best eq "" || $best_slack < $setup_margin_ps + $hold_pad_setup_ps} continue
-    dict lappend sites $best [get_full_name $endpoint]
+    dict lappend sites $best $name
   }
   dict for {site endpoints} $sites {
     set iterm [sta::sta_to_db_pin [get_pins $site]]
