@@ -434,10 +434,13 @@ if {$patch_wanted && ($eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_
   # The endpoints and their short paths are found from the timer's slacks at
   # pins, and no path object is kept: reading a path's points after the tap
   # pads and repairs aborted OpenSTA (E16c, E16d).
-  with_output_to_variable text {
-    report_checks -path_delay min -format end -group_path_count 500 -endpoint_path_count 1 \
-      -slack_max $hold_margin_ps
-  }
+  # (with_output_to_variable caught nothing of report_checks in E16e, so
+  # the report goes through a file)
+  report_checks -path_delay min -format end -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $hold_margin_ps > $build/reports/patch_hold_short.txt
+  set handle [open $build/reports/patch_hold_short.txt]
+  set text [read $handle]
+  close $handle
   set short {}
   foreach {line name} [regexp -all -inline -line {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \((?:VIOLATED|MET)\)} $text] {
     if {[llength [get_pins -quiet $name]] != 1} continue
@@ -511,7 +514,8 @@ if {$patch_wanted && ($eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_
       [get_property $pad_input slack_max]]
     incr pads
   }
-  puts "final: $pads delay cells ahead of endpoints that repair left short of hold"
+  puts "final: $pads delay cells ahead of [llength $short] endpoints that repair left short of hold"
+  if {[llength $short] && !$pads} { puts "final: no delay cell could go ahead of any endpoint short of hold" }
 
   set changed {}
   foreach inst [$block getInsts] {
