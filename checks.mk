@@ -23,10 +23,11 @@ OUTLINE_FROZEN ?= 0
         check-vt-subtable check-vt-engine check-vt-selftest \
         check-reset-subtable check-reset-engine check-reset-selftest \
         check-scan-subtable check-scan-engine check-scan-selftest \
-        check-floorplan-engine-selftest check-reset-engine-selftest ir-sum ir-sum-selftest
+        check-floorplan-engine-selftest check-reset-engine-selftest ir-sum ir-sum-selftest \
+        ir-cells ir-cells-selftest
 
 checks-selftest: check-floorplan-selftest check-vt-selftest check-reset-selftest check-scan-selftest \
-                 ir-sum-selftest handoff-selftest
+                 ir-sum-selftest ir-cells-selftest handoff-selftest
 
 checks-ci: check-floorplan-subtable check-vt-subtable check-reset-subtable check-scan-subtable \
            checks-selftest
@@ -142,6 +143,16 @@ ir-sum:
 	python3 scripts/ir_sum.py $(IR_SUM_REPORTS)
 
 # Each level within its share and the sum over 3% fails
+# Stands in for the top's sign-off drop at the partitions (README, pending)
+ir-cells:
+	PYTHONPATH=scripts python3 scripts/ir_cells.py build/signoff/fse_subtable/report.json \
+	  build/signoff/fse_engine/ir 'u_subtable*'
+
+# A top cell at 2.8% of VDD drop, with the partition's 0.45%, goes over 3%
+ir-cells-selftest:
+	@$(EXPECT_FAIL) ir_cells $(CHECK_DIR)/selftest/ir_cells.log '^VDD .* 3\.250% .*FAIL' '^ir_cells: FAIL' -- \
+	  env PYTHONPATH=scripts python3 scripts/ir_cells.py tests/cases/ir_sum/partition.json tests/cases/ir_cells 'u_subtable*'
+
 ir-sum-selftest:
 	@$(EXPECT_FAIL) ir_sum $(CHECK_DIR)/selftest/ir_sum.log '^VDD .* 3\.050% .*FAIL' '^ir_sum: FAIL' -- \
 	  python3 scripts/ir_sum.py tests/cases/ir_sum/partition.json tests/cases/ir_sum/top_over.json

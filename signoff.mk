@@ -114,7 +114,9 @@ flat-input-selftest:
 # ============================================================================
 # Sign-off of both levels
 # ============================================================================
-# The partition is signed off whole before the top. Every later step runs
+# The partition is signed off whole before the top. The top's supply feed
+# points, which its sign-off reads from signoff/fse_engine.power.toml, must
+# be those that its pdn stage wrote. Every later step runs
 # even when an earlier one fails, and the target fails if any did.
 # The top's make reads the partition's views when it starts, so the
 # partition is built by a make of its own first.
@@ -122,6 +124,10 @@ signoff:
 	$(MAKE) subtable-final subtable-abstract
 	$(MAKE) engine-final
 	@failed=""; \
+	{ test -f build/fse_engine/power_sources.toml && grep -v '^#' signoff/fse_engine.power.toml > build/power_sources.committed \
+	  && grep -v '^#' build/fse_engine/power_sources.toml | cmp -s - build/power_sources.committed; } \
+	  || { echo "signoff/fse_engine.power.toml differs from build/fse_engine/power_sources.toml of the pdn stage"; \
+	       failed="$$failed power-sources"; }; \
 	signoff run signoff/fse_subtable.toml || failed="$$failed fse_subtable"; \
 	signoff run signoff/fse_engine.toml   || failed="$$failed fse_engine"; \
 	$(MAKE) checks OUTLINE_FROZEN=1 \
@@ -129,6 +135,7 @@ signoff:
 	  ENGINE_CHECK_DB=build/fse_engine/final.odb ENGINE_CHECK_NETLIST=build/fse_engine/final.v \
 	                          || failed="$$failed checks"; \
 	$(MAKE) ir-sum            || failed="$$failed ir-sum"; \
+	$(MAKE) ir-cells          || failed="$$failed ir-cells"; \
 	test -f build/fse_engine/reports/reserved_bands.txt && ! test -s build/fse_engine/reports/reserved_bands.txt \
 	                          || failed="$$failed reserved-bands"; \
 	$(MAKE) flat-timing       || failed="$$failed flat-timing"; \

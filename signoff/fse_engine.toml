@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # fse_engine.toml : sign-off configuration of the engine's top
 # ----------------------------------------------------------------------------
-include  = "signoff/fse_engine.limits.toml"
+include  = ["signoff/fse_engine.limits.toml", "signoff/fse_engine.power.toml"]
 design   = "design.json"
 patience = 4
 
