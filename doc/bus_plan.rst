@@ -127,10 +127,22 @@ plan for it. The worst bit in flat timing at SS::
 A hold buffer of 112 ps and a weak inverter on the wire to the partition
 make up the 170 ps over the plan. The launch registers sit at x = 124 to
 170 um, beside ``u_subtable0``. The pad is one of the buffers of the
-top's hold repair. On the S13 views the same top flow, taken to global
-routing (trial E15), still put hold buffers on 58 of the 104 launch
-registers' outputs (74 in E13), so the hold that the repair meets there
-must be traced first.
+top's hold repair, which the S11 views called for.
+
+On the S13 views the request is not padded. On run E15's tree before
+repair (the same tree as run E16), ``bus_key[101]_reg`` reaches
+``u_subtable0`` with +57.5 ps of hold at FF, ``u_subtable3`` with
++266.7 ps, and the next register of its scan chain with +3.4 ps; the hold
+buffer that repair adds on that output drives the scan neighbour alone,
+and so do the others on the ``bus_key`` outputs. What remained of the far
+request in the top's own timing of run E16 (-31.3 ps at SS on the routed
+top's extraction, before the ECO) came from the clock: the partitions'
+clock pins, balanced by the tree stage on estimated wires, came out about
+30 ps apart from one partition to the next once routed (``u_subtable0`` at
+532.9 ps, ``u_subtable3`` at 465.8 ps, at SS), so that ``u_subtable3``
+captured the request 67 ps early. The results from ``u_subtable3`` had
++197.8 ps of setup there. The top's final stage now pads the early taps on
+the routed top's extraction (run E16, section 2).
 
 The feed-throughs stay. The next top run, on the S13 views, must show the
 request's launch without hold padding, or with its hold met at the

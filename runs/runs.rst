@@ -85,6 +85,9 @@ E13b   fse_engine    groute      -13.1     -81.6       -28.1     0         n/a  
 E13c   fse_engine    final       -27.8     n/a         -35.1     0         11     6,442.3     43,997   42.7%   ``fse_engine_13_route.rst``
 E14    fse_engine    groute      -12.4     -812.5      7.5       0         n/a    6,725.6     44,065   42.7%   ``fse_engine_13_route.rst``
 E15    fse_engine    groute      -21.8     -1,065.1    -3.0      0         n/a    n/a         44,139   42.7%   ``fse_engine_13_route.rst``
+E16a   fse_engine    groute      -10.8     -71.4       -16.4     0         n/a    6,729.9     44,134   42.7%   ``fse_engine_16_route.rst``
+E16b   fse_engine    droute      -41.0     -566.4      -16.5     n/a       0      6,729.9     44,134   42.7%   ``fse_engine_16_route.rst``
+E16s   fse_engine    final       -20.1     n/a         -6.7      n/a       0      6,729.9     44,134   42.7%   ``fse_engine_16_route.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -106,7 +109,10 @@ and hold are the sign-off's (SS), its DRC count the sign-off's routing
 markers. S13c and E13c give the sign-off's WNS and hold (SS), and their
 routing markers; E13c's hold is at SS (-31.2 ps at FF). E14 is the trial of
 the E13 flow on the views of run S13, stopped in detailed routing, and E15
-the same with M7 closed over every band, taken to global routing.
+the same with M7 closed over every band, taken to global routing. E16a
+starts from E15's tree; E16b gives the routed top's figures on its own
+extraction before the ECO; E16s is the final stage with the swaps alone,
+and its WNS, hold (FF) and routing markers are the sign-off's.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
