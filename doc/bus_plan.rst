@@ -144,10 +144,16 @@ captured the request 67 ps early. The results from ``u_subtable3`` had
 +197.8 ps of setup there. The top's final stage now pads the early taps on
 the routed top's extraction (run E16, section 2).
 
-The feed-throughs stay. The next top run, on the S13 views, must show the
-request's launch without hold padding, or with its hold met at the
-partition's input instead, and with a driver sized for the wire. If the far request still misses then, one station in each
-direction goes between ``u_subtable1`` and ``u_subtable2``, with latency
-13 for every subtable and the RTL, bench and model changed to match.
-Neither has been run. The far request stays open in ``signoff/pending``.
+The feed-throughs stay. Run E16 on the S13 views shows the request's
+launch without hold padding. Flat timing of its swaps alone (E16s) still
+misses the far request by 71.3 ps at SS, with the partitions' registers
+falling along the strip (796.8 to 824.1 ps in ``u_subtable0``, 729.8 to
+757.1 ps in ``u_subtable3``, against the top's launch at 797.0 to
+825.0 ps), so the capture at ``u_subtable3`` comes about 67 ps early. The
+patched final stage pads the early taps to the latest (E16f, still routing
+when this was written). If the far request still misses once the taps are
+balanced, one station in each direction goes between ``u_subtable1`` and
+``u_subtable2``, with latency 13 for every subtable and the RTL, bench and
+model changed to match. That has not been run. The far request stays open
+in ``signoff/pending``.
 
