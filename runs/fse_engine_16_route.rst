@@ -114,9 +114,12 @@ E16f   6386cca   The end report through a file. Taps padded as in E16c,
                  setup -1.9 ps after sizing, 39 delay cells ahead of the
                  39 endpoints short of hold (each at +5.3 ps or more, with
                  18 ps or more of setup through it), 99 cells new or
-                 resized, 234 nets changed; the detailed route of all
-                 nets from their guides was still converging (38
-                 markers) when this record was written
+                 resized, 234 nets changed. The detailed route of all
+                 nets from their guides converged slowly: 37 markers
+                 after 12 passes (E16's own route: 15 after 6, 0 after
+                 8), 34 of them M3 shorts to VDD or VSS and 3 M3
+                 spacing, at x = 119 to 155 um in the top's region. It
+                 was left running and is not signed off
 =====  ========  =========================================================
 
 A trial of the swaps alone (record E16s: ``ENGINE_PATCH=0 make
@@ -197,15 +200,19 @@ the partitions' registers 796.8 to 824.1 ps in ``u_subtable0`` and 729.8 to
 at TT 78.6 ps at the top (7 pins, ``clk_pad_955846/A``) and 71.8 ps in each
 partition (3 pins), against 60 ps.
 
-E16f, with the taps padded, was not yet routed when this record was
-written, so neither its sign-off nor its flat timing is here.
+E16f, with the taps padded, was still in detailed routing with 37
+markers when this record was written, so neither its sign-off nor its flat
+timing is here.
 
 5. Open points
 ==============
 
-- The patched final stage (E16f): route, sign-off, flat timing and clock
-  trees. Its patch, on the flow's own timing, meets setup within 1.9 ps and
-  hold with 5 ps of margin, and balances the taps to 5 ps.
+- The patched final stage (E16f): its detailed route of every net from
+  the guides left 37 M3 markers after 12 passes, where the first route had
+  converged to 0. Its patch, on the flow's own timing, meets setup within
+  1.9 ps and hold with 5 ps of margin, and balances the taps to 10 ps.
+  Routing only the changed nets again, with their neighbours' wires taken
+  off where a pin has no access point (DRT-1231), is the next try.
 - The top's sign-off drop at a partition (``tool:``, see above).
 - Bus skew across levels (28 to 108 ps against 20 ps) and clock slew at TT
   (78.6 ps at the top's clock port pad chain, 71.8 ps inside each

@@ -98,7 +98,7 @@ timing of specification section 4.5.
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
 | Partition | run S13 (`runs/fse_subtable_13_signoff.rst`): M3 and M5 kept out of a strip along every SRAM pin edge for the detailed router, a buffer of its own ahead of each input register behind a feed-through, ECO swaps with margins and a patch stage for slew; `signoff run` whole: **SIGNOFF PASS**, 28 checks pass |
-| Top | run E16 (`runs/fse_engine_16_route.rst`), built and streamed on the signed-off S13 views: constraints read on the wires before each repair, M7 closed over every band, 0 routing markers. Sign-off of its threshold swaps alone (E16s): SIGNOFF FAIL, 22 checks pass, routing, drc, lvs, electrical and levels among them; open: slack (setup -20.1 ps, the far request; hold -6.7 ps at FF on an input) and the drop (see below). The patched final stage (E16f: tap pads, a buffer at the far request's launch, 39 hold delay cells, every net routed again from its guide) was still in detailed routing when this was written, with 38 markers left; it is not signed off |
+| Top | run E16 (`runs/fse_engine_16_route.rst`), built and streamed on the signed-off S13 views: constraints read on the wires before each repair, M7 closed over every band, 0 routing markers. Sign-off of its threshold swaps alone (E16s): SIGNOFF FAIL, 22 checks pass, routing, drc, lvs, electrical and levels among them; open: slack (setup -20.1 ps, the far request; hold -6.7 ps at FF on an input) and the drop (see below). The patched final stage (E16f: tap pads, a buffer at the far request's launch, 39 hold delay cells, every net routed again from its guide) left 37 router markers after 12 passes of its detailed route (the first route converged to 0) and is not signed off |
 | Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s) |
 | Flat timing, clock trees across levels | run on E16s with S13 and the sign-offs' extraction: request into `u_subtable3` -71.3 ps at SS, all else met; bus skew 28.2 to 108.4 ps against 20 ps; clock slew at TT over 60 ps on 7 top pins and 3 pins a partition (`doc/bus_plan.rst`) |
 | Sign-off | the partition is signed off (S13); the top is not |
@@ -120,6 +120,7 @@ installed, with the ASAP7 kit in `$PDK_ROOT` and its platform in `$FLOW_HOME`.
 | `make subtable-place`, `make engine-place` | the flow of a level through placement (other stages likewise) |
 | `make model` | the Murphi ordering models (outside CI; needs the `rumur` package) |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
+| `make ir-cells` | after `make signoff`, the top's static drop at its own cells in the sign-off's analysis plus the partition's own drop, against 3%; stands in for the sign-off's drop at the partitions (`signoff/pending`, `tool:`) |
 | `make handoff` | after `make signoff`, the views of both levels for the chip in `build/handoff` (Olongapo-FSE integration notes, section 2) |
 
 The project's own checks cover only what the sign-off does not measure:
