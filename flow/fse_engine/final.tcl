@@ -202,358 +202,464 @@ close $handle
 exit
 }
 
-# The ECO's search, in a session of its own
-set ::env(ENGINE_ECO_ONLY) 1
-exec openroad -no_init -no_splash -exit -threads $::env(ENGINE_THREADS) [info script] >& $build/logs/eco.log
-unset ::env(ENGINE_ECO_ONLY)
+# The main session; a patch route try (ENGINE_PATCH_ROUTE) skips to the route
+if {![info exists ::env(ENGINE_PATCH_ROUTE)]} {
+  # The ECO's search, in a session of its own
+  set ::env(ENGINE_ECO_ONLY) 1
+  exec openroad -no_init -no_splash -exit -threads $::env(ENGINE_THREADS) [info script] >& $build/logs/eco.log
+  unset ::env(ENGINE_ECO_ONLY)
 
-engine_read_checkpoint routed.odb
-engine_set_rc
-engine_read_sdc 1
-
-set db    [ord::get_db]
-set block [ord::get_db_block]
-
-# A net that bears the name of an instance (the trunk's, from the clock tree
-# stage of run E10) is illegal in Verilog, and sign-off could not read the
-# netlist: such nets take a suffix. The tree stage names them apart now.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "final: $renamed nets renamed apart from instances"
-
-set swaps 0
-set handle [open $build/eco.swaps]
-foreach line [split [read $handle] \n] {
-  if {[string match #* $line] || [string trim $line] eq ""} continue
-  lassign [split [string trim $line] " "] name master_name
-  set inst   [$block findInst $name]
-  set master [$db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} { error "final: eco.swaps names $name $master_name, which do not exist" }
-  $inst swapMaster $master
-  incr swaps
-}
-close $handle
-puts "final: $swaps ECO swaps applied"
-
-# ----------------------------------------------------------------------------
-# Patch
-# ----------------------------------------------------------------------------
-# Where the swaps leave a setup, hold or slew miss, cells are added on the
-# extraction of the routed top, as the partition's patch stage does, and
-# every net is routed again from its guide, so a patch costs a whole
-# detailed route (about 75 minutes on 8 threads).
-set handle [open $build/eco_left.txt]
-set left [read $handle]
-close $handle
-foreach key {setup_ps hold_ps slew_pins} {
-  if {![regexp -line "^$key (\\S+)$" $left -> value]} { error "final: no $key in eco_left.txt" }
-  set eco_left($key) $value
-}
-puts "final: after the swaps, setup $eco_left(setup_ps) ps, hold $eco_left(hold_ps) ps, $eco_left(slew_pins) pins over the slew limit"
-set patch_buffer BUFx4_ASAP7_75t_L
-set split_buffer BUFx2_ASAP7_75t_L
-# Delay of one pad buffer ahead of a tap at SS, on the short wire beside it
-# (24 ps in the first try of this stage on run E16)
-set tap_pad_ps 24
-# Worst hold slack (ps) over the named endpoint pins
-proc hold_left {names} {
-  set worst ""
-  foreach name $names {
-    set slack [get_property [get_pins $name] slack_min]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
-# ENGINE_PATCH=0 leaves the patch out, for a trial of the swaps alone
-set patch_wanted [expr {![info exists ::env(ENGINE_PATCH)] || $::env(ENGINE_PATCH) ne "0"}]
-if {$patch_wanted && ($eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 0)} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco.spef
-  }
+  engine_read_checkpoint routed.odb
+  engine_set_rc
   engine_read_sdc 1
 
-  set route_dont_use {}
-  foreach cell [get_lib_cells $place_dont_use] {
-    if {![string match HB* [get_name $cell]]} { lappend route_dont_use $cell }
-  }
-  set_dont_use $route_dont_use
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
 
-  # Every placed cell is locked, so that only new and resized cells move
-  set masters {}
-  set held {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+  # A net that bears the name of an instance (the trunk's, from the clock tree
+  # stage of run E10) is illegal in Verilog, and sign-off could not read the
+  # netlist: such nets take a suffix. The tree stage names them apart now.
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
     }
   }
-  # M7 stays closed over the reserved bands of the top's region, as in the
-  # global route stage
-  set dbu [$block getDbUnitsPerMicron]
-  set region_east [expr {[[[$block findInst u_subtable0] getBBox] xMin] / double($dbu)}]
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne $reserved_layer} continue
-    set_global_routing_region_adjustment \
-      [list 0 [expr {[$box yMin] / double($dbu) - $band_margin_um}] \
-        $region_east [expr {[$box yMax] / double($dbu) + $band_margin_um}]] \
-      -layer M7 -adjustment 1.0
-  }
-  foreach {layer adjustment} $global_route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -start_incremental
+  puts "final: $renamed nets renamed apart from instances"
 
-  # Each driver of a net over the slew or capacitance limit gets a buffer
-  # beside it that drives the whole net
-  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
-  set slow_nets {}
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
-    if {$net ni $slow_nets} { lappend slow_nets $net }
+  set swaps 0
+  set handle [open $build/eco.swaps]
+  foreach line [split [read $handle] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign [split [string trim $line] " "] name master_name
+    set inst   [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "final: eco.swaps names $name $master_name, which do not exist" }
+    $inst swapMaster $master
+    incr swaps
   }
-  foreach name $slow_nets {
-    set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-    insert_buffer -net $name -buffer_cell $patch_buffer \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name patch_buffer
+  close $handle
+  puts "final: $swaps ECO swaps applied"
+
+  # ----------------------------------------------------------------------------
+  # Patch
+  # ----------------------------------------------------------------------------
+  # Where the swaps leave a setup, hold or slew miss, cells are added on the
+  # extraction of the routed top, as the partition's patch stage does, and
+  # the nets of the changed cells and of the cells around them are routed
+  # again in sessions of their own (see the end of the patch).
+  set handle [open $build/eco_left.txt]
+  set left [read $handle]
+  close $handle
+  foreach key {setup_ps hold_ps slew_pins} {
+    if {![regexp -line "^$key (\\S+)$" $left -> value]} { error "final: no $key in eco_left.txt" }
+    set eco_left($key) $value
   }
-  puts "final: [llength $slow_nets] nets over the slew or capacitance limit get a buffer at their driver"
-  # The partitions' clock pins, balanced by the tree stage on estimated
-  # wires, fall along the strip once routed (run E16: u_subtable0 to
-  # u_subtable3 about 30 ps apart each, the far request -31 ps at SS, the
-  # results from u_subtable3 +198 ps). Each tap that leads the latest by
-  # more than half a pad buffer gets as many pad buffers ahead of it as the
-  # lead holds, and the taps are measured again, as the tree stage does.
-  proc tap_arrival_ps {part} {
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $part/clk] vertices] 0] rise]
-    return [expr {[dict get $times clk slow] * 1e12}]
-  }
-  set parts {u_subtable0 u_subtable1 u_subtable2 u_subtable3}
-  set tap_pads 0
-  set target ""
-  for {set round 0} {$round < 4} {incr round} {
-    set arrivals {}
-    foreach part $parts { dict set arrivals $part [tap_arrival_ps $part] }
-    # The target is the latest tap as routed: chasing a moving latest padded
-    # every tap in turn in the first try of this stage (18 pads, all four
-    # taps 70 ps later)
-    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
-    set padded 0
-    dict for {part time} $arrivals {
-      puts [format "final: tap round %d, %s at %.1f ps (target %.1f ps)" $round $part $time $target]
-      if {$target - $time <= $tap_pad_ps / 2.0} continue
-      set count [expr {max(1, round(($target - $time) / $tap_pad_ps))}]
-      for {set pad 0} {$pad < $count} {incr pad} {
-        set tap_input [sta::sta_to_db_pin [get_pins ${part}_clk_tap/A]]
-        lassign [$tap_input getAvgXY] found x y
-        insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins ${part}_clk_tap/A] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
-          -buffer_name clk_patch_pad -net_name clk_patch_net
-        [$tap_input getNet] setSigType CLOCK
-        incr tap_pads
+  puts "final: after the swaps, setup $eco_left(setup_ps) ps, hold $eco_left(hold_ps) ps, $eco_left(slew_pins) pins over the slew limit"
+  set patch_buffer BUFx4_ASAP7_75t_L
+  # Route of the patch: cells within this distance of a changed cell have
+  # their nets routed again with the changed nets, and a try that stops on a
+  # pin without access point is followed by at most this many
+  set patch_halo_um 0.5
+  set patch_route_tries 5
+  # The signal nets (name to net) of every standard cell within
+  # patch_halo_um of one of the instances given; the hardened partitions
+  # and the SRAMs are left out, whose nets span the strip, and so are clock
+  # nets, whose routes set the tree's balance
+  proc patch_nets_near {insts} {
+    global patch_halo_um
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($patch_halo_um * $dbu)}]
+    set bin [expr {2 * $dbu}]
+    set boxes {}
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set x1 [expr {[$box xMin] - $halo}]
+      set y1 [expr {[$box yMin] - $halo}]
+      set x2 [expr {[$box xMax] + $halo}]
+      set y2 [expr {[$box yMax] + $halo}]
+      for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
+        dict lappend boxes $row [list $x1 $y1 $x2 $y2]
       }
-      incr padded
     }
-    if {!$padded} break
-  }
-  puts "final: $tap_pads pad buffers ahead of partition taps"
-  # The clock network changed under the timer: the constraints are read
-  # again so that every arrival is found anew (a search for paths after the
-  # pads and repairs aborted OpenSTA in the first try of this stage)
-  engine_read_sdc 1
-
-  # A launch register drives its path's load and others on one net, and
-  # cannot be sized (run E16: bus_key[35]_reg's QN drove 10.5 fF, a hold
-  # buffer, its own feedback gate and the inverter to the partition 27 um
-  # away, in 118.8 ps at SS, and the request into u_subtable3 missed by
-  # 20.1 ps after the swaps). On each path that misses setup, the loads of
-  # the launch register's output other than the path's own go behind a
-  # buffer beside the register.
-  set splits {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
-                  -endpoint_path_count 1 -slack_max 0] {
-    set driver ""
-    set load ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {$driver eq ""} {
-        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} { set driver $pin }
-      } else {
-        set load $pin
+    set nets {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set row [expr {[$box yMin] / $bin}]
+      if {![dict exists $boxes $row]} continue
+      foreach near [dict get $boxes $row] {
+        lassign $near x1 y1 x2 y2
+        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+          dict set nets [$net getName] $net
+        }
         break
       }
     }
-    if {$driver eq "" || $load eq "" || [get_property $load is_port]} continue
-    set others {}
-    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
-      if {[get_full_name $pin] ne [get_full_name $load]} { lappend others [get_full_name $pin] }
+    return $nets
+  }
+  set split_buffer BUFx2_ASAP7_75t_L
+  # Delay of one pad buffer ahead of a tap at SS, on the short wire beside it
+  # (24 ps in the first try of this stage on run E16)
+  set tap_pad_ps 24
+  # Worst hold slack (ps) over the named endpoint pins
+  proc hold_left {names} {
+    set worst ""
+    foreach name $names {
+      set slack [get_property [get_pins $name] slack_min]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
-    if {[llength $others]} { dict set splits [get_full_name $driver] $others }
+    return $worst
   }
-  dict for {driver others} $splits {
-    lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
-    insert_buffer -load_pins [get_pins $others] -buffer_cell $split_buffer \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name split_buffer -net_name split_net
-  }
-  puts "final: [dict size $splits] launch outputs on setup misses keep only their path's load"
+  # ENGINE_PATCH=0 leaves the patch out, for a trial of the swaps alone
+  set patch_wanted [expr {![info exists ::env(ENGINE_PATCH)] || $::env(ENGINE_PATCH) ne "0"}]
+  if {$patch_wanted && ($eco_left(setup_ps) < 0 || $eco_left(hold_ps) < 0 || $eco_left(slew_pins) > 0)} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build/eco.spef
+    }
+    engine_read_sdc 1
 
-  # Sizing and Vt moves only: a new buffer on a routed net needs that net's
-  # global route, which the incremental router has only for changed nets
-  # (RSZ-0074 on a trial on run E13's routed top)
-  repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -repair_tns 0 \
-    -max_iterations $route_repair_iterations -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin_ps
-  engine_read_sdc 1
+    set route_dont_use {}
+    foreach cell [get_lib_cells $place_dont_use] {
+      if {![string match HB* [get_name $cell]]} { lappend route_dont_use $cell }
+    }
+    set_dont_use $route_dont_use
 
-  # Repair leaves some endpoints short of hold (RSZ-0064: 9 endpoints,
-  # -24.4 ps at worst, on paths from the update inputs, in a trial on run
-  # E13's routed top). A delay cell ahead of the endpoint also slows the
-  # endpoint's long paths from registers (setup -21 ps in that trial), so it
-  # goes ahead of the input pin on the short path that has the most setup
-  # slack through it, and grows while hold is short and that pin's setup
-  # slack stays at the margin.
-  set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
-                   HB4xp67_ASAP7_75t_R}
-  # A site whose setup slack could not carry the smallest delay cell (about
-  # 15 ps at SS) is passed over, and a cell that breaks setup there all the
-  # same is taken out again (run E16: an HB1 left -6.6 ps). One round only:
-  # a second search for paths after the insertions crashed OpenSTA in that
-  # trial.
-  set hold_pad_setup_ps 15
-  set pads 0
-  # The endpoints and their short paths are found from the timer's slacks at
-  # pins, and no path object is kept: reading a path's points after the tap
-  # pads and repairs aborted OpenSTA (E16c, E16d).
-  # (with_output_to_variable caught nothing of report_checks in E16e, so
-  # the report goes through a file)
-  report_checks -path_delay min -format end -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $hold_margin_ps > $build/reports/patch_hold_short.txt
-  set handle [open $build/reports/patch_hold_short.txt]
-  set text [read $handle]
-  close $handle
-  set short {}
-  foreach {line name} [regexp -all -inline -line {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \((?:VIOLATED|MET)\)} $text] {
-    if {[llength [get_pins -quiet $name]] != 1} continue
-    if {$name ni $short} { lappend short $name }
-  }
-  # Back from the endpoint, through the input with the least hold slack of
-  # each cell, up to a register, a macro, a partition or a port
-  proc short_path_pins {name} {
-    set pins {}
-    set pin [get_pins $name]
-    for {set depth 0} {$depth < 40} {incr depth} {
-      lappend pins [get_full_name $pin]
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-      if {[llength $driver] != 1} break
-      set cell [get_cells -of_objects $driver]
-      if {[regexp {^(SDF|DFF|ICG|fakeram|fse_subtable)} [get_property $cell ref_name]]} break
-      set next ""
-      set next_slack ""
-      foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
-        set slack [get_property $input slack_min]
-        if {$next eq "" || $slack < $next_slack} {
-          set next $input
-          set next_slack $slack
+    # Every placed cell is locked, so that only new and resized cells move
+    set masters {}
+    set held {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    # M7 stays closed over the reserved bands of the top's region, as in the
+    # global route stage
+    set dbu [$block getDbUnitsPerMicron]
+    set region_east [expr {[[[$block findInst u_subtable0] getBBox] xMin] / double($dbu)}]
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] ne $reserved_layer} continue
+      set_global_routing_region_adjustment \
+        [list 0 [expr {[$box yMin] / double($dbu) - $band_margin_um}] \
+          $region_east [expr {[$box yMax] / double($dbu) + $band_margin_um}]] \
+        -layer M7 -adjustment 1.0
+    }
+    foreach {layer adjustment} $global_route_adjustment {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+
+    # Each driver of a net over the slew or capacitance limit gets a buffer
+    # beside it that drives the whole net
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set slow_nets {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+      set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+      if {$net ni $slow_nets} { lappend slow_nets $net }
+    }
+    foreach name $slow_nets {
+      set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+      insert_buffer -net $name -buffer_cell $patch_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name patch_buffer
+    }
+    puts "final: [llength $slow_nets] nets over the slew or capacitance limit get a buffer at their driver"
+    # The partitions' clock pins, balanced by the tree stage on estimated
+    # wires, fall along the strip once routed (run E16: u_subtable0 to
+    # u_subtable3 about 30 ps apart each, the far request -31 ps at SS, the
+    # results from u_subtable3 +198 ps). Each tap that leads the latest by
+    # more than half a pad buffer gets as many pad buffers ahead of it as the
+    # lead holds, and the taps are measured again, as the tree stage does.
+    proc tap_arrival_ps {part} {
+      sta::worst_slack_cmd max
+      set times [::clock_arrival::at_vertex [lindex [[get_pins $part/clk] vertices] 0] rise]
+      return [expr {[dict get $times clk slow] * 1e12}]
+    }
+    set parts {u_subtable0 u_subtable1 u_subtable2 u_subtable3}
+    set tap_pads 0
+    set target ""
+    for {set round 0} {$round < 4} {incr round} {
+      set arrivals {}
+      foreach part $parts { dict set arrivals $part [tap_arrival_ps $part] }
+      # The target is the latest tap as routed: chasing a moving latest padded
+      # every tap in turn in the first try of this stage (18 pads, all four
+      # taps 70 ps later)
+      if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
+      set padded 0
+      dict for {part time} $arrivals {
+        puts [format "final: tap round %d, %s at %.1f ps (target %.1f ps)" $round $part $time $target]
+        if {$target - $time <= $tap_pad_ps / 2.0} continue
+        set count [expr {max(1, round(($target - $time) / $tap_pad_ps))}]
+        for {set pad 0} {$pad < $count} {incr pad} {
+          set tap_input [sta::sta_to_db_pin [get_pins ${part}_clk_tap/A]]
+          lassign [$tap_input getAvgXY] found x y
+          insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins ${part}_clk_tap/A] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
+            -buffer_name clk_patch_pad -net_name clk_patch_net
+          [$tap_input getNet] setSigType CLOCK
+          incr tap_pads
+        }
+        incr padded
+      }
+      if {!$padded} break
+    }
+    puts "final: $tap_pads pad buffers ahead of partition taps"
+    # The clock network changed under the timer: the constraints are read
+    # again so that every arrival is found anew (a search for paths after the
+    # pads and repairs aborted OpenSTA in the first try of this stage)
+    engine_read_sdc 1
+
+    # A launch register drives its path's load and others on one net, and
+    # cannot be sized (run E16: bus_key[35]_reg's QN drove 10.5 fF, a hold
+    # buffer, its own feedback gate and the inverter to the partition 27 um
+    # away, in 118.8 ps at SS, and the request into u_subtable3 missed by
+    # 20.1 ps after the swaps). On each path that misses setup, the loads of
+    # the launch register's output other than the path's own go behind a
+    # buffer beside the register.
+    set splits {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set driver ""
+      set load ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {$driver eq ""} {
+          if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} { set driver $pin }
+        } else {
+          set load $pin
+          break
         }
       }
-      if {$next eq ""} break
-      set pin $next
-    }
-    return $pins
-  }
-  set sites {}
-  foreach name $short {
-    set best ""
-    set best_slack ""
-    foreach pin_name [short_path_pins $name] {
-      set slack [get_property [get_pins $pin_name] slack_max]
-      if {$best eq "" || $slack > $best_slack} {
-        set best $pin_name
-        set best_slack $slack
+      if {$driver eq "" || $load eq "" || [get_property $load is_port]} continue
+      set others {}
+      foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+        if {[get_full_name $pin] ne [get_full_name $load]} { lappend others [get_full_name $pin] }
       }
+      if {[llength $others]} { dict set splits [get_full_name $driver] $others }
     }
-    if {$best eq "" || $best_slack < $setup_margin_ps + $hold_pad_setup_ps} continue
-    dict lappend sites $best $name
-  }
-  dict for {site endpoints} $sites {
-    set iterm [sta::sta_to_db_pin [get_pins $site]]
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -load_pins [get_pins $site] -buffer_cell [lindex $delay_cells 0] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name hold_pad -net_name hold_pad_net
-    set pad [[[$iterm getNet] getFirstOutput] getInst]
-    set pad_input [get_pins [$pad getName]/A]
-    if {[get_property $pad_input slack_max] < $setup_margin_ps} {
-      set pad_name [$pad getName]
-      if {$pad_name eq "" || [llength [get_cells -quiet $pad_name]] != 1} { error "final: no pad cell at $site" }
-      puts "final: $site left as it was, a [lindex $delay_cells 0] there breaks setup"
-      remove_buffers $pad_name
-      continue
+    dict for {driver others} $splits {
+      lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
+      insert_buffer -load_pins [get_pins $others] -buffer_cell $split_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name split_buffer -net_name split_net
     }
-    foreach master [lrange $delay_cells 1 end] {
-      if {[hold_left $endpoints] >= $hold_margin_ps} break
-      set previous [$pad getMaster]
-      $pad swapMaster [$db findMaster $master]
-      if {[get_property $pad_input slack_max] < $setup_margin_ps} {
-        $pad swapMaster $previous
-        break
-      }
-    }
-    puts [format "final: %s behind %s for %d endpoints, hold %.1f ps, setup %.1f ps through it" \
-      $site [[$pad getMaster] getName] [llength $endpoints] [hold_left $endpoints] \
-      [get_property $pad_input slack_max]]
-    incr pads
-  }
-  puts "final: $pads delay cells ahead of [llength $short] endpoints that repair left short of hold"
-  if {[llength $short] && !$pads} { puts "final: no delay cell could go ahead of any endpoint short of hold" }
+    puts "final: [dict size $splits] launch outputs on setup misses keep only their path's load"
 
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
+    # Sizing and Vt moves only: a new buffer on a routed net needs that net's
+    # global route, which the incremental router has only for changed nets
+    # (RSZ-0074 on a trial on run E13's routed top)
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -repair_tns 0 \
+      -max_iterations $route_repair_iterations -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin_ps
+    engine_read_sdc 1
+
+    # Repair leaves some endpoints short of hold (RSZ-0064: 9 endpoints,
+    # -24.4 ps at worst, on paths from the update inputs, in a trial on run
+    # E13's routed top). A delay cell ahead of the endpoint also slows the
+    # endpoint's long paths from registers (setup -21 ps in that trial), so it
+    # goes ahead of the input pin on the short path that has the most setup
+    # slack through it, and grows while hold is short and that pin's setup
+    # slack stays at the margin.
+    set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                     HB4xp67_ASAP7_75t_R}
+    # A site whose setup slack could not carry the smallest delay cell (about
+    # 15 ps at SS) is passed over, and a cell that breaks setup there all the
+    # same is taken out again (run E16: an HB1 left -6.6 ps). One round only:
+    # a second search for paths after the insertions crashed OpenSTA in that
+    # trial.
+    set hold_pad_setup_ps 15
+    set pads 0
+    # The endpoints and their short paths are found from the timer's slacks at
+    # pins, and no path object is kept: reading a path's points after the tap
+    # pads and repairs aborted OpenSTA (E16c, E16d).
+    # (with_output_to_variable caught nothing of report_checks in E16e, so
+    # the report goes through a file)
+    report_checks -path_delay min -format end -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $hold_margin_ps > $build/reports/patch_hold_short.txt
+    set handle [open $build/reports/patch_hold_short.txt]
+    set text [read $handle]
+    close $handle
+    set short {}
+    foreach {line name} [regexp -all -inline -line {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \((?:VIOLATED|MET)\)} $text] {
+      if {[llength [get_pins -quiet $name]] != 1} continue
+      if {$name ni $short} { lappend short $name }
+    }
+    # Back from the endpoint, through the input with the least hold slack of
+    # each cell, up to a register, a macro, a partition or a port
+    proc short_path_pins {name} {
+      set pins {}
+      set pin [get_pins $name]
+      for {set depth 0} {$depth < 40} {incr depth} {
+        lappend pins [get_full_name $pin]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        if {[regexp {^(SDF|DFF|ICG|fakeram|fse_subtable)} [get_property $cell ref_name]]} break
+        set next ""
+        set next_slack ""
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+          set slack [get_property $input slack_min]
+          if {$next eq "" || $slack < $next_slack} {
+            set next $input
+            set next_slack $slack
+          }
+        }
+        if {$next eq ""} break
+        set pin $next
+      }
+      return $pins
+    }
+    set sites {}
+    foreach name $short {
+      set best ""
+      set best_slack ""
+      foreach pin_name [short_path_pins $name] {
+        set slack [get_property [get_pins $pin_name] slack_max]
+        if {$best eq "" || $slack > $best_slack} {
+          set best $pin_name
+          set best_slack $slack
+        }
+      }
+      if {$best eq "" || $best_slack < $setup_margin_ps + $hold_pad_setup_ps} continue
+      dict lappend sites $best $name
+    }
+    dict for {site endpoints} $sites {
+      set iterm [sta::sta_to_db_pin [get_pins $site]]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -load_pins [get_pins $site] -buffer_cell [lindex $delay_cells 0] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hold_pad -net_name hold_pad_net
+      set pad [[[$iterm getNet] getFirstOutput] getInst]
+      set pad_input [get_pins [$pad getName]/A]
+      if {[get_property $pad_input slack_max] < $setup_margin_ps} {
+        set pad_name [$pad getName]
+        if {$pad_name eq "" || [llength [get_cells -quiet $pad_name]] != 1} { error "final: no pad cell at $site" }
+        puts "final: $site left as it was, a [lindex $delay_cells 0] there breaks setup"
+        remove_buffers $pad_name
+        continue
+      }
+      foreach master [lrange $delay_cells 1 end] {
+        if {[hold_left $endpoints] >= $hold_margin_ps} break
+        set previous [$pad getMaster]
+        $pad swapMaster [$db findMaster $master]
+        if {[get_property $pad_input slack_max] < $setup_margin_ps} {
+          $pad swapMaster $previous
+          break
+        }
+      }
+      puts [format "final: %s behind %s for %d endpoints, hold %.1f ps, setup %.1f ps through it" \
+        $site [[$pad getMaster] getName] [llength $endpoints] [hold_left $endpoints] \
+        [get_property $pad_input slack_max]]
+      incr pads
+    }
+    puts "final: $pads delay cells ahead of [llength $short] endpoints that repair left short of hold"
+    if {[llength $short] && !$pads} { puts "final: no delay cell could go ahead of any endpoint short of hold" }
+
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+      }
+    }
+    puts "final: [llength $changed] cells new or resized"
+    detailed_placement
+    foreach inst $held {
       if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
-  }
-  puts "final: [llength $changed] cells new or resized"
-  detailed_placement
-  foreach inst $held {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
 
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set nets [$net getName] $net
+    set nets {}
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set nets [$net getName] $net
+      }
+    }
+    # A new or moved cell can take the access points of its neighbours'
+    # pins: the incremental route of run E16 stopped on a register's D pin
+    # without access point (DRT-1231), and routing every net again from its
+    # guide stuck at 37 markers (E16f). The nets of every cell within
+    # patch_halo_um of a changed cell are routed again with the changed nets.
+    set near [patch_nets_near $changed]
+    set nets [dict merge $nets $near]
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "final: [dict size $nets] nets changed or on a cell within $patch_halo_um um of a changed cell"
+    global_route -end_incremental -allow_congestion
+    write_db $build/patch_placed.odb
+
+    # Detailed routing runs in sessions of its own (this script with
+    # ENGINE_PATCH_ROUTE set), since the router cannot be started again in a
+    # session that it stopped. Where a try stops on a pin without access
+    # point, the wires of that pin's net and of the nets of the cells around
+    # it are taken off too, and the next try starts from patch_placed.odb.
+    # The try that routes writes the views.
+    set extra {}
+    for {set try 1} {$try <= $patch_route_tries} {incr try} {
+      set handle [open $build/patch_extra_nets.txt w]
+      puts $handle "# nets whose wires the patch's route try $try takes off, written by final.tcl"
+      foreach name [lsort [dict keys $extra]] { puts $handle $name }
+      close $handle
+      set ::env(ENGINE_PATCH_ROUTE) $try
+      set log $build/logs/patch_route_$try.log
+      set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(ENGINE_THREADS) \
+                           [info script] >& $log} message]
+      unset ::env(ENGINE_PATCH_ROUTE)
+      if {!$failed} {
+        puts "final: the patch routed on try $try, whose session wrote the views (logs/patch_route_$try.log)"
+        exit
+      }
+      set handle [open $log]
+      set text [read $handle]
+      close $handle
+      set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+      if {![llength $pins]} { error "final: the patch's route try $try failed ($message), see $log" }
+      foreach {line pin_name} $pins {
+        set slash [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+        if {$inst eq "NULL"} { error "final: no instance for $pin_name of DRT-1231 in $log" }
+        set extra [dict merge $extra [patch_nets_near [list $inst]]]
+        puts "final: route try $try stopped on $pin_name without access point; [dict size $extra] nets more for the next"
+      }
+    }
+    error "final: the patch did not route in $patch_route_tries tries"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Patch route try (this script with ENGINE_PATCH_ROUTE set)
+# ----------------------------------------------------------------------------
+if {[info exists ::env(ENGINE_PATCH_ROUTE)]} {
+  engine_read_checkpoint patch_placed.odb
+  engine_set_rc
+  set block [ord::get_db_block]
+  set handle [open $build/patch_extra_nets.txt]
+  set taken 0
+  foreach name [split [read $handle] \n] {
+    if {[string match #* $name] || [string trim $name] eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "final: patch_extra_nets.txt names $name, which does not exist" }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
     }
   }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "final: [dict size $nets] nets changed"
-  global_route -end_incremental -allow_congestion
-  # The router stopped on a pin without access point beside a new cell, on
-  # a net that the patch had not touched (DRT-1231, run E16). Every signal
-  # wire goes, and every net is routed again from its guide.
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  puts "final: wires of $destroyed nets taken off, all routed again from their guides"
+  close $handle
+  puts "final: patch route try $::env(ENGINE_PATCH_ROUTE), wires of $taken more nets taken off"
   set drc_file $build/reports/patch_drc.rpt
   detailed_route -output_drc $drc_file -droute_end_iter $route_end_iteration \
     -drc_report_iter_step 1 -or_seed 1 -verbose 1
