@@ -59,50 +59,50 @@ match, and the latency becomes 13 cycles.
 3. Measured
 ===========
 
-Flat timing of the top of run E13 with the partition of run S13 (both
+Flat timing of the top of run E17 with the partition of run S13 (both
 final netlists, each level's sign-off extraction, ``read_spef -path`` for
-each partition copy), by ``make flat-timing``. The top of E13 was built on
-the partition views of run S11, whose LEF has the same pins, and its trunk
-was balanced on S11's mean latency (260.0 ps at SS, 269.9 ps in S13).
-Slack in ps in func, worst over the bus's bits. No bus pin is over its
-slew, capacitance or fanout limit.
+each partition copy), by ``make flat-timing``. E17 was built and streamed on
+S13's views, and its final stage padded the partitions' taps to within
+10 ps of each other on the routed top's extraction. Slack in ps in func,
+worst over the bus's bits. No bus pin is over its slew, capacitance or
+fanout limit.
 
 =========  ============  ==========  =========  ==========  =========
 Bus        Position      Setup, SS   Hold, SS   Setup, FF   Hold, FF
 =========  ============  ==========  =========  ==========  =========
-request    u_subtable0   335.8       30.2       556.2       17.1
-request    u_subtable1   193.4       166.2      460.1       100.7
-request    u_subtable2   51.1        292.8      358.8       174.5
-request    u_subtable3   -98.2       418.5      251.1       251.3
-result     u_subtable0   405.6       81.5       613.3       19.6
-result     u_subtable1   404.8       79.1       576.8       43.1
-result     u_subtable2   286.3       178.4      487.0       113.4
-result     u_subtable3   174.3       250.0      395.5       176.7
-reset      u_subtable0   353.2       84.7       508.4       52.6
-reset      u_subtable3   352.7       85.1       508.1       52.9
-scan       u_subtable0   -19.7       105.4      178.8       50.8
-scan       u_subtable1   364.8       207.0      580.0       98.0
+request    u_subtable0   330.2       30.6       557.9       22.1
+request    u_subtable1   282.6       136.6      482.2       85.1
+request    u_subtable2   144.7       232.3      390.2       140.0
+request    u_subtable3   -3.7        338.9      288.9       199.8
+result     u_subtable0   410.5       75.0       618.4       14.2
+result     u_subtable1   386.0       96.3       567.2       51.4
+result     u_subtable2   238.6       219.0      460.6       135.4
+result     u_subtable3   95.9        318.8      350.7       212.8
+reset      u_subtable0   352.4       85.4       507.9       53.0
+reset      u_subtable3   352.2       85.6       507.6       53.4
+scan       u_subtable0   66.7        53.3       213.7       26.8
+scan       u_subtable1   389.7       179.2      594.5       81.9
 =========  ============  ==========  =========  ==========  =========
 
-The request arrives at each partition's input register 298.0, 461.3,
-608.8 and 763.8 ps after the mean clock at SS, so each partition and its
-channel take 148 to 163 ps, against the 662 ps that the far position
-allows. The result lanes leave their partitions 231.1 to 233.5 ps after
-the mean against 230 ps and are met at the top. The request's hold at
-``u_subtable0`` now meets (-15.9 ps on E12 with S11). In shift every bus
-meets setup by more than 4.5 ns. The scan input into ``u_subtable0``
-misses by 19.7 ps in func (+101.0 ps on E12 with S11), where the scan
-enable is held at 0 and SI carries no data, but the sign-off still times it.
+The request arrives at each partition's input ports 330.8, 380.1, 509.4
+and 654.1 ps after the mean clock at SS, against the 662 ps that the far
+position allows, and the far position misses by 3.7 ps at its input
+register (E16s: -71.3 ps). The result lanes leave their partitions 231.3
+to 235.5 ps after the mean, over the 230 ps of the budget by up to 5.5 ps,
+and are met at the top. In shift every bus meets setup by more than 4.6 ns
+and hold by 14.2 ps or more (at FF).
 
-The bus skew at SS between launch and capture registers is 31.8 to
-109.3 ps (10.1 to 81.7 ps on E12 with S11), against the 20 ps of the
-specification. The top's request registers arrive at 794 to 823 ps and the
-partitions' registers at 799 to 826 ps in ``u_subtable0`` and 726 to 753 ps
-in ``u_subtable3``, so the far partitions capture the request before the
-top launched it, and the skew grows along the strip.
+The bus skew at SS between launch and capture registers is 29.2 to
+47.5 ps (28.2 to 108.4 ps on E16s), against the 20 ps of the
+specification. The partitions' registers now arrive within 11 ps of each
+other along the strip (mean 807.0 ps in ``u_subtable0`` to 817.9 ps in
+``u_subtable2``), but the top's request launch registers alone spread
+28.4 ps (797.6 to 826.0 ps) and each partition's request capture
+registers 27.2 ps, so neither side fits 20 ps by itself.
 
-``make ir-sum`` on S13 and E13 gives 2.19% (VDD) and 2.44% (VSS) of
-static drop against 3%.
+``make ir-sum`` on S13 and E17 gives 6.59% (VDD) and 7.26% (VSS), which
+carries the sign-off's point load at the partitions; ``make ir-cells``
+gives 1.22% and 2.11% against 3%.
 
 4. Stations or feed-throughs
 ============================
@@ -145,15 +145,14 @@ captured the request 67 ps early. The results from ``u_subtable3`` had
 the routed top's extraction (run E16, section 2).
 
 The feed-throughs stay. Run E16 on the S13 views shows the request's
-launch without hold padding. Flat timing of its swaps alone (E16s) still
-misses the far request by 71.3 ps at SS, with the partitions' registers
-falling along the strip (796.8 to 824.1 ps in ``u_subtable0``, 729.8 to
-757.1 ps in ``u_subtable3``, against the top's launch at 797.0 to
-825.0 ps), so the capture at ``u_subtable3`` comes about 67 ps early. The
-patched final stage pads the early taps to the latest (E16f, still routing
-when this was written). If the far request still misses once the taps are
-balanced, one station in each direction goes between ``u_subtable1`` and
-``u_subtable2``, with latency 13 for every subtable and the RTL, bench and
-model changed to match. That has not been run. The far request stays open
-in ``signoff/pending``.
-
+launch without hold padding. Flat timing of its swaps alone (E16s) missed
+the far request by 71.3 ps at SS, with the partitions' registers falling
+along the strip (796.8 to 824.1 ps in ``u_subtable0``, 729.8 to 757.1 ps
+in ``u_subtable3``), so that ``u_subtable3`` captured about 67 ps early.
+With the taps padded to the latest one as routed (run E17), the far
+request misses by 3.7 ps and every other bus meets. One station in each
+direction, with latency 13 for every subtable and the RTL, bench and model
+changed to match, would give the far request a whole cycle, but it has not
+been run: what is left is a few ps, which the top's launch (298.0 ps from the
+mean to ``u_subtable0`` on E13, 330.8 ps on E17) can give back. The far
+request stays open in ``signoff/pending``.

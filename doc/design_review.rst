@@ -144,7 +144,7 @@ F4    A feed-through took 160 ps over 158 um and the far request        serious 
                                                                                   30 ps a partition along the strip once routed, are
                                                                                   padded to the latest by the top's final stage.
                                                                                   Flat on E16s: -71.3 ps at SS into ``u_subtable3``;
-                                                                                  still open
+                                                                                  on E17, with the taps padded: -3.7 ps; still open
 F5    A 700 um scan hop from ``u_subtable3`` to the top drew setup      serious   The flow checks SI for hold only; sign-off holds        top global route (run E12: no scan hop among
       repair at the functional clock.                                             scan_en at 0 in func and times the hop in shift         the worst paths); sign-off ``slack`` in shift
 F6    The top's port registers came out away from the mean that the     serious   Clock gates ICGx4; the top's port registers padded to   sign-off ``clocks`` of the top (run E12);
@@ -152,7 +152,10 @@ F6    The top's port registers came out away from the mean that the     serious 
                                                                                   on the wires before each repair, so the budgets count
                                                                                   from the sign-off's register; an input's hold delay
                                                                                   goes ahead of the short path's pin with the most
-                                                                                  setup slack, not at the register (run E16)
+                                                                                  setup slack, not at the register (run E16). Run
+                                                                                  E17 meets hold, but its delay cells on the update
+                                                                                  inputs, timed without their new wires, cost them
+                                                                                  setup (-20.8 ps); still open
 F7    The top was built and streamed on partition views that no         serious   The stream is keyed on the views' content, and          sign-off ``levels`` (run E16s)
       signed-off partition run made.                                              ``make signoff`` builds the partition first. Run E16
                                                                                   is built and streamed on S13's views, and levels
@@ -162,13 +165,16 @@ F8    A stage lost its database in a report that failed.                minor   
 F9    Clock slew at the partitions' tree pins exceeded the limit in     serious   Partition leaves beside their registers, a leaf for     flat ``clock_tree`` (bus plan)
       flat timing (216.5 ps at SS, run E10 with S08).                             registers on inner nets, and clock wires repeated
                                                                                   beyond 60 um: 71.8 ps at TT on 3 pins a partition
-                                                                                  (245.9 ps before), 78.6 ps on 7 top pins (E16s);
-                                                                                  still open
+                                                                                  (245.9 ps before), 78.6 ps on 7 top pins (E16s,
+                                                                                  E17). A BUFx4f repeater drives the partition's
+                                                                                  pins, and the clk port a 141 um wire to the top's
+                                                                                  first pin; still open
 F10   Top hold at SS (-23.0 ps) and slew at both levels.                serious   Partition: ECO swaps with 3 ps of setup and 5 ps of     sign-off ``slack`` and ``electrical``
                                                                                   hold margin and a patch stage that buffers the slew
                                                                                   misses the swaps cannot reach (run S13 passes). Top:
                                                                                   the same swaps, slew passes (E16s); a patch on the
                                                                                   extraction with hold delay cells on the short paths'
-                                                                                  pins (E16f, not signed off). Still open: setup
-                                                                                  -20.1 ps and hold -6.7 ps (E16s)
+                                                                                  pins, routed net by net (E17): hold met (+6.1 ps at
+                                                                                  FF). Still open: setup -20.9 ps on 9 endpoints
+                                                                                  (E17)
 ====  ================================================================  ========  ======================================================  ==============================================

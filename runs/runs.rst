@@ -88,6 +88,7 @@ E15    fse_engine    groute      -21.8     -1,065.1    -3.0      0         n/a  
 E16a   fse_engine    groute      -10.8     -71.4       -16.4     0         n/a    6,729.9     44,134   42.7%   ``fse_engine_16_route.rst``
 E16b   fse_engine    droute      -41.0     -566.4      -16.5     n/a       0      6,729.9     44,134   42.7%   ``fse_engine_16_route.rst``
 E16s   fse_engine    final       -20.1     n/a         -6.7      n/a       0      6,729.9     44,134   42.7%   ``fse_engine_16_route.rst``
+E17    fse_engine    final       -20.9     -114.2      6.1       n/a       0      6,733.7     44,183   42.7%   ``fse_engine_17_patch.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -112,7 +113,9 @@ the E13 flow on the views of run S13, stopped in detailed routing, and E15
 the same with M7 closed over every band, taken to global routing. E16a
 starts from E15's tree; E16b gives the routed top's figures on its own
 extraction before the ECO; E16s is the final stage with the swaps alone,
-and its WNS, hold (FF) and routing markers are the sign-off's.
+and its WNS, hold (FF) and routing markers are the sign-off's. E17 is the
+final stage with the patch routed; its WNS, TNS (the sum over the 9
+endpoints that miss), hold (FF) and routing markers are the sign-off's.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
