@@ -497,6 +497,37 @@ Port group                       Budget     Derivation
 ``rst_n`` input                  400 ps     registered in the top by a station of its own
 ===============================  =========  ===============================================
 
+The budgets against flat timing are given below: for each port group the
+latest arrival (inputs) or the time after the mean at which the output
+leaves (outputs) at SS, and the earliest at FF, at each position, from flat
+timing of run E17 (top) with run S13 (partition), the sign-offs'
+extraction, mode func. "-" marks a port that carries no data at that
+position (the east result inputs of ``u_subtable3`` are tied). The floor
+is the budget's minimum (``-min``) of 20 ps.
+
+=========================  ========  =========  =========  =========  =========  ==========================
+Port group                 Budget    u_st0      u_st1      u_st2      u_st3      Against the budget
+=========================  ========  =========  =========  =========  =========  ==========================
+``req_in_*``, late (SS)    662 ps    330.8      380.1      509.4      654.1      met
+``req_in_*``, early (FF)   20 ps     16.4       79.6       130.2      187.5      under the floor at u_st0
+``req_out_*``, late (SS)   832 ps    382.8      514.3      647.5      788.7      met
+``rsp_in_lanes``, late     570 ps    526.2      380.3      231.8      -          met
+``rsp_out`` lane 0, late   230 ps    231.3      234.9      235.5      235.5      over by up to 5.5 ps
+``rsp_out`` lanes 1 to 3   740 ps    661.5      520.6      372.0      -          met
+``rst_n``, late (SS)       400 ps    127.6      129.4      128.3      129.0      met
+``rst_n``, early (FF)      20 ps     5.5        5.2        3.6        3.7        under the floor
+=========================  ========  =========  =========  =========  =========  ==========================
+
+Two budgets disagree with flat timing. The result lane 0 leaves its
+register 1.3 to 5.5 ps later than the 230 ps that the top's budget for it
+assumes, and the top still meets it with 95.9 ps or more. The reset and
+the request into ``u_subtable0`` arrive at FF up to 16.4 ps earlier than the
+20 ps floor that the partition's hold is signed off against; flat timing
+meets hold on both (reset +52.8 ps, request +22.1 ps at FF). The budgets
+are not yet changed: a new floor of 0 ps for ``rst_n`` and ``req_in_*`` and
+a lane-0 budget of 240 ps need a run of the partition signed off on them,
+which has not been made.
+
 Port budgets of the engine count from the mean clock arrival at its
 registers, as the sign-off measures them, and each register on a port path
 is clocked within 5% of the period (42 ps) of that mean. The insertion delay

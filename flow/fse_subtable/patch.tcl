@@ -79,6 +79,34 @@ foreach name $slow_nets {
   incr buffers
 }
 puts "patch: $buffers nets over the slew or capacitance limit get a buffer at their driver"
+
+# Clock slew. The clock-tree check across levels holds every pin of the
+# tree to 60 ps at TT: on run S13 the loads of a BUFx4f repeater on a long
+# clock wire (wire4040) read 71.8 ps there and 86.2 ps at SS. Each buffer
+# that drives a clock net with a load over clock_slew_ps at SS (60 ps at TT
+# is about 72 ps at SS on these nets) takes the tree's largest buffer.
+set clock_slew_ps 66
+set clock_driver [$db findMaster [lindex $cts_buffers end]]
+set clock_resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getMaster] eq $clock_driver} continue
+  set output [get_pins -quiet "[string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName]"]
+  if {[llength $output] != 1} { error "patch: no timing pin for the clock driver [$inst getName]" }
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {$worst <= $clock_slew_ps} continue
+  puts [format "patch: %s (%s) drives %s at %.1f ps at SS, takes %s" [$inst getName] \
+    [[$inst getMaster] getName] [$net getName] $worst [$clock_driver getName]]
+  $inst swapMaster $clock_driver
+  incr clock_resized
+}
+puts "patch: $clock_resized clock buffers resized for slew"
 repair_timing -hold -hold_margin 5
 
 set changed {}
