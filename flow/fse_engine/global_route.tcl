@@ -106,15 +106,9 @@ engine_read_sdc 1
 estimate_parasitics -global_routing
 engine_report_metrics $build/reports/global_route_metrics.txt
 
-# Slew margin 40%: on run E17's routed top a BUFx10 with 57 loads left
-# 257 ps of slew and 85 ps of wire at its far pins (setup -20.9 ps into
-# bus_key[20]_reg), under the 320 ps limit that a 10% margin kept.
-repair_design -slew_margin 40 -cap_margin 10
-# Every violating endpoint with 20 ps to spare: with the worst endpoint
-# alone (-repair_tns 0), run E16 left 481 endpoints that had missed before
-# repair near -10 ps, which the router took to -41 ps.
-repair_timing -setup -setup_margin 20 -skip_last_gasp \
-  -repair_tns 100 -max_iterations $route_repair_iterations
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp \
+  -repair_tns 0 -max_iterations $route_repair_iterations
 repair_timing -hold -hold_margin $route_hold_margin_ps
 global_route -start_incremental
 detailed_placement
