@@ -108,6 +108,27 @@ detailed_placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -repair_clock_nets
 
+# Long clock wires
+# The builder repairs only wires longer than the Liberty's limits allow
+# (173 um): on run E17 the clk port drove 141 um to the register tree's
+# first buffer (78.6 ps of slew at TT in the clock-tree check) and a leaf
+# net spread 40 to 60 um over clock gates (76.7 ps at an ICG's CLK). Wires
+# beyond clock_wire_um get repeaters of the leaf buffers' drive, as in the
+# partition.
+set clock_wire_um 60
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_um
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(wire|max_length)[0-9]+$} [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  $inst swapMaster [$db findMaster $sram_leaf_buffer]
+  incr repeaters
+}
+puts "cts: $repeaters clock repeaters on wires beyond $clock_wire_um um"
+detailed_placement
+
 # Leaf nets of the ungated register tree of a net
 proc register_leaves {net} {
   set leaves {}
