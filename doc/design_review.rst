@@ -166,9 +166,10 @@ F9    Clock slew at the partitions' tree pins exceeded the limit in     serious 
       flat timing (216.5 ps at SS, run E10 with S08).                             registers on inner nets, and clock wires repeated
                                                                                   beyond 60 um: 71.8 ps at TT on 3 pins a partition
                                                                                   (245.9 ps before), 78.6 ps on 7 top pins (E16s,
-                                                                                  E17). A BUFx4f repeater drives the partition's
-                                                                                  pins, and the clk port a 141 um wire to the top's
-                                                                                  first pin; still open
+                                                                                  E17). The partition's patch gives the buffers that
+                                                                                  drive such pins BUFx12: 59.1 ps (S14b). The clk port
+                                                                                  drives a 141 um wire to the top's first pin; still
+                                                                                  open at the top
 F10   Top hold at SS (-23.0 ps) and slew at both levels.                serious   Partition: ECO swaps with 3 ps of setup and 5 ps of     sign-off ``slack`` and ``electrical``
                                                                                   hold margin and a patch stage that buffers the slew
                                                                                   misses the swaps cannot reach (run S13 passes). Top:

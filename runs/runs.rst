@@ -50,6 +50,7 @@ S12    fse_subtable  groute      -4.0      -9.3        -24.1     0         n/a  
 S13a   fse_subtable  cts         -7.0      -17.5       6.1       n/a       n/a    n/a         10,422   54.9%   ``fse_subtable_13_signoff.rst``
 S13b   fse_subtable  groute      -58.1     -123.2      -5.5      3         n/a    n/a         11,939   55.5%   ``fse_subtable_13_signoff.rst``
 S13c   fse_subtable  final       2.4       0.0         4.6       3         0      1,687.7     11,940   55.5%   ``fse_subtable_13_signoff.rst``
+S14b   fse_subtable  final       2.2       0.0         4.7       n/a       0      1,687.9     11,940   55.5%   ``fse_subtable_14_patch.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -89,6 +90,8 @@ E16a   fse_engine    groute      -10.8     -71.4       -16.4     0         n/a  
 E16b   fse_engine    droute      -41.0     -566.4      -16.5     n/a       0      6,729.9     44,134   42.7%   ``fse_engine_16_route.rst``
 E16s   fse_engine    final       -20.1     n/a         -6.7      n/a       0      6,729.9     44,134   42.7%   ``fse_engine_16_route.rst``
 E17    fse_engine    final       -20.9     -114.2      6.1       n/a       0      6,733.7     44,183   42.7%   ``fse_engine_17_patch.rst``
+E18a   fse_engine    groute      1.4       n/a         -41.9     0         n/a    n/a         n/a      n/a     ``fse_engine_18_trials.rst``
+E18c   fse_engine    cts         -4.9      -25.7       -23.5     n/a       n/a    n/a         40,495   n/a     ``fse_engine_18_trials.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -113,9 +116,12 @@ the E13 flow on the views of run S13, stopped in detailed routing, and E15
 the same with M7 closed over every band, taken to global routing. E16a
 starts from E15's tree; E16b gives the routed top's figures on its own
 extraction before the ECO; E16s is the final stage with the swaps alone,
-and its WNS, hold (FF) and routing markers are the sign-off's. E17 is the
+and its WNS, hold (FF) and routing markers are the sign-off's. S14b is S13's build with its patch stage
+run again, and its WNS, hold and routing markers are the sign-off's. E17 is the
 final stage with the patch routed; its WNS, TNS (the sum over the 9
 endpoints that miss), hold (FF) and routing markers are the sign-off's.
+E18a was stopped in its hold repair: its WNS is after the setup repair and
+its hold before the hold repair.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that

@@ -1,0 +1,74 @@
+..
+   --------------------------------------------------------------------------
+   fse_engine_18_trials.rst : trials of the top's repair and clock tree
+   --------------------------------------------------------------------------
+
+==================================================================
+fse_engine run 18: trials at global route and at the clock tree
+==================================================================
+
+1. Causes
+=========
+
+Run E17's sign-off misses setup on 9 endpoints. The worst,
+``bus_key[20]_reg`` (-20.9 ps), was -16.2 ps already in E16s: a BUFx10
+(``place3018``) drives 57 loads, and its far pins see 257 ps of slew and
+85 ps of wire, under the 320 ps limit that the global-route stage's
+``repair_design`` (10% slew margin) keeps. That stage repairs setup at the
+worst endpoint alone (``-repair_tns 0``): on E16 it found 481 endpoints
+that missed and left its WNS at -10.8 ps, and the router took it to
+-41.0 ps.
+
+The clock-tree check reads 78.6 ps of slew at TT at the top's first clock
+pin (``clk_pad_955846/A``), at the end of a 141 um wire from the ``clk``
+port, and up to 76.7 ps at clock gates on a leaf net spread over 40 to
+60 um. The tree builder repairs only wires beyond the Liberty's limits
+(173 um).
+
+2. Trials
+=========
+
+Both ran on E17's stages (S13's views), 8 threads on CPUs 7 to 14.
+
+=====  ========  ============================================================
+Trial  Commit    Outcome
+=====  ========  ============================================================
+E18a   c5fc0f3   Global route: ``repair_design`` at a 40% slew margin (231
+                 buffers in 123 nets), then setup repair of every violating
+                 endpoint with 20 ps to spare. Setup went from -105.3 ps
+                 (886 endpoints) to +1.4 ps, with 52 buffers and 1,288
+                 cells resized. The hold repair after it had not ended its
+                 first iteration after 50 minutes (E16's took seconds), so
+                 the trial was stopped and the change taken back (665960f)
+E18c   d9e307f   Clock tree: wires beyond 60 um get BUFx8 repeaters after
+                 the builder, as in the partition. Four repeaters went in.
+                 The tree stage ended at setup -4.9 ps and hold -23.5 ps at
+                 FF (E17's tree: -1.5 and -24.6 ps)
+=====  ========  ============================================================
+
+The clock-tree check on the trees with placement parasitics
+(``make flat-estimate`` and ``make clock-tree FLAT_SOURCE=estimated``,
+S13's tree for the partition) gives at TT:
+
+======================================  ===========  ===========
+Item                                    E17's tree   E18c's tree
+======================================  ===========  ===========
+Worst top pin (ps)                      194.1        78.1
+Worst top pin                           clk port's   trunk span
+                                        first pad    (``clk_trunk_8/A``)
+Top pins over 60 ps                     24           19
+======================================  ===========  ===========
+
+The placement estimate takes clock wires at the platform's 51 ohm/um, so
+the trunk's 90 um spans read 64 to 78 ps here, against under 60 ps in
+E17's extraction. The port's wire (194.1 ps in this estimate, 78.6 ps in
+E17's extraction) no longer appears among the worst pins. Whether the clock
+gates' pins meet can be read only on a routed top.
+
+3. Not done
+===========
+
+E18c has not gone through global or detailed routing, and the top has not
+been built on the partition's S14b views. The setup of the global-route
+stage needs a repair that reaches every endpoint within the run's time;
+E18a's hold repair did not end.
