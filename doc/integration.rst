@@ -17,10 +17,12 @@ The engine is handed over as one hard block, ``fse_engine``, a strip of
 chip places the engine and sees no partition, but the partition's views are
 handed over too, for flat timing and for checks that look inside the block.
 
-Figures marked with a run name were measured on run E10 of the top and run
-S09 of the partition. E10 was built on the partition views of run S05e. The
-column "Release" of each such table is filled from the release run's own
-hand-off and sign-off reports, and until then the run figures stand.
+Figures marked with a run name were measured on the run named, mostly run
+E17 of the top (built on the partition views of run S13) and run S13 of the
+partition. The pin spans and the SDC read-back are still those of runs E10
+and S09. The column "Release" of each such table is filled from the release
+run's own hand-off and sign-off reports, and until then the run figures
+stand.
 
 2. Views
 ========
@@ -133,9 +135,10 @@ Band  Engine, y in um     Partition, y in um       Height  Tracks  Release
 The chip's M6 tracks must fall on the engine's. In R0 the engine's origin
 is therefore placed on a multiple of 64 nm in y, and in MX 48 nm above one,
 because the engine's height is not a whole number of tracks. In MX the
-bands lie at the mirrored heights, which the LEF gives. Run E10 left 22 routed points of its
-own on M6 inside the bands (at x 19 to 155 um, in the top's region). The
-release run must have none, and ``make handoff`` writes no LEF until then.
+bands lie at the mirrored heights, which the LEF gives. Run E17 has no
+routed point of its own on M6 inside the bands (run E10 had 22, in the
+top's region). The release run must have none, and ``make handoff`` writes
+no LEF otherwise.
 
 4. Power
 ========
@@ -147,15 +150,19 @@ um, in the engine's coordinates. Run E10 has 51 bumps of each rail. Each
 bump feeds the M9 straps of its net under its pad, and the chip's bumps
 must land on the same points.
 
-The static drop at the workload's power (run E10, TT, 76.07 mW in all, of
-which 58.76 mW are the SRAM and partition estimates) is listed below. The
-sum of both levels is kept within 3% of the supply (``make ir-sum``).
+The static drop at the workload's power (run E17, TT, 343.15 mW in all, of
+which 66.77 mW in each partition) is listed below. The top's figure is the
+worst node of its own cells in the sign-off's analysis fed at the bumps
+(``make ir-cells``). The sign-off itself reads 6.25% (VDD) and 6.90% (VSS)
+at one point of a partition's supply pins, where its analysis draws the
+partition's whole current, which is a limit of that analysis and not of the
+grid.
 
 ========  =================  =================  =========  ==========
-Net       Partition (S09)    Top (E10)          Sum        Release
+Net       Partition (S13)    Top (E17)          Sum        Release
 ========  =================  =================  =========  ==========
-VDD       0.320% (2.24 mV)   1.939% (13.6 mV)   2.259%     open
-VSS       0.373% (2.61 mV)   2.201% (15.4 mV)   2.574%     open
+VDD       0.336% (2.35 mV)   0.886% (6.2 mV)    1.221%     open
+VSS       0.359% (2.51 mV)   1.753% (12.3 mV)   2.112%     open
 ========  =================  =================  =========  ==========
 
 5. Clocks
@@ -164,22 +171,24 @@ VSS       0.373% (2.61 mV)   2.201% (15.4 mV)   2.574%     open
 ``clk`` and ``pclk`` are asynchronous. Port budgets count from the mean
 clock arrival at the top's own registers (those inside the partitions
 aside), so the chip's tree must present its launch and capture registers of
-these ports at that arrival. The insertion delay from the ``clk`` pin is
-given below for run E10, from an ideal edge at the pin, as the hand-off's
-``.clock`` files give it. The last column is the sign-off's mean, which
-counts the ``BUFx4_ASAP7_75t_R`` that the constraints put on the pin as well.
+these ports at that arrival. The insertion delay from the ``clk`` pin at
+the top's 6,425 registers is given below for run E17, with the sign-off's
+extraction and the ``BUFx4_ASAP7_75t_R`` that the constraints put on the
+pin (``make clock-tree``). The hand-off's ``.clock`` files give it from an
+ideal edge at the pin.
 
-======  ==========  ========  ========  ======  ================  ==========
-Corner  Mean, ps    Earliest  Latest    Spread  Sign-off mean     Release
-======  ==========  ========  ========  ======  ================  ==========
-SS      799.6       709.9     830.0     120.1   834.9             open
-TT      595.8       543.0     621.2     78.2    614.7             open
-FF      474.2       444.3     497.3     53.0    485.9             open
-======  ==========  ========  ========  ======  ================  ==========
+======  ==========  ========  ========  ======  ==========
+Corner  Mean, ps    Earliest  Latest    Spread  Release
+======  ==========  ========  ========  ======  ==========
+SS      821.3       792.3     855.6     63.3    open
+TT      606.8       584.5     634.3     49.8    open
+FF      481.0       462.1     504.5     42.4    open
+======  ==========  ========  ========  ======  ==========
 
 Every register on a port path is clocked within 42 ps (5% of the period) of
-the mean, 19.3 ps at SS in run E10. ``pclk`` reaches its 47 registers 50.6
-ps after the pin at SS, within 1.8 ps of one another.
+the mean at every corner (the sign-off's ``clocks`` check of run E17). ``pclk`` reaches its 47 registers 59.5
+ps after the pin at SS in run E17 (driving cell included), within 2.1 ps of
+one another.
 
 6. Port timing
 ==============
