@@ -42,6 +42,7 @@ commit that made each.
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
 | SLVT share | at most 25% at each level | partition 3.7%, top 4.5% (flow reports) | S14b, E17 |
 | Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.34% VDD, 0.36% VSS; top at its own cells 0.89% VDD, 1.75% VSS (sum 1.22% and 2.11%, `make ir-cells`); the top's sign-off reads 6.25% and 6.90% at the one point where it draws each partition's whole current (pending, `tool:`) | S13, E16s, E17 (same figures) |
+| Power at the sustained workload, TT | no limit given | engine 343.15 mW: each partition 66.77 mW (58.90 mW of it its 8 SRAMs), the top's 8 SRAMs 58.77 mW, the top's own cells 17.30 mW; activity of the bench's `workload` run over 17.44 us (sign-off `power`) | S14b, E17 |
 | Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`) | S13, E17 |
 | Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`); across levels 78.6 ps at the top (7 pins) and, in each partition, 59.1 ps with S14b (71.8 ps on 3 pins with S13) (`make clock-tree`) | S14b, E17 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
