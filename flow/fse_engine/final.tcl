@@ -7,7 +7,11 @@ source $::env(ENGINE_FLOW)/load.tcl
 set build $::env(ENGINE_BUILD)
 
 if {[info exists ::env(ENGINE_ECO_ONLY)]} {
-engine_read_checkpoint routed.odb
+# ENGINE_ECO_ONLY names the checkpoint: routed.odb (value 1), or the routed
+# patch (patched.odb), whose files take the prefix eco_patched
+set eco_source [expr {$::env(ENGINE_ECO_ONLY) eq "1" ? "routed.odb" : $::env(ENGINE_ECO_ONLY)}]
+set eco_tag    [expr {$eco_source eq "routed.odb" ? "eco" : "eco_[file rootname $eco_source]"}]
+engine_read_checkpoint $eco_source
 engine_set_rc
 engine_read_sdc 1
 
@@ -22,16 +26,16 @@ engine_read_sdc 1
 set eco_passes 10
 set eco_paths  100
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
+write_spef $build/$eco_tag.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.spef
+  read_spef -corner $corner $build/$eco_tag.spef
 }
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints pick when read: read again on the extracted wires,
 # as the sign-off reads them. Read before the extraction, as up to run E13,
 # this session passed paths that the sign-off failed by up to 35 ps.
 engine_read_sdc 1
-engine_report_metrics $build/reports/eco_before_metrics.txt
+engine_report_metrics $build/reports/${eco_tag}_before_metrics.txt
 
 # The SLVT twin of a standard cell, or "" for a macro, a tap, a register or
 # clock gate (a faster clock-to-output broke hold on scan paths in the
@@ -173,15 +177,15 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
 }
 puts "eco: $hold_swaps cells slower for hold"
 
-engine_report_metrics $build/reports/eco_metrics.txt
+engine_report_metrics $build/reports/${eco_tag}_metrics.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew capacitance input_pin fanout} -digits 1 > $build/reports/eco_setup.txt
+  -fields {slew capacitance input_pin fanout} -digits 1 > $build/reports/${eco_tag}_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -fields {slew capacitance input_pin fanout} -digits 1 > $build/reports/eco_hold.txt
+  -fields {slew capacitance input_pin fanout} -digits 1 > $build/reports/${eco_tag}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $build/reports/eco_electrical.txt
-set handle [open $build/eco.swaps w]
-puts $handle "# instance master, from the ECO session of final.tcl on routed.odb"
+  > $build/reports/${eco_tag}_electrical.txt
+set handle [open $build/$eco_tag.swaps w]
+puts $handle "# instance master, from the ECO session of final.tcl on $eco_source"
 foreach inst [$block getInsts] {
   if {[dict exists $routed_masters [$inst getName]] &&
       [dict get $routed_masters [$inst getName]] ne [[$inst getMaster] getName]} {
@@ -193,7 +197,7 @@ close $handle
 # What the swaps leave, for the main session's decision on a patch
 set setup_left [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set handle [open $build/eco_left.txt w]
+set handle [open $build/${eco_tag}_left.txt w]
 puts $handle [format "setup_ps %.1f" $setup_left]
 puts $handle [format "hold_ps %.1f" $hold_left]
 puts $handle [format "slew_pins %d" [llength [slew_violators]]]
@@ -202,8 +206,31 @@ close $handle
 exit
 }
 
-# The main session; a patch route try (ENGINE_PATCH_ROUTE) skips to the route
-if {![info exists ::env(ENGINE_PATCH_ROUTE)]} {
+# The swaps of an ECO session's list applied to the database; returns their
+# count
+proc apply_swaps {file} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swaps 0
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign [split [string trim $line] " "] name master_name
+    set inst   [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "final: $file names $name $master_name, which do not exist" }
+    $inst swapMaster $master
+    incr swaps
+  }
+  close $handle
+  return $swaps
+}
+
+# The main session; a patch route try (ENGINE_PATCH_ROUTE) skips to the
+# route, and ENGINE_FINAL_FROM (a routed patch, patched.odb) to the ECO round
+# after it
+set after_patch [expr {[info exists ::env(ENGINE_PATCH_ROUTE)] || [info exists ::env(ENGINE_FINAL_FROM)]}]
+if {!$after_patch} {
   # The ECO's search, in a session of its own
   set ::env(ENGINE_ECO_ONLY) 1
   exec openroad -no_init -no_splash -exit -threads $::env(ENGINE_THREADS) [info script] >& $build/logs/eco.log
@@ -229,19 +256,7 @@ if {![info exists ::env(ENGINE_PATCH_ROUTE)]} {
   }
   puts "final: $renamed nets renamed apart from instances"
 
-  set swaps 0
-  set handle [open $build/eco.swaps]
-  foreach line [split [read $handle] \n] {
-    if {[string match #* $line] || [string trim $line] eq ""} continue
-    lassign [split [string trim $line] " "] name master_name
-    set inst   [$block findInst $name]
-    set master [$db findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} { error "final: eco.swaps names $name $master_name, which do not exist" }
-    $inst swapMaster $master
-    incr swaps
-  }
-  close $handle
-  puts "final: $swaps ECO swaps applied"
+  puts "final: [apply_swaps $build/eco.swaps] ECO swaps applied"
 
   # ----------------------------------------------------------------------------
   # Patch
@@ -263,13 +278,17 @@ if {![info exists ::env(ENGINE_PATCH_ROUTE)]} {
   # their nets routed again with the changed nets, and a try that stops on a
   # pin without access point is followed by at most this many
   set patch_halo_um 0.5
+  set patch_halo_pins 8
   set patch_route_tries 5
   # The signal nets (name to net) of every standard cell within
   # patch_halo_um of one of the instances given; the hardened partitions
   # and the SRAMs are left out, whose nets span the strip, and so are clock
-  # nets, whose routes set the tree's balance
+  # nets, whose routes set the tree's balance. A net of more than
+  # patch_halo_pins pins keeps its wires: in run E17 a BUFx2's net of 39
+  # pins routed again gained 4.4 fF, and the update inputs' paths through
+  # it lost setup.
   proc patch_nets_near {insts} {
-    global patch_halo_um
+    global patch_halo_um patch_halo_pins
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set halo [expr {round($patch_halo_um * $dbu)}]
@@ -297,6 +316,7 @@ if {![info exists ::env(ENGINE_PATCH_ROUTE)]} {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
           if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+          if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $patch_halo_pins} continue
           dict set nets [$net getName] $net
         }
         break
@@ -633,6 +653,8 @@ if {![info exists ::env(ENGINE_PATCH_ROUTE)]} {
         if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
         if {$inst eq "NULL"} { error "final: no instance for $pin_name of DRT-1231 in $log" }
         set extra [dict merge $extra [patch_nets_near [list $inst]]]
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set extra [[$iterm getNet] getName] [$iterm getNet] }
         puts "final: route try $try stopped on $pin_name without access point; [dict size $extra] nets more for the next"
       }
     }
@@ -670,6 +692,30 @@ if {[info exists ::env(ENGINE_PATCH_ROUTE)]} {
   global_connect
   check_placement -verbose
   write_db $build/patched.odb
+}
+# The views again from a routed patch, without its route (the same as the
+# route try that wrote it, whose router repeats exactly at a fixed thread
+# count)
+if {[info exists ::env(ENGINE_FINAL_FROM)]} {
+  engine_read_checkpoint $::env(ENGINE_FINAL_FROM)
+  engine_set_rc
+}
+
+# ----------------------------------------------------------------------------
+# ECO round on the routed patch
+# ----------------------------------------------------------------------------
+# The patch's cells were timed on the routed top's extraction, on which a
+# new net has no wire: on run E17 the delay cells on the update inputs' short
+# paths were passed with 21 to 47 ps of setup through them and took 46 ps
+# each once routed (setup -22.2 ps at SS, upd_valid into
+# u_update_hash.key[2]_reg). The routed patch is extracted and gets the ECO
+# session's swaps in a session of its own, as the routed top did.
+if {$after_patch} {
+  set ::env(ENGINE_ECO_ONLY) patched.odb
+  exec openroad -no_init -no_splash -exit -threads $::env(ENGINE_THREADS) [info script] \
+    >& $build/logs/eco_patched.log
+  unset ::env(ENGINE_ECO_ONLY)
+  puts "final: [apply_swaps $build/eco_patched.swaps] ECO swaps applied to the routed patch"
 }
 
 # ----------------------------------------------------------------------------
