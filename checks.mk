@@ -29,7 +29,7 @@ OUTLINE_FROZEN ?= 0
 checks-selftest: check-floorplan-selftest check-vt-selftest check-reset-selftest check-scan-selftest \
                  ir-sum-selftest ir-cells-selftest handoff-selftest
 
-checks-ci: check-floorplan-subtable check-vt-subtable check-reset-subtable check-scan-subtable \
+checks-ci: check-floorplan-subtable check-vt-subtable check-reset-subtable check-scan-subtable vt-models-selftest \
            checks-selftest
 
 checks: checks-ci check-floorplan-engine check-vt-engine check-reset-engine check-scan-engine \

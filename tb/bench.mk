@@ -85,3 +85,49 @@ bench-lanes-selftest:
 	@sh scripts/expect_fail.sh lane_delay $(LANE_BAD_DIR)/workload.log \
 	  '^BENCH FAIL cycle [0-9]+: result lane 2 at the merge' -- \
 	  $(LANE_BAD_DIR)/obj/fse_tb +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)
+
+# ============================================================================
+# Result lane check on the final netlists
+# ============================================================================
+LANE_NET_DIR    ?= build/lanes_netlist
+LANE_NET_TOP    ?= build/fse_engine/final.v
+LANE_NET_PART   ?= build/fse_subtable/final.v
+LANE_NET_SRAM   ?= rtl/macros/fakeram_256x128.v
+LANE_NET_RUNS   ?= $(BENCH_RUNS)
+LANE_NET_CELLS  := $(LANE_NET_DIR)/models/cells.f
+LANE_NET_DESIGN := $(LANE_NET_TOP) $(LANE_NET_PART) $(LANE_NET_SRAM)
+LANE_NET_BIN    := $(LANE_NET_DIR)/obj/fse_tb
+
+.PHONY: bench-lanes-netlist bench-lanes-netlist-selftest vt-models-selftest
+
+# The kit's sequential models are built on primitives that Verilator updates at
+# once, so a flop could take the new value of another flop on the same edge.
+# The sequential cells are therefore generated from the SEQ Liberty with
+# nonblocking state updates, and the combinational cells keep the kit's models.
+$(LANE_NET_CELLS): scripts/vt_models.py $(LANE_NET_DESIGN)
+	python3 scripts/vt_models.py --output $(LANE_NET_DIR)/models $(LANE_NET_DESIGN)
+
+$(LANE_NET_BIN): $(LANE_NET_CELLS) $(LANE_NET_DESIGN) $(BENCH_TB) tb/fse_lane_check.sv
+	$(call lane_build,$(LANE_NET_DIR),$(LANE_NET_DESIGN) -f $(LANE_NET_CELLS))
+
+bench-lanes-netlist: BENCH_RUNS := $(LANE_NET_RUNS)
+bench-lanes-netlist: $(LANE_NET_BIN)
+	$(call bench_runs,$(LANE_NET_BIN),$(LANE_NET_DIR))
+
+# Self-test: every generated sequential model against the kit's model in Icarus
+vt-models-selftest:
+	python3 tests/cases/seq_models.py --work $(LANE_NET_DIR)/seq_models
+
+# Self-test: u_subtable2's lane registered once more in a copy of the top's
+# netlist must fail the workload run. The register is transparent until
+# u_subtable2 leaves reset, so the failure comes from live traffic.
+LANE_NET_BAD_DIR := $(LANE_NET_DIR)/lane_delay
+LANE_NET_BAD_TOP := $(LANE_NET_BAD_DIR)/fse_engine.v
+
+bench-lanes-netlist-selftest: $(LANE_NET_CELLS)
+	mkdir -p $(LANE_NET_BAD_DIR)
+	python3 tests/cases/lane_delay_netlist.py $(LANE_NET_TOP) $(LANE_NET_BAD_TOP)
+	$(call lane_build,$(LANE_NET_BAD_DIR),$(LANE_NET_BAD_TOP) $(LANE_NET_PART) $(LANE_NET_SRAM) -f $(LANE_NET_CELLS))
+	@sh scripts/expect_fail.sh lane_delay_netlist $(LANE_NET_BAD_DIR)/workload.log \
+	  '^BENCH FAIL cycle [1-9][0-9]{2,}: result lane 2 at the merge' -- \
+	  $(LANE_NET_BAD_DIR)/obj/fse_tb +test=workload +seed=1 +period_ns=$(BENCH_PERIOD)

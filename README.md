@@ -37,7 +37,7 @@ commit that made each.
 | Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -3.7 ps at SS, all others met at SS and FF; bus skew 29.2 to 47.5 ps | E17 with S13 |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
-| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable | bench `workload`, lane check |
+| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E17 and S13 (all 12 bench runs pass with the lane check) | bench `workload`, lane check |
 | Partition utilization | 54% | 55.5% routed, no fill | S13, S14b |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
 | SLVT share | at most 25% at each level | partition 3.7%, top 4.5% (flow reports) | S14b, E17 |
@@ -123,6 +123,7 @@ installed, with the ASAP7 kit in `$PDK_ROOT` and its platform in `$FLOW_HOME`.
 | `make ci` | the test command: RTL sign-off checks, partition flow through global placement, early constraint checks of both levels, own checks with self-tests |
 | `make -f tb/bench.mk bench` | every bench run |
 | `make -f tb/bench.mk bench-lanes` | every bench run with the result lane check at the partition ports; `bench-lanes-selftest` runs it on a top whose `u_subtable2` lane is one cycle late |
+| `make -f tb/bench.mk bench-lanes-netlist` | every bench run with the lane check on the final netlists of both levels (`LANE_NET_TOP`, `LANE_NET_PART`, by default `build/fse_engine/final.v` and `build/fse_subtable/final.v`); `bench-lanes-netlist-selftest` runs it on a copy of the top's netlist whose `u_subtable2` lane is one cycle late after reset, and `vt-models-selftest` compares the generated sequential cell models with the kit's |
 | `make subtable-place`, `make engine-place` | the flow of a level through placement (other stages likewise) |
 | `make model` | the Murphi ordering models (outside CI; needs the `rumur` package) |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
@@ -137,6 +138,13 @@ drop at its own cells plus the partition's (`make ir-cells`, which stands in
 for the sign-off's drop at the partitions; see Status), and the
 timing of the four result lanes (`tb/fse_lane_check.sv`). Each has a
 self-test on a bad input.
+
+On the netlists the sequential cells are simulated with models that
+`scripts/vt_models.py` generates from the kit's SEQ Liberty, with
+nonblocking state updates: under Verilator the kit's own models, built on
+primitives, let a flop take the new value of another flop on the same edge,
+and the core reset synchronizer released a cycle early. The combinational
+cells keep the kit's RVT models, renamed for LVT and SLVT.
 
 The lane check is an own check because it reads the ports of `u_subtable0`
 to `u_subtable3`, and the sign-off's bench may not reach inside the design.
