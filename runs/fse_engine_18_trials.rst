@@ -65,10 +65,18 @@ E17's extraction. The port's wire (194.1 ps in this estimate, 78.6 ps in
 E17's extraction) no longer appears among the worst pins. Whether the clock
 gates' pins meet can be read only on a routed top.
 
+E18c's tree was then taken through global routing (``make
+engine-global-route``, 8 threads on CPUs 0 to 6): no congested edge, setup
+-18.9 ps at SS with a TNS of -1,256.6 ps, hold 0.0 ps at FF, 44,170 cells.
+Its hold repair placed 46 buffers and took 35 minutes, where E16's placed
+one, gave up at -16.4 ps and took seconds (E16 at global route: setup
+-10.8 ps, TNS -71.4 ps). The tree is not the better start for routing on
+these figures.
+
 3. Not done
 ===========
 
-E18c has not gone through global or detailed routing, and the top has not
+E18c has not gone through detailed routing, and the top has not
 been built on the partition's S14b views. The setup of the global-route
 stage needs a repair that reaches every endpoint within the run's time;
 E18a's hold repair did not end.
