@@ -73,10 +73,36 @@ one, gave up at -16.4 ps and took seconds (E16 at global route: setup
 -10.8 ps, TNS -71.4 ps). The tree is not the better start for routing on
 these figures.
 
+A third trial, E18f (commit 7c57e86), ran the final stage again on E16's
+routed top (E17's inputs, S13's views), by the make rule's own command,
+since the tree stage of that commit already carries E18c. Its patch keeps
+the wires of nets of more than 8 pins around the patch's cells, always
+routes again the net of a pin without access point, and gives the routed
+patch a second ECO session's swaps:
+
+=====================  ==========  ==========
+Item (flow's report)   E17 final   E18f final
+=====================  ==========  ==========
+Nets routed again      1,324       1,162
+Patch route (try 2)    39 min      37 min
+Router markers         0           0
+Second ECO swaps       n/a         45
+Setup WNS at SS (ps)   -22.2       -28.5
+Setup TNS at SS (ps)   -110.3      -41.1
+Endpoints missing      9           2
+Hold WNS at FF (ps)    +4.7        +5.3
+=====================  ==========  ==========
+
+The update inputs' paths now meet. Both endpoints left, ``bus_key[20]_reg``
+(-28.5 ps) and ``bus_key[2]_reg`` (-12.6 ps), end behind ``place3018``, the
+BUFx10 with 57 loads (262 ps of slew and 87 ps of wire at the far pin), on
+paths whose cells are SLVT already. E18f was not streamed or signed off.
+
 3. Not done
 ===========
 
-E18c has not gone through detailed routing, and the top has not
-been built on the partition's S14b views. The setup of the global-route
-stage needs a repair that reaches every endpoint within the run's time;
-E18a's hold repair did not end.
+E18c has not gone through detailed routing, and the top has not been
+built on the partition's S14b views. The setup of the global-route stage
+needs a repair that reaches every endpoint within the run's time; E18a's
+hold repair did not end. The net of ``place3018`` has not been split, at
+global route or in the patch, and that is where E18f's two misses end.
