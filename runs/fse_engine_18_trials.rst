@@ -98,11 +98,24 @@ The update inputs' paths now meet. Both endpoints left, ``bus_key[20]_reg``
 BUFx10 with 57 loads (262 ps of slew and 87 ps of wire at the far pin), on
 paths whose cells are SLVT already. E18f was not streamed or signed off.
 
+The last trial, E18g (commit 6ae5b95), is E18f with one more step in the
+patch: a net of 24 loads or more on a path that misses setup keeps the
+loads that such paths reach, and the rest go behind a BUFx12f beside its
+driver. Two nets were split (``place4652``, 30 loads, and ``place3018``,
+57 loads). In the flow's final report setup is -20.0 ps at SS on 5
+endpoints (TNS -67.9 ps) and hold +5.2 ps at FF, with 0 router markers.
+Every miss ends at a ``bus_key`` register, and the worst now reaches
+``bus_key[20]_reg`` through the split buffer of ``place3018`` (55 loads,
+58.9 fF): the paths that missed had been found one per endpoint, and the
+one that misses after routing passes another load of that net. E18g was
+not streamed or signed off.
+
 3. Not done
 ===========
 
 E18c has not gone through detailed routing, and the top has not been
 built on the partition's S14b views. The setup of the global-route stage
 needs a repair that reaches every endpoint within the run's time; E18a's
-hold repair did not end. The net of ``place3018`` has not been split, at
-global route or in the patch, and that is where E18f's two misses end.
+hold repair did not end. The request's launch logic (``bus_key``, behind
+``place3018``) needs its fanout split by the global-route stage's repair
+rather than in the patch, which sees only one path per endpoint.

@@ -94,6 +94,7 @@ E18a   fse_engine    groute      1.4       n/a         -41.9     0         n/a  
 E18c   fse_engine    cts         -4.9      -25.7       -23.5     n/a       n/a    n/a         40,495   n/a     ``fse_engine_18_trials.rst``
 E18d   fse_engine    groute      -18.9     -1,256.6    0.0       0         n/a    6,733.9     44,170   42.7%   ``fse_engine_18_trials.rst``
 E18f   fse_engine    final       -28.5     -41.1       5.3       n/a       0      n/a         44,183   n/a     ``fse_engine_18_trials.rst``
+E18g   fse_engine    final       -20.0     -67.9       5.2       n/a       0      n/a         44,185   n/a     ``fse_engine_18_trials.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -124,8 +125,8 @@ final stage with the patch routed; its WNS, TNS (the sum over the 9
 endpoints that miss), hold (FF) and routing markers are the sign-off's.
 E18a was stopped in its hold repair: its WNS is after the setup repair and
 its hold before the hold repair. E18d is E18c's tree taken through global
-routing. E18f is a trial of the final stage on E16's routed top; its
-figures are the flow's own, not the sign-off's.
+routing. E18f and E18g are trials of the final stage on E16's routed
+top; their figures are the flow's own, not the sign-off's.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
