@@ -445,31 +445,12 @@ if {!$after_patch} {
     # 20.1 ps after the swaps). On each path that misses setup, the loads of
     # the launch register's output other than the path's own go behind a
     # buffer beside the register.
-    # A buffer that drives many loads spread over the top is slow at its far
-    # pins (run E18f: place3018, a BUFx10 with 57 loads, reached the path's
-    # pin through 87 ps of wire at 262 ps of slew, and bus_key[20]_reg missed
-    # by 28.5 ps). Where a path that misses setup passes such a net, the
-    # net's loads that no such path reaches go behind a buffer beside its
-    # driver.
-    set wide_fanout 24
-    set wide_buffer BUFx12f_ASAP7_75t_L
     set splits {}
-    set wide {}
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
                     -endpoint_path_count 1 -slack_max 0] {
-      set points [get_property $path points]
-      for {set index 0} {$index < [llength $points] - 1} {incr index} {
-        set pin [get_property [lindex $points $index] pin]
-        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
-        if {[llength $loads] < $wide_fanout} continue
-        set next [get_full_name [get_property [lindex $points [expr {$index + 1}]] pin]]
-        set name [get_full_name $pin]
-        if {![dict exists $wide $name] || $next ni [dict get $wide $name]} { dict lappend wide $name $next }
-      }
       set driver ""
       set load ""
-      foreach point $points {
+      foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {$driver eq ""} {
           if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} { set driver $pin }
@@ -492,22 +473,6 @@ if {!$after_patch} {
         -buffer_name split_buffer -net_name split_net
     }
     puts "final: [dict size $splits] launch outputs on setup misses keep only their path's load"
-    set wide_moved 0
-    dict for {driver keep} $wide {
-      if {[dict exists $splits $driver]} continue
-      set others {}
-      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"] {
-        if {[get_full_name $pin] ni $keep} { lappend others [get_full_name $pin] }
-      }
-      if {![llength $others]} continue
-      lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found x y
-      insert_buffer -load_pins [get_pins $others] -buffer_cell $wide_buffer \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name wide_buffer -net_name wide_net
-      puts "final: $driver keeps [llength $keep] of [expr {[llength $keep] + [llength $others]}] loads, the rest behind $wide_buffer"
-      incr wide_moved
-    }
-    puts "final: $wide_moved nets of $wide_fanout loads or more on setup misses split"
 
     # Sizing and Vt moves only: a new buffer on a routed net needs that net's
     # global route, which the incremental router has only for changed nets
