@@ -107,7 +107,7 @@ timing of specification section 4.5.
 | Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17 again with signoff 1.6d: the same figures) |
 | Flat timing, clock trees across levels | run on E17 with S13 and the sign-offs' extraction: request into `u_subtable3` -3.7 ps at SS (-71.3 ps on E16s), all else met; bus skew 29.2 to 47.5 ps against 20 ps (108.4 ps on E16s); clock slew at TT over 60 ps on 7 top pins and 3 pins a partition (`doc/bus_plan.rst`) |
 | Sign-off | the partition is signed off (S14b); the top is not, and its last run (E17) was built on S13's views |
-| Flow since E17 | E17's figures come from the flow of commit 0928b1f. Since then the partition's patch stage resizes clock buffers for slew (S14b, signed off); the top's tree stage repeats clock wires beyond 60 um (trial E18c, taken through global route) and its final stage keeps the patch's halo off large nets, gives the routed patch a second ECO session and splits large nets on setup misses (trials E18f and E18g, on E16's routed top, flow figures only; `runs/fse_engine_18_trials.rst`). A whole top with these changes, and on S14b's views, has not been run |
+| Flow since E17 | E17's figures come from the flow of commit 0928b1f. Since then the partition's patch stage resizes clock buffers for slew (S14b, signed off); the top's tree stage repeats clock wires beyond 60 um (trial E18c, taken through global route) and its final stage keeps the patch's halo off large nets, gives the routed patch a second ECO session (trial E18f; E18g, which also split large nets on setup misses, was taken back; both on E16's routed top, flow figures only; `runs/fse_engine_18_trials.rst`). A whole top with these changes, and on S14b's views, has not been run |
 
 Each figure above names its run, and each run record names the commit that made it.
 
