@@ -108,7 +108,8 @@ Every miss ends at a ``bus_key`` register, and the worst now reaches
 ``bus_key[20]_reg`` through the split buffer of ``place3018`` (55 loads,
 58.9 fF): the paths that missed had been found one per endpoint, and the
 one that misses after routing passes another load of that net. E18g was
-not streamed or signed off.
+not streamed or signed off, and its step was taken back (0e07a1f), so the
+final stage is E18f's.
 
 3. Not done
 ===========
