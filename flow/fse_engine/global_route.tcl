@@ -106,10 +106,25 @@ engine_read_sdc 1
 estimate_parasitics -global_routing
 engine_report_metrics $build/reports/global_route_metrics.txt
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp \
-  -repair_tns 0 -max_iterations $route_repair_iterations
-repair_timing -hold -hold_margin $route_hold_margin_ps
+# Slew margin 40%: on run E17's routed top a BUFx10 with 57 loads
+# (place3018) left 257 ps of slew and 85 ps of wire at its far pins, under
+# the 320 ps limit that a 10% margin kept, and every setup miss of E17's
+# sign-off ended behind it (bus_key[20]_reg, -20.9 ps).
+repair_design -slew_margin 40 -cap_margin 10
+# Every violating endpoint with 20 ps to spare: with the worst endpoint
+# alone (-repair_tns 0), run E16 left 481 endpoints near -10 ps, which the
+# detailed router took to -41 ps (30 ps lost between the two estimates).
+# Trial E18a reached +1.4 ps this way on 886 endpoints in 8 minutes.
+repair_timing -setup -setup_margin 20 -skip_last_gasp \
+  -repair_tns 100 -max_iterations $route_repair_iterations
+# Hold: after that repair, E18a's hold repair at the settings' 20 ps
+# margin (route_hold_margin_ps; about 4,000 endpoints within it) had not
+# ended after 50 minutes. Here it repairs the real misses with 5 ps to
+# spare, in at most 60 iterations (E18d took 35 minutes for 78 changes),
+# and the final stage's ECO repairs hold on the extraction, as in run E17
+# (+6.1 ps at FF in its sign-off).
+set global_route_hold_margin_ps 5
+repair_timing -hold -hold_margin $global_route_hold_margin_ps -max_iterations 60
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
