@@ -73,15 +73,21 @@ set_load 4 $data_inputs
 # the request and 170 ps for a result lane. An output budget must stay above
 # zero, which sets the request's bound:
 #   req_out:                840 - 25 - 632 - 160 = 23 ps
-#   rsp_out lanes 1 to 3:   840 - 25 - 570 - 170 = 75 ps
-# where 570 ps reach u_subtable0's rsp_in: 230 ps from u_subtable3's result
+#   rsp_out lanes 1 to 3:   840 - 25 - 580 - 170 = 65 ps
+# where 580 ps reach u_subtable0's rsp_in: 240 ps from u_subtable3's result
 # register and two feed-throughs. The own lane leaves its register within
-# 230 ps: 840 - 25 - 230 = 585 ps.
+# 240 ps: 840 - 25 - 240 = 575 ps. (Until run E17 the own lane had 230 ps;
+# flat timing of E17 with S13 showed it leave 231.3 to 235.5 ps after the
+# mean at the four positions, so the budget is 240 ps.)
 #
 # Hold: both ends of every port path are clocked from one balanced tree. An
 # input changes no earlier than the fastest clock-to-output of the register
 # across the channel, about 30 ps at FF, less 10 ps of skew: 20 ps. Every
 # output must stay 20 ps after the edge, so that the neighbour's 20 ps holds.
+# The request and the reset come from the top's registers instead: in flat
+# timing of E17 with S13 at FF the request reached u_subtable0 16.4 ps after
+# the mean and the reset each position 3.6 to 5.5 ps after it, so both have
+# a floor of 0 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -97,20 +103,20 @@ foreach port [get_ports {rsp_out_lanes[*]}] {
 }
 
 set_input_delay  {*}$outside -max 632 $request_in
-set_input_delay  {*}$outside -min 20  $request_in
-set_input_delay  {*}$outside -max 570 $result_in
+set_input_delay  {*}$outside -min 0   $request_in
+set_input_delay  {*}$outside -max 580 $result_in
 set_input_delay  {*}$outside -min 20  $result_in
 
 set_output_delay {*}$outside -max 23  $request_out
 set_output_delay {*}$outside -min -20 $request_out
-set_output_delay {*}$outside -max 75  $result_pass
+set_output_delay {*}$outside -max 65  $result_pass
 set_output_delay {*}$outside -min -20 $result_pass
-set_output_delay {*}$outside -max 585 $result_own
+set_output_delay {*}$outside -max 575 $result_own
 set_output_delay {*}$outside -min -20 $result_own
 
 # rst_n comes from a register of the top's reset distribution
 set_input_delay  {*}$outside -max 400 [get_ports rst_n]
-set_input_delay  {*}$outside -min 20  [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # Scan chains pass from partition to partition like the request bus
 set_input_delay  {*}$outside -max 400 [get_ports {scan_in[*]}]

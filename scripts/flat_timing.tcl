@@ -165,16 +165,17 @@ foreach bus $buses {
 if {$mode eq "func"} {
   set period [get_property [get_clocks clk] period]
   set setup_uncertainty 25.0
-  set hold_floor 20.0
-  # {group ports direction budget}. Lane 0 of rsp_out_lanes (bits 0 to 30)
-  # is the partition's own result, lanes 1 to 3 pass through.
+  # {group ports direction budget floor}. Lane 0 of rsp_out_lanes (bits 0
+  # to 30) is the partition's own result, lanes 1 to 3 pass through. The
+  # floor is the budget's minimum: an input's -min delay, or the time an
+  # output stays after the edge (the negated -min output delay).
   set budgets {
-    req_in      req_in_*       input  662
-    req_out     req_out_*      output -17
-    rsp_in      rsp_in_lanes*  input  570
-    rsp_out/0   rsp_out_lanes* output 585
-    rsp_out/1-3 rsp_out_lanes* output 75
-    rst_n       rst_n          input  400
+    req_in      req_in_*       input  662 0
+    req_out     req_out_*      output -17 20
+    rsp_in      rsp_in_lanes*  input  580 20
+    rsp_out/0   rsp_out_lanes* output 575 20
+    rsp_out/1-3 rsp_out_lanes* output 65  20
+    rst_n       rst_n          input  400 0
   }
   set lane_width 31
 
@@ -188,7 +189,7 @@ if {$mode eq "func"} {
     }
     set reference [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
 
-    foreach {group pattern direction budget} $budgets {
+    foreach {group pattern direction budget hold_floor} $budgets {
       set ports {}
       foreach port [get_pins $partition/$pattern] {
         set bit 0

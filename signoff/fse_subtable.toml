@@ -51,14 +51,18 @@ load_ff   = 4.0
 
 [[timing.port]]
 name      = ["req_in_*"]
-input_ns  = [0.02, 0.632]
+input_ns  = [0.0, 0.632]
 
 [[timing.port]]
 name      = ["rsp_in_lanes*"]
-input_ns  = [0.02, 0.57]
+input_ns  = [0.02, 0.58]
 
 [[timing.port]]
-name      = ["rst_n", "scan_in*"]
+name      = ["rst_n"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["scan_in*"]
 input_ns  = [0.02, 0.4]
 
 [[timing.port]]
@@ -71,11 +75,11 @@ output_ns = [-0.02, 0.023]
 
 [[timing.port]]
 name      = ["rsp_out_lanes[0]", "rsp_out_lanes[1]", "rsp_out_lanes[2]", "rsp_out_lanes[3]", "rsp_out_lanes[4]", "rsp_out_lanes[5]", "rsp_out_lanes[6]", "rsp_out_lanes[7]", "rsp_out_lanes[8]", "rsp_out_lanes[9]", "rsp_out_lanes[10]", "rsp_out_lanes[11]", "rsp_out_lanes[12]", "rsp_out_lanes[13]", "rsp_out_lanes[14]", "rsp_out_lanes[15]", "rsp_out_lanes[16]", "rsp_out_lanes[17]", "rsp_out_lanes[18]", "rsp_out_lanes[19]", "rsp_out_lanes[20]", "rsp_out_lanes[21]", "rsp_out_lanes[22]", "rsp_out_lanes[23]", "rsp_out_lanes[24]", "rsp_out_lanes[25]", "rsp_out_lanes[26]", "rsp_out_lanes[27]", "rsp_out_lanes[28]", "rsp_out_lanes[29]", "rsp_out_lanes[30]"]
-output_ns = [-0.02, 0.585]
+output_ns = [-0.02, 0.575]
 
 [[timing.port]]
 name      = ["rsp_out_lanes*"]
-output_ns = [-0.02, 0.075]
+output_ns = [-0.02, 0.065]
 
 # ============================================================================
 # Structure
