@@ -170,7 +170,7 @@ if {$mode eq "func"} {
   # floor is the budget's minimum: an input's -min delay, or the time an
   # output stays after the edge (the negated -min output delay).
   set budgets {
-    req_in      req_in_*       input  662 0
+    req_in      req_in_*       input  662 20
     req_out     req_out_*      output -17 20
     rsp_in      rsp_in_lanes*  input  580 20
     rsp_out/0   rsp_out_lanes* output 575 20

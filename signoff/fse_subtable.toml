@@ -51,7 +51,7 @@ load_ff   = 4.0
 
 [[timing.port]]
 name      = ["req_in_*"]
-input_ns  = [0.0, 0.632]
+input_ns  = [0.02, 0.632]
 
 [[timing.port]]
 name      = ["rsp_in_lanes*"]
