@@ -51,6 +51,8 @@ S13a   fse_subtable  cts         -7.0      -17.5       6.1       n/a       n/a  
 S13b   fse_subtable  groute      -58.1     -123.2      -5.5      3         n/a    n/a         11,939   55.5%   ``fse_subtable_13_signoff.rst``
 S13c   fse_subtable  final       2.4       0.0         4.6       3         0      1,687.7     11,940   55.5%   ``fse_subtable_13_signoff.rst``
 S14b   fse_subtable  final       2.2       0.0         4.7       n/a       0      1,687.9     11,940   55.5%   ``fse_subtable_14_patch.rst``
+S15a   fse_subtable  signoff     2.2       0.0         -15.3     n/a       0      1,687.9     11,940   55.5%   ``fse_subtable_15_budgets.rst``
+S15b   fse_subtable  signoff     2.2       0.0         4.7       n/a       0      1,687.9     11,940   55.5%   ``fse_subtable_15_budgets.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -126,7 +128,9 @@ endpoints that miss), hold (FF) and routing markers are the sign-off's.
 E18a was stopped in its hold repair: its WNS is after the setup repair and
 its hold before the hold repair. E18d is E18c's tree taken through global
 routing. E18f and E18g are trials of the final stage on E16's routed
-top; their figures are the flow's own, not the sign-off's.
+top; their figures are the flow's own, not the sign-off's. S15a and S15b are sign-offs
+of S14b's layout on new port budgets (worst hold at any corner), with no
+layout rebuilt.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
