@@ -491,9 +491,9 @@ Port group                       Budget     Derivation
 ===============================  =========  ===============================================
 ``req_in_*`` input               632 ps     120 clock-to-output + 4 x 8 channel + 3 x 160
 ``req_out_*`` output             23 ps      840 - 25 - 632 - 160
-``rsp_in_lanes`` input           570 ps     230 from the far result register + 2 x 170
-``rsp_out_lanes`` lanes 1 to 3   75 ps      840 - 25 - 570 - 170
-``rsp_out_lanes`` lane 0         585 ps     the result leaves its register within 230 ps
+``rsp_in_lanes`` input           580 ps     240 from the far result register + 2 x 170
+``rsp_out_lanes`` lanes 1 to 3   65 ps      840 - 25 - 580 - 170
+``rsp_out_lanes`` lane 0         575 ps     the result leaves its register within 240 ps
 ``rst_n`` input                  400 ps     registered in the top by a station of its own
 ===============================  =========  ===============================================
 
@@ -518,15 +518,28 @@ Port group                 Budget    u_st0      u_st1      u_st2      u_st3     
 ``rst_n``, early (FF)      20 ps     5.5        5.2        3.6        3.7        under the floor
 =========================  ========  =========  =========  =========  =========  ==========================
 
-Two budgets disagree with flat timing. The result lane 0 leaves its
-register 1.3 to 5.5 ps later than the 230 ps that the top's budget for it
-assumes, and the top still meets it with 95.9 ps or more. The reset and
-the request into ``u_subtable0`` arrive at FF up to 16.4 ps earlier than the
-20 ps floor that the partition's hold is signed off against; flat timing
-meets hold on both (reset +52.8 ps, request +22.1 ps at FF). The budgets
-are not yet changed: a new floor of 0 ps for ``rst_n`` and ``req_in_*`` and
-a lane-0 budget of 240 ps need a run of the partition signed off on them,
-which has not been made.
+On the figures of E17 with S13, three budgets disagreed with flat timing:
+the result lane 0 left its register 1.3 to 5.5 ps later than the 230 ps
+that its budget then allowed, and the reset, and the request into
+``u_subtable0``, arrived at FF up to 16.4 ps earlier than the 20 ps floor
+that the partition's hold is signed off against (flat timing met hold on
+both: reset +52.8 ps, request +22.1 ps at FF). They were rebudgeted as
+follows, and the partition's layout of run S14b was signed off again on the
+new budgets (runs S15a and S15b):
+
+- lane 0 leaves its register within 240 ps (output delay 575 ps); the far
+  result then reaches ``u_subtable0`` at 580 ps (240 + 2 x 170), and the
+  pass lanes' output delay is 65 ps, so each feed-through keeps its bound
+  of 170 ps;
+- the reset's floor is 0 ps;
+- the request's floor stays 20 ps: at 0 ps the partition of S14b misses hold
+  by 15.3 ps at its request capture registers (S15a), and padding those
+  inputs changes the partition's views. The top must therefore deliver the
+  request at least 20 ps after the mean, which E17 did not at
+  ``u_subtable0`` (16.4 ps).
+
+Every other floor is 20 ps. S15b (the new budgets) passes the partition's
+sign-off with S14b's figures (setup +2.2 ps, hold +4.7 ps).
 
 Port budgets of the engine count from the mean clock arrival at its
 registers, as the sign-off measures them, and each register on a port path
