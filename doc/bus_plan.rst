@@ -59,10 +59,10 @@ match, and the latency becomes 13 cycles.
 3. Measured
 ===========
 
-Flat timing of the top of run E17 with the partition of run S13 (both
+Flat timing of the top of run E19 with the partition of run S14b (both
 final netlists, each level's sign-off extraction, ``read_spef -path`` for
-each partition copy), by ``make flat-timing``. E17 was built and streamed on
-S13's views, and its final stage padded the partitions' taps to within
+each partition copy), by ``make flat-timing``. E19 was built and streamed on
+S14b's views, and its final stage padded the partitions' taps to within
 10 ps of each other on the routed top's extraction. Slack in ps in func,
 worst over the bus's bits. No bus pin is over its slew, capacitance or
 fanout limit.
@@ -70,37 +70,42 @@ fanout limit.
 =========  ============  ==========  =========  ==========  =========
 Bus        Position      Setup, SS   Hold, SS   Setup, FF   Hold, FF
 =========  ============  ==========  =========  ==========  =========
-request    u_subtable0   330.2       30.6       557.9       22.1
-request    u_subtable1   282.6       136.6      482.2       85.1
-request    u_subtable2   144.7       232.3      390.2       140.0
-request    u_subtable3   -3.7        338.9      288.9       199.8
-result     u_subtable0   410.5       75.0       618.4       14.2
-result     u_subtable1   386.0       96.3       567.2       51.4
-result     u_subtable2   238.6       219.0      460.6       135.4
-result     u_subtable3   95.9        318.8      350.7       212.8
-reset      u_subtable0   352.4       85.4       507.9       53.0
-reset      u_subtable3   352.2       85.6       507.6       53.4
-scan       u_subtable0   66.7        53.3       213.7       26.8
-scan       u_subtable1   389.7       179.2      594.5       81.9
+request    u_subtable0   387.6       52.4       566.1       21.9
+request    u_subtable1   264.6       158.3      482.6       84.4
+request    u_subtable2   126.8       253.1      387.9       140.1
+request    u_subtable3   -21.7       359.6      286.6       202.5
+result     u_subtable0   436.3       59.9       626.8       10.3
+result     u_subtable1   407.7       82.1       574.1       48.4
+result     u_subtable2   260.5       204.8      467.4       131.6
+result     u_subtable3   118.8       302.4      358.1       209.3
+reset      u_subtable0   353.0       84.9       507.8       52.7
+reset      u_subtable3   351.8       86.0       506.9       53.5
+scan       u_subtable0   61.3        67.7       213.1       32.4
+scan       u_subtable1   389.7       179.2      594.5       82.0
 =========  ============  ==========  =========  ==========  =========
 
-The request arrives at each partition's input ports 330.8, 380.1, 509.4
-and 654.1 ps after the mean clock at SS, against the 662 ps that the far
-position allows, and the far position misses by 3.7 ps at its input
-register (E16s: -71.3 ps). The result lanes leave their partitions 231.3
-to 235.5 ps after the mean, over the 230 ps of the budget by up to 5.5 ps,
-and are met at the top. In shift every bus meets setup by more than 4.6 ns
-and hold by 14.2 ps or more (at FF).
+The request arrives at each partition's input ports 268.2, 392.4, 526.1
+and 674.7 ps after the mean clock at SS, against the 662 ps that the far
+position allows, and the far position misses by 21.7 ps at its input
+register (E17: -3.7 ps; E16s: -71.3 ps). Its launch registers
+(``bus_key[*]_reg``, SDFHx1 with QN only) drive their bit's wire and two
+gates themselves: ``bus_key[35]_reg/QN`` leaves at 144 ps of slew, 122.5 ps
+after its clock, before the first feed-through. The result lanes leave their
+partitions 228.9 to 233.2 ps after the mean, within the 240 ps of the
+budget, and are met at the top. In shift every bus meets setup by more than
+4.6 ns and hold by 10.3 ps or more (at FF).
 
-The bus skew at SS between launch and capture registers is 29.2 to
-47.5 ps (28.2 to 108.4 ps on E16s), against the 20 ps of the
-specification. The partitions' registers now arrive within 11 ps of each
-other along the strip (mean 807.0 ps in ``u_subtable0`` to 817.9 ps in
-``u_subtable2``), but the top's request launch registers alone spread
-28.4 ps (797.6 to 826.0 ps) and each partition's request capture
-registers 27.2 ps, so neither side fits 20 ps by itself.
+The bus skew at SS between launch and capture registers (``make
+clock-tree`` on E19 with S14b) is 37.6 to 65.8 ps (E17 with S13: 29.2 to
+47.5 ps), against the 20 ps of the specification. The top's request
+launch registers alone spread 34.1 ps (761.7 to 795.8 ps) and each
+partition's request capture registers 27.4 ps; the result lanes leave the
+partitions' registers at 733.3 to 747.3 ps and reach the top's result
+registers at 786.7 to 799.0 ps, so the partitions' registers are clocked
+40 to 55 ps ahead of the top's on that bus. The spreads on each side and
+the offset between the levels must all shrink for 20 ps.
 
-``make ir-sum`` on S13 and E17 gives 6.59% (VDD) and 7.26% (VSS), which
+``make ir-sum`` on S14b and E19 gives 6.59% (VDD) and 7.26% (VSS), which
 carries the sign-off's point load at the partitions; ``make ir-cells``
 gives 1.22% and 2.11% against 3%.
 
@@ -154,5 +159,10 @@ request misses by 3.7 ps and every other bus meets. One station in each
 direction, with latency 13 for every subtable and the RTL, bench and model
 changed to match, would give the far request a whole cycle, but it has not
 been run: what is left is a few ps, which the top's launch (298.0 ps from the
-mean to ``u_subtable0`` on E13, 330.8 ps on E17) can give back. The far
-request stays open in ``signoff/pending``.
+mean to ``u_subtable0`` on E13, 330.8 ps on E17) can give back. On E19 the
+launch reached ``u_subtable0`` 268.2 ps after the mean, but the far request
+missed by 21.7 ps: the top's clock reached the launch registers later
+relative to the partitions' (section 3), and their SDFHx1 outputs drive the
+wire unbuffered. A buffer at each launch register's output, placed beside
+it, is the next step before a station is weighed again. The far request
+stays open in ``signoff/pending``.

@@ -11,18 +11,18 @@ times, with 40 SRAMs.
 
 ![Routed engine](runs/fse_engine_routed.png)
 
-The routed engine of run E16 above (run E17 patched 99 of its cells and
-routed 1,324 of its nets again): the top's region with its eight filter
-SRAMs at the west end, the four partitions to the east, and the three M6
-bands kept for the chip's descriptor buses.
+The routed engine of run E19 above, before its final stage (which patched
+151 of its cells and routed 2,202 of its nets again): the top's region with
+its eight filter SRAMs at the west end, the four partitions to the east, and
+the three M6 bands kept for the chip's descriptor buses.
 
 **The engine is not signed off.** The partition `fse_subtable` is signed off
-(run S14b, SIGNOFF PASS); the top and the checks across levels are not. The
-top's last sign-off (run E17, built on the views of the partition's run
-S13) passes 27 checks and misses setup by 20.9 ps on 9 endpoints; its
-static drop is a limit of the sign-off command (`tool:`). The top has not
-yet been built on S14b's views. The status of each level and every open item are given below and
-in `signoff/pending`.
+(layout of run S14b, on the port budgets of run S15b: SIGNOFF PASS); the top
+and the checks across levels are not. The top's last sign-off (run E19,
+built and streamed on S14b's views) is SIGNOFF OPEN: 27 checks pass, setup
+misses by 24.8 ps on 1 endpoint, and its static drop is a limit of the
+sign-off command (`tool:`). The status of each level and every open item
+are given below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,19 +32,19 @@ commit that made each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +2.2 ps, hold +4.7 ps, every port budget met | S14b |
-| Core clock, top | as above | sign-off setup -20.9 ps at SS (9 endpoints: `bus_key[20]_reg` behind a BUFx10 with 57 loads, and the update inputs behind the patch's hold delay cells), hold +6.1 ps at FF | E17 |
-| Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -3.7 ps at SS, all others met at SS and FF; bus skew 29.2 to 47.5 ps | E17 with S13 |
+| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +2.2 ps, hold +4.7 ps, every port budget met (budgets of specification section 8, rebudgeted from flat timing) | S14b, S15b |
+| Core clock, top | as above | sign-off setup -24.8 ps at SS (1 endpoint of 14,638: `bus_key[20]_reg`, the request's select behind a BUFx24 with 43 loads), hold +3.7 ps at FF | E19 |
+| Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -21.7 ps at SS, all others met at SS and FF; bus skew 37.6 to 65.8 ps | E19 with S14b |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
-| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E17 and S13 (all 12 bench runs pass with the lane check) | bench `workload`, lane check |
+| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E17 and S13 (all 12 bench runs pass with the lane check; not yet run on E19's netlist) | bench `workload`, lane check |
 | Partition utilization | 54% | 55.5% routed, no fill | S13, S14b |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
-| SLVT share | at most 25% at each level | partition 3.7%, top 4.5% (flow reports) | S14b, E17 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.34% VDD, 0.36% VSS; top at its own cells 0.89% VDD, 1.75% VSS (sum 1.22% and 2.11%, `make ir-cells`); the top's sign-off reads 6.25% and 6.90% at the one point where it draws each partition's whole current (pending, `tool:`) | S13, E16s, E17 (same figures) |
-| Power at the sustained workload, TT | no limit given | engine 343.15 mW: each partition 66.77 mW (58.90 mW of it its 8 SRAMs), the top's 8 SRAMs 58.77 mW, the top's own cells 17.30 mW; activity of the bench's `workload` run over 17.44 us (sign-off `power`) | S14b, E17 |
-| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`) | S13, E17 |
-| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`); across levels 78.6 ps at the top (7 pins) and, in each partition, 59.1 ps with S14b (71.8 ps on 3 pins with S13) (`make clock-tree`) | S14b, E17 |
+| SLVT share | at most 25% at each level | partition 3.7%, top 5.5% (flow reports) | S14b, E19 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.34% VDD, 0.36% VSS; top at its own cells 0.89% VDD, 1.75% VSS (sum 1.22% and 2.11%, `make ir-cells`); the top's sign-off reads 6.25% and 6.90% at the one point where it draws each partition's whole current (pending, `tool:`) | S13, E16s, E17, E19 (same figures) |
+| Power at the sustained workload, TT | no limit given | engine 343.09 mW (E19 with S14b; 343.15 mW on E17): each partition 66.77 mW (58.90 mW of it its 8 SRAMs), the top's 8 SRAMs 58.77 mW, the top's own cells 17.25 mW; activity of the bench's `workload` run over 17.44 us (sign-off `power`) | S14b, E19 |
+| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`; top 31.9 ps) | S14b, E19 |
+| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`); across levels 74.6 ps at the top (2 pins, clock gates; 78.6 ps on 7 pins on E17) and 59.1 ps in each partition (`make clock-tree`) | S14b, E19 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off `mutants` |
@@ -102,12 +102,12 @@ timing of specification section 4.5.
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
-| Partition | run S14b (`runs/fse_subtable_14_patch.rst`): run S13 (`runs/fse_subtable_13_signoff.rst`) with its patch stage run again, where each buffer that drives a clock net with a load over 66 ps of slew at SS takes BUFx12 (the partition's clock pins now 59.1 ps at TT at worst); `signoff run` whole: **SIGNOFF PASS**, 29 checks pass. S13 kept M3 and M5 out of a strip along every SRAM pin edge for the detailed router, gave each input register behind a feed-through a buffer of its own, and added ECO swaps with margins and a patch stage for slew |
-| Top | run E17 (`runs/fse_engine_17_patch.rst`), the final stage on run E16's routed top (built and streamed on the signed-off S13 views): threshold swaps, then a patch on the routed top's extraction (the partitions' taps padded to within 10 ps, 39 hold delay cells, 99 cells new or resized) whose nets, and those of the cells around them, were routed again in a session of their own, to 0 markers. `signoff run` whole: SIGNOFF FAIL, 27 checks pass, routing, drc, lvs, electrical, clocks and levels among them; open: slack (setup -20.9 ps at SS on 9 endpoints, hold met) and the drop (see below); the record check failed on figures that moved since E13 and was renewed (`--only power,slack,routing,record --record`) |
-| Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17 again with signoff 1.6d: the same figures) |
-| Flat timing, clock trees across levels | run on E17 with S13 and the sign-offs' extraction: request into `u_subtable3` -3.7 ps at SS (-71.3 ps on E16s), all else met; bus skew 29.2 to 47.5 ps against 20 ps (108.4 ps on E16s); clock slew at TT over 60 ps on 7 top pins and 3 pins a partition (`doc/bus_plan.rst`) |
-| Sign-off | the partition is signed off (S14b); the top is not, and its last run (E17) was built on S13's views |
-| Flow since E17 | E17's figures come from the flow of commit 0928b1f. Since then the partition's patch stage resizes clock buffers for slew (S14b, signed off); the top's tree stage repeats clock wires beyond 60 um (trial E18c, taken through global route) and its final stage keeps the patch's halo off large nets, gives the routed patch a second ECO session (trial E18f; E18g, which also split large nets on setup misses, was taken back; both on E16's routed top, flow figures only; `runs/fse_engine_18_trials.rst`). A whole top with these changes, and on S14b's views, has not been run |
+| Partition | run S14b (`runs/fse_subtable_14_patch.rst`): run S13 (`runs/fse_subtable_13_signoff.rst`) with its patch stage run again, where each buffer that drives a clock net with a load over 66 ps of slew at SS takes BUFx12 (the partition's clock pins now 59.1 ps at TT at worst); `signoff run` whole: **SIGNOFF PASS**, 29 checks pass. S13 kept M3 and M5 out of a strip along every SRAM pin edge for the detailed router, gave each input register behind a feed-through a buffer of its own, and added ECO swaps with margins and a patch stage for slew. On the port budgets rebudgeted from flat timing (own result lane 240 ps, reset floor 0 ps; specification section 8), S14b's layout was signed off again: run S15b, **SIGNOFF PASS** (`runs/fse_subtable_15_budgets.rst`; S15a, with the request's floor at 0 ps as well, missed hold by 15.3 ps). The partition's flow has not been run on the new constraints, which its stages read, so make rebuilds it from them |
+| Top | run E19 (`runs/fse_engine_19_route.rst`), the whole top on S14b's views by the flow of commit d0bd409: E18c's tree (clock wires beyond 60 um repeated), a global-route repair of every endpoint with 20 ps to spare (setup -2.9 ps, hold -3.4 ps there, no overflow), detailed route to 0 markers, and E18f's final stage (swaps, taps padded, 38 hold delay cells, a patch of 151 cells routed again on its fourth try, and a second ECO session on the routed patch). `signoff run` whole: SIGNOFF OPEN, 27 checks pass (routing, drc, lvs, electrical, clocks, levels, gatesim, power among them); open: slack (setup -24.8 ps at SS on 1 endpoint, hold +3.7 ps at FF) and the drop (see below). Run with `--record` (`runs/signoff.csv`). The previous top, E17 on S13's views, missed setup by 20.9 ps on 9 endpoints |
+| Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17 and E19 again with signoff 1.6d: the same figures) |
+| Flat timing, clock trees across levels | run on E19 with S14b and the sign-offs' extraction: request into `u_subtable3` -21.7 ps at SS (-3.7 ps on E17 with S13), all else met, and every port budget but the far request's met; bus skew 37.6 to 65.8 ps against 20 ps (29.2 to 47.5 ps on E17); clock slew at TT 74.6 ps on 2 top pins (clock gates), every partition pin met (`doc/bus_plan.rst`) |
+| Sign-off | the partition is signed off (S14b's layout, S15b's budgets); the top is not (E19: SIGNOFF OPEN on slack and the drop's `tool:` row) |
+| Flow since E19 | E19's figures come from the flow of commit d0bd409; the partition's constraints changed after S14b (budgets, S15b), and no stage of either level has run on them |
 
 Each figure above names its run, and each run record names the commit that made it.
 
