@@ -173,6 +173,29 @@ QN only) drives 11.1 fF itself: 144 ps of slew, 122.5 ps after its clock.
   (147.9 ps of slew at the far pin). Global routing's estimate of long
   multi-load nets is short on resistance; the global-route repair needs
   either calibrated layer resistance or a larger margin on such nets.
+  A sample of the top's signal nets (every seventh net with three pins or
+  more, clock nets and nets of macros left out: 1,957 nets in both
+  databases) gives the wire delay from driver to latest load, at SS, on
+  the global-route estimate of ``grouted.odb`` and on the extraction of
+  ``final.odb`` (the flow's own, ``final.spef``):
+
+  ==================================  =====  ==================  ============
+  Extracted wire delay                Nets   Mean difference     Median ratio
+  ==================================  =====  ==================  ============
+  under 2 ps                          1,455  +0.01 ps            1.08
+  2 to 5 ps                           192    +0.53 ps            1.24
+  5 to 10 ps                          129    +1.20 ps            1.24
+  10 to 20 ps                         99     +2.08 ps            1.17
+  20 to 50 ps                         74     +4.77 ps            1.20
+  50 ps and more                      8      +15.47 ps           1.33
+  ==================================  =====  ==================  ============
+
+  The estimate is short by about a fifth on every net with more than 2 ps
+  of wire, the more so on the longest. The next run's global-route
+  stage should scale the signal layers' resistance and capacitance to the
+  extraction (measured layer by layer) before its repair. The sample comes
+  from ``scripts/estimate_vs_extraction.tcl`` (OpenSTA, one session on each
+  database), which is not part of the flow.
 - The far request needs a buffer at each launch register's output, beside
   the register, and the top's tree must bring the request's launch
   registers level with the partitions' capture registers.
