@@ -18,9 +18,9 @@ chip places the engine and sees no partition, but the partition's views are
 handed over too, for flat timing and for checks that look inside the block.
 
 Figures marked with a run name were measured on the run named, mostly run
-E17 of the top (built on the partition views of run S13) and run S13 of the
-partition. The pin spans and the SDC read-back are still those of runs E10
-and S09. The column "Release" of each such table is filled from the release
+E19 of the top (built on the partition views of run S14b) and run S14b of
+the partition. The SDC read-back is still that of run S09, and the output
+slacks of section 6 those of E10. The column "Release" of each such table is filled from the release
 run's own hand-off and sign-off reports, and until then the run figures
 stand.
 
@@ -88,23 +88,24 @@ the engine east to west except in the M6 bands.
 The signal pins lie on two edges, on M4 along the west edge and on M5 along
 the south edge, all within the top's region (x below 162 um). The east edge
 borders the next engine and the north edge has no pins. The pins by edge
-are listed below with their span in run E10. The LEF gives every pin's
+are listed below with their span in run E19 (its abstract, written by
+``make handoff``). The LEF gives every pin's
 place.
 
 =======  =====  ========================================================  =====  ==============
 Edge     Layer  Ports                                                     Pins   Span, um
 =======  =====  ========================================================  =====  ==============
-west     M4     ``lkp_valid``, ``lkp_key``, ``lkp_tag``                   121    y 54.9 to 73.0
-west     M4     ``res_valid``, ``res_tag``, ``res_hit``,                  42     y 13.4 to 73.1
+west     M4     ``lkp_valid``, ``lkp_key``, ``lkp_tag``                   121    y 55.1 to 73.1
+west     M4     ``res_valid``, ``res_tag``, ``res_hit``,                  42     y 13.2 to 55.5
                 ``res_screened``, ``res_state``, ``res_flow``
-south    M5     ``upd_valid``, ``upd_op``, ``upd_key``, ``upd_state``     130    x 143.1 to 161.0
+south    M5     ``upd_valid``, ``upd_op``, ``upd_key``, ``upd_state``     130    x 139.5 to 161.0
                 ``upd_flow``
-south    M5     ``upd_ready``, ``sts_valid``, ``sts_code``                5      x 42.9 to 143.6
-south    M5     ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``   83     x 1.0 to 49.2
+south    M5     ``upd_ready``, ``sts_valid``, ``sts_code``                5      x 38.2 to 140.0
+south    M5     ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``   83     x 1.6 to 32.7
                 ``pwrite``, ``pwdata``, ``prdata``, ``pready``,
                 ``pslverr``
-south    M5     ``clk``, ``rst_n``                                        2      x 20.3 and 52.8
-south    M5     ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``     18     x 4.9 to 159.4
+south    M5     ``clk``, ``rst_n``                                        2      x 21.0 and 28.8
+south    M5     ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``     18     x 5.5 to 160.9
 =======  =====  ========================================================  =====  ==============
 
 The supply pins of the LEF are the ends of the supply straps at the die's
@@ -135,8 +136,8 @@ Band  Engine, y in um     Partition, y in um       Height  Tracks  Release
 The chip's M6 tracks must fall on the engine's. In R0 the engine's origin
 is therefore placed on a multiple of 64 nm in y, and in MX 48 nm above one,
 because the engine's height is not a whole number of tracks. In MX the
-bands lie at the mirrored heights, which the LEF gives. Run E17 has no
-routed point of its own on M6 inside the bands (run E10 had 22, in the
+bands lie at the mirrored heights, which the LEF gives. Runs E17 and E19 have no
+routed point of their own on M6 inside the bands (run E10 had 22, in the
 top's region). The release run must have none, and ``make handoff`` writes
 no LEF otherwise.
 
@@ -150,7 +151,7 @@ um, in the engine's coordinates. Run E10 has 51 bumps of each rail. Each
 bump feeds the M9 straps of its net under its pad, and the chip's bumps
 must land on the same points.
 
-The static drop at the workload's power (run E17, TT, 343.15 mW in all, of
+The static drop at the workload's power (run E19, TT, 343.09 mW in all, of
 which 66.77 mW in each partition) is listed below. The top's figure is the
 worst node of its own cells in the sign-off's analysis fed at the bumps
 (``make ir-cells``). The sign-off itself reads 6.25% (VDD) and 6.90% (VSS)
@@ -159,9 +160,9 @@ partition's whole current, which is a limit of that analysis and not of the
 grid.
 
 ========  =================  =================  =========  ==========
-Net       Partition (S13)    Top (E17)          Sum        Release
+Net       Partition (S14b)   Top (E19)          Sum        Release
 ========  =================  =================  =========  ==========
-VDD       0.336% (2.35 mV)   0.886% (6.2 mV)    1.221%     open
+VDD       0.336% (2.35 mV)   0.885% (6.2 mV)    1.221%     open
 VSS       0.359% (2.51 mV)   1.753% (12.3 mV)   2.112%     open
 ========  =================  =================  =========  ==========
 
@@ -172,7 +173,7 @@ VSS       0.359% (2.51 mV)   1.753% (12.3 mV)   2.112%     open
 clock arrival at the top's own registers (those inside the partitions
 aside), so the chip's tree must present its launch and capture registers of
 these ports at that arrival. The insertion delay from the ``clk`` pin at
-the top's 6,425 registers is given below for run E17, with the sign-off's
+the top's 6,425 registers is given below for run E19, with the sign-off's
 extraction and the ``BUFx4_ASAP7_75t_R`` that the constraints put on the
 pin (``make clock-tree``). The hand-off's ``.clock`` files give it from an
 ideal edge at the pin.
@@ -180,15 +181,15 @@ ideal edge at the pin.
 ======  ==========  ========  ========  ======  ==========
 Corner  Mean, ps    Earliest  Latest    Spread  Release
 ======  ==========  ========  ========  ======  ==========
-SS      821.3       792.3     855.6     63.3    open
-TT      606.8       584.5     634.3     49.8    open
-FF      481.0       462.1     504.5     42.4    open
+SS      791.1       757.0     825.8     68.8    open
+TT      585.6       562.9     612.9     50.1    open
+FF      465.3       446.1     488.4     42.3    open
 ======  ==========  ========  ========  ======  ==========
 
 Every register on a port path is clocked within 42 ps (5% of the period) of
-the mean at every corner (the sign-off's ``clocks`` check of run E17). ``pclk`` reaches its 47 registers 59.5
-ps after the pin at SS in run E17 (driving cell included), within 2.1 ps of
-one another.
+the mean at every corner (the sign-off's ``clocks`` check of run E19, 31.9 ps
+at worst). ``pclk`` reaches its 47 registers 59.5 ps after the pin at SS in
+run E19 (driving cell included), within 2.1 ps of one another.
 
 6. Port timing
 ==============

@@ -37,7 +37,7 @@ commit that made each.
 | Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -21.7 ps at SS, all others met at SS and FF; bus skew 37.6 to 65.8 ps | E19 with S14b |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
-| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E17 and S13 (all 12 bench runs pass with the lane check; not yet run on E19's netlist) | bench `workload`, lane check |
+| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E19 and S14b (all 12 bench runs pass with the lane check, `make -f tb/bench.mk bench-lanes-netlist`; E17 and S13 before) | bench `workload`, lane check |
 | Partition utilization | 54% | 55.5% routed, no fill | S13, S14b |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
 | SLVT share | at most 25% at each level | partition 3.7%, top 5.5% (flow reports) | S14b, E19 |
@@ -106,6 +106,7 @@ timing of specification section 4.5.
 | Top | run E19 (`runs/fse_engine_19_route.rst`), the whole top on S14b's views by the flow of commit d0bd409: E18c's tree (clock wires beyond 60 um repeated), a global-route repair of every endpoint with 20 ps to spare (setup -2.9 ps, hold -3.4 ps there, no overflow), detailed route to 0 markers, and E18f's final stage (swaps, taps padded, 38 hold delay cells, a patch of 151 cells routed again on its fourth try, and a second ECO session on the routed patch). `signoff run` whole: SIGNOFF OPEN, 27 checks pass (routing, drc, lvs, electrical, clocks, levels, gatesim, power among them); open: slack (setup -24.8 ps at SS on 1 endpoint, hold +3.7 ps at FF) and the drop (see below). Run with `--record` (`runs/signoff.csv`). The previous top, E17 on S13's views, missed setup by 20.9 ps on 9 endpoints |
 | Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17 and E19 again with signoff 1.6d: the same figures) |
 | Flat timing, clock trees across levels | run on E19 with S14b and the sign-offs' extraction: request into `u_subtable3` -21.7 ps at SS (-3.7 ps on E17 with S13), all else met, and every port budget but the far request's met; bus skew 37.6 to 65.8 ps against 20 ps (29.2 to 47.5 ps on E17); clock slew at TT 74.6 ps on 2 top pins (clock gates), every partition pin met (`doc/bus_plan.rst`) |
+| Hand-off views | `make handoff` on E19 with S14b (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. E19 is not signed off, so these are no release views |
 | Sign-off | the partition is signed off (S14b's layout, S15b's budgets); the top is not (E19: SIGNOFF OPEN on slack and the drop's `tool:` row) |
 | Flow since E19 | E19's figures come from the flow of commit d0bd409; the partition's constraints changed after S14b (budgets, S15b), and no stage of either level has run on them |
 
