@@ -144,7 +144,9 @@ F4    A feed-through took 160 ps over 158 um and the far request        serious 
                                                                                   30 ps a partition along the strip once routed, are
                                                                                   padded to the latest by the top's final stage.
                                                                                   Flat on E16s: -71.3 ps at SS into ``u_subtable3``;
-                                                                                  on E17, with the taps padded: -3.7 ps; still open
+                                                                                  on E17, with the taps padded: -3.7 ps; on E19 (S14b's
+                                                                                  views) -21.7 ps, the launch clocked later than the
+                                                                                  capture; still open
 F5    A 700 um scan hop from ``u_subtable3`` to the top drew setup      serious   The flow checks SI for hold only; sign-off holds        top global route (run E12: no scan hop among
       repair at the functional clock.                                             scan_en at 0 in func and times the hop in shift         the worst paths); sign-off ``slack`` in shift
 F6    The top's port registers came out away from the mean that the     serious   Clock gates ICGx4; the top's port registers padded to   sign-off ``clocks`` of the top (run E12);
@@ -155,11 +157,11 @@ F6    The top's port registers came out away from the mean that the     serious 
                                                                                   setup slack, not at the register (run E16). Run
                                                                                   E17 meets hold, but its delay cells on the update
                                                                                   inputs, timed without their new wires, cost them
-                                                                                  setup (-20.8 ps); still open
+                                                                                  setup (-20.8 ps). Run E19 meets both in its sign-off
 F7    The top was built and streamed on partition views that no         serious   The stream is keyed on the views' content, and          sign-off ``levels`` (run E16s)
       signed-off partition run made.                                              ``make signoff`` builds the partition first. Run E16
                                                                                   is built and streamed on S13's views, and levels
-                                                                                  passes
+                                                                                  passes; so does run E19 on S14b's views
 F8    A stage lost its database in a report that failed.                minor     Both levels' route stages write the database before     run S11 (its first routed database kept)
                                                                                   any report
 F9    Clock slew at the partitions' tree pins exceeded the limit in     serious   Partition leaves beside their registers, a leaf for     flat ``clock_tree`` (bus plan)
@@ -168,14 +170,15 @@ F9    Clock slew at the partitions' tree pins exceeded the limit in     serious 
                                                                                   (245.9 ps before), 78.6 ps on 7 top pins (E16s,
                                                                                   E17). The partition's patch gives the buffers that
                                                                                   drive such pins BUFx12: 59.1 ps (S14b). The clk port
-                                                                                  drives a 141 um wire to the top's first pin; still
-                                                                                  open at the top
+                                                                                  drives a 141 um wire to the top's first pin, which
+                                                                                  E19's tree repeats: 74.6 ps on 2 top pins (clock
+                                                                                  gates); still open at the top
 F10   Top hold at SS (-23.0 ps) and slew at both levels.                serious   Partition: ECO swaps with 3 ps of setup and 5 ps of     sign-off ``slack`` and ``electrical``
                                                                                   hold margin and a patch stage that buffers the slew
                                                                                   misses the swaps cannot reach (run S13 passes). Top:
                                                                                   the same swaps, slew passes (E16s); a patch on the
                                                                                   extraction with hold delay cells on the short paths'
                                                                                   pins, routed net by net (E17): hold met (+6.1 ps at
-                                                                                  FF). Still open: setup -20.9 ps on 9 endpoints
-                                                                                  (E17)
+                                                                                  FF). E19: hold +3.7 ps at FF; still open: setup
+                                                                                  -24.8 ps on 1 endpoint (E19; E17: -20.9 ps on 9)
 ====  ================================================================  ========  ======================================================  ==============================================
