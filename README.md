@@ -112,6 +112,20 @@ timing of specification section 4.5.
 
 Each figure above names its run, and each run record names the commit that made it.
 
+## Release
+
+No release has been made. Release 1.0 is to be the commit whose `make
+signoff`, from a clean checkout with an empty build folder, this README
+reports with SIGNOFF PASS at both levels and the flat run passing. On the
+runs so far the partition passes (S14b's layout, S15b's budgets) and these
+items are open (`signoff/pending`): the top's setup (-24.8 ps at SS on 1
+endpoint, E19), the top's drop as the sign-off measures it (`tool:`), flat
+timing of the far request (-21.7 ps at SS, E19 with S14b), bus skew (37.6
+to 65.8 ps against 20 ps) and clock slew at 2 top pins (74.6 ps against
+60 ps at TT), and the IR sum that carries the sign-off's drop. The
+partition's constraints have changed since S14b's layout was built, so a
+release run also rebuilds the partition.
+
 ## Use
 
 The sign-off command `signoff` (installed on the machine) is a tool the
