@@ -202,3 +202,41 @@ QN only) drives 11.1 fF itself: 144 ps of slew, 122.5 ps after its clock.
 - Bus skew needs the spreads on both sides (34.1 ps at the top's request
   launch, 27.4 ps at each partition's capture) and the levels' offset on
   the result bus (40 to 55 ps) to shrink together.
+
+7. Trial E20a: the calibrated estimate at global route
+======================================================
+
+E19's tree stage (``cts.odb``) was taken through global routing again with
+the signal layers' resistance and capacitance (M2 to M7) scaled by 1.1
+each after the platform's values, so that wire delay reads about 1.21
+times the platform's estimate, by a copy of the stage's script run with the
+make rule's own command (8 threads, CPUs 7 to 14; the flow is unchanged):
+
+=============================  ==================  ==================
+Figure (global route)          E19 (platform RC)   E20a (scaled RC)
+=============================  ==================  ==================
+Setup before repair (ps)       -124.6              -222.6
+TNS before repair (ps)         -21,622.4           -44,250.6
+Slew repair                    205 buffers         357 buffers
+                               in 107 nets         in 190 nets
+Setup repair                   909 endpoints,      1,263 endpoints,
+                               48 buffers,         75 buffers,
+                               1,168 resized       1,729 resized
+Hold repair (5 ps, 60 iter.)   23 resized, ends    214 buffers, ends
+                               at -3.4 ps          at -22.3 ps
+After repair: setup (ps)       -2.9 (1 endpoint)   -16.6 (5 endpoints,
+                                                   TNS -44.6)
+SLVT share                     5.2%                6.4%
+Overflow                       0                   0
+=============================  ==================  ==================
+
+On the calibrated estimate the repair leaves ``bus_key[20]_reg`` at
+-16.6 ps and ``bus_key[16]_reg`` at -9.4 ps behind the same select, and
+``upd_valid`` into ``u_update_seq.ready_q_reg`` at -14.7 ps: the global-route
+repair cannot reach the request's select path once the wires read as the
+extraction gives them. That path crosses 12 logic cells and 7 buffers of
+3 to 43 loads from ``u_update_seq.table_ptr[1]_reg`` to the 128 bits of
+``bus_key``; it needs a change of structure (the select taken from a
+register, or duplicated for groups of bits) rather than repair. E20a was
+not routed, and no flow file was changed for it.
+

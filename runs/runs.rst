@@ -99,6 +99,7 @@ E18f   fse_engine    final       -28.5     -41.1       5.3       n/a       0    
 E18g   fse_engine    final       -20.0     -67.9       5.2       n/a       0      n/a         44,185   n/a     ``fse_engine_18_trials.rst``
 E19a   fse_engine    groute      -2.9      -2.9        -3.4      0         n/a    6,405.1     40,931   40.6%   ``fse_engine_19_route.rst``
 E19b   fse_engine    final       -24.8     -24.8       3.7       n/a       0      n/a         41,082   n/a     ``fse_engine_19_route.rst``
+E20a   fse_engine    groute      -16.6     -44.6       -22.3     0         n/a    6,437.5     41,203   40.8%   ``fse_engine_19_route.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -134,7 +135,8 @@ top; their figures are the flow's own, not the sign-off's. S15a and S15b are sig
 of S14b's layout on new port budgets (worst hold at any corner), with no
 layout rebuilt. E19a is the whole top on S14b's views at global route,
 after its repair; E19b its final stage, whose WNS, TNS, hold (FF), area
-and routing markers are the sign-off's.
+and routing markers are the sign-off's. E20a is E19's tree through
+global routing with the signal layers' RC scaled by 1.1 each, a trial.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
