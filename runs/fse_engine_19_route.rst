@@ -235,8 +235,10 @@ On the calibrated estimate the repair leaves ``bus_key[20]_reg`` at
 ``upd_valid`` into ``u_update_seq.ready_q_reg`` at -14.7 ps: the global-route
 repair cannot reach the request's select path once the wires read as the
 extraction gives them. That path crosses 12 logic cells and 7 buffers of
-3 to 43 loads from ``u_update_seq.table_ptr[1]_reg`` to the 128 bits of
-``bus_key``; it needs a change of structure (the select taken from a
-register, or duplicated for groups of bits) rather than repair. E20a was
+3 to 43 loads from ``u_update_seq.table_ptr[1]_reg`` to the 104 bits of
+``bus_key``, the sequencer's ``entry_key[bus_entry]``: the entry index is
+decoded from the table pointers and then steers every bit's multiplexer.
+It needs a change of structure (the index taken from a register, or its
+decode duplicated for groups of bits) rather than repair. E20a was
 not routed, and no flow file was changed for it.
 
