@@ -237,7 +237,9 @@ repair cannot reach the request's select path once the wires read as the
 extraction gives them. That path crosses 12 logic cells and 7 buffers of
 3 to 43 loads from ``u_update_seq.table_ptr[1]_reg`` to the 104 bits of
 ``bus_key``, the sequencer's ``entry_key[bus_entry]``: the entry index is
-decoded from the table pointers and then steers every bit's multiplexer.
+chosen among ``table_ptr``, ``early_entry`` and ``probe_ptr`` by conditions
+that read the entries at ``table_ptr``, and then steers every bit's
+multiplexer over the entries.
 It needs a change of structure (the index taken from a register, or its
 decode duplicated for groups of bits) rather than repair. E20a was
 not routed, and no flow file was changed for it.
