@@ -19,8 +19,7 @@ handed over too, for flat timing and for checks that look inside the block.
 
 Figures marked with a run name were measured on the run named, mostly run
 E19 of the top (built on the partition views of run S14b) and run S14b of
-the partition. The SDC read-back is still that of run S09, and the output
-slacks of section 6 those of E10. The column "Release" of each such table is filled from the release
+the partition. The output slacks of section 6 are still those of run E10. The column "Release" of each such table is filled from the release
 run's own hand-off and sign-off reports, and until then the run figures
 stand.
 
@@ -66,9 +65,11 @@ to the one nearest the mean clock arrival at all three corners, and the file
 needs no script of the project. Times are in ps and capacitances in fF, as
 in the kit's Liberty. The SDC holds the driving cell and load of section 6,
 so the chip replaces them with its own when it times the block in place.
-Read back by OpenSTA with the partition's netlist and SS extraction of run
-S09, the partition's func SDC gives the sign-off's figures at SS (setup
--25.9 ps, hold 8.1 ps).
+Read back by OpenSTA at SS with the hand-off's own netlist and extraction
+(``scripts/handoff_readback.tcl``, views of run E19 with S14b), the func SDC
+gives the partition setup +1.7 ps and hold +4.8 ps (its sign-off: +2.2 ps
+and +4.7 ps) and the engine, with the partition's SS Liberty, setup
+-24.8 ps and hold +14.5 ps (its sign-off: the same).
 
 3. Placement
 ============
