@@ -226,11 +226,165 @@ proc apply_swaps {file} {
   return $swaps
 }
 
+# Route of the patch: cells within this distance of a changed cell have
+# their nets routed again with the changed nets, and a try that stops on a
+# pin without access point is followed by at most this many
+set patch_halo_um 0.5
+set patch_halo_pins 8
+set patch_route_tries 5
+# The signal nets (name to net) of every standard cell within
+# patch_halo_um of one of the instances given; the hardened partitions
+# and the SRAMs are left out, whose nets span the strip, and so are clock
+# nets, whose routes set the tree's balance. A net of more than
+# patch_halo_pins pins keeps its wires: in run E17 a BUFx2's net of 39
+# pins routed again gained 4.4 fF, and the update inputs' paths through
+# it lost setup.
+proc patch_nets_near {insts} {
+  global patch_halo_um patch_halo_pins
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($patch_halo_um * $dbu)}]
+  set bin [expr {2 * $dbu}]
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $halo}]
+    set y1 [expr {[$box yMin] - $halo}]
+    set x2 [expr {[$box xMax] + $halo}]
+    set y2 [expr {[$box yMax] + $halo}]
+    for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
+      dict lappend boxes $row [list $x1 $y1 $x2 $y2]
+    }
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $bin}]
+    if {![dict exists $boxes $row]} continue
+    foreach near [dict get $boxes $row] {
+      lassign $near x1 y1 x2 y2
+      if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $patch_halo_pins} continue
+        dict set nets [$net getName] $net
+      }
+      break
+    }
+  }
+  return $nets
+}
+
+# Incremental global routing for a patch: M7 stays closed over the reserved
+# bands of the top's region, as in the global route stage
+proc patch_global_route_start {} {
+  global reserved_layer band_margin_um global_route_adjustment
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region_east [expr {[[[$block findInst u_subtable0] getBBox] xMin] / double($dbu)}]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $reserved_layer} continue
+    set_global_routing_region_adjustment \
+      [list 0 [expr {[$box yMin] / double($dbu) - $band_margin_um}] \
+        $region_east [expr {[$box yMax] / double($dbu) + $band_margin_um}]] \
+      -layer M7 -adjustment 1.0
+  }
+  foreach {layer adjustment} $global_route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}
+
+# Detailed routing of a patch (tag patch or patch2) runs in sessions of its
+# own (this script with ENGINE_PATCH_ROUTE or ENGINE_PATCH2_ROUTE set), since
+# the router cannot be started again in a session that it stopped. Where a
+# try stops on a pin without access point, the wires of that pin's net and of
+# the nets of the cells around it are taken off too, and the next try starts
+# from the placed patch (TAG_placed.odb). The try that routes writes the
+# views, and this session ends.
+proc patch_route_tries {tag} {
+  global build patch_route_tries
+  set block [ord::get_db_block]
+  set variable [string toupper ENGINE_${tag}_ROUTE]
+  set extra {}
+  for {set try 1} {$try <= $patch_route_tries} {incr try} {
+    set handle [open $build/${tag}_extra_nets.txt w]
+    puts $handle "# nets whose wires the route try $try of $tag takes off, written by final.tcl"
+    foreach name [lsort [dict keys $extra]] { puts $handle $name }
+    close $handle
+    set ::env($variable) $try
+    set log $build/logs/${tag}_route_$try.log
+    set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(ENGINE_THREADS) \
+                         [info script] >& $log} message]
+    unset ::env($variable)
+    if {!$failed} {
+      puts "final: $tag routed on try $try, whose session wrote the views (logs/${tag}_route_$try.log)"
+      exit
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} { error "final: route try $try of $tag failed ($message), see $log" }
+    foreach {line pin_name} $pins {
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+      if {$inst eq "NULL"} { error "final: no instance for $pin_name of DRT-1231 in $log" }
+      set extra [dict merge $extra [patch_nets_near [list $inst]]]
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set extra [[$iterm getNet] getName] [$iterm getNet] }
+      puts "final: route try $try of $tag stopped on $pin_name without access point; [dict size $extra] nets more for the next"
+    }
+  }
+  error "final: $tag did not route in $patch_route_tries tries"
+}
+
+# A route try's session: the placed patch, the wires of the nets that the
+# tries before it named taken off, detailed route, and the routed patch
+# (patched.odb or patched2.odb)
+proc patch_route_session {tag} {
+  global build route_end_iteration
+  set variable [string toupper ENGINE_${tag}_ROUTE]
+  engine_read_checkpoint ${tag}_placed.odb
+  engine_set_rc
+  set block [ord::get_db_block]
+  set handle [open $build/${tag}_extra_nets.txt]
+  set taken 0
+  foreach name [split [read $handle] \n] {
+    if {[string match #* $name] || [string trim $name] eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "final: ${tag}_extra_nets.txt names $name, which does not exist" }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  close $handle
+  puts "final: $tag route try $::env($variable), wires of $taken more nets taken off"
+  set drc_file $build/reports/${tag}_drc.rpt
+  detailed_route -output_drc $drc_file -droute_end_iter $route_end_iteration \
+    -drc_report_iter_step 1 -or_seed 1 -verbose 1
+  set handle [open $drc_file]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "final: $markers markers after the detailed route of $tag"
+  global_connect
+  check_placement -verbose
+  write_db $build/[string map {patch patched} $tag].odb
+}
+
 # The main session; a patch route try (ENGINE_PATCH_ROUTE) skips to the
 # route, and ENGINE_FINAL_FROM (a routed patch, patched.odb) to the ECO round
-# after it
-set after_patch [expr {[info exists ::env(ENGINE_PATCH_ROUTE)] || [info exists ::env(ENGINE_FINAL_FROM)]}]
-if {!$after_patch} {
+# after it; a route try of the second patch (ENGINE_PATCH2_ROUTE) skips to
+# its own route
+set in_patch2 [info exists ::env(ENGINE_PATCH2_ROUTE)]
+set after_patch [expr {!$in_patch2 && ([info exists ::env(ENGINE_PATCH_ROUTE)] || [info exists ::env(ENGINE_FINAL_FROM)])}]
+if {!$after_patch && !$in_patch2} {
   # The ECO's search, in a session of its own
   set ::env(ENGINE_ECO_ONLY) 1
   exec openroad -no_init -no_splash -exit -threads $::env(ENGINE_THREADS) [info script] >& $build/logs/eco.log
@@ -274,56 +428,6 @@ if {!$after_patch} {
   }
   puts "final: after the swaps, setup $eco_left(setup_ps) ps, hold $eco_left(hold_ps) ps, $eco_left(slew_pins) pins over the slew limit"
   set patch_buffer BUFx4_ASAP7_75t_L
-  # Route of the patch: cells within this distance of a changed cell have
-  # their nets routed again with the changed nets, and a try that stops on a
-  # pin without access point is followed by at most this many
-  set patch_halo_um 0.5
-  set patch_halo_pins 8
-  set patch_route_tries 5
-  # The signal nets (name to net) of every standard cell within
-  # patch_halo_um of one of the instances given; the hardened partitions
-  # and the SRAMs are left out, whose nets span the strip, and so are clock
-  # nets, whose routes set the tree's balance. A net of more than
-  # patch_halo_pins pins keeps its wires: in run E17 a BUFx2's net of 39
-  # pins routed again gained 4.4 fF, and the update inputs' paths through
-  # it lost setup.
-  proc patch_nets_near {insts} {
-    global patch_halo_um patch_halo_pins
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set halo [expr {round($patch_halo_um * $dbu)}]
-    set bin [expr {2 * $dbu}]
-    set boxes {}
-    foreach inst $insts {
-      set box [$inst getBBox]
-      set x1 [expr {[$box xMin] - $halo}]
-      set y1 [expr {[$box yMin] - $halo}]
-      set x2 [expr {[$box xMax] + $halo}]
-      set y2 [expr {[$box yMax] + $halo}]
-      for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
-        dict lappend boxes $row [list $x1 $y1 $x2 $y2]
-      }
-    }
-    set nets {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} continue
-      set box [$inst getBBox]
-      set row [expr {[$box yMin] / $bin}]
-      if {![dict exists $boxes $row]} continue
-      foreach near [dict get $boxes $row] {
-        lassign $near x1 y1 x2 y2
-        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-          if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $patch_halo_pins} continue
-          dict set nets [$net getName] $net
-        }
-        break
-      }
-    }
-    return $nets
-  }
   set split_buffer BUFx2_ASAP7_75t_L
   # Delay of one pad buffer ahead of a tap at SS, on the short wire beside it
   # (24 ps in the first try of this stage on run E16)
@@ -361,22 +465,8 @@ if {!$after_patch} {
         lappend held $inst
       }
     }
-    # M7 stays closed over the reserved bands of the top's region, as in the
-    # global route stage
     set dbu [$block getDbUnitsPerMicron]
-    set region_east [expr {[[[$block findInst u_subtable0] getBBox] xMin] / double($dbu)}]
-    foreach obstruction [$block getObstructions] {
-      set box [$obstruction getBBox]
-      if {[[$box getTechLayer] getName] ne $reserved_layer} continue
-      set_global_routing_region_adjustment \
-        [list 0 [expr {[$box yMin] / double($dbu) - $band_margin_um}] \
-          $region_east [expr {[$box yMax] / double($dbu) + $band_margin_um}]] \
-        -layer M7 -adjustment 1.0
-    }
-    foreach {layer adjustment} $global_route_adjustment {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
+    patch_global_route_start
 
     # Each driver of a net over the slew or capacitance limit gets a buffer
     # beside it that drives the whole net
@@ -620,45 +710,7 @@ if {!$after_patch} {
     global_route -end_incremental -allow_congestion
     write_db $build/patch_placed.odb
 
-    # Detailed routing runs in sessions of its own (this script with
-    # ENGINE_PATCH_ROUTE set), since the router cannot be started again in a
-    # session that it stopped. Where a try stops on a pin without access
-    # point, the wires of that pin's net and of the nets of the cells around
-    # it are taken off too, and the next try starts from patch_placed.odb.
-    # The try that routes writes the views.
-    set extra {}
-    for {set try 1} {$try <= $patch_route_tries} {incr try} {
-      set handle [open $build/patch_extra_nets.txt w]
-      puts $handle "# nets whose wires the patch's route try $try takes off, written by final.tcl"
-      foreach name [lsort [dict keys $extra]] { puts $handle $name }
-      close $handle
-      set ::env(ENGINE_PATCH_ROUTE) $try
-      set log $build/logs/patch_route_$try.log
-      set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(ENGINE_THREADS) \
-                           [info script] >& $log} message]
-      unset ::env(ENGINE_PATCH_ROUTE)
-      if {!$failed} {
-        puts "final: the patch routed on try $try, whose session wrote the views (logs/patch_route_$try.log)"
-        exit
-      }
-      set handle [open $log]
-      set text [read $handle]
-      close $handle
-      set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
-      if {![llength $pins]} { error "final: the patch's route try $try failed ($message), see $log" }
-      foreach {line pin_name} $pins {
-        set slash [string last / $pin_name]
-        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-        if {$inst eq "NULL"} { error "final: no instance for $pin_name of DRT-1231 in $log" }
-        set extra [dict merge $extra [patch_nets_near [list $inst]]]
-        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set extra [[$iterm getNet] getName] [$iterm getNet] }
-        puts "final: route try $try stopped on $pin_name without access point; [dict size $extra] nets more for the next"
-      }
-    }
-    error "final: the patch did not route in $patch_route_tries tries"
+    patch_route_tries patch
   }
 }
 
@@ -666,37 +718,13 @@ if {!$after_patch} {
 # Patch route try (this script with ENGINE_PATCH_ROUTE set)
 # ----------------------------------------------------------------------------
 if {[info exists ::env(ENGINE_PATCH_ROUTE)]} {
-  engine_read_checkpoint patch_placed.odb
-  engine_set_rc
-  set block [ord::get_db_block]
-  set handle [open $build/patch_extra_nets.txt]
-  set taken 0
-  foreach name [split [read $handle] \n] {
-    if {[string match #* $name] || [string trim $name] eq ""} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "final: patch_extra_nets.txt names $name, which does not exist" }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr taken
-    }
-  }
-  close $handle
-  puts "final: patch route try $::env(ENGINE_PATCH_ROUTE), wires of $taken more nets taken off"
-  set drc_file $build/reports/patch_drc.rpt
-  detailed_route -output_drc $drc_file -droute_end_iter $route_end_iteration \
-    -drc_report_iter_step 1 -or_seed 1 -verbose 1
-  set handle [open $drc_file]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  puts "final: $markers markers after the patch's detailed route"
-  global_connect
-  check_placement -verbose
-  write_db $build/patched.odb
+  patch_route_session patch
 }
 # The views again from a routed patch, without its route (the same as the
 # route try that wrote it, whose router repeats exactly at a fixed thread
 # count)
-if {[info exists ::env(ENGINE_FINAL_FROM)]} {
+if {[info exists ::env(ENGINE_FINAL_FROM)] && !$in_patch2} {
+  if {$::env(ENGINE_FINAL_FROM) ne "patched.odb"} { error "final: ENGINE_FINAL_FROM takes patched.odb alone" }
   engine_read_checkpoint $::env(ENGINE_FINAL_FROM)
   engine_set_rc
 }
@@ -716,6 +744,163 @@ if {$after_patch} {
     >& $build/logs/eco_patched.log
   unset ::env(ENGINE_ECO_ONLY)
   puts "final: [apply_swaps $build/eco_patched.swaps] ECO swaps applied to the routed patch"
+}
+
+# ----------------------------------------------------------------------------
+# Second patch: the far loads of a heavy buffer on a clone of it
+# ----------------------------------------------------------------------------
+# Run E19: after the ECO round on the routed patch, bus_key[20]_reg missed
+# setup by 24.8 ps at SS. Its path crosses wire8134, a BUFx24 whose 43 loads
+# lie within 21 um; the wire's resistance gave the far pins 163 ps of slew
+# against 22 ps at the near ones, and the path's load 48.5 ps after the
+# buffer's output, which no swap reaches. On each path that the swaps leave
+# short, a buffer with at least clone_min_loads loads and more than
+# clone_wire_ps from its output to the path's load gets a clone of the same
+# cell beside its far loads: each load nearer the path's loads than the
+# buffer goes to the clone, whose input is the buffer's own input net. The
+# changed nets and their neighbours' are routed again as in the first patch,
+# and the routed result gets an ECO round of its own.
+# ENGINE_PATCH2=0 leaves this patch out.
+set clone_min_loads 16
+set clone_wire_ps 15
+set clone_paths 50
+if {$after_patch} {
+  set handle [open $build/eco_patched_left.txt]
+  set left [read $handle]
+  close $handle
+  if {![regexp -line {^setup_ps (\S+)$} $left -> patch2_setup_ps]} { error "final: no setup_ps in eco_patched_left.txt" }
+  set patch2_wanted [expr {![info exists ::env(ENGINE_PATCH2)] || $::env(ENGINE_PATCH2) ne "0"}]
+  if {$patch2_wanted && $patch2_setup_ps < 0} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build/eco_patched.spef
+    }
+    engine_read_sdc 1
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    # Nets to split (name to the short paths' loads on them)
+    set split_nets {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $clone_paths \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set driver ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set is_port [get_property $pin is_port]
+        if {$driver ne "" && !$is_port && [get_property $pin direction] eq "input"} {
+          set net [get_nets -of_objects $pin]
+          set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
+          if {[string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] &&
+              [[sta::sta_to_db_net $net] getSigType] ne "CLOCK" &&
+              $loads >= $clone_min_loads && $arrival - $driver_arrival > $clone_wire_ps} {
+            set net_name [[sta::sta_to_db_net $net] getName]
+            set load [sta::sta_to_db_pin $pin]
+            if {![dict exists $split_nets $net_name] || $load ni [dict get $split_nets $net_name]} {
+              dict lappend split_nets $net_name $load
+            }
+          }
+        }
+        set driver ""
+        if {!$is_port && [get_property $pin direction] eq "output"} {
+          set driver $pin
+          set driver_arrival $arrival
+        }
+      }
+    }
+    puts "final: [dict size $split_nets] buffer nets on paths short of setup with $clone_min_loads loads or more and over $clone_wire_ps ps of wire"
+
+    # Every placed cell is locked, so that only the clones move
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    patch_global_route_start
+
+    set changed {}
+    set changed_nets {}
+    set count 0
+    dict for {net_name path_loads} $split_nets {
+      set net [$block findNet $net_name]
+      set driver_iterm [$net getFirstOutput]
+      set driver [$driver_iterm getInst]
+      set input_net [[$driver findITerm A] getNet]
+      lassign [$driver_iterm getAvgXY] found xd yd
+      set cx 0.0
+      set cy 0.0
+      foreach load $path_loads {
+        lassign [$load getAvgXY] found x y
+        set cx [expr {$cx + $x / double([llength $path_loads])}]
+        set cy [expr {$cy + $y / double([llength $path_loads])}]
+      }
+      set far {}
+      set loads 0
+      set fx 0.0
+      set fy 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $cx) + abs($y - $cy) < abs($x - $xd) + abs($y - $yd)} {
+          lappend far $iterm
+          set fx [expr {$fx + $x}]
+          set fy [expr {$fy + $y}]
+        }
+      }
+      if {![llength $far] || [llength $far] == $loads} {
+        puts "final: $net_name left whole, [llength $far] of its $loads loads lie nearer the path"
+        continue
+      }
+      set master [$driver getMaster]
+      set fx [expr {$fx / [llength $far] - [$master getWidth] / 2.0}]
+      set fy [expr {$fy / [llength $far] - [$master getHeight] / 2.0}]
+      incr count
+      set clone [odb::dbInst_create $block $master patch2_clone$count]
+      $clone setLocation [expr {round($fx)}] [expr {round($fy)}]
+      $clone setPlacementStatus PLACED
+      set clone_net [odb::dbNet_create $block patch2_clone_net$count]
+      [$clone findITerm A] connect $input_net
+      [$clone findITerm Y] connect $clone_net
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      lappend changed $clone
+      foreach changed_net [list $net $input_net $clone_net] { dict set changed_nets [$changed_net getName] $changed_net }
+      puts [format "final: %s (%s, %d loads) gives %d far loads to %s at (%.1f, %.1f) um" $net_name \
+        [$master getName] $loads [llength $far] [$clone getName] [expr {$fx / $dbu}] [expr {$fy / $dbu}]]
+    }
+    global_connect
+    detailed_placement
+    foreach inst $held {
+      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    set nets [dict merge $changed_nets [patch_nets_near $changed]]
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "final: $count clones; [dict size $nets] nets changed or on a cell within $patch_halo_um um of a clone"
+    global_route -end_incremental -allow_congestion
+    if {$count} {
+      write_db $build/patch2_placed.odb
+      patch_route_tries patch2
+    }
+    puts "final: no buffer net to split, the views follow from the routed patch"
+  }
+}
+
+# Route try of the second patch (this script with ENGINE_PATCH2_ROUTE set),
+# and the ECO round on its result
+if {$in_patch2} {
+  patch_route_session patch2
+  set ::env(ENGINE_ECO_ONLY) patched2.odb
+  exec openroad -no_init -no_splash -exit -threads $::env(ENGINE_THREADS) [info script] \
+    >& $build/logs/eco_patched2.log
+  unset ::env(ENGINE_ECO_ONLY)
+  puts "final: [apply_swaps $build/eco_patched2.swaps] ECO swaps applied to the second routed patch"
 }
 
 # ----------------------------------------------------------------------------
