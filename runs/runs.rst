@@ -100,6 +100,7 @@ E18g   fse_engine    final       -20.0     -67.9       5.2       n/a       0    
 E19a   fse_engine    groute      -2.9      -2.9        -3.4      0         n/a    6,405.1     40,931   40.6%   ``fse_engine_19_route.rst``
 E19b   fse_engine    final       -24.8     -24.8       3.7       n/a       0      n/a         41,082   n/a     ``fse_engine_19_route.rst``
 E20a   fse_engine    groute      -16.6     -44.6       -22.3     0         n/a    6,437.5     41,203   40.8%   ``fse_engine_19_route.rst``
+E21    fse_engine    final       6.5       0.0         3.9       n/a       0      n/a         41,085   n/a     ``fse_engine_21_patch.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -136,7 +137,10 @@ of S14b's layout on new port budgets (worst hold at any corner), with no
 layout rebuilt. E19a is the whole top on S14b's views at global route,
 after its repair; E19b its final stage, whose WNS, TNS, hold (FF), area
 and routing markers are the sign-off's. E20a is E19's tree through
-global routing with the signal layers' RC scaled by 1.1 each, a trial.
+global routing with the signal layers' RC scaled by 1.1 each, a trial. E21 is
+E19's routed patch with the final stage's second patch (clones of heavy
+buffers on the paths short of setup); its WNS, hold (FF) and routing
+markers are the sign-off's.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
