@@ -760,92 +760,56 @@ if {$after_patch} {
 # buffer goes to the clone, whose input is the buffer's own input net. The
 # changed nets and their neighbours' are routed again as in the first patch,
 # and the routed result gets an ECO round of its own.
-# The same patch moves a clock sink whose slew at SS exceeds
-# clock_slew_ss_ps to a clone of its driver beside it (run E19: one leaf
-# buffer of the top's tree drove four clock gates up to 80 um apart, and two
-# of them saw 74.6 and 62.3 ps at TT against the specification's 60 ps, 89.1
-# and 78.7 ps at SS). ENGINE_PATCH2=0 leaves this patch out.
+# ENGINE_PATCH2=0 leaves this patch out.
 set clone_min_loads 16
 set clone_wire_ps 15
 set clone_paths 50
-set clock_slew_ss_ps 70
-set patch2_wanted [expr {![info exists ::env(ENGINE_PATCH2)] || $::env(ENGINE_PATCH2) ne "0"}]
-if {$after_patch && $patch2_wanted} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/eco_patched.spef
-  }
-  engine_read_sdc 1
-  set db    [ord::get_db]
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
+if {$after_patch} {
+  set handle [open $build/eco_patched_left.txt]
+  set left [read $handle]
+  close $handle
+  if {![regexp -line {^setup_ps (\S+)$} $left -> patch2_setup_ps]} { error "final: no setup_ps in eco_patched_left.txt" }
+  set patch2_wanted [expr {![info exists ::env(ENGINE_PATCH2)] || $::env(ENGINE_PATCH2) ne "0"}]
+  if {$patch2_wanted && $patch2_setup_ps < 0} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build/eco_patched.spef
+    }
+    engine_read_sdc 1
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
 
-  # Nets to split (name to the short paths' loads on them)
-  set split_nets {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $clone_paths \
-                  -endpoint_path_count 1 -slack_max 0] {
-    set driver ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      set is_port [get_property $pin is_port]
-      if {$driver ne "" && !$is_port && [get_property $pin direction] eq "input"} {
-        set net [get_nets -of_objects $pin]
-        set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
-        if {[string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] &&
-            [[sta::sta_to_db_net $net] getSigType] ne "CLOCK" &&
-            $loads >= $clone_min_loads && $arrival - $driver_arrival > $clone_wire_ps} {
-          set net_name [[sta::sta_to_db_net $net] getName]
-          set load [sta::sta_to_db_pin $pin]
-          if {![dict exists $split_nets $net_name] || $load ni [dict get $split_nets $net_name]} {
-            dict lappend split_nets $net_name $load
+    # Nets to split (name to the short paths' loads on them)
+    set split_nets {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $clone_paths \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set driver ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set is_port [get_property $pin is_port]
+        if {$driver ne "" && !$is_port && [get_property $pin direction] eq "input"} {
+          set net [get_nets -of_objects $pin]
+          set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
+          if {[string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] &&
+              [[sta::sta_to_db_net $net] getSigType] ne "CLOCK" &&
+              $loads >= $clone_min_loads && $arrival - $driver_arrival > $clone_wire_ps} {
+            set net_name [[sta::sta_to_db_net $net] getName]
+            set load [sta::sta_to_db_pin $pin]
+            if {![dict exists $split_nets $net_name] || $load ni [dict get $split_nets $net_name]} {
+              dict lappend split_nets $net_name $load
+            }
           }
         }
-      }
-      set driver ""
-      if {!$is_port && [get_property $pin direction] eq "output"} {
-        set driver $pin
-        set driver_arrival $arrival
-      }
-    }
-  }
-  puts "final: [dict size $split_nets] buffer nets on paths short of setup with $clone_min_loads loads or more and over $clone_wire_ps ps of wire"
-
-  # Clock sinks over the slew bound (net name to its sinks over it), on nets
-  # that a buffer drives; where every sink of a net is over, the one nearest
-  # the buffer stays on it
-  set clock_sinks {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-    set driver_iterm [$net getFirstOutput]
-    if {$driver_iterm eq "NULL" || ![string match BUF* [[[$driver_iterm getInst] getMaster] getName]]} continue
-    set sta_net [get_nets -quiet [$net getName]]
-    if {[llength $sta_net] != 1} { error "final: the timer has no net [$net getName]" }
-    set over {}
-    set loads 0
-    foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
-      incr loads
-      set slew [get_property $pin slew_max]
-      if {$slew > $clock_slew_ss_ps} { lappend over [list [sta::sta_to_db_pin $pin] $slew] }
-    }
-    if {![llength $over]} continue
-    if {[llength $over] == $loads} {
-      lassign [$driver_iterm getAvgXY] found xd yd
-      set nearest ""
-      foreach entry $over {
-        lassign [[lindex $entry 0] getAvgXY] found x y
-        set distance [expr {abs($x - $xd) + abs($y - $yd)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest $entry
-          set nearest_distance $distance
+        set driver ""
+        if {!$is_port && [get_property $pin direction] eq "output"} {
+          set driver $pin
+          set driver_arrival $arrival
         }
       }
-      set over [lsearch -all -inline -not -exact $over $nearest]
     }
-    if {[llength $over]} { dict set clock_sinks [$net getName] $over }
-  }
-  puts "final: [dict size $clock_sinks] clock nets with sinks over $clock_slew_ss_ps ps of slew at SS"
+    puts "final: [dict size $split_nets] buffer nets on paths short of setup with $clone_min_loads loads or more and over $clone_wire_ps ps of wire"
 
-  if {[dict size $split_nets] || [dict size $clock_sinks]} {
     # Every placed cell is locked, so that only the clones move
     set held {}
     foreach inst [$block getInsts] {
@@ -859,34 +823,11 @@ if {$after_patch && $patch2_wanted} {
     set changed {}
     set changed_nets {}
     set count 0
-    # A clone of the buffer that drives net, centred at (x, y) in database
-    # units, takes over the loads given (iterms); the nets touched join
-    # changed_nets
-    proc clone_driver {net loads x y} {
-      upvar changed changed changed_nets changed_nets count count
-      set block [ord::get_db_block]
-      set driver [[$net getFirstOutput] getInst]
-      set input_net [[$driver findITerm A] getNet]
-      set master [$driver getMaster]
-      incr count
-      set clone [odb::dbInst_create $block $master patch2_clone$count]
-      $clone setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
-      $clone setPlacementStatus PLACED
-      set clone_net [odb::dbNet_create $block patch2_clone_net$count]
-      $clone_net setSigType [$net getSigType]
-      [$clone findITerm A] connect $input_net
-      [$clone findITerm Y] connect $clone_net
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $clone_net
-      }
-      lappend changed $clone
-      foreach changed_net [list $net $input_net $clone_net] { dict set changed_nets [$changed_net getName] $changed_net }
-      return $clone
-    }
     dict for {net_name path_loads} $split_nets {
       set net [$block findNet $net_name]
       set driver_iterm [$net getFirstOutput]
+      set driver [$driver_iterm getInst]
+      set input_net [[$driver findITerm A] getNet]
       lassign [$driver_iterm getAvgXY] found xd yd
       set cx 0.0
       set cy 0.0
@@ -913,23 +854,24 @@ if {$after_patch && $patch2_wanted} {
         puts "final: $net_name left whole, [llength $far] of its $loads loads lie nearer the path"
         continue
       }
-      set fx [expr {$fx / [llength $far]}]
-      set fy [expr {$fy / [llength $far]}]
-      set clone [clone_driver $net $far $fx $fy]
-      puts [format "final: %s (%s, %d loads) gives %d far loads to %s at (%.1f, %.1f) um" $net_name \
-        [[$clone getMaster] getName] $loads [llength $far] [$clone getName] [expr {$fx / $dbu}] [expr {$fy / $dbu}]]
-    }
-    # Each clock sink over the bound gets a clone of its driver beside it
-    dict for {net_name sinks} $clock_sinks {
-      set net [$block findNet $net_name]
-      foreach entry $sinks {
-        lassign $entry iterm slew
-        lassign [$iterm getAvgXY] found x y
-        set clone [clone_driver $net [list $iterm] $x $y]
-        puts [format "final: clock sink %s/%s (%.1f ps at SS on %s) to %s at (%.1f, %.1f) um" \
-          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew $net_name [$clone getName] \
-          [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      set master [$driver getMaster]
+      set fx [expr {$fx / [llength $far] - [$master getWidth] / 2.0}]
+      set fy [expr {$fy / [llength $far] - [$master getHeight] / 2.0}]
+      incr count
+      set clone [odb::dbInst_create $block $master patch2_clone$count]
+      $clone setLocation [expr {round($fx)}] [expr {round($fy)}]
+      $clone setPlacementStatus PLACED
+      set clone_net [odb::dbNet_create $block patch2_clone_net$count]
+      [$clone findITerm A] connect $input_net
+      [$clone findITerm Y] connect $clone_net
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $clone_net
       }
+      lappend changed $clone
+      foreach changed_net [list $net $input_net $clone_net] { dict set changed_nets [$changed_net getName] $changed_net }
+      puts [format "final: %s (%s, %d loads) gives %d far loads to %s at (%.1f, %.1f) um" $net_name \
+        [$master getName] $loads [llength $far] [$clone getName] [expr {$fx / $dbu}] [expr {$fy / $dbu}]]
     }
     global_connect
     detailed_placement
@@ -942,8 +884,11 @@ if {$after_patch && $patch2_wanted} {
     }
     puts "final: $count clones; [dict size $nets] nets changed or on a cell within $patch_halo_um um of a clone"
     global_route -end_incremental -allow_congestion
-    write_db $build/patch2_placed.odb
-    patch_route_tries patch2
+    if {$count} {
+      write_db $build/patch2_placed.odb
+      patch_route_tries patch2
+    }
+    puts "final: no buffer net to split, the views follow from the routed patch"
   }
 }
 
