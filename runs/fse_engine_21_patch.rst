@@ -103,3 +103,80 @@ Signal wire (um)               346,498              346,583
 Routing markers                0                    0
 Drop, VDD / VSS (%)            6.25 / 6.90          6.25 / 6.90 (tool:)
 =============================  ===================  ===================
+
+5. Trial E22: clock sinks on clones of their leaf buffer
+========================================================
+
+``make clock-tree`` on E21 (as on E19) fails the specification's 60 ps of
+clock slew at TT at two top pins, the clock gates
+``u_update_seq.g_entry[3].u_hash_gate.u_icg/CLK`` (74.6 ps) and
+``g_filter[2].u_bank.u_write_gate.u_icg/CLK`` (62.3 ps). Both hang on
+``clknet_leaf_6_clk``, whose leaf buffer (BUFx8 at 61.9, 86.4 um) drives
+four clock gates spread over 80 by 47 um: 89.1, 78.7, 72.9 and 69.2 ps at
+SS. Commit 43f1b69 let the second patch also move each clock sink over
+70 ps at SS to a clone of its driver placed beside it (the three clock
+gates over it here, with E21's three data clones), and the run repeated
+E21's from E19's routed patch (8 threads on CPUs 0 to 6).
+
+The patch routed on its first try to 0 markers (150 nets), and its
+extraction (the flow's) gave setup +6.0 ps at SS but hold -22.0 ps at FF,
+on scan paths from the registers behind ``u_update_seq.g_entry[3]``'s clock
+gate (``u_update_seq.entry_bucket[280]_reg`` into ``entry_bucket[152]_reg``,
+``g_entry[3].same_q[12]_reg`` into ``g_entry[5].same_q[18]_reg``); the ECO
+round found no cell to slow without breaking setup. Clock arrivals at the
+pins (OpenSTA on each run's ``final.odb`` and ``final.spef``):
+
+=================================================  ================  ================
+Pin                                                E21 SS / FF (ps)  E22 SS / FF (ps)
+=================================================  ================  ================
+``u_update_seq.g_entry[3].u_hash_gate.u_icg/CLK``  680.0 / 403.3     646.6 / 376.4
+(its slew at SS)                                   89.1              14.1
+``g_filter[2].u_bank.u_write_gate.u_icg/CLK``      674.4 / 397.6     680.2 / 407.2
+``u_update_seq.entry_bucket[280]_reg/CLK``         821.2 / 484.7     768.2 / 447.6
+``u_update_seq.entry_bucket[152]_reg/CLK``         808.9 / 471.7     808.9 / 471.8
+=================================================  ================  ================
+
+The clone beside the clock gate takes the long wire off the gate's pin,
+and with it 33 ps of the gate's clock arrival at SS (27 ps at FF); the
+registers behind the gate launch 37 ps earlier at FF than before, against
+capture registers that did not move. A fix of the slew at a clock pin must
+keep its arrival, or be made in the tree stage, where hold repair follows.
+E22 was not signed off, and commit a841b6b put the final stage back to
+E21's (commit 2a54a82).
+
+6. Trial E23a: the request's fields selected in parallel (branch)
+=================================================================
+
+The change of structure that run E19's record names for the select path
+was written on the branch ``select-restructure`` (commit ae736eb, not on
+main): ``fse_update_seq.sv`` reads the request's fields at ``table_ptr``
+and at the other candidate entry (``early_entry`` or ``probe_ptr``) in
+parallel with the decision, which then selects one of the two. Its
+``make equiv-change`` proves the module equivalent to its form at 70186b7
+(8,858 equivalence points, two cycles of sequential depth; a copy with the
+other entry's candidates swapped fails, 159 points unproven). The branch's
+top went through synthesis, floorplan, placement and the tree by ``make
+engine-cts`` (6 threads, CPUs 0 to 6, S14b's views), and its tree through
+global routing with E20a's scaled RC (the stage's script with the signal
+layers' resistance and capacitance times 1.1 after the platform's values):
+
+=============================  ==================  ==================
+Figure                         E20a (E19's RTL)    E23a (branch)
+=============================  ==================  ==================
+Synthesis cells                35,891              39,450
+Cells after the tree           40,495              43,095
+Setup before repair (ps)       -222.6              -108.2
+TNS before repair (ps)         -44,250.6           -31,828.1
+After repair: setup (ps)       -16.6 (5 ends,      -7.3 (SRAM read into
+                               select path)        ``g_filter[2].u_bank.write_word[2]_reg``)
+After repair: TNS (ps)         -44.6               -22.7
+After repair: hold (ps)        -22.3               -17.5
+Cell area (um2)                6,437.5             6,660.0
+SLVT share                     6.4%                4.5%
+Overflow                       0                   0
+=============================  ==================  ==================
+
+The request's fields no longer appear among the five worst paths of the
+clock group after repair. The change costs 3,559 cells at synthesis (two
+multiplexers over the entries for each of the request's field bits). E23a
+was not routed.

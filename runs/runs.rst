@@ -101,6 +101,7 @@ E19a   fse_engine    groute      -2.9      -2.9        -3.4      0         n/a  
 E19b   fse_engine    final       -24.8     -24.8       3.7       n/a       0      n/a         41,082   n/a     ``fse_engine_19_route.rst``
 E20a   fse_engine    groute      -16.6     -44.6       -22.3     0         n/a    6,437.5     41,203   40.8%   ``fse_engine_19_route.rst``
 E21    fse_engine    final       6.5       0.0         3.9       n/a       0      n/a         41,085   n/a     ``fse_engine_21_patch.rst``
+E22    fse_engine    final       6.0       0.0         -22.0     n/a       0      n/a         41,088   n/a     ``fse_engine_21_patch.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -140,7 +141,8 @@ and routing markers are the sign-off's. E20a is E19's tree through
 global routing with the signal layers' RC scaled by 1.1 each, a trial. E21 is
 E19's routed patch with the final stage's second patch (clones of heavy
 buffers on the paths short of setup); its WNS, hold (FF) and routing
-markers are the sign-off's.
+markers are the sign-off's. E22 is E21 with three clock sinks
+moved to clones of their leaf buffer, a trial; its figures are the flow's.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
