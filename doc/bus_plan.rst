@@ -59,53 +59,55 @@ match, and the latency becomes 13 cycles.
 3. Measured
 ===========
 
-Flat timing of the top of run E19 with the partition of run S14b (both
+Flat timing of the top of run E21 with the partition of run S14b (both
 final netlists, each level's sign-off extraction, ``read_spef -path`` for
-each partition copy), by ``make flat-timing``. E19 was built and streamed on
-S14b's views, and its final stage padded the partitions' taps to within
-10 ps of each other on the routed top's extraction. Slack in ps in func,
-worst over the bus's bits. No bus pin is over its slew, capacitance or
-fanout limit.
+each partition copy), by ``make flat-timing``. E21 is run E19's top with a
+second patch in its final stage (three of the top's buffer nets split),
+and no bus figure moved by more than 1.6 ps from E19's; E19 was built and streamed on S14b's views, and its final stage
+padded the partitions' taps to within 10 ps of each other on the routed
+top's extraction. Slack in ps in func, worst over the bus's bits. No bus
+pin is over its slew, capacitance or fanout limit.
 
 =========  ============  ==========  =========  ==========  =========
 Bus        Position      Setup, SS   Hold, SS   Setup, FF   Hold, FF
 =========  ============  ==========  =========  ==========  =========
-request    u_subtable0   387.6       52.4       566.1       21.9
-request    u_subtable1   264.6       158.3      482.6       84.4
-request    u_subtable2   126.8       253.1      387.9       140.1
-request    u_subtable3   -21.7       359.6      286.6       202.5
-result     u_subtable0   436.3       59.9       626.8       10.3
-result     u_subtable1   407.7       82.1       574.1       48.4
-result     u_subtable2   260.5       204.8      467.4       131.6
-result     u_subtable3   118.8       302.4      358.1       209.3
+request    u_subtable0   387.5       52.5       566.0       21.9
+request    u_subtable1   264.5       158.4      482.5       84.4
+request    u_subtable2   126.7       253.2      387.8       140.2
+request    u_subtable3   -21.8       359.7      286.5       202.6
+result     u_subtable0   436.5       59.7       626.9       10.2
+result     u_subtable1   407.9       81.9       574.2       48.3
+result     u_subtable2   260.6       204.7      467.5       131.5
+result     u_subtable3   118.9       302.2      358.2       209.2
 reset      u_subtable0   353.0       84.9       507.8       52.7
 reset      u_subtable3   351.8       86.0       506.9       53.5
-scan       u_subtable0   61.3        67.7       213.1       32.4
+scan       u_subtable0   59.7        66.2       212.1       31.5
 scan       u_subtable1   389.7       179.2      594.5       82.0
 =========  ============  ==========  =========  ==========  =========
 
-The request arrives at each partition's input ports 268.2, 392.4, 526.1
-and 674.7 ps after the mean clock at SS, against the 662 ps that the far
-position allows, and the far position misses by 21.7 ps at its input
-register (E17: -3.7 ps; E16s: -71.3 ps). Its launch registers
-(``bus_key[*]_reg``, SDFHx1 with QN only) drive their bit's wire and two
-gates themselves: ``bus_key[35]_reg/QN`` leaves at 144 ps of slew, 122.5 ps
-after its clock, before the first feed-through. The result lanes leave their
-partitions 228.9 to 233.2 ps after the mean, within the 240 ps of the
-budget, and are met at the top. In shift every bus meets setup by more than
-4.6 ns and hold by 10.3 ps or more (at FF).
+The request arrives at each partition's input ports 268.4, 392.5, 526.3
+and 674.9 ps after the mean clock at SS, against the 662 ps that the far
+position allows, and the far position misses by 21.8 ps at its input
+register (E19: -21.7 ps; E17: -3.7 ps; E16s: -71.3 ps). Its launch
+registers (``bus_key[*]_reg``, SDFHx1 with QN only) drive their bit's wire
+and two gates themselves: on E19 ``bus_key[35]_reg/QN`` left at 144 ps of
+slew, 122.5 ps after its clock, before the first feed-through. The result
+lanes leave their partitions 228.9 to 233.2 ps after the mean, within the
+240 ps of the budget, and are met at the top. In shift every bus meets
+setup by more than 4.6 ns and hold by 10.2 ps or more (at FF).
 
 The bus skew at SS between launch and capture registers (``make
-clock-tree`` on E19 with S14b) is 37.6 to 65.8 ps (E17 with S13: 29.2 to
-47.5 ps), against the 20 ps of the specification. The top's request
-launch registers alone spread 34.1 ps (761.7 to 795.8 ps) and each
-partition's request capture registers 27.4 ps; the result lanes leave the
-partitions' registers at 733.3 to 747.3 ps and reach the top's result
-registers at 786.7 to 799.0 ps, so the partitions' registers are clocked
-40 to 55 ps ahead of the top's on that bus. The spreads on each side and
-the offset between the levels must all shrink for 20 ps.
+clock-tree`` on E21 with S14b) is 37.7 to 65.9 ps (E19: 37.6 to 65.8 ps;
+E17 with S13: 29.2 to 47.5 ps), against the 20 ps of the specification.
+The top's request launch registers alone spread 34.1 ps (761.8 to
+795.9 ps) and each partition's request capture registers 27.4 ps; the
+result lanes leave the partitions' registers at 733.3 to 747.3 ps and
+reach the top's result registers at 786.8 to 799.2 ps, so the partitions'
+registers are clocked 43 to 54 ps ahead of the top's nearest ones on that
+bus. The spreads on each side and the offset between the levels must all
+shrink for 20 ps.
 
-``make ir-sum`` on S14b and E19 gives 6.59% (VDD) and 7.26% (VSS), which
+``make ir-sum`` on S14b and E21 gives 6.59% (VDD) and 7.26% (VSS), which
 carries the sign-off's point load at the partitions; ``make ir-cells``
 gives 1.22% and 2.11% against 3%.
 
@@ -163,6 +165,6 @@ mean to ``u_subtable0`` on E13, 330.8 ps on E17) can give back. On E19 the
 launch reached ``u_subtable0`` 268.2 ps after the mean, but the far request
 missed by 21.7 ps: the top's clock reached the launch registers later
 relative to the partitions' (section 3), and their SDFHx1 outputs drive the
-wire unbuffered. A buffer at each launch register's output, placed beside
+wire unbuffered. E21 is the same (-21.8 ps). A buffer at each launch register's output, placed beside
 it, is the next step before a station is weighed again. The far request
 stays open in ``signoff/pending``.

@@ -146,7 +146,7 @@ F4    A feed-through took 160 ps over 158 um and the far request        serious 
                                                                                   Flat on E16s: -71.3 ps at SS into ``u_subtable3``;
                                                                                   on E17, with the taps padded: -3.7 ps; on E19 (S14b's
                                                                                   views) -21.7 ps, the launch clocked later than the
-                                                                                  capture; still open
+                                                                                  capture; -21.8 ps on E21; still open
 F5    A 700 um scan hop from ``u_subtable3`` to the top drew setup      serious   The flow checks SI for hold only; sign-off holds        top global route (run E12: no scan hop among
       repair at the functional clock.                                             scan_en at 0 in func and times the hop in shift         the worst paths); sign-off ``slack`` in shift
 F6    The top's port registers came out away from the mean that the     serious   Clock gates ICGx4; the top's port registers padded to   sign-off ``clocks`` of the top (run E12);
@@ -171,14 +171,20 @@ F9    Clock slew at the partitions' tree pins exceeded the limit in     serious 
                                                                                   E17). The partition's patch gives the buffers that
                                                                                   drive such pins BUFx12: 59.1 ps (S14b). The clk port
                                                                                   drives a 141 um wire to the top's first pin, which
-                                                                                  E19's tree repeats: 74.6 ps on 2 top pins (clock
-                                                                                  gates); still open at the top
+                                                                                  E19's tree repeats: 74.6 ps on 2 top pins (clock gates
+                                                                                  behind one leaf buffer, also on E21). Trial E22 gave
+                                                                                  them clones of that buffer beside them: slew 14.1 ps,
+                                                                                  but the gates' clock came 33 ps earlier and hold
+                                                                                  missed by 22.0 ps; still open at the top
 F10   Top hold at SS (-23.0 ps) and slew at both levels.                serious   Partition: ECO swaps with 3 ps of setup and 5 ps of     sign-off ``slack`` and ``electrical``
                                                                                   hold margin and a patch stage that buffers the slew
                                                                                   misses the swaps cannot reach (run S13 passes). Top:
                                                                                   the same swaps, slew passes (E16s); a patch on the
                                                                                   extraction with hold delay cells on the short paths'
                                                                                   pins, routed net by net (E17): hold met (+6.1 ps at
-                                                                                  FF). E19: hold +3.7 ps at FF; still open: setup
-                                                                                  -24.8 ps on 1 endpoint (E19; E17: -20.9 ps on 9)
+                                                                                  FF). E19: hold +3.7 ps at FF, setup -24.8 ps on 1
+                                                                                  endpoint behind a BUFx24 whose far loads saw 163 ps of
+                                                                                  slew. E21: the final stage's second patch gives such
+                                                                                  loads a clone of their buffer: setup +6.5 ps at SS,
+                                                                                  hold +3.9 ps at FF in sign-off; fixed
 ====  ================================================================  ========  ======================================================  ==============================================

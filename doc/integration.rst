@@ -18,8 +18,8 @@ chip places the engine and sees no partition, but the partition's views are
 handed over too, for flat timing and for checks that look inside the block.
 
 Figures marked with a run name were measured on the run named, mostly run
-E19 of the top (built on the partition views of run S14b) and run S14b of
-the partition. The output slacks of section 6 are still those of run E10. The column "Release" of each such table is filled from the release
+E21 of the top (built on the partition views of run S14b) and run S14b of
+the partition. The column "Release" of each such table is filled from the release
 run's own hand-off and sign-off reports, and until then the run figures
 stand.
 
@@ -66,10 +66,12 @@ needs no script of the project. Times are in ps and capacitances in fF, as
 in the kit's Liberty. The SDC holds the driving cell and load of section 6,
 so the chip replaces them with its own when it times the block in place.
 Read back by OpenSTA at SS with the hand-off's own netlist and extraction
-(``scripts/handoff_readback.tcl``, views of run E19 with S14b), the func SDC
+(``scripts/handoff_readback.tcl``, views of run E21 with S14b), the func SDC
 gives the partition setup +1.7 ps and hold +4.8 ps (its sign-off: +2.2 ps
 and +4.7 ps) and the engine, with the partition's SS Liberty, setup
--24.8 ps and hold +14.5 ps (its sign-off: the same).
++4.3 ps and hold +15.5 ps (its sign-off at SS: +6.5 ps and +15.5 ps). The
+2.2 ps of the engine's setup lie between the hand-off SDC and the
+sign-off's own reading of the constraints; the cause was not traced.
 
 3. Placement
 ============
@@ -89,7 +91,7 @@ the engine east to west except in the M6 bands.
 The signal pins lie on two edges, on M4 along the west edge and on M5 along
 the south edge, all within the top's region (x below 162 um). The east edge
 borders the next engine and the north edge has no pins. The pins by edge
-are listed below with their span in run E19 (its abstract, written by
+are listed below with their span in run E21 (its abstract, written by
 ``make handoff``). The LEF gives every pin's
 place.
 
@@ -137,7 +139,7 @@ Band  Engine, y in um     Partition, y in um       Height  Tracks  Release
 The chip's M6 tracks must fall on the engine's. In R0 the engine's origin
 is therefore placed on a multiple of 64 nm in y, and in MX 48 nm above one,
 because the engine's height is not a whole number of tracks. In MX the
-bands lie at the mirrored heights, which the LEF gives. Runs E17 and E19 have no
+bands lie at the mirrored heights, which the LEF gives. Runs E17, E19 and E21 have no
 routed point of their own on M6 inside the bands (run E10 had 22, in the
 top's region). The release run must have none, and ``make handoff`` writes
 no LEF otherwise.
@@ -152,7 +154,7 @@ um, in the engine's coordinates. Run E10 has 51 bumps of each rail. Each
 bump feeds the M9 straps of its net under its pad, and the chip's bumps
 must land on the same points.
 
-The static drop at the workload's power (run E19, TT, 343.09 mW in all, of
+The static drop at the workload's power (run E21, TT, 343.09 mW in all, of
 which 66.77 mW in each partition) is listed below. The top's figure is the
 worst node of its own cells in the sign-off's analysis fed at the bumps
 (``make ir-cells``). The sign-off itself reads 6.25% (VDD) and 6.90% (VSS)
@@ -161,7 +163,7 @@ partition's whole current, which is a limit of that analysis and not of the
 grid.
 
 ========  =================  =================  =========  ==========
-Net       Partition (S14b)   Top (E19)          Sum        Release
+Net       Partition (S14b)   Top (E21)          Sum        Release
 ========  =================  =================  =========  ==========
 VDD       0.336% (2.35 mV)   0.885% (6.2 mV)    1.221%     open
 VSS       0.359% (2.51 mV)   1.753% (12.3 mV)   2.112%     open
@@ -174,7 +176,7 @@ VSS       0.359% (2.51 mV)   1.753% (12.3 mV)   2.112%     open
 clock arrival at the top's own registers (those inside the partitions
 aside), so the chip's tree must present its launch and capture registers of
 these ports at that arrival. The insertion delay from the ``clk`` pin at
-the top's 6,425 registers is given below for run E19, with the sign-off's
+the top's 6,425 registers is given below for run E21, with the sign-off's
 extraction and the ``BUFx4_ASAP7_75t_R`` that the constraints put on the
 pin (``make clock-tree``). The hand-off's ``.clock`` files give it from an
 ideal edge at the pin.
@@ -182,15 +184,16 @@ ideal edge at the pin.
 ======  ==========  ========  ========  ======  ==========
 Corner  Mean, ps    Earliest  Latest    Spread  Release
 ======  ==========  ========  ========  ======  ==========
-SS      791.1       757.0     825.8     68.8    open
-TT      585.6       562.9     612.9     50.1    open
-FF      465.3       446.1     488.4     42.3    open
+SS      791.2       757.0     825.9     69.0    open
+TT      585.7       562.9     613.0     50.2    open
+FF      465.4       446.2     488.5     42.3    open
 ======  ==========  ========  ========  ======  ==========
 
 Every register on a port path is clocked within 42 ps (5% of the period) of
-the mean at every corner (the sign-off's ``clocks`` check of run E19, 31.9 ps
-at worst). ``pclk`` reaches its 47 registers 59.5 ps after the pin at SS in
-run E19 (driving cell included), within 2.1 ps of one another.
+the mean at every corner (the sign-off's ``clocks`` check of run E21, 31.9 ps
+at worst). ``pclk`` reaches its 47 registers 59.4 ps after the pin at SS in
+run E21 (driving cell included, ``make clock-tree``), within 2.1 ps of one
+another.
 
 6. Port timing
 ==============
@@ -230,23 +233,25 @@ shift   10 ns       10 ns       1            1              held at 1
 ======  ==========  ==========  ===========  =============  ===================
 
 In shift both clocks are timed as one 10 ns clock with coincident rising
-edges. The worst output slack of run E10 from its sign-off is listed below,
-in ps. Inputs end at registers and are counted in the level's setup and
-hold figures.
+edges. The worst output slack of run E21 from its sign-off is listed below,
+in ps, over the 89 outputs (``timing/MODE/CORNER/sta.tsv`` of the sign-off).
+Inputs end at registers and are counted in the level's setup and hold
+figures.
 
 ======  ======  ===========  ===========  ==========
 Mode    Corner  Setup        Hold         Release
 ======  ======  ===========  ===========  ==========
-func    SS      68.3         105.7        open
-func    TT      163.7        71.4         open
-func    FF      214.1        51.5         open
-shift   SS      -307.3       105.7        open
-shift   TT      -231.9       71.4         open
-shift   FF      -197.0       51.5         open
+func    SS      71.6         104.4        open
+func    TT      155.6        70.4         open
+func    FF      201.2        50.7         open
+shift   SS      4,683.4      104.4        open
+shift   TT      4,758.2      70.4         open
+shift   FF      4,801.6      50.7         open
 ======  ======  ===========  ===========  ==========
 
-The shift-mode misses run from ``presetn`` to ``prdata`` with
-``test_mode`` at 1 (34 of 89 outputs at SS) and are open in the sign-off.
+Run E10 missed setup in shift from ``presetn`` to ``prdata`` with
+``test_mode`` at 1 (-307.3 ps at SS); every output of run E21 meets in
+both modes.
 
 7. Resets
 =========

@@ -500,7 +500,7 @@ Port group                       Budget     Derivation
 The budgets against flat timing are given below: for each port group the
 latest arrival (inputs) or the time after the mean at which the output
 leaves (outputs) at SS, and the earliest at FF, at each position, from flat
-timing of run E19 (top, built on the views of S14b) with run S14b
+timing of run E21 (top, built on the views of S14b) with run S14b
 (partition), the sign-offs' extraction, mode func (``make flat-timing``).
 "-" marks a port that carries no data at that position (the east result
 inputs of ``u_subtable3`` are tied). The floor is the budget's minimum
@@ -509,9 +509,9 @@ inputs of ``u_subtable3`` are tied). The floor is the budget's minimum
 =========================  ========  =========  =========  =========  =========  ==========================
 Port group                 Budget    u_st0      u_st1      u_st2      u_st3      Against the budget
 =========================  ========  =========  =========  =========  =========  ==========================
-``req_in_*``, late (SS)    662 ps    268.2      392.4      526.1      674.7      over by 12.7 ps at u_st3
-``req_in_*``, early (FF)   20 ps     23.4       85.7       136.3      193.5      met
-``req_out_*``, late (SS)   832 ps    395.1      531.2      668.1      809.2      met
+``req_in_*``, late (SS)    662 ps    268.4      392.5      526.3      674.9      over by 12.9 ps at u_st3
+``req_in_*``, early (FF)   20 ps     23.5       85.7       136.3      193.6      met
+``req_out_*``, late (SS)   832 ps    395.3      531.4      668.3      809.4      met
 ``rsp_in_lanes``, late     580 ps    524.0      378.0      229.5      -          met
 ``rsp_out`` lane 0, late   240 ps    228.9      232.5      233.2      233.2      met
 ``rsp_out`` lanes 1 to 3   750 ps    658.8      518.3      369.7      -          met
@@ -519,8 +519,8 @@ Port group                 Budget    u_st0      u_st1      u_st2      u_st3     
 ``rst_n``, early (FF)      0 ps      6.0        6.1        4.5        4.7        met
 =========================  ========  =========  =========  =========  =========  ==========================
 
-The request into ``u_subtable3`` arrives 12.7 ps after its budget: that is
-the far request's setup miss in flat timing (-21.7 ps at SS, run E19), a
+The request into ``u_subtable3`` arrives 12.9 ps after its budget: that is
+the far request's setup miss in flat timing (-21.8 ps at SS, run E21), a
 miss of the top's launch and not of the budget, which stands.
 
 On the figures of E17 with S13, three budgets disagreed with flat timing:
@@ -541,7 +541,7 @@ new budgets (runs S15a and S15b):
   by 15.3 ps at its request capture registers (S15a), and padding those
   inputs changes the partition's views. The top must therefore deliver the
   request at least 20 ps after the mean, which E17 did not at
-  ``u_subtable0`` (16.4 ps) and E19 does (23.4 ps).
+  ``u_subtable0`` (16.4 ps) and E19 and E21 do (23.4 and 23.5 ps).
 
 Every other floor is 20 ps. S15b (the new budgets) passes the partition's
 sign-off with S14b's figures (setup +2.2 ps, hold +4.7 ps).

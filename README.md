@@ -11,18 +11,19 @@ times, with 40 SRAMs.
 
 ![Routed engine](runs/fse_engine_routed.png)
 
-The routed engine of run E19 above, before its final stage (which patched
-151 of its cells and routed 2,202 of its nets again): the top's region with
-its eight filter SRAMs at the west end, the four partitions to the east, and
-the three M6 bands kept for the chip's descriptor buses.
+The routed engine of run E21 above, as its final stage left it: the top's
+region with its eight filter SRAMs at the west end, the four partitions to
+the east, and the three M6 bands kept for the chip's descriptor buses.
 
 **The engine is not signed off.** The partition `fse_subtable` is signed off
 (layout of run S14b, on the port budgets of run S15b: SIGNOFF PASS); the top
-and the checks across levels are not. The top's last sign-off (run E19,
-built and streamed on S14b's views) is SIGNOFF OPEN: 27 checks pass, setup
-misses by 24.8 ps on 1 endpoint, and its static drop is a limit of the
-sign-off command (`tool:`). The status of each level and every open item
-are given below and in `signoff/pending`.
+and the checks across levels are not. The top's last sign-off (run E21,
+built and streamed on S14b's views) is SIGNOFF OPEN: 28 checks pass, setup
+and hold among them, and the one open item, its static drop, is a limit of
+the sign-off command (`tool:`). Flat timing of the far request, bus skew and
+clock slew at two top pins fail the project's checks across levels. The
+status of each level and every open item are given below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -33,18 +34,18 @@ commit that made each.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +2.2 ps, hold +4.7 ps, every port budget met (budgets of specification section 8, rebudgeted from flat timing) | S14b, S15b |
-| Core clock, top | as above | sign-off setup -24.8 ps at SS (1 endpoint of 14,638: `bus_key[20]_reg`, the request's select behind a BUFx24 with 43 loads), hold +3.7 ps at FF | E19 |
-| Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -21.7 ps at SS, all others met at SS and FF; bus skew 37.6 to 65.8 ps | E19 with S14b |
+| Core clock, top | as above | sign-off setup +6.5 ps at SS (`upd_valid` into `u_update_seq.ready_q_reg`; E19's miss on `bus_key[20]_reg` now +16.5 ps), hold +3.9 ps at FF, +8.2 ps at TT, +15.5 ps at SS | E21 |
+| Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -21.8 ps at SS, all others met at SS and FF; bus skew 37.7 to 65.9 ps at SS | E21 with S14b |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
-| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E19 and S14b (all 12 bench runs pass with the lane check, `make -f tb/bench.mk bench-lanes-netlist`; E17 and S13 before) | bench `workload`, lane check |
+| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E21 and S14b (all 12 bench runs pass with the lane check, `make -f tb/bench.mk bench-lanes-netlist`; E19 before) | bench `workload`, lane check |
 | Partition utilization | 54% | 55.5% routed, no fill | S13, S14b |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
-| SLVT share | at most 25% at each level | partition 3.7%, top 5.5% (flow reports) | S14b, E19 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.34% VDD, 0.36% VSS; top at its own cells 0.89% VDD, 1.75% VSS (sum 1.22% and 2.11%, `make ir-cells`); the top's sign-off reads 6.25% and 6.90% at the one point where it draws each partition's whole current (pending, `tool:`) | S13, E16s, E17, E19 (same figures) |
-| Power at the sustained workload, TT | no limit given | engine 343.09 mW (E19 with S14b; 343.15 mW on E17): each partition 66.77 mW (58.90 mW of it its 8 SRAMs), the top's 8 SRAMs 58.77 mW, the top's own cells 17.25 mW; activity of the bench's `workload` run over 17.44 us (sign-off `power`) | S14b, E19 |
-| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`; top 31.9 ps) | S14b, E19 |
-| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`); across levels 74.6 ps at the top (2 pins, clock gates; 78.6 ps on 7 pins on E17) and 59.1 ps in each partition (`make clock-tree`) | S14b, E19 |
+| SLVT share | at most 25% at each level | partition 3.7%, top 5.5% (flow reports) | S14b, E21 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.34% VDD, 0.36% VSS; top at its own cells 0.89% VDD, 1.75% VSS (sum 1.22% and 2.11%, `make ir-cells`); the top's sign-off reads 6.25% and 6.90% at the one point where it draws each partition's whole current (pending, `tool:`) | S13, E16s, E17, E19, E21 (same figures) |
+| Power at the sustained workload, TT | no limit given | engine 343.09 mW (E21 and E19 with S14b; 343.15 mW on E17): each partition 66.77 mW (58.90 mW of it its 8 SRAMs), the top's 8 SRAMs 58.77 mW, the top's own cells 17.25 mW; activity of the bench's `workload` run over 17.44 us (sign-off `power`) | S14b, E21 |
+| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`; top 31.9 ps) | S14b, E21 |
+| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`); across levels 74.6 ps at the top (2 pins, clock gates behind one leaf buffer; 78.6 ps on 7 pins on E17) and 59.1 ps in each partition (`make clock-tree`) | S14b, E21 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off `mutants` |
@@ -103,12 +104,12 @@ timing of specification section 4.5.
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
 | Partition | run S14b (`runs/fse_subtable_14_patch.rst`): run S13 (`runs/fse_subtable_13_signoff.rst`) with its patch stage run again, where each buffer that drives a clock net with a load over 66 ps of slew at SS takes BUFx12 (the partition's clock pins now 59.1 ps at TT at worst); `signoff run` whole: **SIGNOFF PASS**, 29 checks pass. S13 kept M3 and M5 out of a strip along every SRAM pin edge for the detailed router, gave each input register behind a feed-through a buffer of its own, and added ECO swaps with margins and a patch stage for slew. On the port budgets rebudgeted from flat timing (own result lane 240 ps, reset floor 0 ps; specification section 8), S14b's layout was signed off again: run S15b, **SIGNOFF PASS** (`runs/fse_subtable_15_budgets.rst`; S15a, with the request's floor at 0 ps as well, missed hold by 15.3 ps). The partition's flow has not been run on the new constraints, which its stages read, so make rebuilds it from them |
-| Top | run E19 (`runs/fse_engine_19_route.rst`), the whole top on S14b's views by the flow of commit d0bd409: E18c's tree (clock wires beyond 60 um repeated), a global-route repair of every endpoint with 20 ps to spare (setup -2.9 ps, hold -3.4 ps there, no overflow), detailed route to 0 markers, and E18f's final stage (swaps, taps padded, 38 hold delay cells, a patch of 151 cells routed again on its fourth try, and a second ECO session on the routed patch). `signoff run` whole: SIGNOFF OPEN, 27 checks pass (routing, drc, lvs, electrical, clocks, levels, gatesim, power among them); open: slack (setup -24.8 ps at SS on 1 endpoint, hold +3.7 ps at FF) and the drop (see below). Run with `--record` (`runs/signoff.csv`). The previous top, E17 on S13's views, missed setup by 20.9 ps on 9 endpoints |
-| Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17 and E19 again with signoff 1.6d: the same figures) |
-| Flat timing, clock trees across levels | run on E19 with S14b and the sign-offs' extraction: request into `u_subtable3` -21.7 ps at SS (-3.7 ps on E17 with S13), all else met, and every port budget but the far request's met; bus skew 37.6 to 65.8 ps against 20 ps (29.2 to 47.5 ps on E17); clock slew at TT 74.6 ps on 2 top pins (clock gates), every partition pin met (`doc/bus_plan.rst`) |
-| Hand-off views | `make handoff` on E19 with S14b (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. E19 is not signed off, so these are no release views |
-| Sign-off | the partition is signed off (S14b's layout, S15b's budgets); the top is not (E19: SIGNOFF OPEN on slack and the drop's `tool:` row) |
-| Flow since E19 | E19's figures come from the flow of commit d0bd409; the partition's constraints changed after S14b (budgets, S15b), and no stage of either level has run on them |
+| Top | run E21 (`runs/fse_engine_21_patch.rst`): run E19 (`runs/fse_engine_19_route.rst`, the whole top on S14b's views by the flow of commit d0bd409, 0 routing markers, setup -24.8 ps at SS on `bus_key[20]_reg`) taken from its routed patch through the final stage of commit 2a54a82, whose second patch splits each heavy buffer net on a path short of setup: the far loads go to a clone of the buffer beside them (3 nets, among them the BUFx24 of 43 loads on E19's miss), routed again to 0 markers on the first try and given an ECO round of its own. `signoff run` whole: SIGNOFF OPEN, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them); open: the drop's `tool:` row alone (see below). Setup +6.5 ps at SS, hold +3.9 ps at FF. Run with `--record` (`runs/signoff.csv`). Trial E22 (clock sinks on clones of their leaf buffer) broke hold and was not adopted |
+| Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17, E19 and E21 again with signoff 1.6d: the same figures) |
+| Flat timing, clock trees across levels | run on E21 with S14b and the sign-offs' extraction: request into `u_subtable3` -21.8 ps at SS (E19: -21.7 ps), all else met, and every port budget but the far request's met; bus skew 37.7 to 65.9 ps at SS against 20 ps; clock slew at TT 74.6 ps on 2 top pins (clock gates), every partition pin met (`doc/bus_plan.rst`) |
+| Hand-off views | `make handoff` on E21 with S14b (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. E21 is not signed off (its drop is open), so these are no release views |
+| Sign-off | the partition is signed off (S14b's layout, S15b's budgets); the top is not (E21: SIGNOFF OPEN on the drop's `tool:` row alone) |
+| Flow since E21 | E21's figures come from the flow of commit d0bd409 up to detailed routing and the final stage of commit 2a54a82 (the final stage on main is that one); the partition's constraints changed after S14b (budgets, S15b), and no stage of either level has run on them to the end |
 
 Each figure above names its run, and each run record names the commit that made it.
 
@@ -118,11 +119,11 @@ No release has been made. Release 1.0 is to be the commit whose `make
 signoff`, from a clean checkout with an empty build folder, this README
 reports with SIGNOFF PASS at both levels and the flat run passing. On the
 runs so far the partition passes (S14b's layout, S15b's budgets) and these
-items are open (`signoff/pending`): the top's setup (-24.8 ps at SS on 1
-endpoint, E19), the top's drop as the sign-off measures it (`tool:`), flat
-timing of the far request (-21.7 ps at SS, E19 with S14b), bus skew (37.6
-to 65.8 ps against 20 ps) and clock slew at 2 top pins (74.6 ps against
-60 ps at TT), and the IR sum that carries the sign-off's drop. The
+items are open (`signoff/pending`): the top's drop as the sign-off
+measures it (`tool:`), flat timing of the far request (-21.8 ps at SS, E21
+with S14b), bus skew (37.7 to 65.9 ps against 20 ps) and clock slew at 2
+top pins (74.6 ps against 60 ps at TT), and the IR sum that carries the
+sign-off's drop. The top's sign-off passes every other check (E21). The
 partition's constraints have changed since S14b's layout was built, so a
 release run also rebuilds the partition.
 
