@@ -178,5 +178,11 @@ Overflow                       0                   0
 
 The request's fields no longer appear among the five worst paths of the
 clock group after repair. The change costs 3,559 cells at synthesis (two
-multiplexers over the entries for each of the request's field bits). E23a
-was not routed.
+multiplexers over the entries for each of the request's field bits).
+
+E23b is E23a's global route taken through the route stage (the stage's
+script, 8 threads on CPUs 7 to 14): 21 iterations in 2 hours 14 minutes,
+25.3 GB at its peak, ending at 2 markers, M3 shorts to VSS at x = 57.4 to
+57.6 um, y = 24.8 um (nets ``_28592_`` and ``net2909``). The final stage
+was not run on it, so the restructured select has no figure on extracted
+wires yet.

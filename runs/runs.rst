@@ -53,6 +53,7 @@ S13c   fse_subtable  final       2.4       0.0         4.6       3         0    
 S14b   fse_subtable  final       2.2       0.0         4.7       n/a       0      1,687.9     11,940   55.5%   ``fse_subtable_14_patch.rst``
 S15a   fse_subtable  signoff     2.2       0.0         -15.3     n/a       0      1,687.9     11,940   55.5%   ``fse_subtable_15_budgets.rst``
 S15b   fse_subtable  signoff     2.2       0.0         4.7       n/a       0      1,687.9     11,940   55.5%   ``fse_subtable_15_budgets.rst``
+S16    fse_subtable  final       3.2       0.0         3.2       n/a       20     1,686.5     11,932   55.5%   ``fse_subtable_16_budgets.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -102,6 +103,8 @@ E19b   fse_engine    final       -24.8     -24.8       3.7       n/a       0    
 E20a   fse_engine    groute      -16.6     -44.6       -22.3     0         n/a    6,437.5     41,203   40.8%   ``fse_engine_19_route.rst``
 E21    fse_engine    final       6.5       0.0         3.9       n/a       0      n/a         41,085   n/a     ``fse_engine_21_patch.rst``
 E22    fse_engine    final       6.0       0.0         -22.0     n/a       0      n/a         41,088   n/a     ``fse_engine_21_patch.rst``
+E23a   fse_engine    groute      -7.3      -22.7       -17.5     0         n/a    6,660.0     43,783   43.4%   ``fse_engine_21_patch.rst``
+E23b   fse_engine    route       n/a       n/a         n/a       n/a       2      n/a         43,783   n/a     ``fse_engine_21_patch.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -142,7 +145,11 @@ global routing with the signal layers' RC scaled by 1.1 each, a trial. E21 is
 E19's routed patch with the final stage's second patch (clones of heavy
 buffers on the paths short of setup); its WNS, hold (FF) and routing
 markers are the sign-off's. E22 is E21 with three clock sinks
-moved to clones of their leaf buffer, a trial; its figures are the flow's.
+moved to clones of their leaf buffer, a trial; its figures are the flow's. S16 is the
+partition's whole flow on the new budgets; its WNS, hold and routing
+markers are the sign-off's. E23a and E23b are a trial of the restructured
+request select (branch select-restructure) at global route with scaled RC
+and after detailed routing (the router's own count).
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that

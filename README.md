@@ -103,13 +103,13 @@ timing of specification section 4.5.
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
-| Partition | run S14b (`runs/fse_subtable_14_patch.rst`): run S13 (`runs/fse_subtable_13_signoff.rst`) with its patch stage run again, where each buffer that drives a clock net with a load over 66 ps of slew at SS takes BUFx12 (the partition's clock pins now 59.1 ps at TT at worst); `signoff run` whole: **SIGNOFF PASS**, 29 checks pass. S13 kept M3 and M5 out of a strip along every SRAM pin edge for the detailed router, gave each input register behind a feed-through a buffer of its own, and added ECO swaps with margins and a patch stage for slew. On the port budgets rebudgeted from flat timing (own result lane 240 ps, reset floor 0 ps; specification section 8), S14b's layout was signed off again: run S15b, **SIGNOFF PASS** (`runs/fse_subtable_15_budgets.rst`; S15a, with the request's floor at 0 ps as well, missed hold by 15.3 ps). The partition's flow has not been run on the new constraints, which its stages read, so make rebuilds it from them |
+| Partition | run S14b (`runs/fse_subtable_14_patch.rst`): run S13 (`runs/fse_subtable_13_signoff.rst`) with its patch stage run again, where each buffer that drives a clock net with a load over 66 ps of slew at SS takes BUFx12 (the partition's clock pins now 59.1 ps at TT at worst); `signoff run` whole: **SIGNOFF PASS**, 29 checks pass. S13 kept M3 and M5 out of a strip along every SRAM pin edge for the detailed router, gave each input register behind a feed-through a buffer of its own, and added ECO swaps with margins and a patch stage for slew. On the port budgets rebudgeted from flat timing (own result lane 240 ps, reset floor 0 ps; specification section 8), S14b's layout was signed off again: run S15b, **SIGNOFF PASS** (`runs/fse_subtable_15_budgets.rst`; S15a, with the request's floor at 0 ps as well, missed hold by 15.3 ps). The partition's whole flow on the new constraints, which its stages read (run S16, `runs/fse_subtable_16_budgets.rst`), meets setup and hold in its sign-off (+3.2 ps, +3.2 ps) but fails routing and lvs on 20 M4 shorts at SRAM pin edges, so it is not adopted; make rebuilds the partition from those constraints |
 | Top | run E21 (`runs/fse_engine_21_patch.rst`): run E19 (`runs/fse_engine_19_route.rst`, the whole top on S14b's views by the flow of commit d0bd409, 0 routing markers, setup -24.8 ps at SS on `bus_key[20]_reg`) taken from its routed patch through the final stage of commit 2a54a82, whose second patch splits each heavy buffer net on a path short of setup: the far loads go to a clone of the buffer beside them (3 nets, among them the BUFx24 of 43 loads on E19's miss), routed again to 0 markers on the first try and given an ECO round of its own. `signoff run` whole: SIGNOFF OPEN, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them); open: the drop's `tool:` row alone (see below). Setup +6.5 ps at SS, hold +3.9 ps at FF. Run with `--record` (`runs/signoff.csv`). Trial E22 (clock sinks on clones of their leaf buffer) broke hold and was not adopted |
 | Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17, E19 and E21 again with signoff 1.6d: the same figures) |
 | Flat timing, clock trees across levels | run on E21 with S14b and the sign-offs' extraction: request into `u_subtable3` -21.8 ps at SS (E19: -21.7 ps), all else met, and every port budget but the far request's met; bus skew 37.7 to 65.9 ps at SS against 20 ps; clock slew at TT 74.6 ps on 2 top pins (clock gates), every partition pin met (`doc/bus_plan.rst`) |
 | Hand-off views | `make handoff` on E21 with S14b (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. E21 is not signed off (its drop is open), so these are no release views |
 | Sign-off | the partition is signed off (S14b's layout, S15b's budgets); the top is not (E21: SIGNOFF OPEN on the drop's `tool:` row alone) |
-| Flow since E21 | E21's figures come from the flow of commit d0bd409 up to detailed routing and the final stage of commit 2a54a82 (the final stage on main is that one); the partition's constraints changed after S14b (budgets, S15b), and no stage of either level has run on them to the end |
+| Flow since E21 | E21's figures come from the flow of commit d0bd409 up to detailed routing and the final stage of commit 2a54a82 (the final stage on main is that one); the partition's constraints changed after S14b (budgets, S15b); the partition's flow on them (S16) ends at 20 routing markers, and the top has not been built on any partition made from them |
 
 Each figure above names its run, and each run record names the commit that made it.
 
@@ -125,7 +125,8 @@ with S14b), bus skew (37.7 to 65.9 ps against 20 ps) and clock slew at 2
 top pins (74.6 ps against 60 ps at TT), and the IR sum that carries the
 sign-off's drop. The top's sign-off passes every other check (E21). The
 partition's constraints have changed since S14b's layout was built, so a
-release run also rebuilds the partition.
+release run also rebuilds the partition, and on them the partition's flow
+ends at 20 routing markers (S16).
 
 ## Use
 
