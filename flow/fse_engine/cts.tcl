@@ -105,8 +105,12 @@ detailed_placement
 # clk and pclk each get an ordinary tree from their port. (The builder's
 # -balance_levels is obsolete in this OpenROAD and was dropped: run E10's
 # tree came out the same with and without it.)
+# The builder takes the 28 clock gates for macro sinks and clusters them in
+# fours up to 324 um across: clknet_leaf_6_clk drove four gates over a
+# 127 um span and gave 74.6 ps of clock slew at TT at two of them (run E21),
+# against 60 ps. Their clusters are held to 30 um, as the partition's leaves.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -macro_clustering_max_diameter 30 -repair_clock_nets
 
 # Long clock wires
 # The builder repairs only wires longer than the Liberty's limits allow
