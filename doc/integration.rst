@@ -118,29 +118,39 @@ section 4.
 3.3 Reserved M6 bands
 ---------------------
 
-A third of M6 is left to the chip's descriptor buses, in three horizontal
-bands of equal height, each a ninth of the partition's height and centred
-in one of its thirds. The bands run the whole length of the engine, over
-every partition, channel and the top's region, and no shape of the engine
-lies on M6 inside them. The bands of run E10 are listed below, in the
-engine's coordinates and in those of each partition (placed at y =
-10.176 um). A track counts where an M6 wire 32 nm wide on the kit's grid
-(pitch 64 nm, offset 16 nm from the engine's origin) keeps 32 nm from the
-band's edge.
+A third of M6 is left to the chip's descriptor buses, in seven horizontal
+bands at the same heights in every partition: one of a ninth of the
+partition's height, centred at a sixth of it, over the partition's logic
+and pins, and six of a 27th, one centred in each sixth of its SRAM row. The
+bands run the whole length of the engine, over every partition, channel and
+the top's region, and no shape of the engine lies on M6 inside them. They
+are listed below in the engine's coordinates and in those of each partition
+(placed at y = 10.176 um), as the flow at this commit builds them: the
+partition's layout of run S17 and the top's floorplan and grid, whose stages
+after the grid have not yet run on them. A track counts where an M6 wire 32
+nm wide on the kit's grid (pitch 64 nm, offset 16 nm from the engine's
+origin) keeps 32 nm from the band's edge: 765 tracks in all, counted from
+the band edges below (772 in the three bands that the views of run E21
+carry, at partition y = 16.560 to 33.120, 66.240 to 82.800 and
+115.920 to 132.480 um).
 
 ====  ==================  =======================  ======  ======  ==========
 Band  Engine, y in um     Partition, y in um       Height  Tracks  Release
 ====  ==================  =======================  ======  ======  ==========
 1     26.736 to 43.296    16.560 to 33.120         16.56   257     open
-2     76.416 to 92.976    66.240 to 82.800         16.56   257     open
-3     126.096 to 142.656  115.920 to 132.480       16.56   258     open
+2     78.376 to 83.896    68.200 to 73.720         5.52    84      open
+3     92.376 to 97.896    82.200 to 87.720         5.52    85      open
+4     106.376 to 111.896  96.200 to 101.720        5.52    85      open
+5     120.376 to 125.896  110.200 to 115.720       5.52    85      open
+6     134.376 to 139.896  124.200 to 129.720       5.52    84      open
+7     148.376 to 153.896  138.200 to 143.720       5.52    85      open
 ====  ==================  =======================  ======  ======  ==========
 
 The chip's M6 tracks must fall on the engine's. In R0 the engine's origin
 is therefore placed on a multiple of 64 nm in y, and in MX 48 nm above one,
 because the engine's height is not a whole number of tracks. In MX the
 bands lie at the mirrored heights, which the LEF gives. Runs E17, E19 and E21 have no
-routed point of their own on M6 inside the bands (run E10 had 22, in the
+routed point of their own on M6 inside their three bands (run E10 had 22, in the
 top's region). The release run must have none, and ``make handoff`` writes
 no LEF otherwise.
 

@@ -457,10 +457,15 @@ and result pins lie on the west and east edges at equal heights, so that a
 wire crosses each channel straight. Clock, reset and scan pins lie on the
 south edge on M5.
 
-A third of M6 is reserved for the chip's descriptor buses in three bands of
-equal height, each a ninth of the partition's height and centred in one of
-its thirds, at the same heights in every partition, in the channels and in
-the top's region. No shape of the engine lies on M6 inside the bands.
+A third of M6 is reserved for the chip's descriptor buses in seven bands,
+at the same heights in every partition, in the channels and in the top's
+region: one of a ninth of the partition's height H, centred at H/6 over the
+partition's logic and pins, and six of H/27, one centred in each sixth of
+the partition's SRAM row. No shape of the engine lies on M6 inside the
+bands. With three bands of H/9, the two over the SRAM row left the SRAM
+pins inside them no M6 row to escape on, and the partition's routing ended
+at 20 markers there (run S16); with the seven, no SRAM pin lies more than
+2.76 um from a row with M6 (run S17).
 
 Partitions route on M1 to M6 and the top on M1 to M7. M7 is a vertical layer
 in this kit, so no bus runs east to west over a partition. M8 and M9 carry

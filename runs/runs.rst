@@ -54,6 +54,11 @@ S14b   fse_subtable  final       2.2       0.0         4.7       n/a       0    
 S15a   fse_subtable  signoff     2.2       0.0         -15.3     n/a       0      1,687.9     11,940   55.5%   ``fse_subtable_15_budgets.rst``
 S15b   fse_subtable  signoff     2.2       0.0         4.7       n/a       0      1,687.9     11,940   55.5%   ``fse_subtable_15_budgets.rst``
 S16    fse_subtable  final       3.2       0.0         3.2       n/a       20     1,686.5     11,932   55.5%   ``fse_subtable_16_budgets.rst``
+S17a   fse_subtable  route       n/a       n/a         n/a       n/a       181    n/a         n/a      n/a     ``fse_subtable_17_bands.rst``
+S17b   fse_subtable  route       n/a       n/a         n/a       n/a       246    n/a         n/a      n/a     ``fse_subtable_17_bands.rst``
+S17c   fse_subtable  route       n/a       n/a         n/a       n/a       53     n/a         n/a      n/a     ``fse_subtable_17_bands.rst``
+S17d   fse_subtable  groute      n/a       n/a         n/a       20        n/a    n/a         n/a      n/a     ``fse_subtable_17_bands.rst``
+S17e   fse_subtable  final       -15.8     -62.6       19.5      0         0      1,693.8     11,890   55.5%   ``fse_subtable_17_bands.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -105,6 +110,8 @@ E21    fse_engine    final       6.5       0.0         3.9       n/a       0    
 E22    fse_engine    final       6.0       0.0         -22.0     n/a       0      n/a         41,088   n/a     ``fse_engine_21_patch.rst``
 E23a   fse_engine    groute      -7.3      -22.7       -17.5     0         n/a    6,660.0     43,783   43.4%   ``fse_engine_21_patch.rst``
 E23b   fse_engine    route       n/a       n/a         n/a       n/a       2      n/a         43,783   n/a     ``fse_engine_21_patch.rst``
+E24a   fse_engine    groute      -3.1      -3.1        -5.2      0         n/a    6,418.0     41,049   40.7%   ``fse_engine_24_gates.rst``
+E24b   fse_engine    route       n/a       n/a         n/a       n/a       0      n/a         41,049   n/a     ``fse_engine_24_gates.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -149,7 +156,14 @@ moved to clones of their leaf buffer, a trial; its figures are the flow's. S16 i
 partition's whole flow on the new budgets; its WNS, hold and routing
 markers are the sign-off's. E23a and E23b are a trial of the restructured
 request select (branch select-restructure) at global route with scaled RC
-and after detailed routing (the router's own count).
+and after detailed routing (the router's own count). S17a to S17d are
+trials on S16's databases: S17a to S17c the detailed router's own counts
+where they were stopped, S17d its global route's congested edges when the
+stage stopped. S17e is the partition's flow with the seven descriptor
+bands; its WNS, TNS and hold are its final stage's and its routing markers
+the sign-off's. E24a and E24b are a trial of the top's clock gates in 30 um
+clusters on E19's placement, at global route after repair and after
+detailed routing (the router's own count).
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that

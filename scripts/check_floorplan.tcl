@@ -341,8 +341,10 @@ if {$design eq "fse_subtable"} {
 # ============================================================================
 # Descriptor bands on M6
 # ============================================================================
-# Each band is a ninth of the partition's height, centred in one of its
-# thirds, and runs across the whole width of the level.
+# A third of the partition's height H, across the whole width of the level:
+# one band of H/9 centred at H/6, over the logic and the pins, and six of
+# H/27 centred at 63.96 + (2k + 1) x 7 um above the partition's base, one in
+# each sixth of its 84 um SRAM row.
 guarded "m6 bands" {
   if {$design eq "fse_subtable"} {
     set base [$die yMin]
@@ -352,10 +354,13 @@ guarded "m6 bands" {
     set base [$base yMin]
     set height [[[lindex $partitions 0] getMaster] getHeight]
   }
-  set bands {}
-  foreach third {0 1 2} {
-    set centre [expr {$base + (2 * $third + 1) * $height / 6.0}]
-    lappend bands [list [expr {round($centre - $height / 18.0)}] [expr {round($centre + $height / 18.0)}]]
+  set bands [list [list [expr {round($base + $height / 6.0 - $height / 18.0)}] \
+                       [expr {round($base + $height / 6.0 + $height / 18.0)}]]]
+  set row_bottom [expr {63.96 * [$block getDbUnitsPerMicron]}]
+  set sixth [expr {7.0 * [$block getDbUnitsPerMicron]}]
+  foreach k {0 1 2 3 4 5} {
+    set centre [expr {$base + $row_bottom + (2 * $k + 1) * $sixth}]
+    lappend bands [list [expr {round($centre - $height / 54.0)}] [expr {round($centre + $height / 54.0)}]]
   }
 
   set m6 [$tech findLayer M6]

@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_COMMON  := $(CURDIR)/flow/common
-export FLOW_THREADS := 8
+# The router's and repair's results follow the thread count, so it is pinned:
+# the partition's layout of record (run S17) was made with 7.
+export FLOW_THREADS := 7
 export TMPDIR       ?= /tmp
 
 # save_image runs without a display

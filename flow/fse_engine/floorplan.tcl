@@ -122,11 +122,10 @@ tapcell -distance 25 \
 # ----------------------------------------------------------------------------
 # Reserved M6 bands
 # ----------------------------------------------------------------------------
-set band_height [expr {$part_height / (3.0 * $reserved_bands)}]
 set reserved {}
-for {set band 0} {$band < $reserved_bands} {incr band} {
-  set centre [expr {$part_y + ($band + 0.5) * $part_height / $reserved_bands}]
-  lappend reserved [list [expr {$centre - $band_height / 2}] [expr {$centre + $band_height / 2}]]
+foreach span [reserved_band_spans $part_height] {
+  lassign $span low high
+  lappend reserved [list [expr {$part_y + $low}] [expr {$part_y + $high}]]
 }
 
 set tech_layer [[[ord::get_db] getTech] findLayer $reserved_layer]

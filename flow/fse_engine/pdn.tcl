@@ -21,10 +21,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Reserved bands
 # ----------------------------------------------------------------------------
-# M6 straps repeat every third of the partition's height, five to each free
-# gap between the reserved bands, the outer ones close to the band edges so
-# that the M5 straps carry current across half a band at most. The
-# floorplan's M6 obstructions give the bands.
+# M6 strap pairs stand in every free gap between the reserved bands, about
+# 7.7 um apart as in the three-band grid of runs E10 to E21 (five to a gap
+# of 33 um), and at least one pair in each gap, so that the M5 straps carry
+# current across half a band at most. The floorplan's M6 obstructions give
+# the bands.
 set part_y ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $part_master} {
@@ -33,7 +34,6 @@ foreach inst [$block getInsts] {
     break
   }
 }
-set m6_pitch [expr {$part_height / $reserved_bands}]
 
 set bands {}
 foreach obstruction [$block getObstructions] {
@@ -62,15 +62,33 @@ add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offs
 
 set m6_width   0.544
 set m6_spacing 0.544
+set m6_pair    [expr {2 * $m6_width + $m6_spacing}]
+set m6_step    7.72
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set gap_half [expr {$part_height / 9.0 - $m6_width - $m6_spacing / 2.0 - 0.3}]
-foreach step {-1.0 -0.5 0.0 0.5 1.0} {
-  set shift [expr {$step * $gap_half}]
-  set centre [expr {$part_y + $shift - $core_y}]
-  set offset [expr {fmod($centre - $m6_width - $m6_spacing / 2.0 + 2 * $m6_pitch, $m6_pitch)}]
-  add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
-    -pitch $m6_pitch -offset $offset -extend_to_boundary
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+# One strap pair a call, at a pitch beyond the core's height
+set m6_pitch [expr {2 * ($core_top - $core_y)}]
+set gaps {}
+set low $core_y
+foreach band [lsort -real -index 0 $bands] {
+  lappend gaps [list $low [lindex $band 0]]
+  set low [lindex $band 1]
 }
+lappend gaps [list $low $core_top]
+set m6_pairs 0
+foreach gap $gaps {
+  lassign $gap low high
+  set room [expr {$high - $low - 0.6}]
+  if {$room < $m6_pair} continue
+  set count [expr {max(1, int(ceil(($room - $m6_pair) / $m6_step)))}]
+  for {set pair 0} {$pair < $count} {incr pair} {
+    set centre [expr {$low + ($high - $low) * (2 * $pair + 1) / (2.0 * $count)}]
+    add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
+      -pitch $m6_pitch -offset [expr {$centre - $m6_pair / 2.0 - $core_y}] -extend_to_boundary
+    incr m6_pairs
+  }
+}
+puts "pdn: $m6_pairs M6 strap pairs in [llength $gaps] gaps between the reserved bands"
 
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.0 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0 -extend_to_boundary

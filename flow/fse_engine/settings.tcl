@@ -90,10 +90,25 @@ set part_grid_y 0.192
 # Rows stop this far from every macro
 set macro_halo_um 1.0
 
-# A third of M6 is left to the chip: three bands, each a ninth of the
-# partition's height and centred in one of its thirds
+# A third of M6 is left to the chip in seven bands at the partition's
+# heights: one of H/9 centred in the partition's lower third, over its logic
+# and pins, and six of H/27, one centred in each sixth of its SRAM row
+# (63.96 um above its base, 84 um high). Three bands of H/9 left the SRAM
+# pins inside the two upper bands without an M6 row to escape on (run S17).
 set reserved_layer M6
-set reserved_bands 3
+set part_sram_row_um {63.96 84.0}
+proc reserved_band_spans {part_height} {
+  global part_sram_row_um
+  lassign $part_sram_row_um row_bottom row_height
+  set centre [expr {$part_height / 6.0}]
+  set spans [list [list [expr {$centre - $part_height / 18.0}] [expr {$centre + $part_height / 18.0}]]]
+  foreach sixth {0 1 2 3 4 5} {
+    set centre [expr {$row_bottom + (2 * $sixth + 1) * $row_height / 12.0}]
+    lappend spans [list [expr {$centre - $part_height / 54.0}] [expr {$centre + $part_height / 54.0}]]
+  }
+  return $spans
+}
+set reserved_bands 7
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -142,9 +142,45 @@ global_route -end_incremental -allow_congestion
 
 # The router takes every net again from its guides, so a patch costs a
 # whole detailed route
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the patch did not touch: run S17e stopped so on the SE pins of
+# stage_probe_reg and g_pair[1].g_way[0].u_way.stage_key[77]_reg, which
+# abut a hold buffer and a clock buffer of the routed block. Taking off the
+# two SE nets' wires alone left the same error on the next try. The wires
+# of every net of the cell and of the cells within 1 um of it are taken
+# off, and the route is run again, twice at most.
 if {[dict size $nets]} {
-  detailed_route -output_drc [file join $out patch_drc.rpt] -drc_report_iter_step 1 -or_seed 1 \
-    -verbose 1 -droute_end_iter $route_end_iteration
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc [file join $out patch_drc.rpt] -drc_report_iter_step 1 -or_seed 1 \
+        -verbose 1 -droute_end_iter $route_end_iteration
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $try > 2} { error $message }
+    set near [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "patch: no instance for the pin $pin" }
+      set box [$inst getBBox]
+      set cleared 0
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $near || [$other_box xMin] > [$box xMax] + $near ||
+            [$other_box yMax] < [$box yMin] - $near || [$other_box yMin] > [$box yMax] + $near} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+      puts "patch: route try $try stopped at $pin without an access point; $cleared nets at and beside it are routed again"
+    }
+  }
   set handle [open [file join $out patch_drc.rpt]]
   set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle

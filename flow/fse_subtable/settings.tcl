@@ -38,14 +38,17 @@ set sram_halo 0.54
 # ----------------------------------------------------------------------------
 # Descriptor bands
 # ----------------------------------------------------------------------------
-# Three M6 bands of height H/9, centred in the thirds of the die's height,
-# are kept free of every M6 shape of the block.
+# A third of the die's height in M6 bands: one of height H/9 centred in the
+# lower third, over the logic and the pins, and six of height H/27 over the
+# SRAM row, one centred in each sixth of the row's height, so that no SRAM
+# pin lies farther than H/54 from a row with M6.
 proc m6_bands {} {
-  global die_height
-  set bands {}
-  foreach third {0 1 2} {
-    set centre [expr {(2 * $third + 1) * $die_height / 6.0}]
-    lappend bands [list [expr {$centre - $die_height / 18.0}] [expr {$centre + $die_height / 18.0}]]
+  global die_height sram_row_y sram_height
+  set centre [expr {$die_height / 6.0}]
+  set bands [list [list [expr {$centre - $die_height / 18.0}] [expr {$centre + $die_height / 18.0}]]]
+  foreach sixth {0 1 2 3 4 5} {
+    set centre [expr {$sram_row_y + (2 * $sixth + 1) * $sram_height / 12.0}]
+    lappend bands [list [expr {$centre - $die_height / 54.0}] [expr {$centre + $die_height / 54.0}]]
   }
   return $bands
 }
