@@ -47,7 +47,9 @@ stage_report patch_before
 # could not reach: in run S13 an HB4xp67 hold buffer drove a long scan
 # wire at 345 ps. Every placed cell is locked, so that only new and resized
 # cells move, and hold is repaired after, on the same parasitics.
-set patch_buffer BUFx4_ASAP7_75t_L
+# A BUFx4 there drove net3032's 56 loads over 50 um at 361 ps of slew at SS
+# after the patch's route (run S17e), against 320 ps.
+set patch_buffer BUFx12f_ASAP7_75t_L
 set masters {}
 set held {}
 foreach inst [$block getInsts] {

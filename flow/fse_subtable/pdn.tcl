@@ -26,6 +26,38 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_strap_pitch -offset $m6_strap_offset
+# A strap pair in the centre of each gap between the bands over the SRAM
+# row that the pitch leaves without a whole pair: with the seven bands the
+# gaps from 101.72 to 110.20 um and from 143.72 um to the core's top had
+# none, and the drop read 0.673% of VDD at the core's north edge (run S17e)
+# against the partition's 0.5%. The pins' region below the row keeps its
+# straps, and so the pins keep their places.
+set pair_height [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+set core_top [expr {$core_margin + $core_height}]
+set gap_low $sram_row_y
+set gaps {}
+foreach band [lsort -real -index 0 [m6_bands]] {
+  lassign $band low high
+  if {$high <= $sram_row_y} continue
+  lappend gaps [list $gap_low $low]
+  set gap_low $high
+}
+lappend gaps [list $gap_low $core_top]
+set added_pairs 0
+foreach gap $gaps {
+  lassign $gap low high
+  if {$high - $low < $pair_height + 0.4} continue
+  set whole 0
+  for {set y [expr {$core_margin + $m6_strap_offset}]} {$y < $core_top} {set y [expr {$y + $m6_strap_pitch}]} {
+    if {$y >= $low && $y + $pair_height <= $high} { set whole 1 }
+  }
+  if {$whole} continue
+  set centre [expr {($low + $high) / 2.0}]
+  add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch [expr {2 * $core_height}] -offset [expr {$centre - $pair_height / 2.0 - $core_margin}]
+  incr added_pairs
+}
+puts "pdn: $added_pairs M6 strap pairs added in gaps between the bands over the SRAM row"
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

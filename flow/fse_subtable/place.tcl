@@ -86,6 +86,7 @@ proc only_driver {net} {
 }
 set feed_master [[ord::get_db] findMaster $feed_driver]
 set taps 0
+set beyond 0
 set tap_drivers {}
 foreach output [$block getBTerms] {
   if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
@@ -110,10 +111,25 @@ foreach output [$block getBTerms] {
   lassign [pin_point $output] x2 y2
   insert_buffer -buffer_cell $feed_driver -load_pins [get_pins [$output_buffer getName]/A] \
     -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] -buffer_name "feed_mid_tap_$taps"
+  # Loads that lie beyond the halfway repeater go on its output. In run
+  # S17e in_key[92]_reg sat 114 um east of the driver on the first segment,
+  # whose wire then ran past the repeater: the feed-through missed by
+  # 13.9 ps and the register by 15.0 ps.
+  set second [[$output_buffer findITerm A] getNet]
+  set repeater [only_driver $second]
+  set reach [expr {abs($x2 - $x1) / 2.0}]
+  foreach iterm [$wire getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $repeater} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x / double($dbu) - $x1) <= $reach} continue
+    $iterm disconnect
+    $iterm connect $second
+    incr beyond
+  }
   lappend tap_drivers [$input_buffer getName]
   incr taps
 }
-puts "place: $taps port-to-port paths through an input buffer get a repeater halfway"
+puts "place: $taps port-to-port paths through an input buffer get a repeater halfway, $beyond loads beyond it moved onto its output"
 if {!$taps} { error "place: no port-to-port paths through an input buffer found" }
 
 # Timing repair on placement estimates removed 293 buffers, among them all
