@@ -131,9 +131,9 @@ are listed below.
 ====  ================================================================  ========  ======================================================  ==============================================
 No.   Failing case                                                      Severity  Fix                                                     Covered by
 ====  ================================================================  ========  ======================================================  ==============================================
-F3    Router markers at the SRAM pin edges in the pair channels, and    serious   M3 and M5 kept out of a 0.15 um strip along every SRAM  detailed route of run S17e (0 markers);
+F3    Router markers at the SRAM pin edges in the pair channels, and    serious   M3 and M5 kept out of a 0.15 um strip along every SRAM  detailed routes of runs S17e and S18;  
       lvs shorts from them (29 in run S09).                                       pin edge for the detailed router (run S13, no marker).  sign-off ``routing`` and ``lvs`` of the
-                                                                                  The strips did not hold on the new port budgets: run    partition (run S17e)
+                                                                                  The strips did not hold on the new port budgets: run    partition (runs S17e, S18)
                                                                                   S16 ended at 20 M4 shorts, all inside the two bands
                                                                                   over the SRAM row, where a pin has no M6 row to
                                                                                   escape on. The two bands there became six of H/27, one

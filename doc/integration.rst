@@ -126,7 +126,7 @@ bands run the whole length of the engine, over every partition, channel and
 the top's region, and no shape of the engine lies on M6 inside them. They
 are listed below in the engine's coordinates and in those of each partition
 (placed at y = 10.176 um), as the flow at this commit builds them: the
-partition's layout of run S17 and the top's floorplan and grid, whose stages
+partition's layouts of runs S17e and S18 and the top's floorplan and grid, whose stages
 after the grid have not yet run on them. A track counts where an M6 wire 32
 nm wide on the kit's grid (pitch 64 nm, offset 16 nm from the engine's
 origin) keeps 32 nm from the band's edge: 765 tracks in all, counted from

@@ -175,6 +175,9 @@ S17e's stages exactly.
 5. Next
 =======
 
+Run S18 (``fse_subtable_18_trial.rst``) took the first three items below,
+and its sign-off fails on setup alone (-5.9 ps).
+
 - The place stage's halfway repeater: an input register beyond it goes on
   the second segment, and the route stage's pad buffer only on a register
   that its driver reaches in under a hold margin.

@@ -59,6 +59,7 @@ S17b   fse_subtable  route       n/a       n/a         n/a       n/a       246  
 S17c   fse_subtable  route       n/a       n/a         n/a       n/a       53     n/a         n/a      n/a     ``fse_subtable_17_bands.rst``
 S17d   fse_subtable  groute      n/a       n/a         n/a       20        n/a    n/a         n/a      n/a     ``fse_subtable_17_bands.rst``
 S17e   fse_subtable  final       -15.8     -62.6       19.5      0         0      1,693.8     11,890   55.5%   ``fse_subtable_17_bands.rst``
+S18    fse_subtable  final       -5.9      -19.8       25.9      0         0      1,691.4     11,905   55.5%   ``fse_subtable_18_trial.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -161,7 +162,8 @@ trials on S16's databases: S17a to S17c the detailed router's own counts
 where they were stopped, S17d its global route's congested edges when the
 stage stopped. S17e is the partition's flow with the seven descriptor
 bands; its WNS, TNS and hold are its final stage's and its routing markers
-the sign-off's. E24a and E24b are a trial of the top's clock gates in 30 um
+the sign-off's. S18 is S17e's flow with its three misses mended; its WNS,
+TNS, hold and routing markers are the sign-off's. E24a and E24b are a trial of the top's clock gates in 30 um
 clusters on E19's placement, at global route after repair and after
 detailed routing (the router's own count).
 

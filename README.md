@@ -28,14 +28,14 @@ status of each level and every open item are given below and in
 
 The flow at this commit does not rebuild those layouts. The partition's
 flow, on the port budgets of S15b and with the descriptor bands of run S17
-(seven bands, section 6 of the specification), builds run S17e: routing and
-lvs pass in its sign-off, which fails on setup (-15.8 ps at SS, 7
-endpoints, one a feed-through), on slew at 21 pins of one net and on the
-partition's drop (0.673% of VDD against 0.5%: the M6 straps that fell in
-the new bands were dropped) (`runs/fse_subtable_17_bands.rst`). The top's floorplan and grid follow the
+(seven bands, section 6 of the specification), builds run S18
+(`runs/fse_subtable_18_trial.rst`): its sign-off passes 27 checks, routing,
+lvs, electrical and the drop (0.29%) among them, and fails on setup alone
+(-5.9 ps at SS, 7 request inputs behind feed-throughs) besides the record
+of S14b's figures. The top's floorplan and grid follow the
 seven bands and its tree holds the clock gates to 30 um clusters (trial
 E24, `runs/fse_engine_24_gates.rst`); no top stage after the grid has run
-on S17e's views.
+on the seven bands.
 
 ## Targets and results
 
@@ -121,13 +121,13 @@ timing of specification section 4.5.
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
-| Partition | run S14b (`runs/fse_subtable_14_patch.rst`): run S13 (`runs/fse_subtable_13_signoff.rst`) with its patch stage run again, where each buffer that drives a clock net with a load over 66 ps of slew at SS takes BUFx12 (the partition's clock pins now 59.1 ps at TT at worst); `signoff run` whole: **SIGNOFF PASS**, 29 checks pass. S13 kept M3 and M5 out of a strip along every SRAM pin edge for the detailed router, gave each input register behind a feed-through a buffer of its own, and added ECO swaps with margins and a patch stage for slew. On the port budgets rebudgeted from flat timing (own result lane 240 ps, reset floor 0 ps; specification section 8), S14b's layout was signed off again: run S15b, **SIGNOFF PASS** (`runs/fse_subtable_15_budgets.rst`; S15a, with the request's floor at 0 ps as well, missed hold by 15.3 ps). The partition's whole flow on the new constraints, which its stages read (run S16, `runs/fse_subtable_16_budgets.rst`), meets setup and hold in its sign-off (+3.2 ps, +3.2 ps) but fails routing and lvs on 20 M4 shorts at SRAM pin edges, all inside the two descriptor bands over the SRAM row. Run S17 (`runs/fse_subtable_17_bands.rst`) traced them to those bands, where an SRAM pin has no M6 row to escape on, and made them six narrower bands (a third of M6 still, the lower band and every signal pin unchanged, the M6 supply pins moved with the bands): S17e's detailed route ended at 0 markers, and its sign-off passes routing and lvs but fails setup (-15.8 ps at SS), slew (21 pins of one net) and the drop (0.673% of VDD against 0.5%), so it is not adopted either; make rebuilds the partition as S17e |
+| Partition | run S14b (`runs/fse_subtable_14_patch.rst`): run S13 (`runs/fse_subtable_13_signoff.rst`) with its patch stage run again, where each buffer that drives a clock net with a load over 66 ps of slew at SS takes BUFx12 (the partition's clock pins now 59.1 ps at TT at worst); `signoff run` whole: **SIGNOFF PASS**, 29 checks pass. S13 kept M3 and M5 out of a strip along every SRAM pin edge for the detailed router, gave each input register behind a feed-through a buffer of its own, and added ECO swaps with margins and a patch stage for slew. On the port budgets rebudgeted from flat timing (own result lane 240 ps, reset floor 0 ps; specification section 8), S14b's layout was signed off again: run S15b, **SIGNOFF PASS** (`runs/fse_subtable_15_budgets.rst`; S15a, with the request's floor at 0 ps as well, missed hold by 15.3 ps). The partition's whole flow on the new constraints, which its stages read (run S16, `runs/fse_subtable_16_budgets.rst`), meets setup and hold in its sign-off (+3.2 ps, +3.2 ps) but fails routing and lvs on 20 M4 shorts at SRAM pin edges, all inside the two descriptor bands over the SRAM row. Run S17 (`runs/fse_subtable_17_bands.rst`) traced them to those bands, where an SRAM pin has no M6 row to escape on, and made them six narrower bands (a third of M6 still, the lower band and every signal pin unchanged, the M6 supply pins moved with the bands): S17e's detailed route ended at 0 markers, and its sign-off passes routing and lvs but fails setup (-15.8 ps at SS), slew (21 pins of one net) and the drop (0.673% of VDD against 0.5%), so it is not adopted either. Run S18 mends those three at their causes (M6 strap pairs in the gaps between the new bands, loads beyond a feed-through's halfway repeater on its output, a BUFx12f as the patch stage's slew buffer): its sign-off fails on setup alone, -5.9 ps at SS on 7 request inputs (`runs/fse_subtable_18_trial.rst`); make rebuilds the partition as S18 |
 | Top | run E21 (`runs/fse_engine_21_patch.rst`): run E19 (`runs/fse_engine_19_route.rst`, the whole top on S14b's views by the flow of commit d0bd409, 0 routing markers, setup -24.8 ps at SS on `bus_key[20]_reg`) taken from its routed patch through the final stage of commit 2a54a82, whose second patch splits each heavy buffer net on a path short of setup: the far loads go to a clone of the buffer beside them (3 nets, among them the BUFx24 of 43 loads on E19's miss), routed again to 0 markers on the first try and given an ECO round of its own. `signoff run` whole: SIGNOFF OPEN, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them); open: the drop's `tool:` row alone (see below). Setup +6.5 ps at SS, hold +3.9 ps at FF. Run with `--record` (`runs/signoff.csv`). Trial E22 (clock sinks on clones of their leaf buffer) broke hold and was not adopted. Trial E24 (`runs/fse_engine_24_gates.rst`): the clock gates, which the tree builder clusters as macro sinks up to 324 um across, held to 30 um clusters; on E19's placement the worst gate clock pin reads 56.4 ps at SS at the tree stage against 71.0 ps, global route -3.1 ps (E19 -2.9 ps), detailed route 0 markers; its final stage did not finish in this session |
 | Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17, E19 and E21 again with signoff 1.6d: the same figures) |
 | Flat timing, clock trees across levels | run on E21 with S14b and the sign-offs' extraction: request into `u_subtable3` -21.8 ps at SS (E19: -21.7 ps), all else met, and every port budget but the far request's met; bus skew 37.7 to 65.9 ps at SS against 20 ps; clock slew at TT 74.6 ps on 2 top pins (clock gates), every partition pin met (`doc/bus_plan.rst`) |
 | Hand-off views | `make handoff` on E21 with S14b (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. E21 is not signed off (its drop is open), so these are no release views |
 | Sign-off | the partition is signed off (S14b's layout, S15b's budgets); the top is not (E21: SIGNOFF OPEN on the drop's `tool:` row alone) |
-| Flow since E21 | E21's figures come from the flow of commit d0bd409 up to detailed routing and the final stage of commit 2a54a82; since then the top's tree holds its clock gates to 30 um clusters (E24), and both levels' floorplans carry the seven descriptor bands of S17. The partition's flow builds S17e (routing clean; setup, slew and drop open); the top has not been built past its grid on S17e's views |
+| Flow since E21 | E21's figures come from the flow of commit d0bd409 up to detailed routing and the final stage of commit 2a54a82; since then the top's tree holds its clock gates to 30 um clusters (E24), and both levels' floorplans carry the seven descriptor bands of S17. The partition's flow builds S18 (sign-off open on setup alone, -5.9 ps); the top has not been built past its grid on the seven bands |
 
 Each figure above names its run, and each run record names the commit that made it.
 
@@ -144,9 +144,8 @@ top pins (74.6 ps against 60 ps at TT), and the IR sum that carries the
 sign-off's drop. The top's sign-off passes every other check (E21). The
 partition's constraints and bands have changed since S14b's layout was
 built, so a release run also rebuilds the partition, and the partition's
-flow then builds S17e, which misses setup by 15.8 ps, slew at 21 pins and
-its drop (0.673% against 0.5%);
-the top is then rebuilt on S17e's views from its floorplan.
+flow then builds S18, which misses setup by 5.9 ps at SS; the top is then
+rebuilt on S18's views from its floorplan.
 
 ## Use
 
