@@ -6,15 +6,19 @@
 # The kit's three flavours share one layout, so no wire changes and the
 # extraction stays valid. Extraction drops the router's patches from the
 # database, so this stage writes only the list of swaps, eco.swaps, and the
-# final stage applies it to the routed database as the router left it. A repair that adds or resizes cells needs the
+# patch stage applies it to the routed database as the router left it. A repair that adds or resizes cells needs the
 # changed nets routed again; on this block the router then stopped on
 # nets whose guides no longer reached their pins, so that is left out.
 source $::env(FLOW_COMMON)/load.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_SETTINGS)
 
+# The trim stage runs this script again on the patched database
+# (trim.tcl), with its own names for the extraction, reports and swaps
+if {![info exists eco_round]} { set eco_round eco }
+set eco_source [dict get {eco routed.odb trim patched.odb} $eco_round]
 set out $::env(STAGE_DIR)
-load_checkpoint [file join $out routed.odb] 1
+load_checkpoint [file join $out $eco_source] 1
 set block [ord::get_db_block]
 
 # The feed-through buffers were kept from repair up to routing, and their
@@ -26,9 +30,9 @@ set db    [ord::get_db]
 
 # The extraction reaches the timer only through a SPEF, read at each corner
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $out eco.spef]
+write_spef [file join $out $eco_round.spef]
 foreach corner [dict keys $::env(FLOW_CORNERS)] {
-  read_spef -corner $corner [file join $out eco.spef]
+  read_spef -corner $corner [file join $out $eco_round.spef]
 }
 
 # The port budgets count from the register nearest the mean clock arrival,
@@ -37,7 +41,7 @@ foreach corner [dict keys $::env(FLOW_CORNERS)] {
 # they are read again on the extracted wires, as the sign-off reads them.
 read_constraints 1
 set_propagated_clock [all_clocks]
-stage_report eco_before
+stage_report ${eco_round}_before
 
 # The SLVT twin of a standard cell, or "" for a macro, a tap, a register or
 # clock gate (a faster clock-to-output broke hold on scan paths, run S07),
@@ -174,8 +178,8 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
 }
 puts "eco: $hold_swaps cells slower for hold"
 
-set handle [open [file join $out eco.swaps] w]
-puts $handle "# instance master, from eco.tcl on routed.odb"
+set handle [open [file join $out $eco_round.swaps] w]
+puts $handle "# instance master, from eco.tcl on $eco_source"
 foreach inst [$block getInsts] {
   if {[dict exists $routed_masters [$inst getName]] &&
       [dict get $routed_masters [$inst getName]] ne [[$inst getMaster] getName]} {
@@ -183,4 +187,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $handle
-stage_report eco
+stage_report $eco_round

@@ -10,6 +10,13 @@ set out $::env(STAGE_DIR)
 set design $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 
+# The trim stage's swaps, on the patched database as the router left it
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
+source [file join [file dirname [info script]] swaps.tcl]
+apply_swaps [file join $out trim.swaps]
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------

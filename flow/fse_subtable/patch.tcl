@@ -17,19 +17,8 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
 }
-set swaps 0
-set handle [open [file join $out eco.swaps]]
-foreach line [split [read $handle] \n] {
-  if {[string match #* $line] || [string trim $line] eq ""} continue
-  lassign [split [string trim $line] " "] name master_name
-  set inst   [$block findInst $name]
-  set master [$db findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} { error "patch: eco.swaps names $name $master_name, which do not exist" }
-  $inst swapMaster $master
-  incr swaps
-}
-close $handle
-puts "patch: $swaps ECO swaps applied"
+source [file join [file dirname [info script]] swaps.tcl]
+apply_swaps [file join $out eco.swaps]
 
 # The ECO stage's extraction of the routed block. Extraction in this session
 # would drop the router's patches from the database that is written.

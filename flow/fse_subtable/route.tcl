@@ -42,10 +42,20 @@ if {![llength $feed_nets]} { error "route: no feed-through nets found" }
 # With the feed-through's driver beside its pin, a request bit reached its
 # input register 24 ps short of hold (run S12), and hold repair could not
 # lengthen the wire, whose other load is the feed-through with 27 ps of
-# setup slack. Each such register gets a buffer of its own ahead of D.
+# setup slack. Such a register gets a buffer of its own ahead of D where
+# hold needs it: in run S18, where every one had a pad, the pads' registers
+# held hold at FF by 26 to 63 ps in the sign-off, and all seven setup misses
+# at SS (up to -5.9 ps) were registers behind a pad, whose BUFx2 took
+# 20.7 ps of the path. A register gets the pad only where its hold slack at
+# the fast corner on placement estimates, without the pad, is under the
+# margin that the repair on global routes would restore with a buffer.
 set dbu [$block getDbUnitsPerMicron]
 set pads 0
+set unpadded 0
 if {!$resume} {
+  set fast_corner [lindex [dict keys $::env(FLOW_CORNERS)] end]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   foreach net $feed_nets {
     set pins {}
     set xs {}
@@ -54,7 +64,14 @@ if {!$resume} {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       if {![[$inst getMaster] isSequential]} continue
-      lappend pins [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+      set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+      set paths [find_timing_paths -path_delay min -to $pin -corner $fast_corner]
+      if {![llength $paths]} { error "route: no hold path to [get_full_name $pin]" }
+      if {[get_property [lindex $paths 0] slack] >= $route_hold_margin} {
+        incr unpadded
+        continue
+      }
+      lappend pins $pin
       lassign [$iterm getAvgXY] found x y
       lappend xs $x
       lappend ys $y
@@ -68,7 +85,7 @@ if {!$resume} {
   }
   if {$pads} { detailed_placement }
 }
-puts "route: $pads input registers behind a feed-through get a buffer of their own"
+puts "route: $pads pads for input registers behind a feed-through, $unpadded registers without one"
 foreach net $feed_nets { $net setSigType CLOCK }
 
 # ----------------------------------------------------------------------------

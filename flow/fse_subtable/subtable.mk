@@ -55,15 +55,16 @@ $(SUB_DIR)/synth.v: $(SUB_DIR)/synth.inputs
 # Physical stages
 # ----------------------------------------------------------------------------
 # Each stage reads the checkpoint before it and writes its own, with a report.
-SUB_STAGES := floorplan pdn place cts route eco patch final
+SUB_STAGES := floorplan pdn place cts route eco patch trim final
 SUB_FLOORPLAN_IN := $(SUB_DIR)/synth.v
 SUB_PDN_IN       := $(SUB_DIR)/floorplan.odb
 SUB_PLACE_IN     := $(SUB_DIR)/pdn.odb $(SUB_FLOW)/global_place.tcl
 SUB_CTS_IN       := $(SUB_DIR)/placed.odb $(SUB_FLOW)/port_registers.tcl $(SUB_FLOW)/clock_balance.tcl
 SUB_ROUTE_IN     := $(SUB_DIR)/cts.odb $(SUB_FLOW)/port_registers.tcl $(SUB_FLOW)/clock_balance.tcl
 SUB_ECO_IN       := $(SUB_DIR)/routed.odb
-SUB_PATCH_IN     := $(SUB_DIR)/routed.odb $(SUB_DIR)/eco.swaps
-SUB_FINAL_IN     := $(SUB_DIR)/patched.odb
+SUB_PATCH_IN     := $(SUB_DIR)/routed.odb $(SUB_DIR)/eco.swaps $(SUB_FLOW)/swaps.tcl
+SUB_TRIM_IN      := $(SUB_DIR)/patched.odb $(SUB_FLOW)/eco.tcl
+SUB_FINAL_IN     := $(SUB_DIR)/patched.odb $(SUB_DIR)/trim.swaps $(SUB_FLOW)/swaps.tcl
 SUB_OUT_floorplan := floorplan.odb
 SUB_OUT_pdn       := pdn.odb
 SUB_OUT_place     := placed.odb
@@ -71,6 +72,7 @@ SUB_OUT_cts       := cts.odb
 SUB_OUT_route     := routed.odb
 SUB_OUT_eco       := eco.swaps
 SUB_OUT_patch     := patched.odb
+SUB_OUT_trim      := trim.swaps
 SUB_OUT_final     := final.odb
 
 # The SRAM has no GDS in the kit and stays an empty cell
@@ -136,7 +138,7 @@ $(SUB_DIR)/fse_subtable.lef: $(SUB_DIR)/abstract.inputs $(SUB_DIR)/final.gds
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: subtable-synth subtable-floorplan subtable-pdn subtable-place subtable-cts \
-        subtable-route subtable-eco subtable-final subtable-abstract subtable-lef ci-subtable
+        subtable-route subtable-eco subtable-patch subtable-trim subtable-final subtable-abstract subtable-lef ci-subtable
 subtable-synth: $(SUB_DIR)/synth.v
 subtable-lef: $(SUB_DIR)/LEF_READY
 subtable-final: $(SUB_DIR)/final.gds
