@@ -71,7 +71,7 @@ $(eval $(call engine_key,global_route,$(ENGINE_BUILD)/cts.key $(ENGINE_FLOW)/glo
   $(ENGINE_SDC) $(ENGINE_COMMON)))
 $(eval $(call engine_key,route,$(ENGINE_BUILD)/global_route.key $(ENGINE_FLOW)/route.tcl \
   $(ENGINE_COMMON)))
-$(eval $(call engine_key,final,$(ENGINE_BUILD)/route.key $(ENGINE_FLOW)/final.tcl \
+$(eval $(call engine_key,final,$(ENGINE_BUILD)/route.key $(ENGINE_FLOW)/final.tcl flow/fse_subtable/swaps.tcl \
   $(ENGINE_SDC) $(ENGINE_COMMON) $(ENGINE_PART_LIB_TYPICAL)))
 $(eval $(call engine_key,stream,$(ENGINE_BUILD)/final.key flow/common/stream.py $(ENGINE_PART_GDS) \
   $(ENGINE_PART_LEF) $(ENGINE_PART_LIB_SLOW) $(ENGINE_PART_LIB_TYPICAL) $(ENGINE_PART_LIB_FAST)))

@@ -206,25 +206,9 @@ close $handle
 exit
 }
 
-# The swaps of an ECO session's list applied to the database; returns their
-# count
-proc apply_swaps {file} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set swaps 0
-  set handle [open $file]
-  foreach line [split [read $handle] \n] {
-    if {[string match #* $line] || [string trim $line] eq ""} continue
-    lassign [split [string trim $line] " "] name master_name
-    set inst   [$block findInst $name]
-    set master [$db findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} { error "final: $file names $name $master_name, which do not exist" }
-    $inst swapMaster $master
-    incr swaps
-  }
-  close $handle
-  return $swaps
-}
+# The swaps of an ECO session's list applied to the database (apply_swaps,
+# which returns their count): the partition flow's reader of the same lists
+source [file join [file dirname [info script]] .. fse_subtable swaps.tcl]
 
 # Route of the patch: cells within this distance of a changed cell have
 # their nets routed again with the changed nets, and a try that stops on a
