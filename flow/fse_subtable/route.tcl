@@ -43,19 +43,25 @@ if {![llength $feed_nets]} { error "route: no feed-through nets found" }
 # input register 24 ps short of hold (run S12), and hold repair could not
 # lengthen the wire, whose other load is the feed-through with 27 ps of
 # setup slack. Such a register gets a buffer of its own ahead of D where
-# hold needs it: in run S18, where every one had a pad, the pads' registers
+# hold needs it. In run S18, where every one had a pad, the pads' registers
 # held hold at FF by 26 to 63 ps in the sign-off, and all seven setup misses
 # at SS (up to -5.9 ps) were registers behind a pad, whose BUFx2 took
-# 20.7 ps of the path. A register gets the pad only where its hold slack at
-# the fast corner on placement estimates, without the pad, is under the
-# margin that the repair on global routes would restore with a buffer.
-set dbu [$block getDbUnitsPerMicron]
-set pads 0
-set unpadded 0
-if {!$resume} {
+# 20.7 ps of the path. Judged on placement estimates (run S19, pad under
+# 40 ps), in_key[95]_reg kept its pad at 35.4 ps and missed setup by
+# 6.0 ps, with 65.2 ps of hold at FF on the routed block: those estimates
+# read from 10 ps more to 40 ps less hold than S18's routed block with its
+# pads. The global routes read from 11.3 ps more to 17.6 ps less than the
+# routed block (S19), so the pads are judged on them, after the first
+# global route: a register gets one where its hold slack at the fast corner
+# is under feed_pad_hold_ps without it.
+set feed_pad_hold_ps 25
+proc pad_feed_registers {feed_nets} {
+  global feed_pad feed_pad_hold_ps
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set fast_corner [lindex [dict keys $::env(FLOW_CORNERS)] end]
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  set pads 0
+  set unpadded 0
   foreach net $feed_nets {
     set pins {}
     set xs {}
@@ -67,7 +73,7 @@ if {!$resume} {
       set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
       set paths [find_timing_paths -path_delay min -to $pin -corner $fast_corner]
       if {![llength $paths]} { error "route: no hold path to [get_full_name $pin]" }
-      if {[get_property [lindex $paths 0] slack] >= $route_hold_margin} {
+      if {[get_property [lindex $paths 0] slack] >= $feed_pad_hold_ps} {
         incr unpadded
         continue
       }
@@ -83,9 +89,9 @@ if {!$resume} {
       -buffer_name "feed_pad_$pads"
     incr pads
   }
-  if {$pads} { detailed_placement }
+  puts "route: $pads pads for input registers behind a feed-through, $unpadded registers without one"
+  return $pads
 }
-puts "route: $pads pads for input registers behind a feed-through, $unpadded registers without one"
 foreach net $feed_nets { $net setSigType CLOCK }
 
 # ----------------------------------------------------------------------------
@@ -112,6 +118,13 @@ if {!$resume} {
   }
   puts "route: $overflow congested edges after global routing"
   if {$overflow > $overflow_limit} { error "route: over $overflow_limit congested edges, see congestion.rpt" }
+
+  # Pads on the global routes' hold
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  if {[pad_feed_registers $feed_nets]} { detailed_placement }
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
 
   # Nets that the router takes out of a full channel and over the SRAMs
   # come out far longer than placement estimated.
