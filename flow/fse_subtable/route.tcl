@@ -119,9 +119,13 @@ if {!$resume} {
   puts "route: $overflow congested edges after global routing"
   if {$overflow > $overflow_limit} { error "route: over $overflow_limit congested edges, see congestion.rpt" }
 
-  # Pads on the global routes' hold
+  # Pads on the global routes' hold. The buffer's legalization needs the
+  # detailed placer's grid, which a first detailed_placement builds:
+  # without it, insert_buffer stopped with a floating-point exception in
+  # dpl::Opendp::pointOffMacro.
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
+  detailed_placement
   global_route -start_incremental
   if {[pad_feed_registers $feed_nets]} { detailed_placement }
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
