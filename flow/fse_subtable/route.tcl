@@ -55,6 +55,7 @@ if {![llength $feed_nets]} { error "route: no feed-through nets found" }
 # global route: a register gets one where its hold slack at the fast corner
 # is under feed_pad_hold_ps without it.
 set feed_pad_hold_ps 25
+set dbu [$block getDbUnitsPerMicron]
 proc pad_feed_registers {feed_nets} {
   global feed_pad feed_pad_hold_ps
   set block [ord::get_db_block]
