@@ -6,8 +6,11 @@ ENGINE_FLOW     := flow/fse_engine
 ENGINE_BUILD    ?= build/fse_engine
 ENGINE_SDC      := constraints/fse_engine.sdc
 ENGINE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-ENGINE_CPUS     ?= 7-14
-ENGINE_THREADS  ?= 8
+# The top's stages run after the partition's, on every core but one: its
+# detailed route and final stage take most of a rebuild's time. The thread
+# count is pinned, since a run repeats exactly only at the same count.
+ENGINE_CPUS     ?= 1-14
+ENGINE_THREADS  ?= 14
 
 ENGINE_RTL ?= rtl/lib/fse_pkg.sv \
               $(filter-out rtl/lib/fse_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \
