@@ -125,32 +125,6 @@ foreach inst $changed {
     dict set nets [$net getName] $net
   }
 }
-# The nets of the markers that the route stage left (its report of the
-# routed database) are routed again too, and a net with a non-default rule
-# without it. Run S20 left one marker: the tree's rule on
-# g_pair[3].gated_clk asks 0.036 um of M2 spacing, and its wire ran
-# 0.033 um from an SRAM's obstruction (the layer's own rule is 0.018 um);
-# the route stage's marker round and this stage's route put it back in the
-# same place. On S20's routed database, the net without its rule routed
-# to 0 markers in 5 iterations.
-set handle [open [file join $out route_drc.rpt]]
-set route_markers [read $handle]
-close $handle
-foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $route_markers] {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-    if {$name in {VDD VSS}} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "patch: marker net $name not found" }
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      puts "patch: marker net $name routed again without its rule [$rule getName]"
-      $net setNonDefaultRule NULL
-    } else {
-      puts "patch: marker net $name routed again"
-    }
-    dict set nets [$net getName] $net
-  }
-}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
