@@ -60,6 +60,8 @@ S17c   fse_subtable  route       n/a       n/a         n/a       n/a       53   
 S17d   fse_subtable  groute      n/a       n/a         n/a       20        n/a    n/a         n/a      n/a     ``fse_subtable_17_bands.rst``
 S17e   fse_subtable  final       -15.8     -62.6       19.5      0         0      1,693.8     11,890   55.5%   ``fse_subtable_17_bands.rst``
 S18    fse_subtable  final       -5.9      -19.8       25.9      0         0      1,691.4     11,905   55.5%   ``fse_subtable_18_trial.rst``
+S19    fse_subtable  final       -6.0      -6.0        17.0      0         0      1,688.0     11,860   55.5%   ``fse_subtable_19_pads.rst``
+S20    fse_subtable  final       0.8       0.0         7.0       0         0      1,687.5     11,854   55.5%   ``fse_subtable_19_pads.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -113,6 +115,8 @@ E23a   fse_engine    groute      -7.3      -22.7       -17.5     0         n/a  
 E23b   fse_engine    route       n/a       n/a         n/a       n/a       2      n/a         43,783   n/a     ``fse_engine_21_patch.rst``
 E24a   fse_engine    groute      -3.1      -3.1        -5.2      0         n/a    6,418.0     41,049   40.7%   ``fse_engine_24_gates.rst``
 E24b   fse_engine    route       n/a       n/a         n/a       n/a       0      n/a         41,049   n/a     ``fse_engine_24_gates.rst``
+E25a   fse_engine    groute      -76.0     -4,349.3    -2.2      0         n/a    n/a         n/a      n/a     ``fse_engine_25_trial.rst``
+E25b   fse_engine    route       n/a       n/a         n/a       n/a       0      n/a         n/a      n/a     ``fse_engine_25_trial.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -165,7 +169,15 @@ bands; its WNS, TNS and hold are its final stage's and its routing markers
 the sign-off's. S18 is S17e's flow with its three misses mended; its WNS,
 TNS, hold and routing markers are the sign-off's. E24a and E24b are a trial of the top's clock gates in 30 um
 clusters on E19's placement, at global route after repair and after
-detailed routing (the router's own count).
+detailed routing (the router's own count). S19 is S18's flow with the pads
+judged on placement estimates and the trim stage; its figures are its final
+stage's and its routing markers the router's own count (not signed off).
+E25a and E25b are the top's flow on S18's views with the seven bands, a
+trial, at global route after repair and after detailed routing (the
+router's own count); its cell count and area were not read before its
+build folder was lost. S20 is S19's flow with the pads judged on the first
+global route; its WNS, hold, area and routing markers are the sign-off's
+(SIGNOFF PASS, the partition of record).
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
