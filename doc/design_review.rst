@@ -131,16 +131,18 @@ are listed below.
 ====  ================================================================  ========  ======================================================  ==============================================
 No.   Failing case                                                      Severity  Fix                                                     Covered by
 ====  ================================================================  ========  ======================================================  ==============================================
-F3    Router markers at the SRAM pin edges in the pair channels, and    serious   M3 and M5 kept out of a 0.15 um strip along every SRAM  detailed routes of runs S17e and S18;  
-      lvs shorts from them (29 in run S09).                                       pin edge for the detailed router (run S13, no marker).  sign-off ``routing`` and ``lvs`` of the
-                                                                                  The strips did not hold on the new port budgets: run    partition (runs S17e, S18)
+F3    Router markers at the SRAM pin edges in the pair channels, and    serious   M3 and M5 kept out of a 0.15 um strip along every SRAM  detailed routes of runs S17e, S18 and
+      lvs shorts from them (29 in run S09).                                       pin edge for the detailed router (run S13, no marker).  S20; sign-off ``routing`` and ``lvs`` of
+                                                                                  The strips did not hold on the new port budgets: run    the partition (runs S17e, S18, and S20,
+                                                                                                                                          signed off)
                                                                                   S16 ended at 20 M4 shorts, all inside the two bands
                                                                                   over the SRAM row, where a pin has no M6 row to
                                                                                   escape on. The two bands there became six of H/27, one
                                                                                   in each sixth of the SRAM row, so that no pin lies
                                                                                   more than 2.76 um from M6; the lower band and every
                                                                                   signal pin stay, the M6 supply pins follow the
-                                                                                  bands. Run S17e routed with no marker
+                                                                                  bands. Run S17e routed with no marker; run S20, the
+                                                                                  partition of record, passes its sign-off whole
 F4    A feed-through took 160 ps over 158 um and the far request        serious   Repeated feed-throughs, no station: every port-to-port  partition sign-off ``slack`` (run S13); flat
       missed into ``u_subtable3``.                                                path has a BUFx12f driver beside its pin and a          timing (bus plan)
                                                                                   repeater halfway on M4 to M6; latency stays 11 cycles.

@@ -17,8 +17,8 @@ the east, and the three M6 bands of that run kept for the chip's descriptor
 buses (seven from run S17 on).
 
 **The engine is not signed off.** The partition `fse_subtable` is signed off
-(layout of run S14b, on the port budgets of run S15b: SIGNOFF PASS); the top
-and the checks across levels are not. The top's last sign-off (run E21,
+(run S20, which the flow at this commit builds: SIGNOFF PASS); the top and
+the checks across levels are not. The top's last sign-off (run E21,
 built and streamed on S14b's views) is SIGNOFF OPEN: 28 checks pass, setup
 and hold among them, and the one open item, its static drop, is a limit of
 the sign-off command (`tool:`). Flat timing of the far request, bus skew and
@@ -26,16 +26,15 @@ clock slew at two top pins fail the project's checks across levels. The
 status of each level and every open item are given below and in
 `signoff/pending`.
 
-The flow at this commit does not rebuild those layouts. The partition's
-flow, on the port budgets of S15b and with the descriptor bands of run S17
-(seven bands, section 6 of the specification), builds run S18
-(`runs/fse_subtable_18_trial.rst`): its sign-off passes 27 checks, routing,
-lvs, electrical and the drop (0.29%) among them, and fails on setup alone
-(-5.9 ps at SS, 7 request inputs behind feed-throughs) besides the record
-of S14b's figures. The top's floorplan and grid follow the
-seven bands and its tree holds the clock gates to 30 um clusters (trial
-E24, `runs/fse_engine_24_gates.rst`); no top stage after the grid has run
-on the seven bands.
+The partition's flow at this commit, on the port budgets of run S15b and
+with the descriptor bands of run S17 (seven bands, section 6 of the
+specification), builds run S20 (`runs/fse_subtable_19_pads.rst`), whose
+sign-off passes whole and is recorded. The top has not been built on S20's
+views to the end: E21's figures come from the views of the earlier
+partition of record, S14b, and the top's flow has changed since (the seven
+bands, the clock gates in 30 um clusters of trial E24). Trial E25, the top
+on the views of S18 with the seven bands, routed to 0 markers
+(`runs/fse_engine_25_trial.rst`); its final stage did not run to the end.
 
 ## Targets and results
 
@@ -45,19 +44,19 @@ commit that made each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +2.2 ps, hold +4.7 ps, every port budget met (budgets of specification section 8, rebudgeted from flat timing) | S14b, S15b |
+| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +0.8 ps at SS, hold +7.0 ps at FF, every port budget met (budgets of specification section 8, rebudgeted from flat timing on S14b, run S15b) | S20 |
 | Core clock, top | as above | sign-off setup +6.5 ps at SS (`upd_valid` into `u_update_seq.ready_q_reg`; E19's miss on `bus_key[20]_reg` now +16.5 ps), hold +3.9 ps at FF, +8.2 ps at TT, +15.5 ps at SS | E21 |
 | Buses across levels (flat) | met, registers at both ends within 20 ps | request to `u_subtable3` -21.8 ps at SS, all others met at SS and FF; bus skew 37.7 to 65.9 ps at SS | E21 with S14b |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
 | Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E21 and S14b (all 12 bench runs pass with the lane check, `make -f tb/bench.mk bench-lanes-netlist`; E19 before) | bench `workload`, lane check |
-| Partition utilization | 54% | 55.5% routed, no fill | S13, S14b |
+| Partition utilization | 54% | 55.5% routed, no fill | S20 (S13, S14b the same) |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
-| SLVT share | at most 25% at each level | partition 3.7%, top 5.5% (flow reports) | S14b, E21 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.34% VDD, 0.36% VSS; top at its own cells 0.89% VDD, 1.75% VSS (sum 1.22% and 2.11%, `make ir-cells`); the top's sign-off reads 6.25% and 6.90% at the one point where it draws each partition's whole current (pending, `tool:`) | S13, E16s, E17, E19, E21 (same figures) |
-| Power at the sustained workload, TT | no limit given | engine 343.09 mW (E21 and E19 with S14b; 343.15 mW on E17): each partition 66.77 mW (58.90 mW of it its 8 SRAMs), the top's 8 SRAMs 58.77 mW, the top's own cells 17.25 mW; activity of the bench's `workload` run over 17.44 us (sign-off `power`) | S14b, E21 |
-| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`; top 31.9 ps) | S14b, E21 |
-| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`); across levels 74.6 ps at the top (2 pins, clock gates behind one leaf buffer; 78.6 ps on 7 pins on E17) and 59.1 ps in each partition (`make clock-tree`) | S14b, E21 |
+| SLVT share | at most 25% at each level | partition 4.3%, top 5.5% (flow reports) | S20, E21 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.29% VDD (S20; S14b 0.34% VDD, 0.36% VSS); top at its own cells 0.89% VDD, 1.75% VSS (sum 1.22% and 2.11%, `make ir-cells`); the top's sign-off reads 6.25% and 6.90% at the one point where it draws each partition's whole current (pending, `tool:`) | S20; S13, E16s, E17, E19, E21 (same figures) |
+| Power at the sustained workload, TT | no limit given | engine 343.09 mW (E21 and E19 with S14b; 343.15 mW on E17): each partition 66.77 mW (58.90 mW of it its 8 SRAMs), the top's 8 SRAMs 58.77 mW, the top's own cells 17.25 mW; activity of the bench's `workload` run over 17.44 us (sign-off `power`); the partition of S20 66.52 mW | S14b, E21, S20 |
+| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`; partition 26.4 ps, top 31.9 ps) | S20, E21 |
+| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`; partition 48.8 ps on S20); across levels 74.6 ps at the top (2 pins, clock gates behind one leaf buffer; 78.6 ps on 7 pins on E17) and 59.1 ps in each partition (`make clock-tree`) | S14b, E21 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off `mutants` |
@@ -121,13 +120,13 @@ timing of specification section 4.5.
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
-| Partition | run S14b (`runs/fse_subtable_14_patch.rst`): run S13 (`runs/fse_subtable_13_signoff.rst`) with its patch stage run again, where each buffer that drives a clock net with a load over 66 ps of slew at SS takes BUFx12 (the partition's clock pins now 59.1 ps at TT at worst); `signoff run` whole: **SIGNOFF PASS**, 29 checks pass. S13 kept M3 and M5 out of a strip along every SRAM pin edge for the detailed router, gave each input register behind a feed-through a buffer of its own, and added ECO swaps with margins and a patch stage for slew. On the port budgets rebudgeted from flat timing (own result lane 240 ps, reset floor 0 ps; specification section 8), S14b's layout was signed off again: run S15b, **SIGNOFF PASS** (`runs/fse_subtable_15_budgets.rst`; S15a, with the request's floor at 0 ps as well, missed hold by 15.3 ps). The partition's whole flow on the new constraints, which its stages read (run S16, `runs/fse_subtable_16_budgets.rst`), meets setup and hold in its sign-off (+3.2 ps, +3.2 ps) but fails routing and lvs on 20 M4 shorts at SRAM pin edges, all inside the two descriptor bands over the SRAM row. Run S17 (`runs/fse_subtable_17_bands.rst`) traced them to those bands, where an SRAM pin has no M6 row to escape on, and made them six narrower bands (a third of M6 still, the lower band and every signal pin unchanged, the M6 supply pins moved with the bands): S17e's detailed route ended at 0 markers, and its sign-off passes routing and lvs but fails setup (-15.8 ps at SS), slew (21 pins of one net) and the drop (0.673% of VDD against 0.5%), so it is not adopted either. Run S18 mends those three at their causes (M6 strap pairs in the gaps between the new bands, loads beyond a feed-through's halfway repeater on its output, a BUFx12f as the patch stage's slew buffer): its sign-off fails on setup alone, -5.9 ps at SS on 7 request inputs (`runs/fse_subtable_18_trial.rst`); make rebuilds the partition as S18 |
+| Partition | run S20 (`runs/fse_subtable_19_pads.rst`), built by the flow at this commit: `signoff run --record` whole, **SIGNOFF PASS**, 28 checks pass; setup +0.8 ps at SS, hold +7.0 ps at FF, drop 0.29%, clock slew 48.8 ps, port-register skew 26.4 ps, 1,687.5 um2 of cells, 55.5%, SLVT 4.3%. S20 is run S18's flow with two changes: an input register behind a feed-through gets its pad only where its hold at FF on the first global route, without the pad, is under 25 ps (68 pads, 62 without; S18's seven setup misses were registers behind a pad with 52 to 63 ps of hold), and a trim stage runs the ECO stage's swaps again after the patch stage's route. Run S19 judged the pads on placement estimates and missed setup by 6.0 ps on one register. Earlier partitions of record: S14b (`runs/fse_subtable_14_patch.rst`, SIGNOFF PASS, and again on the port budgets of run S15b), built before the seven descriptor bands of run S17 (`runs/fse_subtable_17_bands.rst`), which S16's 20 routing markers inside the two bands over the SRAM row called for; S17e and S18 (`runs/fse_subtable_18_trial.rst`) were not adopted |
 | Top | run E21 (`runs/fse_engine_21_patch.rst`): run E19 (`runs/fse_engine_19_route.rst`, the whole top on S14b's views by the flow of commit d0bd409, 0 routing markers, setup -24.8 ps at SS on `bus_key[20]_reg`) taken from its routed patch through the final stage of commit 2a54a82, whose second patch splits each heavy buffer net on a path short of setup: the far loads go to a clone of the buffer beside them (3 nets, among them the BUFx24 of 43 loads on E19's miss), routed again to 0 markers on the first try and given an ECO round of its own. `signoff run` whole: SIGNOFF OPEN, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them); open: the drop's `tool:` row alone (see below). Setup +6.5 ps at SS, hold +3.9 ps at FF. Run with `--record` (`runs/signoff.csv`). Trial E22 (clock sinks on clones of their leaf buffer) broke hold and was not adopted. Trial E24 (`runs/fse_engine_24_gates.rst`): the clock gates, which the tree builder clusters as macro sinks up to 324 um across, held to 30 um clusters; on E19's placement the worst gate clock pin reads 56.4 ps at SS at the tree stage against 71.0 ps, global route -3.1 ps (E19 -2.9 ps), detailed route 0 markers; its final stage did not finish in this session |
 | Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17, E19 and E21 again with signoff 1.6d: the same figures) |
 | Flat timing, clock trees across levels | run on E21 with S14b and the sign-offs' extraction: request into `u_subtable3` -21.8 ps at SS (E19: -21.7 ps), all else met, and every port budget but the far request's met; bus skew 37.7 to 65.9 ps at SS against 20 ps; clock slew at TT 74.6 ps on 2 top pins (clock gates), every partition pin met (`doc/bus_plan.rst`) |
 | Hand-off views | `make handoff` on E21 with S14b (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. E21 is not signed off (its drop is open), so these are no release views |
-| Sign-off | the partition is signed off (S14b's layout, S15b's budgets); the top is not (E21: SIGNOFF OPEN on the drop's `tool:` row alone) |
-| Flow since E21 | E21's figures come from the flow of commit d0bd409 up to detailed routing and the final stage of commit 2a54a82; since then the top's tree holds its clock gates to 30 um clusters (E24), and both levels' floorplans carry the seven descriptor bands of S17. The partition's flow builds S18 (sign-off open on setup alone, -5.9 ps); the top has not been built past its grid on the seven bands |
+| Sign-off | the partition is signed off (S20, the flow at this commit); the top is not (E21, on S14b's views: SIGNOFF OPEN on the drop's `tool:` row alone) |
+| Flow since E21 | E21's figures come from the flow of commit d0bd409 up to detailed routing and the final stage of commit 2a54a82; since then the top's tree holds its clock gates to 30 um clusters (E24), and both levels' floorplans carry the seven descriptor bands of S17. The partition's flow builds S20 (signed off); the top's whole flow on the seven bands has run on S18's views to detailed routing (E25, 0 markers), not yet through its final stage on the views of a signed-off partition |
 
 Each figure above names its run, and each run record names the commit that made it.
 
@@ -136,16 +135,15 @@ Each figure above names its run, and each run record names the commit that made 
 No release has been made. Release 1.0 is to be the commit whose `make
 signoff`, from a clean checkout with an empty build folder, this README
 reports with SIGNOFF PASS at both levels and the flat run passing. On the
-runs so far the partition passes (S14b's layout, S15b's budgets) and these
+runs so far the partition passes (S20) and these
 items are open (`signoff/pending`): the top's drop as the sign-off
 measures it (`tool:`), flat timing of the far request (-21.8 ps at SS, E21
 with S14b), bus skew (37.7 to 65.9 ps against 20 ps) and clock slew at 2
 top pins (74.6 ps against 60 ps at TT), and the IR sum that carries the
-sign-off's drop. The top's sign-off passes every other check (E21). The
-partition's constraints and bands have changed since S14b's layout was
-built, so a release run also rebuilds the partition, and the partition's
-flow then builds S18, which misses setup by 5.9 ps at SS; the top is then
-rebuilt on S18's views from its floorplan.
+sign-off's drop. The top's sign-off passes every other check (E21, on
+S14b's views). A release run rebuilds the partition, which the flow builds
+as S20 (signed off), and the top on S20's views from its floorplan; the
+top's flow has not yet been run to its sign-off on those views.
 
 ## Use
 
