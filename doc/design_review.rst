@@ -156,6 +156,10 @@ F4    A feed-through took 160 ps over 158 um and the far request        serious 
                                                                                   capture; -21.8 ps on E21; still open
 F5    A 700 um scan hop from ``u_subtable3`` to the top drew setup      serious   The flow checks SI for hold only; sign-off holds        top global route (run E12: no scan hop among
       repair at the functional clock.                                             scan_en at 0 in func and times the hop in shift         the worst paths); sign-off ``slack`` in shift
+                                                                                  (open: run E26's sign-off times SI setup from the       (open: run E26, two scan inputs in func)
+                                                                                  scan inputs in func against their 420 ps budget, and
+                                                                                  misses by 23.0 ps on ``scan_in[3]``, padded for hold
+                                                                                  by the flow, which does not see that check)
 F6    The top's port registers came out away from the mean that the     serious   Clock gates ICGx4; the top's port registers padded to   sign-off ``clocks`` of the top (run E12);
       budgets count from, and hold cells broke setup on inputs.                   the mean at the tree. The constraints are read again    sign-off ``slack`` (run E16)
                                                                                   on the wires before each repair, so the budgets count

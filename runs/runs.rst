@@ -117,6 +117,9 @@ E24a   fse_engine    groute      -3.1      -3.1        -5.2      0         n/a  
 E24b   fse_engine    route       n/a       n/a         n/a       n/a       0      n/a         41,049   n/a     ``fse_engine_24_gates.rst``
 E25a   fse_engine    groute      -76.0     -4,349.3    -2.2      0         n/a    n/a         n/a      n/a     ``fse_engine_25_trial.rst``
 E25b   fse_engine    route       n/a       n/a         n/a       n/a       0      n/a         n/a      n/a     ``fse_engine_25_trial.rst``
+E26a   fse_engine    groute      4.9       0.0         0.6       0         n/a    6,401.6     40,842   40.6%   ``fse_engine_26_s20.rst``
+E26b   fse_engine    groute      7.8       0.0         -8.1      0         n/a    6,404.8     40,900   40.6%   ``fse_engine_26_s20.rst``
+E26c   fse_engine    final       -23.0     -33.2       2.8       n/a       0      n/a         40,998   n/a     ``fse_engine_26_s20.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -177,7 +180,12 @@ trial, at global route after repair and after detailed routing (the
 router's own count); its cell count and area were not read before its
 build folder was lost. S20 is S19's flow with the pads judged on the first
 global route; its WNS, hold, area and routing markers are the sign-off's
-(SIGNOFF PASS, the partition of record).
+(SIGNOFF PASS, the partition of record). E26a is the top's flow on the
+partition's floorplan LEF alone (black-box partitions), a trial, at global
+route after repair; E26b and E26c are the top's flow on S20's views at
+global route after repair and after its final stage, whose WNS, TNS, hold
+(FF) and routing markers are the sign-off's (SIGNOFF FAIL on setup in func,
+two scan inputs).
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
