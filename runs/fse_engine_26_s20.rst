@@ -80,7 +80,8 @@ The ECO session on the routed patch's extraction read setup +2.6 ps and
 hold +3.4 ps before its swaps, and +3.3 ps and +2.3 ps after them (5 cells
 to SLVT, 59 one flavour slower for hold). Setup being met, no second patch
 was made. The final stage wrote its views and GDS (0 stream errors) at
-about 14:10 UTC: 40,998 cells, SLVT 4.5%.
+about 14:10 UTC: 40,998 cells, SLVT 4.5%. The route stage's picture of
+the routed top is ``fse_engine_26_routed.png``.
 
 4. Sign-off
 ===========
