@@ -134,15 +134,13 @@ if {$mode eq "func"} {
   set_false_path -setup -through [get_pins {u_subtable3/scan_out[*]}]
 }
 
-# With scan_en free in the flow, every scan flop's SI is also timed at the
-# core clock. Only the shift mode captures through SI, at 10 ns, and func
-# holds scan_en at 0 by case analysis, so the flow checks SI for hold only.
-# Setup repair then spends no cells on the chain's hop from u_subtable3
-# back to the top, about 700 um, which sign-off times in shift.
-set scan_data_pins [get_pins -quiet */SI]
-if {$scan_enable_free && [llength $scan_data_pins]} {
-  set_false_path -setup -to $scan_data_pins
-}
+# With scan_en free in the flow, every scan flop's SI is timed at the core
+# clock for setup as well as hold, as the func mode of the sign-off times it
+# (the SI setup check stays in the Liberty under the case analysis). The
+# flow cut SI from setup up to run E26, whose hold repair then put two hold
+# buffers on scan_in[3] unseen, and the sign-off missed setup there by
+# 23.0 ps. The hop from u_subtable3, the one SI path that func must not
+# time, is cut above in both.
 
 # ----------------------------------------------------------------------------
 # Resets

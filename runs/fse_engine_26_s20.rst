@@ -130,3 +130,8 @@ every scan flop, with the case analysis of scan enable as its proof, or
 the flow stops cutting SI setup and its repair meets the scan inputs'
 budget like any other input. E26 is the top that main's flow builds on
 S20's views; the top's record stays E21 (on S14b's views).
+
+The second way is taken in the constraints after this run (the flow no
+longer cuts SI from setup; the hop from ``u_subtable3`` stays cut in
+func): it removes an exception rather than adding one inside the clock,
+and the flow then times what the sign-off times. It has not been run.

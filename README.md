@@ -33,13 +33,14 @@ sign-off passes whole and is recorded. The top has not been built on S20's
 views to the end: E21's figures come from the views of the earlier
 partition of record, S14b, and the top's flow has changed since (the seven
 bands, the clock gates in 30 um clusters of trial E24). Run E26, the top's
-flow at this commit on S20's views (`runs/fse_engine_26_s20.rst`), routed
+flow of commit a1f3c77 on S20's views (`runs/fse_engine_26_s20.rst`), routed
 to 0 markers and passes every check of its sign-off but `slack`: setup in
 the func mode misses by 23.0 and 10.1 ps on two scan inputs into the SI
 pins of their chains' heads, which the flow cuts from setup and its hold
 repair padded; the drop's `tool:` row stays open (5.35% and 4.90% at the
-one point). The constraints' fix reruns the top from synthesis and has not
-been made.
+one point). The constraints at this commit time SI for setup in the flow
+as the sign-off does; the change reruns the top from synthesis and has not
+been run.
 
 ## Targets and results
 
@@ -126,12 +127,12 @@ timing of specification section 4.5.
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
 | Partition | run S20 (`runs/fse_subtable_19_pads.rst`), built by the flow at this commit: `signoff run --record` whole, **SIGNOFF PASS**, 28 checks pass; setup +0.8 ps at SS, hold +7.0 ps at FF, drop 0.29%, clock slew 48.8 ps, port-register skew 26.4 ps, 1,687.5 um2 of cells, 55.5%, SLVT 4.3%. S20 is run S18's flow with two changes: an input register behind a feed-through gets its pad only where its hold at FF on the first global route, without the pad, is under 25 ps (68 pads, 62 without; S18's seven setup misses were registers behind a pad with 52 to 63 ps of hold), and a trim stage runs the ECO stage's swaps again after the patch stage's route. Run S19 judged the pads on placement estimates and missed setup by 6.0 ps on one register. Earlier partitions of record: S14b (`runs/fse_subtable_14_patch.rst`, SIGNOFF PASS, and again on the port budgets of run S15b), built before the seven descriptor bands of run S17 (`runs/fse_subtable_17_bands.rst`), which S16's 20 routing markers inside the two bands over the SRAM row called for; S17e and S18 (`runs/fse_subtable_18_trial.rst`) were not adopted |
-| Top | run E21 (`runs/fse_engine_21_patch.rst`): run E19 (`runs/fse_engine_19_route.rst`, the whole top on S14b's views by the flow of commit d0bd409, 0 routing markers, setup -24.8 ps at SS on `bus_key[20]_reg`) taken from its routed patch through the final stage of commit 2a54a82, whose second patch splits each heavy buffer net on a path short of setup: the far loads go to a clone of the buffer beside them (3 nets, among them the BUFx24 of 43 loads on E19's miss), routed again to 0 markers on the first try and given an ECO round of its own. `signoff run` whole: SIGNOFF OPEN, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them); open: the drop's `tool:` row alone (see below). Setup +6.5 ps at SS, hold +3.9 ps at FF. Run with `--record` (`runs/signoff.csv`). Trial E22 (clock sinks on clones of their leaf buffer) broke hold and was not adopted. Trial E24 (`runs/fse_engine_24_gates.rst`): the clock gates, which the tree builder clusters as macro sinks up to 324 um across, held to 30 um clusters; on E19's placement the worst gate clock pin reads 56.4 ps at SS at the tree stage against 71.0 ps, global route -3.1 ps (E19 -2.9 ps), detailed route 0 markers; its final stage did not finish in this session. Run E26 (`runs/fse_engine_26_s20.rst`), the top's whole flow at this commit on S20's views, 14 threads: global route +7.8 ps after repair, detailed route 0 markers in 12 iterations, final stage's ECO on the routed patch +3.3 ps setup and +2.3 ps hold; `signoff run`: SIGNOFF FAIL on `slack` alone besides the drop's `tool:` row, setup -23.0 ps at SS in func on `scan_in[3]` into `u_update_seq.place[205]_reg/SI` (two hold buffers of the flow's repair on the port) and -10.1 ps on `scan_in[5]`; hold +2.8 ps at FF in both modes. Not adopted; E21 stays the top's record |
+| Top | run E21 (`runs/fse_engine_21_patch.rst`): run E19 (`runs/fse_engine_19_route.rst`, the whole top on S14b's views by the flow of commit d0bd409, 0 routing markers, setup -24.8 ps at SS on `bus_key[20]_reg`) taken from its routed patch through the final stage of commit 2a54a82, whose second patch splits each heavy buffer net on a path short of setup: the far loads go to a clone of the buffer beside them (3 nets, among them the BUFx24 of 43 loads on E19's miss), routed again to 0 markers on the first try and given an ECO round of its own. `signoff run` whole: SIGNOFF OPEN, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them); open: the drop's `tool:` row alone (see below). Setup +6.5 ps at SS, hold +3.9 ps at FF. Run with `--record` (`runs/signoff.csv`). Trial E22 (clock sinks on clones of their leaf buffer) broke hold and was not adopted. Trial E24 (`runs/fse_engine_24_gates.rst`): the clock gates, which the tree builder clusters as macro sinks up to 324 um across, held to 30 um clusters; on E19's placement the worst gate clock pin reads 56.4 ps at SS at the tree stage against 71.0 ps, global route -3.1 ps (E19 -2.9 ps), detailed route 0 markers; its final stage did not finish in this session. Run E26 (`runs/fse_engine_26_s20.rst`), the top's whole flow of commit a1f3c77 on S20's views, 14 threads: global route +7.8 ps after repair, detailed route 0 markers in 12 iterations, final stage's ECO on the routed patch +3.3 ps setup and +2.3 ps hold; `signoff run`: SIGNOFF FAIL on `slack` alone besides the drop's `tool:` row, setup -23.0 ps at SS in func on `scan_in[3]` into `u_update_seq.place[205]_reg/SI` (two hold buffers of the flow's repair on the port) and -10.1 ps on `scan_in[5]`; hold +2.8 ps at FF in both modes. Not adopted; E21 stays the top's record. The constraints now leave SI timed for setup in the flow, as the sign-off's func mode times it (not yet run) |
 | Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17, E19 and E21 again with signoff 1.6d: the same figures) |
 | Flat timing, clock trees across levels | run on E21 with S14b and the sign-offs' extraction: request into `u_subtable3` -21.8 ps at SS (E19: -21.7 ps), all else met, and every port budget but the far request's met; bus skew 37.7 to 65.9 ps at SS against 20 ps; clock slew at TT 74.6 ps on 2 top pins (clock gates), every partition pin met (`doc/bus_plan.rst`) |
 | Hand-off views | `make handoff` on E21 with S14b (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. E21 is not signed off (its drop is open), so these are no release views |
 | Sign-off | the partition is signed off (S20, the flow at this commit); the top is not (E21, on S14b's views: SIGNOFF OPEN on the drop's `tool:` row alone) |
-| Flow since E21 | E21's figures come from the flow of commit d0bd409 up to detailed routing and the final stage of commit 2a54a82; since then the top's tree holds its clock gates to 30 um clusters (E24), and both levels' floorplans carry the seven descriptor bands of S17. The partition's flow builds S20 (signed off); the top's flow builds E26 on S20's views, whose sign-off fails setup in func on two scan inputs (-23.0 ps) |
+| Flow since E21 | E21's figures come from the flow of commit d0bd409 up to detailed routing and the final stage of commit 2a54a82; since then the top's tree holds its clock gates to 30 um clusters (E24), and both levels' floorplans carry the seven descriptor bands of S17. The partition's flow builds S20 (signed off); the top's flow built E26 on S20's views (commit a1f3c77), whose sign-off fails setup in func on two scan inputs (-23.0 ps); since then the constraints time SI for setup in the flow, and the top has not been rebuilt |
 
 Each figure above names its run, and each run record names the commit that made it.
 
@@ -147,9 +148,10 @@ with S14b), bus skew (37.7 to 65.9 ps against 20 ps) and clock slew at 2
 top pins (74.6 ps against 60 ps at TT), and the IR sum that carries the
 sign-off's drop. The top's sign-off passes every other check (E21, on
 S14b's views). A release run rebuilds the partition, which the flow builds
-as S20 (signed off), and the top on S20's views, which the flow builds as
-E26: its sign-off fails setup in func by 23.0 ps on two scan inputs
-(`runs/fse_engine_26_s20.rst`), besides the drop's `tool:` row.
+as S20 (signed off), and the top on S20's views. The flow of commit
+a1f3c77 built that top as E26, whose sign-off fails setup in func by
+23.0 ps on two scan inputs (`runs/fse_engine_26_s20.rst`), besides the
+drop's `tool:` row; the constraints' change for it has not been run.
 
 ## Use
 
