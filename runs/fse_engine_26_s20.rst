@@ -120,6 +120,17 @@ which the constraints give them. The constraints already cut that check
 in func for the hop from ``u_subtable3``; the scan inputs were not cut,
 and E21's flow had not padded them this far.
 
+Flat timing (``make flat-timing``, on the sign-offs' netlists and
+extraction of E26 and S20): PASS, every bus met at SS and FF in both
+modes. The far request into ``u_subtable3`` meets by 2.9 ps at SS
+(``bus_key[3]_reg`` to ``u_subtable3/in_key[3]_reg``; E21 with S14b:
+-21.8 ps), with the taps padded to the earliest-routed one as the final
+stage left them. Against the port budgets of specification section 8, the
+flat arrivals run over at two ports: each partition's own result lane
+(``rsp_out/0``) leaves at 245.4 to 250.8 ps against 240 ps, and
+``u_subtable3``'s request arrives at 678.9 ps against 662 ps; the script
+prints these and does not fail on them.
+
 5. Decision
 ===========
 
