@@ -131,6 +131,14 @@ flat arrivals run over at two ports: each partition's own result lane
 ``u_subtable3``'s request arrives at 678.9 ps against 662 ps; the script
 prints these and does not fail on them.
 
+Clock trees across levels (``make clock-tree``, same inputs): FAIL at SS
+on bus skew alone, 24.5 ps (result, ``u_subtable2``) to 61.8 ps (request,
+``u_subtable3``) against 20 ps; the top's request launch registers spread
+39.6 ps (767.5 to 807.1 ps) and each partition's request capture
+registers 35.4 ps. Clock slew at TT is met at every pin of both levels:
+top 50.0 ps, each partition 52.6 ps (E21 with S14b: 74.6 ps at two top
+clock gates, which trial E24's 30 um gate clusters addressed).
+
 5. Decision
 ===========
 

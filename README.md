@@ -52,7 +52,7 @@ commit that made each.
 |---|---|---|---|
 | Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +0.8 ps at SS, hold +7.0 ps at FF, every port budget met (budgets of specification section 8, rebudgeted from flat timing on S14b, run S15b) | S20 |
 | Core clock, top | as above | sign-off setup +6.5 ps at SS (`upd_valid` into `u_update_seq.ready_q_reg`; E19's miss on `bus_key[20]_reg` now +16.5 ps), hold +3.9 ps at FF, +8.2 ps at TT, +15.5 ps at SS | E21 |
-| Buses across levels (flat) | met, registers at both ends within 20 ps | every bus met at SS and FF, request to `u_subtable3` +2.9 ps at SS (E26 with S20, E26 not signed off; E21 with S14b: -21.8 ps); bus skew 37.7 to 65.9 ps at SS (E21 with S14b) | E26 with S20, E21 with S14b |
+| Buses across levels (flat) | met, registers at both ends within 20 ps | every bus met at SS and FF, request to `u_subtable3` +2.9 ps at SS (E26 with S20, E26 not signed off; E21 with S14b: -21.8 ps); bus skew 24.5 to 61.8 ps at SS (E26 with S20; E21 with S14b: 37.7 to 65.9 ps) | E26 with S20, E21 with S14b |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
 | Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E21 and S14b (all 12 bench runs pass with the lane check, `make -f tb/bench.mk bench-lanes-netlist`; E19 before) | bench `workload`, lane check |
@@ -62,7 +62,7 @@ commit that made each.
 | Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.29% VDD (S20; S14b 0.34% VDD, 0.36% VSS); top at its own cells 0.89% VDD, 1.75% VSS (sum 1.22% and 2.11%, `make ir-cells`); the top's sign-off reads 6.25% and 6.90% at the one point where it draws each partition's whole current (pending, `tool:`) | S20; S13, E16s, E17, E19, E21 (same figures) |
 | Power at the sustained workload, TT | no limit given | engine 343.09 mW (E21 and E19 with S14b; 343.15 mW on E17): each partition 66.77 mW (58.90 mW of it its 8 SRAMs), the top's 8 SRAMs 58.77 mW, the top's own cells 17.25 mW; activity of the bench's `workload` run over 17.44 us (sign-off `power`); the partition of S20 66.52 mW | S14b, E21, S20 |
 | Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`; partition 26.4 ps, top 31.9 ps) | S20, E21 |
-| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`; partition 48.8 ps on S20); across levels 74.6 ps at the top (2 pins, clock gates behind one leaf buffer; 78.6 ps on 7 pins on E17) and 59.1 ps in each partition (`make clock-tree`) | S14b, E21 |
+| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`; partition 48.8 ps on S20); across levels on E21 with S14b 74.6 ps at the top (2 pins, clock gates behind one leaf buffer; 78.6 ps on 7 pins on E17) and 59.1 ps in each partition (`make clock-tree`); across levels on E26 with S20 met at every pin (`make clock-tree`: top 50.0 ps, each partition 52.6 ps at TT) | S14b, E21, E26 with S20 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off `mutants` |
@@ -129,7 +129,7 @@ timing of specification section 4.5.
 | Partition | run S20 (`runs/fse_subtable_19_pads.rst`), built by the flow at this commit: `signoff run --record` whole, **SIGNOFF PASS**, 28 checks pass; setup +0.8 ps at SS, hold +7.0 ps at FF, drop 0.29%, clock slew 48.8 ps, port-register skew 26.4 ps, 1,687.5 um2 of cells, 55.5%, SLVT 4.3%. S20 is run S18's flow with two changes: an input register behind a feed-through gets its pad only where its hold at FF on the first global route, without the pad, is under 25 ps (68 pads, 62 without; S18's seven setup misses were registers behind a pad with 52 to 63 ps of hold), and a trim stage runs the ECO stage's swaps again after the patch stage's route. Run S19 judged the pads on placement estimates and missed setup by 6.0 ps on one register. Earlier partitions of record: S14b (`runs/fse_subtable_14_patch.rst`, SIGNOFF PASS, and again on the port budgets of run S15b), built before the seven descriptor bands of run S17 (`runs/fse_subtable_17_bands.rst`), which S16's 20 routing markers inside the two bands over the SRAM row called for; S17e and S18 (`runs/fse_subtable_18_trial.rst`) were not adopted |
 | Top | run E21 (`runs/fse_engine_21_patch.rst`): run E19 (`runs/fse_engine_19_route.rst`, the whole top on S14b's views by the flow of commit d0bd409, 0 routing markers, setup -24.8 ps at SS on `bus_key[20]_reg`) taken from its routed patch through the final stage of commit 2a54a82, whose second patch splits each heavy buffer net on a path short of setup: the far loads go to a clone of the buffer beside them (3 nets, among them the BUFx24 of 43 loads on E19's miss), routed again to 0 markers on the first try and given an ECO round of its own. `signoff run` whole: SIGNOFF OPEN, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them); open: the drop's `tool:` row alone (see below). Setup +6.5 ps at SS, hold +3.9 ps at FF. Run with `--record` (`runs/signoff.csv`). Trial E22 (clock sinks on clones of their leaf buffer) broke hold and was not adopted. Trial E24 (`runs/fse_engine_24_gates.rst`): the clock gates, which the tree builder clusters as macro sinks up to 324 um across, held to 30 um clusters; on E19's placement the worst gate clock pin reads 56.4 ps at SS at the tree stage against 71.0 ps, global route -3.1 ps (E19 -2.9 ps), detailed route 0 markers; its final stage did not finish in this session. Run E26 (`runs/fse_engine_26_s20.rst`), the top's whole flow of commit a1f3c77 on S20's views, 14 threads: global route +7.8 ps after repair, detailed route 0 markers in 12 iterations, final stage's ECO on the routed patch +3.3 ps setup and +2.3 ps hold; `signoff run`: SIGNOFF FAIL on `slack` alone besides the drop's `tool:` row, setup -23.0 ps at SS in func on `scan_in[3]` into `u_update_seq.place[205]_reg/SI` (two hold buffers of the flow's repair on the port) and -10.1 ps on `scan_in[5]`; hold +2.8 ps at FF in both modes. Not adopted; E21 stays the top's record. The constraints now leave SI timed for setup in the flow, as the sign-off's func mode times it (not yet run) |
 | Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17, E19 and E21 again with signoff 1.6d: the same figures) |
-| Flat timing, clock trees across levels | `make flat-timing` on E26 with S20 and the sign-offs' extraction passes: every bus met at SS and FF, the far request +2.9 ps at SS; the flat arrivals run over two port budgets (own result lane 245.4 to 250.8 ps against 240 ps, `u_subtable3`'s request 678.9 ps against 662 ps), which the script prints without failing. Before, run on E21 with S14b and the sign-offs' extraction: request into `u_subtable3` -21.8 ps at SS (E19: -21.7 ps), all else met, and every port budget but the far request's met; bus skew 37.7 to 65.9 ps at SS against 20 ps; clock slew at TT 74.6 ps on 2 top pins (clock gates), every partition pin met (`doc/bus_plan.rst`) |
+| Flat timing, clock trees across levels | `make flat-timing` on E26 with S20 and the sign-offs' extraction passes: every bus met at SS and FF, the far request +2.9 ps at SS; the flat arrivals run over two port budgets (own result lane 245.4 to 250.8 ps against 240 ps, `u_subtable3`'s request 678.9 ps against 662 ps), which the script prints without failing. `make clock-tree` on the same pair fails on bus skew alone: 24.5 to 61.8 ps at SS against 20 ps (the top's request launch registers spread 39.6 ps); clock slew at TT is met at every pin of both levels (top 50.0 ps, partitions 52.6 ps). Before, run on E21 with S14b and the sign-offs' extraction: request into `u_subtable3` -21.8 ps at SS (E19: -21.7 ps), all else met, and every port budget but the far request's met; bus skew 37.7 to 65.9 ps at SS against 20 ps; clock slew at TT 74.6 ps on 2 top pins (clock gates), every partition pin met (`doc/bus_plan.rst`) |
 | Hand-off views | `make handoff` on E21 with S14b (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. E21 is not signed off (its drop is open), so these are no release views |
 | Sign-off | the partition is signed off (S20, the flow at this commit); the top is not (E21, on S14b's views: SIGNOFF OPEN on the drop's `tool:` row alone) |
 | Flow since E21 | E21's figures come from the flow of commit d0bd409 up to detailed routing and the final stage of commit 2a54a82; since then the top's tree holds its clock gates to 30 um clusters (E24), and both levels' floorplans carry the seven descriptor bands of S17. The partition's flow builds S20 (signed off); the top's flow built E26 on S20's views (commit a1f3c77), whose sign-off fails setup in func on two scan inputs (-23.0 ps); since then the constraints time SI for setup in the flow, and the top has not been rebuilt |
