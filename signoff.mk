@@ -142,3 +142,41 @@ signoff:
 	$(MAKE) clock-tree        || failed="$$failed clock-tree"; \
 	$(MAKE) flat-selftest     || failed="$$failed flat-selftest"; \
 	if [ -n "$$failed" ]; then echo "signoff FAIL:$$failed"; exit 1; fi; echo "signoff PASS"
+
+# ============================================================================
+# Bus segments
+# ============================================================================
+# Routed lengths come from the final databases and delays from the flat
+# timing at each corner: the buses, clock and test_mode in func, the scan
+# chains in shift.
+BUS_ENGINE_DB   ?= build/fse_engine/final.odb
+BUS_SUBTABLE_DB ?= build/fse_subtable/final.odb
+BUS_OPENROAD    := openroad -no_init -no_splash -exit -threads 1
+
+.PHONY: bus-segments bus-segments-selftest
+
+bus-segments: export BUS_LENGTHS = $(FLAT_DIR)/bus_lengths.txt
+bus-segments:
+	@mkdir -p $(FLAT_DIR)
+	BUS_ENGINE_DB=$(BUS_ENGINE_DB) BUS_SUBTABLE_DB=$(BUS_SUBTABLE_DB) \
+	  $(BUS_OPENROAD) scripts/bus_lengths.tcl > $(FLAT_DIR)/bus_lengths.log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/bus_lengths.log; exit 1; }
+	@grep '^lengths' $(FLAT_DIR)/bus_lengths.log
+	$(call flat_runs,scripts/bus_segments.tcl,bus_segments,$(FLAT_CORNERS))
+
+# One request bit left open inside the partition, at the slow corner
+BUS_CASE = $(FLAT_DIR)/selftest
+bus-segments-selftest:
+	@mkdir -p $(BUS_CASE)
+	python3 tests/cases/port_open.py build/signoff/fse_subtable/layout/final.v \
+	  $(BUS_CASE)/req_in_open.v 'req_in_key[3]'
+	BUS_ENGINE_DB=$(BUS_ENGINE_DB) BUS_SUBTABLE_DB=$(BUS_SUBTABLE_DB) BUS_LENGTHS=$(BUS_CASE)/bus_lengths.txt \
+	  $(BUS_OPENROAD) scripts/bus_lengths.tcl > $(BUS_CASE)/bus_lengths.log 2>&1 \
+	  || { tail -5 $(BUS_CASE)/bus_lengths.log; exit 1; }
+	@$(EXPECT_FAIL) bus_segments $(BUS_CASE)/bus_segments.log \
+	  '^FAIL ports: u_subtable0/req_in_key\[3\] reaches no cell inside the partition' '^bus_segments: FAIL' -- \
+	  env $(FLAT_ENV) FLAT_ENGINE=build/signoff/fse_engine/layout/final.v \
+	  FLAT_ENGINE_SPEF=build/signoff/fse_engine/parasitics/SS.spef \
+	  FLAT_SUBTABLE=$(BUS_CASE)/req_in_open.v FLAT_SUBTABLE_SPEF=build/signoff/fse_subtable/parasitics/SS.spef \
+	  FLAT_PARASITICS="self-test" BUS_LENGTHS=$(BUS_CASE)/bus_lengths.txt \
+	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/bus_segments.tcl
