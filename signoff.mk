@@ -30,7 +30,7 @@ flat_inputs = FLAT_ENGINE=build/signoff/fse_engine/layout/final.v \
 endif
 
 .PHONY: signoff flat-estimate flat-timing clock-tree flat-selftest \
-        flat-timing-selftest clock-tree-selftest clock-gate-selftest flat-input-selftest
+        flat-timing-selftest clock-tree-selftest clock-gate-selftest flat-input-selftest flat-budget-selftest
 
 # ============================================================================
 # Estimated parasitics
@@ -78,7 +78,7 @@ clock-tree:
 FLAT_CASE_ENV = $(FLAT_ENV) FLAT_ENGINE=$(FLAT_ESTIMATED)/fse_engine.v \
                 FLAT_SUBTABLE=$(FLAT_ESTIMATED)/fse_subtable.v FLAT_PARASITICS="self-test"
 
-flat-selftest: flat-timing-selftest clock-tree-selftest clock-gate-selftest flat-input-selftest
+flat-selftest: flat-timing-selftest clock-tree-selftest clock-gate-selftest flat-input-selftest flat-budget-selftest
 
 # One request net's capacitance times 50 breaks its driver's limit
 flat-timing-selftest:
@@ -109,6 +109,15 @@ flat-input-selftest:
 	@$(EXPECT_FAIL) flat_input $(FLAT_DIR)/selftest/flat_input.log \
 	  '^FAIL input: no file tests/cases/no_such_netlist.v' '^flat_timing: FAIL' -- \
 	  env $(FLAT_CASE_ENV) FLAT_ENGINE=tests/cases/no_such_netlist.v \
+	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/flat_timing.tcl
+
+# The reset's budget left out of a copy of the partition's configuration
+flat-budget-selftest:
+	@mkdir -p $(FLAT_DIR)/selftest
+	grep -v '"rst_n"' signoff/fse_subtable.toml > $(FLAT_DIR)/selftest/no_reset_budget.toml
+	@$(EXPECT_FAIL) flat_budget $(FLAT_DIR)/selftest/flat_budget.log \
+	  '^FAIL budgets: no port budget for "rst_n"' '^flat_timing: FAIL' -- \
+	  env $(FLAT_CASE_ENV) FLAT_BUDGETS=$(FLAT_DIR)/selftest/no_reset_budget.toml \
 	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/flat_timing.tcl
 
 # ============================================================================

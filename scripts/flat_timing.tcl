@@ -165,18 +165,47 @@ foreach bus $buses {
 if {$mode eq "func"} {
   set period [get_property [get_clocks clk] period]
   set setup_uncertainty 25.0
-  # {group ports direction budget floor}. Lane 0 of rsp_out_lanes (bits 0
-  # to 30) is the partition's own result, lanes 1 to 3 pass through. The
-  # floor is the budget's minimum: an input's -min delay, or the time an
-  # output stays after the edge (the negated -min output delay).
-  set budgets {
-    req_in      req_in_*       input  662 20
-    req_out     req_out_*      output -17 20
-    rsp_in      rsp_in_lanes*  input  580 20
-    rsp_out/0   rsp_out_lanes* output 575 20
-    rsp_out/1-3 rsp_out_lanes* output 65  20
-    rst_n       rst_n          input  400 0
+  # {group ports direction budget floor}, read from the partition's sign-off
+  # configuration so that the lines follow its budgets. Lane 0 of
+  # rsp_out_lanes (bits 0 to 30) is the partition's own result, lanes 1 to 3
+  # pass through. The floor is the budget's minimum: an input's -min delay,
+  # or the time an output stays after the edge (the negated -min output
+  # delay).
+  set budget_file [input_file [setting FLAT_BUDGETS signoff/fse_subtable.toml]]
+  set entries {}
+  set handle [open $budget_file]
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq {[[timing.port]]}} {
+      lappend entries {}
+    } elseif {[llength $entries] && [regexp {^name\s*=} $line]} {
+      lset entries end [list [regexp -all -inline {"[^"]+"} $line]]
+    } elseif {[llength $entries] && [regexp {^(input|output)_ns\s*=\s*\[\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} \
+                                      $line -> direction low high]} {
+      lset entries end [list [lindex $entries end 0] $direction $low $high]
+    }
   }
+  close $handle
+  set budgets {}
+  foreach {group pattern key} {
+    req_in      req_in_*       {"req_in_*"}
+    req_out     req_out_*      {"req_out_*"}
+    rsp_in      rsp_in_lanes*  {"rsp_in_lanes*"}
+    rsp_out/0   rsp_out_lanes* {"rsp_out_lanes[0]"}
+    rsp_out/1-3 rsp_out_lanes* {"rsp_out_lanes*"}
+    rst_n       rst_n          {"rst_n"}
+  } {
+    set found {}
+    foreach entry $entries {
+      lassign $entry names direction low high
+      if {$key in $names && $direction ne ""} { set found [list $direction $low $high] }
+    }
+    if {$found eq ""} { stop "budgets: no port budget for $key in $budget_file" }
+    lassign $found direction low high
+    set floor [expr {$direction eq "input" ? $low * 1000.0 : -$low * 1000.0}]
+    lappend budgets $group $pattern $direction [expr {$high * 1000.0}] $floor
+  }
+  puts ""
+  puts "     port budgets from $budget_file"
   set lane_width 31
 
   puts ""
