@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # openroad -exit scripts/bus_lengths.tcl, with BUS_ENGINE_DB and
 # BUS_SUBTABLE_DB naming the final databases and BUS_LENGTHS the table to
-# write, one line per net: level, net, length in um or "unrouted".
+# write, one line per net: level, net, length in um or "unrouted", and the
+# length on each layer.
 
 proc stop {text} {
   puts "FAIL $text"
@@ -15,28 +16,31 @@ proc setting {name} {
   return $::env($name)
 }
 
-# Centre-line length of a net's routing in database units, or "" when the
-# net has no wire. Patches (RECT) and vias add no length.
-proc routed_length {net} {
+# Centre-line length of a net's routing in database units on each layer, or
+# {} when the net has no wire. Patches (RECT) and vias add no length.
+proc routed_layers {net} {
   set wire [$net getWire]
-  if {$wire eq "NULL"} { return "" }
+  if {$wire eq "NULL"} { return {} }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set total 0
+  set layers {}
+  set layer ""
   set last {}
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       lassign [$decoder getPoint] x y
       if {[llength $last]} {
-        set total [expr {$total + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+        dict incr layers $layer [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
       }
       set last [list $x $y]
     } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
                         $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
       set last {}
     }
   }
-  return $total
+  if {![dict size $layers]} { dict set layers $layer 0 }
+  return $layers
 }
 
 # ----------------------------------------------------------------------------
@@ -73,14 +77,16 @@ foreach {variable level} {BUS_ENGINE_DB fse_engine BUS_SUBTABLE_DB fse_subtable}
   puts $handle "source $level $path"
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set length [routed_length $net]
+    set layers [routed_layers $net]
     set name [string map {\\ {}} [$net getName]]
-    if {$length eq ""} {
+    if {![dict size $layers]} {
       incr unrouted
       puts $handle "$level $name unrouted"
     } else {
       incr routed
-      puts $handle [format "%s %s %.3f" $level $name [expr {double($length) / $scale}]]
+      set length [expr {double([tcl::mathop::+ {*}[dict values $layers]]) / $scale}]
+      set split [join [lmap {layer value} $layers { format %s:%.3f $layer [expr {double($value) / $scale}] }] ,]
+      puts $handle [format "%s %s %.3f %s" $level $name $length $split]
     }
   }
   if {!$routed} { stop "routing: no routed net in $path" }

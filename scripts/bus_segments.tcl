@@ -14,15 +14,17 @@ source [file join [file dirname [info script]] flat_load.tcl]
 # ----------------------------------------------------------------------------
 set table_file [input_file [setting BUS_LENGTHS]]
 set lengths {}
+set layer_lengths {}
 set handle [open $table_file]
 while {[gets $handle line] >= 0} {
-  lassign [split $line " "] level name length
+  lassign [split $line " "] level name length split
   if {$level eq "source"} {
     puts "lengths of $name from $length"
     continue
   }
   set key "$level $name"
   dict set lengths $key [expr {[dict exists $lengths $key] ? "ambiguous" : $length}]
+  dict set layer_lengths $key [string map {: " " , " "} $split]
 }
 close $handle
 
@@ -39,6 +41,28 @@ proc net_length {name} {
   set length [dict get $lengths "$level $name"]
   if {![string is double -strict $length]} { stop "lengths: net $name of $level is $length" }
   return $length
+}
+
+# Routed length in um on each layer of a net
+proc net_layers {name} {
+  global layer_lengths
+  set name [string map {\\ {}} $name]
+  set level fse_engine
+  if {[regexp {^u_subtable[0-3]/(.*)$} $name -> local]} {
+    set level fse_subtable
+    set name $local
+  }
+  if {![dict exists $layer_lengths "$level $name"]} { stop "lengths: no layers of net $name in the $level database" }
+  return [dict get $layer_lengths "$level $name"]
+}
+
+# Layers that carry a tenth of a segment or more, by share
+proc layer_mix {layers length} {
+  set shares {}
+  dict for {layer value} $layers {
+    if {$value >= 0.1 * $length} { lappend shares [list $layer [expr {round(100.0 * $value / $length)}]] }
+  }
+  return [join [lmap share [lsort -integer -decreasing -index 1 $shares] { join $share " " }] {% }]%
 }
 
 proc find_pins {pattern} {
@@ -181,7 +205,14 @@ proc segments {label points} {
     }
 
     set length 0.0
-    foreach net [dict keys $nets] { set length [expr {$length + [net_length $net]}] }
+    set layers {}
+    foreach net [dict keys $nets] {
+      set length [expr {$length + [net_length $net]}]
+      dict for {layer value} [net_layers $net] {
+        if {![dict exists $layers $layer]} { dict set layers $layer 0.0 }
+        dict set layers $layer [expr {[dict get $layers $layer] + $value}]
+      }
+    }
     if {$length <= 0} { stop "$label: segment $from -> $to has no routed wire" }
 
     if {$number == 0} {
@@ -191,14 +222,14 @@ proc segments {label points} {
     } else {
       set kind [expr {$level eq "top" ? "channel" : "feed-through"}]
     }
-    lappend result [list $kind $level $from $to $length [expr {$final_time - $first_time}]]
+    lappend result [list $kind $level $from $to $length [expr {$final_time - $first_time}] [layer_mix $layers $length]]
   }
   return $result
 }
 
-set table_format "     %-8s %-12s %-13s %-12s %9s %9s  %s"
-proc row {bus position kind level length delay ends} {
-  puts [format $::table_format $bus $position $kind $level $length $delay $ends]
+set table_format "     %-8s %-12s %-13s %-12s %9s %9s  %-22s %s"
+proc row {bus position kind level length delay layers ends} {
+  puts [format $::table_format $bus $position $kind $level $length $delay $layers $ends]
 }
 
 # Prints one bus at one position, checking the partitions that it crosses
@@ -209,14 +240,14 @@ proc report_bus {bus partition options crossed {slack_note ""}} {
   set seen {}
   set length 0.0
   foreach part $parts {
-    lassign $part kind level from to wire delay
+    lassign $part kind level from to wire delay layers
     if {$level ne "top"} { lappend seen $level }
     set length [expr {$length + $wire}]
-    row $bus $partition $kind $level [format %.1f $wire] [format %.1f $delay] "$from -> $to"
+    row $bus $partition $kind $level [format %.1f $wire] [format %.1f $delay] $layers "$from -> $to"
   }
   set delay [expr {[lindex $data end 1] - [lindex $data 0 1]}]
   set slack [expr {$slack_note eq "" ? "slack [format %.1f $slack]" : $slack_note}]
-  row $bus $partition path "" [format %.1f $length] [format %.1f $delay] $slack
+  row $bus $partition path "" [format %.1f $length] [format %.1f $delay] "" $slack
   if {$seen ne $crossed} { rule 0 "$label: crosses [join $seen {, }], the plan has [join $crossed {, }]" }
   return $clock
 }
@@ -275,7 +306,7 @@ foreach level [concat top $partitions] {
 }
 
 puts ""
-puts [format $table_format bus position segment level length delay "from -> to (length um, delay ps)"]
+puts [format $table_format bus position segment level length delay layers "from -> to (length um, delay ps)"]
 
 # ----------------------------------------------------------------------------
 # Scan chains in shift
@@ -325,10 +356,10 @@ foreach partition $partitions {
   set points [dict get $launch_clocks $partition]
   if {[lindex $points 0 0] ne "clk"} { stop "clock $partition: the launch clock does not start at port clk" }
   if {[lsearch -exact -index 0 $points $partition/clk] < 0} { stop "clock $partition: the launch clock misses $partition/clk" }
-  lassign [lindex [segments "clock $partition" $points] 0] - level from to length delay
+  lassign [lindex [segments "clock $partition" $points] 0] - level from to length delay layers
   if {$to ne "$partition/clk"} { stop "clock $partition: the tree from clk crosses $to first" }
   set insertion [expr {[lindex $points 0 1] + $delay}]
-  row clock $partition insertion $level [format %.1f $length] [format %.1f $insertion] "$from -> $to"
+  row clock $partition insertion $level [format %.1f $length] [format %.1f $insertion] $layers "$from -> $to"
 }
 
 # ----------------------------------------------------------------------------
