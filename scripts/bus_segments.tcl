@@ -28,32 +28,26 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Routed length in um of a net named as the timer names it
+# Key of a net in the lengths table, from its name as the timer gives it
+proc net_key {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^u_subtable[0-3]/(.*)$} $name -> local]} { return "fse_subtable $local" }
+  return "fse_engine $name"
+}
+
+# Routed length in um of a net
 proc net_length {name} {
   global lengths
-  set name [string map {\\ {}} $name]
-  set level fse_engine
-  if {[regexp {^u_subtable[0-3]/(.*)$} $name -> local]} {
-    set level fse_subtable
-    set name $local
-  }
-  if {![dict exists $lengths "$level $name"]} { stop "lengths: no net $name in the $level database" }
-  set length [dict get $lengths "$level $name"]
-  if {![string is double -strict $length]} { stop "lengths: net $name of $level is $length" }
+  set key [net_key $name]
+  if {![dict exists $lengths $key]} { stop "lengths: no net $name in the [lindex $key 0] database" }
+  set length [dict get $lengths $key]
+  if {![string is double -strict $length]} { stop "lengths: net $name of [lindex $key 0] is $length" }
   return $length
 }
 
 # Routed length in um on each layer of a net
 proc net_layers {name} {
-  global layer_lengths
-  set name [string map {\\ {}} $name]
-  set level fse_engine
-  if {[regexp {^u_subtable[0-3]/(.*)$} $name -> local]} {
-    set level fse_subtable
-    set name $local
-  }
-  if {![dict exists $layer_lengths "$level $name"]} { stop "lengths: no layers of net $name in the $level database" }
-  return [dict get $layer_lengths "$level $name"]
+  return [dict get $::layer_lengths [net_key $name]]
 }
 
 # Layers that carry a tenth of a segment or more, by share
