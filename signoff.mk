@@ -30,7 +30,8 @@ flat_inputs = FLAT_ENGINE=build/signoff/fse_engine/layout/final.v \
 endif
 
 .PHONY: signoff flat-estimate flat-timing clock-tree flat-selftest \
-        flat-timing-selftest clock-tree-selftest clock-gate-selftest flat-input-selftest flat-budget-selftest
+        flat-timing-selftest clock-tree-selftest clock-gate-selftest flat-input-selftest flat-budget-selftest \
+        scan-hop scan-hop-selftest
 
 # ============================================================================
 # Estimated parasitics
@@ -78,7 +79,7 @@ clock-tree:
 FLAT_CASE_ENV = $(FLAT_ENV) FLAT_ENGINE=$(FLAT_ESTIMATED)/fse_engine.v \
                 FLAT_SUBTABLE=$(FLAT_ESTIMATED)/fse_subtable.v FLAT_PARASITICS="self-test"
 
-flat-selftest: flat-timing-selftest clock-tree-selftest clock-gate-selftest flat-input-selftest flat-budget-selftest
+flat-selftest: flat-timing-selftest clock-tree-selftest clock-gate-selftest flat-input-selftest flat-budget-selftest scan-hop-selftest
 
 # One request net's capacitance times 50 breaks its driver's limit
 flat-timing-selftest:
@@ -121,6 +122,27 @@ flat-budget-selftest:
 	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/flat_timing.tcl
 
 # ============================================================================
+# Func cut on the far scan hop
+# ============================================================================
+# The one false path inside clk, through u_subtable3/scan_out in func, is
+# proved on the sign-off's netlists: every scan flop that the hop reaches has
+# SE at a constant 0 under the mode's case analysis.
+scan-hop:
+	@mkdir -p $(FLAT_DIR)
+	spef=SS; timeout 3600 env $(FLAT_ENV) $(call flat_inputs,slow) FLAT_CORNER=slow FLAT_MODE=func \
+	  $(FLAT_STA) scripts/scan_hop.tcl > $(FLAT_DIR)/scan_hop.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|    |scan_hop)' $(FLAT_DIR)/scan_hop.log; \
+	  grep -q '^scan_hop: PASS$$' $(FLAT_DIR)/scan_hop.log && [ $$status -eq 0 ]
+
+# scan_en left free in a copy of the constraints, so that SE is unknown
+scan-hop-selftest:
+	@mkdir -p $(FLAT_DIR)/selftest
+	@$(EXPECT_FAIL) scan_hop $(FLAT_DIR)/selftest/scan_hop.log \
+	  '^FAIL .*/SE is X in func' '^scan_hop: FAIL' -- \
+	  env $(FLAT_CASE_ENV) FLAT_SDC=tests/cases/scan_enable_free.sdc \
+	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/scan_hop.tcl
+
+# ============================================================================
 # Sign-off of both levels
 # ============================================================================
 # The partition is signed off whole before the top. The top's supply feed
@@ -149,6 +171,7 @@ signoff:
 	                          || failed="$$failed reserved-bands"; \
 	$(MAKE) flat-timing       || failed="$$failed flat-timing"; \
 	$(MAKE) clock-tree        || failed="$$failed clock-tree"; \
+	$(MAKE) scan-hop          || failed="$$failed scan-hop"; \
 	$(MAKE) flat-selftest     || failed="$$failed flat-selftest"; \
 	if [ -n "$$failed" ]; then echo "signoff FAIL:$$failed"; exit 1; fi; echo "signoff PASS"
 
