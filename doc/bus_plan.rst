@@ -13,158 +13,179 @@ Olongapo-FSE bus plan
 Every bus between the top and the partitions runs east to west through the
 partitions as feed-throughs. M7 is vertical in this kit, so no bus can run
 east to west over a partition, and a third of M6 is kept for the chip's
-descriptor buses. Each partition passes the request bus from its west edge to
+descriptor buses. Each partition passes the request from its west edge to
 its east edge and the result lanes of the partitions east of it back to its
-west edge, with buffers at its pins and repeaters inside, on pins at equal
-heights on both edges so that a wire crosses each 10 um channel straight.
+west edge, with a BUFx12f driver beside each input pin and a repeater
+halfway, on pins at equal heights on both edges, so that a wire crosses
+each 10 um channel straight. No bus has a station, and the lookup latency
+is 11 cycles for every subtable.
 
-The buses are listed below.
+Every net that crosses the strip is listed below. The layers are those
+that carry a tenth or more of a segment's routed length on the worst bit
+of run E27 with S20 (``make bus-segments``).
 
-=================  ======  ========================================  =============  ========  ==================
-Bus                Width   Path                                      Layers         Stations  Kind
-=================  ======  ========================================  =============  ========  ==================
-request            168     top launch register, then through         M4 and M6      0         feed-through
-                           ``u_subtable0`` to ``u_subtable2`` to
-                           the input register of each partition
-result lanes       4 x 31  each partition's result register,         M4 and M6      0         feed-through
-                           westward through the nearer partitions
-                           to the top's capture register
-core clock         1       ``clk`` pin, trunk along the south        M5 and M6      n/a       channel
-                           channel, one tap per partition clock pin
-partition reset    4 x 1   two registers in the top, the second      M2 to M4       2         channel
-                           one for each partition, then the south
-                           channel to each partition's pin
-scan enable        1       ``scan_en`` pin, south channel            M2 to M4       0         channel
-scan chains 0, 1   2       ``scan_in`` pins through the four         M2 to M4       0         channel
-                           partitions west to east, then the top's
-                           own segments to ``scan_out``
-=================  ======  ========================================  =============  ========  ==================
+=================  =======  ===============================================  ==================  ========  ============
+Bus                Width    Path, driver to last receiver                    Layers              Stations  Kind
+=================  =======  ===============================================  ==================  ========  ============
+request            168      top launch register (``bus_*_reg``), then        M4 or M6 in each    0         feed-through
+                            through ``u_subtable0`` to ``u_subtable2`` to    feed-through, M3
+                            the input registers (``in_*_reg``) of each       to M6 at the launch
+                            partition
+result lanes       4 x 31   each partition's result register                 M4 (86 to 95%),     0         feed-through
+                            (``rsp_out_lanes*_reg``), west through the       channels M4 or M6
+                            nearer partitions to the top's
+                            ``result_lanes*_reg``
+core clock         1        ``clk`` pin, tree and trunk in the south         M4 (84 to 92%)      n/a       channel
+                            channel, one tap per partition clock pin
+partition reset    4 x 1    ``part_rst_n[k]_reg`` beside each partition's    M2 to M5            1         channel
+                            pin, to the partition's port registers
+scan enable        1        ``scan_en`` pin, south channel, a buffer tree    M2 to M4            0         channel
+                            to every partition's ``scan_en``
+test mode          1        ``test_mode`` pin to the top's clock gates and   n/a                 n/a       none
+                            reset bypasses: it reaches no partition
+scan chains 0, 1   2        ``scan_in[0:1]`` through the four partitions     M3 to M6            0         channel
+                            west to east, each hop partition to partition
+                            over a channel, then the top's own segments
+                            to ``scan_out``
+=================  =======  ===============================================  ==================  ========  ============
 
 A subtable consumes bucket and target lane 0 and shifts lanes 1 to 3 down by
 one, so the request narrows from 168 bits at ``u_subtable0`` to 159 bits at
 each partition's east edge. The east inputs of ``u_subtable3``'s result
-lanes are tied low by cells in the 4 um strip east of it.
+lanes are tied low by cells in the 4 um strip east of it, and its request
+outputs drive nothing. The reset's station is the register in the top that
+retimes the core reset for each partition. Chains 2 to 7 stay in the top's
+region.
 
-2. Budgets
-==========
-
-Every bus segment is a single-cycle path. The longest, from the top's launch
-register to the input register of ``u_subtable3``, is about 560 um. Its
-budget at the partition's ports, and the bound on each feed-through, are
-derived in the specification, section 8. No station is planned. If flat
-timing needs one, it goes in the channel between ``u_subtable1`` and
-``u_subtable2`` for the far pair, the near lanes are delayed in the top to
-match, and the latency becomes 13 cycles.
-
-3. Measured
+2. Segments
 ===========
 
-Flat timing of the top of run E21 with the partition of run S14b (both
-final netlists, each level's sign-off extraction, ``read_spef -path`` for
-each partition copy), by ``make flat-timing``. E21 is run E19's top with a
-second patch in its final stage (three of the top's buffer nets split),
-and no bus figure moved by more than 1.6 ps from E19's; E19 was built and streamed on S14b's views, and its final stage
-padded the partitions' taps to within 10 ps of each other on the routed
-top's extraction. Slack in ps in func, worst over the bus's bits. No bus
-pin is over its slew, capacitance or fanout limit.
+Each bus's worst bit at each position is split at the partition pins into
+segments, listed below with routed length (um) and delay (ps) at SS and FF.
+The launch runs from the launch register's clock pin to the first partition
+pin, and the capture from the last pin to the capturing register's data
+pin. A wire that crosses a pin is timed in the top's segment beside it, so a
+feed-through's delay is pin to pin inside the partition. Figures are from
+``make bus-segments`` on run E27 with S20, both levels' sign-off netlists and
+extraction, in func (scan chains in shift).
+
+==========  ============  ==========================================  ========  =======  =======
+Bus         Position      Segment                                     Length    SS       FF
+==========  ============  ==========================================  ========  =======  =======
+request     u_subtable0   launch, ``bus_way[0]_reg``                  108.2     189.9    99.3
+request     u_subtable0   capture                                     80.5      96.2     64.0
+request     u_subtable3   launch, ``bus_key[3]_reg``                  46.3      135.6    74.9
+request     u_subtable3   feed-through ``u_subtable0``                165.5     155.2    113.6
+request     u_subtable3   channel                                     10.4      1.2      1.4
+request     u_subtable3   feed-through ``u_subtable1``                165.5     140.7    105.7
+request     u_subtable3   feed-through ``u_subtable2``                165.5     140.7    105.7
+request     u_subtable3   capture                                     163.7     84.5     65.2
+request     u_subtable3   whole path                                  737.7     660.4    469.3
+result      u_subtable0   launch, ``rsp_out_lanes[24]_reg``           49.0      198.6    96.8
+result      u_subtable0   capture                                     11.4      118.7    53.7
+result      u_subtable3   launch                                      49.0      201.7    94.9
+result      u_subtable3   feed-through ``u_subtable2``                169.0     148.8    91.1
+result      u_subtable3   feed-through ``u_subtable1``                166.8     136.9    99.0
+result      u_subtable3   feed-through ``u_subtable0``                185.7     121.1    99.3
+result      u_subtable3   channel, each                               10.4      1.2      1.3
+result      u_subtable3   whole path                                  617.0     613.8    389.1
+reset       each          launch, ``part_rst_n[k]_reg``               3.4       73.5     39.1
+reset       each          capture                                     303.9     332.2    203.0
+clock       u_subtable0   ``clk`` to the partition pin                410.4     533.4    316.3
+clock       u_subtable3   ``clk`` to the partition pin                838.5     534.0    336.9
+scan        u_subtable0   ``scan_in[1]`` to the partition pin         34.7      145.1    67.2
+scan        u_subtable1   partition to partition, channel             38.3      2.2      2.2
+scan_en     u_subtable0   ``scan_en`` pin to the partition pin        960.5     1,465.2  909.9
+scan_en     u_subtable3   ``scan_en`` pin to the partition pin        1,380.1   1,921.4  1,238.1
+==========  ============  ==========================================  ========  =======  =======
+
+A length is the routed length of every net on the segment, so a net with
+other loads counts its branches too (the clock's tree and ``scan_en``'s
+buffer tree most of all). The clock's delay counts from the ``clk`` edge
+and includes the pin's driving cell. ``scan_en`` and ``test_mode`` are
+static in both modes and are not timed; ``test_mode`` reaches no
+partition (992 cells in its fanout, all in the top's region).
+
+3. Flat timing
+==============
+
+The slack of each bus at each partition position is listed below, from
+``make flat-timing`` on run E27 with S20 (both final netlists, each level's
+sign-off extraction, ``read_spef -path`` for each partition copy), in the
+mode that carries data on it (scan chains in shift). Slack is in ps, the
+worst over the bus's bits. No pin on any bus is over its slew,
+capacitance or fanout limit at either corner, and every bus meets in both
+modes.
 
 =========  ============  ==========  =========  ==========  =========
 Bus        Position      Setup, SS   Hold, SS   Setup, FF   Hold, FF
 =========  ============  ==========  =========  ==========  =========
-request    u_subtable0   387.5       52.5       566.0       21.9
-request    u_subtable1   264.5       158.4      482.5       84.4
-request    u_subtable2   126.7       253.2      387.8       140.2
-request    u_subtable3   -21.8       359.7      286.5       202.6
-result     u_subtable0   436.5       59.7       626.9       10.2
-result     u_subtable1   407.9       81.9       574.2       48.3
-result     u_subtable2   260.6       204.7      467.5       131.5
-result     u_subtable3   118.9       302.2      358.2       209.2
-reset      u_subtable0   353.0       84.9       507.8       52.7
-reset      u_subtable3   351.8       86.0       506.9       53.5
-scan       u_subtable0   59.7        66.2       212.1       31.5
-scan       u_subtable1   389.7       179.2      594.5       82.0
+request    u_subtable0   388.2       62.9       567.7       30.0
+request    u_subtable1   270.7       170.4      475.0       93.8
+request    u_subtable2   148.3       261.8      374.8       148.4
+request    u_subtable3   2.8         357.7      271.1       204.7
+result     u_subtable0   405.4       36.7       617.1       5.5
+result     u_subtable1   375.3       117.8      560.4       65.3
+result     u_subtable2   234.8       236.6      458.6       149.0
+result     u_subtable3   113.1       329.0      362.6       221.9
+reset      u_subtable0   346.7       142.2      535.6       85.4
+reset      u_subtable3   347.0       141.9      535.7       85.4
+scan       u_subtable0   4,611.2     62.6       4,773.6     28.2
+scan       u_subtable1   9,560.4     127.1      9,762.3     58.5
+scan       u_subtable3   9,570.4     150.9      9,768.7     71.0
 =========  ============  ==========  =========  ==========  =========
 
-The request arrives at each partition's input ports 268.4, 392.5, 526.3
-and 674.9 ps after the mean clock at SS, against the 662 ps that the far
-position allows, and the far position misses by 21.8 ps at its input
-register (E19: -21.7 ps; E17: -3.7 ps; E16s: -71.3 ps). Its launch
-registers (``bus_key[*]_reg``, SDFHx1 with QN only) drive their bit's wire
-and two gates themselves: on E19 ``bus_key[35]_reg/QN`` left at 144 ps of
-slew, 122.5 ps after its clock, before the first feed-through. The result
-lanes leave their partitions 228.9 to 233.2 ps after the mean, within the
-240 ps of the budget, and are met at the top. In shift every bus meets
-setup by more than 4.6 ns and hold by 10.2 ps or more (at FF).
+The far request meets by 2.8 ps at SS (E21 with S14b: -21.8 ps). The
+result lane from ``u_subtable0`` holds by 5.5 ps at FF, the thinnest hold
+margin of any bus.
 
-The bus skew at SS between launch and capture registers (``make
-clock-tree`` on E21 with S14b) is 37.7 to 65.9 ps (E19: 37.6 to 65.8 ps;
-E17 with S13: 29.2 to 47.5 ps), against the 20 ps of the specification.
-The top's request launch registers alone spread 34.1 ps (761.8 to
-795.9 ps) and each partition's request capture registers 27.4 ps; the
-result lanes leave the partitions' registers at 733.3 to 747.3 ps and
-reach the top's result registers at 786.8 to 799.2 ps, so the partitions'
-registers are clocked 43 to 54 ps ahead of the top's nearest ones on that
-bus. The spreads on each side and the offset between the levels must all
-shrink for 20 ps.
+4. Clocks at both ends
+======================
 
-``make ir-sum`` on S14b and E21 gives 6.59% (VDD) and 7.26% (VSS), which
-carries the sign-off's point load at the partitions; ``make ir-cells``
-gives 1.22% and 2.11% against 3%.
+The clock arrival at SS of the registers at both ends of each bus is listed
+below from ``make clock-tree`` on E27 with S20. The plan holds them within
+20 ps of each other, and no bus meets it.
 
-4. Stations or feed-throughs
+=========  ============  ==================  ==================  ========
+Bus        Position      Launch, ps          Capture, ps         Skew, ps
+=========  ============  ==================  ==================  ========
+request    u_subtable0   767.5 to 807.1      745.6 to 781.0      61.5
+request    u_subtable3   767.5 to 807.1      745.3 to 780.7      61.8
+result     u_subtable0   768.1 to 773.1      795.9 to 804.1      36.1
+result     u_subtable2   772.9 to 777.9      795.8 to 797.5      24.5
+=========  ============  ==================  ==================  ========
+
+The top's request launch registers fall into two groups of leaves, 767 to
+784 ps and 796 to 807 ps. Each partition's request capture registers lie
+on nine leaves between 745.6 and 781.0 ps, most of them earlier than the
+partition's mean (772.0 ps in ``u_subtable0``). The result lanes leave the
+partitions 24 to 36 ps before the top's result registers capture them. A
+window of their own for the port registers on each level, and the two
+windows aligned, are needed for 20 ps. The item stays open in
+``signoff/pending`` (``clock_tree``).
+
+5. Stations or feed-throughs
 ============================
 
-The feed-throughs are repeated on M4 to M6: a BUFx12f driver beside the
-input pin and a repeater halfway, for the request and the result lanes
-alike (run S13). Each partition and its channel take 148 to 163 ps of the
-request, about the 160 ps that the budgets allow them, and moving the
-drivers to their pins, which took 21 ps from the result lanes on global
-routes, did not shorten the request's crossing (150 to 166 ps in S11).
+The feed-throughs stay, and no station is added. Each partition takes 121
+to 155 ps of a bus at SS over 161 to 186 um of mostly M4 or M6, within the
+160 ps (request) and 170 ps (result) that the port budgets allow a
+feed-through, and each channel adds 1 to 2 ps. The far request arrives
+after 660.4 ps of path and meets by 2.8 ps, so a station would buy a cycle
+that is not needed, at the cost of a 12th latency cycle for every
+subtable and of the RTL, bench and model with it. The request's top launch
+is the long segment: 135.6 to 189.9 ps to the first partition pin, against
+the 128 ps (120 ps launch and one 8 ps channel) that the budgets plan.
 
-The far request misses by 98.2 ps at SS. Most of it is the top's own
-segment: the request reaches ``u_subtable0`` 298.0 ps after the mean,
-against the 128 ps (120 ps launch and one 8 ps channel) that the budgets
-plan for it. The worst bit in flat timing at SS::
+The flat arrivals against the partition's signed-off port budgets are given
+in the specification, section 8. The request into ``u_subtable3`` arrives
+678.9 ps after that copy's mean, 46.9 ps after the 632 ps budget, and each
+partition's own result lane leaves 5.4 to 10.8 ps after its 240 ps. Flat
+timing meets, but the budgets do not cover the worst position, and the
+rebudget is open: the partition's sign-off has +0.8 ps on its worst request path
+at 632 ps, because its request capture registers are clocked before its
+mean (section 4), so the new budget goes with the port registers' window.
 
-     73.0   916.8 v bus_key[101]_reg/QN (SDFHx1_ASAP7_75t_L)
-    112.4  1029.1 v hold11805/Y (HB4xp67_ASAP7_75t_R)
-     65.1  1094.2 ^ _34581_/Y (INVx1_ASAP7_75t_L)      10.4 fF, 132.7 ps slew
-     45.1  1139.3 ^ u_subtable0/input3267/Y (BUFx12f_ASAP7_75t_L)
-
-A hold buffer of 112 ps and a weak inverter on the wire to the partition
-make up the 170 ps over the plan. The launch registers sit at x = 124 to
-170 um, beside ``u_subtable0``. The pad is one of the buffers of the
-top's hold repair, which the S11 views called for.
-
-On the S13 views the request is not padded. On run E15's tree before
-repair (the same tree as run E16), ``bus_key[101]_reg`` reaches
-``u_subtable0`` with +57.5 ps of hold at FF, ``u_subtable3`` with
-+266.7 ps, and the next register of its scan chain with +3.4 ps; the hold
-buffer that repair adds on that output drives the scan neighbour alone,
-and so do the others on the ``bus_key`` outputs. What remained of the far
-request in the top's own timing of run E16 (-31.3 ps at SS on the routed
-top's extraction, before the ECO) came from the clock: the partitions'
-clock pins, balanced by the tree stage on estimated wires, came out about
-30 ps apart from one partition to the next once routed (``u_subtable0`` at
-532.9 ps, ``u_subtable3`` at 465.8 ps, at SS), so that ``u_subtable3``
-captured the request 67 ps early. The results from ``u_subtable3`` had
-+197.8 ps of setup there. The top's final stage now pads the early taps on
-the routed top's extraction (run E16, section 2).
-
-The feed-throughs stay. Run E16 on the S13 views shows the request's
-launch without hold padding. Flat timing of its swaps alone (E16s) missed
-the far request by 71.3 ps at SS, with the partitions' registers falling
-along the strip (796.8 to 824.1 ps in ``u_subtable0``, 729.8 to 757.1 ps
-in ``u_subtable3``), so that ``u_subtable3`` captured about 67 ps early.
-With the taps padded to the latest one as routed (run E17), the far
-request misses by 3.7 ps and every other bus meets. One station in each
-direction, with latency 13 for every subtable and the RTL, bench and model
-changed to match, would give the far request a whole cycle, but it has not
-been run: what is left is a few ps, which the top's launch (298.0 ps from the
-mean to ``u_subtable0`` on E13, 330.8 ps on E17) can give back. On E19 the
-launch reached ``u_subtable0`` 268.2 ps after the mean, but the far request
-missed by 21.7 ps: the top's clock reached the launch registers later
-relative to the partitions' (section 3), and their SDFHx1 outputs drive the
-wire unbuffered. E21 is the same (-21.8 ps). A buffer at each launch register's output, placed beside
-it, is the next step before a station is weighed again. The far request
-stays open in ``signoff/pending``.
+``make ir-sum`` on S20 and E27 gives 5.63% (VDD) and 5.10% (VSS), which
+carries the sign-off's point load at the partitions; ``make ir-cells``
+gives 1.30% and 1.58% against 3%.

@@ -144,22 +144,24 @@ F3    Router markers at the SRAM pin edges in the pair channels, and    serious 
                                                                                   bands. Run S17e routed with no marker; run S20, the
                                                                                   partition of record, passes its sign-off whole
 F4    A feed-through took 160 ps over 158 um and the far request        serious   Repeated feed-throughs, no station: every port-to-port  partition sign-off ``slack`` (run S13); flat
-      missed into ``u_subtable3``.                                                path has a BUFx12f driver beside its pin and a          timing (bus plan)
+      missed into ``u_subtable3``.                                                path has a BUFx12f driver beside its pin and a          timing (bus plan, E27 with S20); rebudget open
                                                                                   repeater halfway on M4 to M6; latency stays 11 cycles.
-                                                                                  On the S13 views the launch is not padded (run
-                                                                                  E16); the partitions' clock pins, which fell about
-                                                                                  30 ps a partition along the strip once routed, are
-                                                                                  padded to the latest by the top's final stage.
-                                                                                  Flat on E16s: -71.3 ps at SS into ``u_subtable3``;
-                                                                                  on E17, with the taps padded: -3.7 ps; on E19 (S14b's
-                                                                                  views) -21.7 ps, the launch clocked later than the
-                                                                                  capture; -21.8 ps on E21; still open
-F5    A 700 um scan hop from ``u_subtable3`` to the top drew setup      serious   The flow checks SI for hold only; sign-off holds        top global route (run E12: no scan hop among
-      repair at the functional clock.                                             scan_en at 0 in func and times the hop in shift         the worst paths); sign-off ``slack`` in shift
-                                                                                  (open: run E26's sign-off times SI setup from the       (open: run E26, two scan inputs in func)
-                                                                                  scan inputs in func against their 420 ps budget, and
-                                                                                  misses by 23.0 ps on ``scan_in[3]``, padded for hold
-                                                                                  by the flow, which does not see that check)
+                                                                                  The partitions' clock pins, which fell about 30 ps a
+                                                                                  partition along the strip once routed, are padded to
+                                                                                  the latest by the top's final stage. Flat on E16s:
+                                                                                  -71.3 ps at SS into ``u_subtable3``; E17 -3.7 ps; E21
+                                                                                  -21.8 ps (S14b's views); E26 and E27 on S20's views
+                                                                                  +2.8 ps, met. The request into ``u_subtable3`` still
+                                                                                  arrives 46.9 ps after the partition's 632 ps budget,
+                                                                                  so the rebudget stays open
+F5    A 700 um scan hop from ``u_subtable3`` to the top drew setup      serious   Sign-off holds scan_en at 0 in func and times the hop   top global route (run E12); sign-off ``slack``
+      repair at the functional clock.                                             in shift; the func cut through                          in both modes (run E27); ``make scan-hop``
+                                                                                  ``u_subtable3/scan_out`` is proved by ``make
+                                                                                  scan-hop`` (SE of both heads a constant 0 in func).
+                                                                                  The flow now times SI for setup as the sign-off's func
+                                                                                  mode does: E26, which cut it, missed by 23.0 ps on
+                                                                                  ``scan_in[3]`` behind two hold buffers; E27 meets it
+                                                                                  by +31.4 ps
 F6    The top's port registers came out away from the mean that the     serious   Clock gates ICGx4; the top's port registers padded to   sign-off ``clocks`` of the top (run E12);
       budgets count from, and hold cells broke setup on inputs.                   the mean at the tree. The constraints are read again    sign-off ``slack`` (run E16)
                                                                                   on the wires before each repair, so the budgets count
@@ -175,18 +177,15 @@ F7    The top was built and streamed on partition views that no         serious 
                                                                                   passes; so does run E19 on S14b's views
 F8    A stage lost its database in a report that failed.                minor     Both levels' route stages write the database before     run S11 (its first routed database kept)
                                                                                   any report
-F9    Clock slew at the partitions' tree pins exceeded the limit in     serious   Partition leaves beside their registers, a leaf for     flat ``clock_tree`` (bus plan)
+F9    Clock slew at the partitions' tree pins exceeded the limit in     serious   Partition leaves beside their registers, a leaf for     flat ``clock_tree`` (bus plan, E27 with S20)
       flat timing (216.5 ps at SS, run E10 with S08).                             registers on inner nets, and clock wires repeated
-                                                                                  beyond 60 um: 71.8 ps at TT on 3 pins a partition
-                                                                                  (245.9 ps before), 78.6 ps on 7 top pins (E16s,
-                                                                                  E17). The partition's patch gives the buffers that
-                                                                                  drive such pins BUFx12: 59.1 ps (S14b). The clk port
-                                                                                  drives a 141 um wire to the top's first pin, which
-                                                                                  E19's tree repeats: 74.6 ps on 2 top pins (clock gates
-                                                                                  behind one leaf buffer, also on E21). Trial E22 gave
-                                                                                  them clones of that buffer beside them: slew 14.1 ps,
-                                                                                  but the gates' clock came 33 ps earlier and hold
-                                                                                  missed by 22.0 ps; still open at the top
+                                                                                  beyond 60 um; the partition's patch gives the buffers
+                                                                                  that drive such pins BUFx12 (59.1 ps, S14b). At the
+                                                                                  top, 74.6 ps on 2 clock gates behind one leaf buffer
+                                                                                  (E21) went with the gates held to 30 um clusters
+                                                                                  (E24): on E26 and E27 with S20 every pin of both
+                                                                                  levels meets at TT (top 48.9 ps, partitions 52.6 ps);
+                                                                                  fixed
 F10   Top hold at SS (-23.0 ps) and slew at both levels.                serious   Partition: ECO swaps with 3 ps of setup and 5 ps of     sign-off ``slack`` and ``electrical``
                                                                                   hold margin and a patch stage that buffers the slew
                                                                                   misses the swaps cannot reach (run S13 passes). Top:

@@ -18,7 +18,7 @@ chip places the engine and sees no partition, but the partition's views are
 handed over too, for flat timing and for checks that look inside the block.
 
 Figures marked with a run name were measured on the run named, mostly run
-E21 of the top (built on the partition views of run S14b) and run S14b of
+E27 of the top (built on the partition views of run S20) and run S20 of
 the partition. The column "Release" of each such table is filled from the release
 run's own hand-off and sign-off reports, and until then the run figures
 stand.
@@ -66,12 +66,12 @@ needs no script of the project. Times are in ps and capacitances in fF, as
 in the kit's Liberty. The SDC holds the driving cell and load of section 6,
 so the chip replaces them with its own when it times the block in place.
 Read back by OpenSTA at SS with the hand-off's own netlist and extraction
-(``scripts/handoff_readback.tcl``, views of run E21 with S14b), the func SDC
-gives the partition setup +1.7 ps and hold +4.8 ps (its sign-off: +2.2 ps
-and +4.7 ps) and the engine, with the partition's SS Liberty, setup
-+4.3 ps and hold +15.5 ps (its sign-off at SS: +6.5 ps and +15.5 ps). The
-2.2 ps of the engine's setup lie between the hand-off SDC and the
-sign-off's own reading of the constraints; the cause was not traced.
+(``scripts/handoff_readback.tcl``, views of run E27 with S20), the func SDC
+gives the partition setup +1.7 ps and hold +22.2 ps (its sign-off at SS:
++0.8 ps and +21.7 ps) and the engine, with the partition's SS Liberty,
+setup +5.2 ps and hold +12.8 ps (its sign-off at SS: the same). The 0.9 ps
+of the partition's setup lie between the hand-off SDC and the sign-off's
+own reading of the constraints; the cause was not traced.
 
 3. Placement
 ============
@@ -91,7 +91,7 @@ the engine east to west except in the M6 bands.
 The signal pins lie on two edges, on M4 along the west edge and on M5 along
 the south edge, all within the top's region (x below 162 um). The east edge
 borders the next engine and the north edge has no pins. The pins by edge
-are listed below with their span in run E21 (its abstract, written by
+are listed below with their span in run E27 (its abstract, written by
 ``make handoff``). The LEF gives every pin's
 place.
 
@@ -125,14 +125,10 @@ and pins, and six of a 27th, one centred in each sixth of its SRAM row. The
 bands run the whole length of the engine, over every partition, channel and
 the top's region, and no shape of the engine lies on M6 inside them. They
 are listed below in the engine's coordinates and in those of each partition
-(placed at y = 10.176 um), as the flow at this commit builds them: the
-partition's layouts of runs S17e and S18 and the top's floorplan and grid, whose stages
-after the grid have not yet run on them. A track counts where an M6 wire 32
+(placed at y = 10.176 um), as the flow at this commit builds them (runs S20 and E27). A track counts where an M6 wire 32
 nm wide on the kit's grid (pitch 64 nm, offset 16 nm from the engine's
 origin) keeps 32 nm from the band's edge: 765 tracks in all, counted from
-the band edges below (772 in the three bands that the views of run E21
-carry, at partition y = 16.560 to 33.120, 66.240 to 82.800 and
-115.920 to 132.480 um).
+the band edges below.
 
 ====  ==================  =======================  ======  ======  ==========
 Band  Engine, y in um     Partition, y in um       Height  Tracks  Release
@@ -149,10 +145,10 @@ Band  Engine, y in um     Partition, y in um       Height  Tracks  Release
 The chip's M6 tracks must fall on the engine's. In R0 the engine's origin
 is therefore placed on a multiple of 64 nm in y, and in MX 48 nm above one,
 because the engine's height is not a whole number of tracks. In MX the
-bands lie at the mirrored heights, which the LEF gives. Runs E17, E19 and E21 have no
-routed point of their own on M6 inside their three bands (run E10 had 22, in the
-top's region). The release run must have none, and ``make handoff`` writes
-no LEF otherwise.
+bands lie at the mirrored heights, which the LEF gives. Run E27 has no
+routed point of its own on M6 inside the seven bands (run E10 had 22 in its
+three, in the top's region). The release run must have none, and ``make
+handoff`` writes no LEF otherwise.
 
 4. Power
 ========
@@ -164,19 +160,19 @@ um, in the engine's coordinates. Run E10 has 51 bumps of each rail. Each
 bump feeds the M9 straps of its net under its pad, and the chip's bumps
 must land on the same points.
 
-The static drop at the workload's power (run E21, TT, 343.09 mW in all, of
-which 66.77 mW in each partition) is listed below. The top's figure is the
+The static drop at the workload's power (run E27, TT, 342.0 mW in all, of
+which 66.52 mW in each partition) is listed below. The top's figure is the
 worst node of its own cells in the sign-off's analysis fed at the bumps
-(``make ir-cells``). The sign-off itself reads 6.25% (VDD) and 6.90% (VSS)
+(``make ir-cells``). The sign-off itself reads 5.35% (VDD) and 4.90% (VSS)
 at one point of a partition's supply pins, where its analysis draws the
 partition's whole current, which is a limit of that analysis and not of the
 grid.
 
 ========  =================  =================  =========  ==========
-Net       Partition (S14b)   Top (E21)          Sum        Release
+Net       Partition (S20)    Top (E27)          Sum        Release
 ========  =================  =================  =========  ==========
-VDD       0.336% (2.35 mV)   0.885% (6.2 mV)    1.221%     open
-VSS       0.359% (2.51 mV)   1.753% (12.3 mV)   2.112%     open
+VDD       0.286%             1.010%             1.296%     open
+VSS       0.199%             1.378%             1.577%     open
 ========  =================  =================  =========  ==========
 
 5. Clocks
@@ -186,7 +182,7 @@ VSS       0.359% (2.51 mV)   1.753% (12.3 mV)   2.112%     open
 clock arrival at the top's own registers (those inside the partitions
 aside), so the chip's tree must present its launch and capture registers of
 these ports at that arrival. The insertion delay from the ``clk`` pin at
-the top's 6,425 registers is given below for run E21, with the sign-off's
+the top's 6,425 registers is given below for run E27, with the sign-off's
 extraction and the ``BUFx4_ASAP7_75t_R`` that the constraints put on the
 pin (``make clock-tree``). The hand-off's ``.clock`` files give it from an
 ideal edge at the pin.
@@ -194,15 +190,15 @@ ideal edge at the pin.
 ======  ==========  ========  ========  ======  ==========
 Corner  Mean, ps    Earliest  Latest    Spread  Release
 ======  ==========  ========  ========  ======  ==========
-SS      791.2       757.0     825.9     69.0    open
-TT      585.7       562.9     613.0     50.2    open
-FF      465.4       446.2     488.5     42.3    open
+SS      787.3       748.2     853.1     104.9   open
+TT      583.0       556.3     634.6     78.3    open
+FF      463.1       443.6     506.0     62.4    open
 ======  ==========  ========  ========  ======  ==========
 
 Every register on a port path is clocked within 42 ps (5% of the period) of
-the mean at every corner (the sign-off's ``clocks`` check of run E21, 31.9 ps
-at worst). ``pclk`` reaches its 47 registers 59.4 ps after the pin at SS in
-run E21 (driving cell included, ``make clock-tree``), within 2.1 ps of one
+the mean at every corner (the sign-off's ``clocks`` check of run E27, 14.4 ps
+at worst). ``pclk`` reaches its 47 registers 58.9 ps after the pin at SS in
+run E27 (driving cell included, ``make clock-tree``), within 1.5 ps of one
 another.
 
 6. Port timing
@@ -243,7 +239,7 @@ shift   10 ns       10 ns       1            1              held at 1
 ======  ==========  ==========  ===========  =============  ===================
 
 In shift both clocks are timed as one 10 ns clock with coincident rising
-edges. The worst output slack of run E21 from its sign-off is listed below,
+edges. The worst output slack of run E27 from its sign-off is listed below,
 in ps, over the 89 outputs (``timing/MODE/CORNER/sta.tsv`` of the sign-off).
 Inputs end at registers and are counted in the level's setup and hold
 figures.
@@ -251,16 +247,16 @@ figures.
 ======  ======  ===========  ===========  ==========
 Mode    Corner  Setup        Hold         Release
 ======  ======  ===========  ===========  ==========
-func    SS      71.6         104.4        open
-func    TT      155.6        70.4         open
-func    FF      201.2        50.7         open
-shift   SS      4,683.4      104.4        open
-shift   TT      4,758.2      70.4         open
-shift   FF      4,801.6      50.7         open
+func    SS      81.5         104.5        open
+func    TT      162.6        70.5         open
+func    FF      207.7        50.8         open
+shift   SS      4,695.9      104.5        open
+shift   TT      4,770.6      70.5         open
+shift   FF      4,813.0      50.8         open
 ======  ======  ===========  ===========  ==========
 
 Run E10 missed setup in shift from ``presetn`` to ``prdata`` with
-``test_mode`` at 1 (-307.3 ps at SS); every output of run E21 meets in
+``test_mode`` at 1 (-307.3 ps at SS); every output of run E27 meets in
 both modes.
 
 7. Resets
@@ -293,19 +289,21 @@ The engine has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 and 1 pass through the four partitions, west to east, before the
 top's own flip-flops, chains 2 to 6 hold the top's other core flip-flops and
 chain 7 is the APB domain. Every flip-flop is scanned except the four of the
-two reset synchronizers. The chain lengths are listed below, from the top's
-chain report of run E10 and 749 cells in each partition chain (run S08).
+two reset synchronizers and, on run E27, the five reset station registers
+(``part_rst_n[0..3]_reg`` and ``part_rst_n_stage1_reg``), which are
+cleared asynchronously and have no scan twin in the kit (open). The chain lengths are listed below, from the scan flush of run E27 with
+S20 (``make checks``), with 749 cells in each partition chain.
 
 =====  =====  =========  =========  =====  ==========
 Chain  Clock  Partition  Top        Cells  Release
 =====  =====  =========  =========  =====  ==========
-0      clk    4 x 749    918        3,914  open
-1      clk    4 x 749    917        3,913  open
+0      clk    4 x 749    917        3,913  open
+1      clk    4 x 749    916        3,912  open
 2      clk    none       917        917    open
-3      clk    none       918        918    open
+3      clk    none       917        917    open
 4      clk    none       917        917    open
-5      clk    none       918        918    open
-6      clk    none       918        918    open
+5      clk    none       917        917    open
+6      clk    none       917        917    open
 7      pclk   none       45         45     open
 =====  =====  =========  =========  =====  ==========
 

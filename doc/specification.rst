@@ -505,28 +505,41 @@ Port group                       Budget     Derivation
 The budgets against flat timing are given below: for each port group the
 latest arrival (inputs) or the time after the mean at which the output
 leaves (outputs) at SS, and the earliest at FF, at each position, from flat
-timing of run E21 (top, built on the views of S14b) with run S14b
-(partition), the sign-offs' extraction, mode func (``make flat-timing``).
+timing of run E27 (top, built on the views of S20) with run S20
+(partition), the sign-offs' extraction, mode func (``make flat-timing``,
+which reads the budgets from the partition's sign-off configuration).
 "-" marks a port that carries no data at that position (the east result
-inputs of ``u_subtable3`` are tied). The floor is the budget's minimum
-(``-min``): 0 ps for ``rst_n``, 20 ps for every other port.
+inputs of ``u_subtable3`` are tied, and its request outputs drive nothing).
+The floor is the budget's minimum (``-min``): 0 ps for ``rst_n``, 20 ps for
+every other port.
 
 =========================  ========  =========  =========  =========  =========  ==========================
 Port group                 Budget    u_st0      u_st1      u_st2      u_st3      Against the budget
 =========================  ========  =========  =========  =========  =========  ==========================
-``req_in_*``, late (SS)    662 ps    268.4      392.5      526.3      674.9      over by 12.9 ps at u_st3
-``req_in_*``, early (FF)   20 ps     23.5       85.7       136.3      193.6      met
-``req_out_*``, late (SS)   832 ps    395.3      531.4      668.3      809.4      met
-``rsp_in_lanes``, late     580 ps    524.0      378.0      229.5      -          met
-``rsp_out`` lane 0, late   240 ps    228.9      232.5      233.2      233.2      met
-``rsp_out`` lanes 1 to 3   750 ps    658.8      518.3      369.7      -          met
-``rst_n``, late (SS)       400 ps    124.6      127.1      126.0      127.0      met
-``rst_n``, early (FF)      0 ps      6.0        6.1        4.5        4.7        met
+``req_in_*``, late (SS)    632 ps    263.3      389.5      530.3      678.9      over by 46.9 ps at u_st3
+``req_in_*``, early (FF)   20 ps     40.7       137.5      222.5      315.6      met
+``req_out_*``, late (SS)   792 ps    390.0      531.9      672.4      -          met
+``rsp_in_lanes``, late     580 ps    537.3      396.7      246.8      -          met
+``rsp_out`` lane 0, late   240 ps    245.4      250.3      250.8      250.8      over by 5.4 to 10.8 ps
+``rsp_out`` lanes 1 to 3   750 ps    658.9      533.6      392.5      -          met
+``rst_n``, late (SS)       400 ps    127.4      127.7      128.1      128.0      met
+``rst_n``, early (FF)      0 ps      24.2       23.7       23.2       23.1       met
 =========================  ========  =========  =========  =========  =========  ==========================
 
-The request into ``u_subtable3`` arrives 12.9 ps after its budget: that is
-the far request's setup miss in flat timing (-21.8 ps at SS, run E21), a
-miss of the top's launch and not of the budget, which stands.
+Flat timing meets on every bus (the far request by 2.8 ps at SS), but two
+budgets do not cover the worst position. The request reaches ``u_subtable3``
+46.9 ps after its budget because the top's launch takes 263 ps to
+``u_subtable0`` against the 128 ps planned, while each feed-through takes
+121 to 155 ps against its 160 ps. Lane 0 leaves 5.4 to 10.8 ps after its
+240 ps in flat timing, although the partition alone meets that budget; the
+cause (the budget's 4 fF load against the real channel and pin, or the
+copy's clock) was not traced. A request budget of about 690 ps would cover the far
+position, but the partition alone then misses: its worst request path
+(``in_key[95]_reg``) has +0.8 ps at 632 ps in S20's sign-off, because its request
+capture registers are clocked 254 to 292 ps against a mean of 283 ps. The
+rebudget therefore goes with a window of the partition's port registers at
+its mean (section 4 of the bus plan), and the partition's sign-off must be
+run again on it. Both stay open.
 
 On the figures of E17 with S13, three budgets disagreed with flat timing:
 the result lane 0 left its register 1.3 to 5.5 ps later than the 230 ps

@@ -120,6 +120,7 @@ E25b   fse_engine    route       n/a       n/a         n/a       n/a       0    
 E26a   fse_engine    groute      4.9       0.0         0.6       0         n/a    6,401.6     40,842   40.6%   ``fse_engine_26_s20.rst``
 E26b   fse_engine    groute      7.8       0.0         -8.1      0         n/a    6,404.8     40,900   40.6%   ``fse_engine_26_s20.rst``
 E26c   fse_engine    final       -23.0     -33.2       2.8       n/a       0      n/a         40,998   n/a     ``fse_engine_26_s20.rst``
+E27    fse_engine    final       5.2       0.0         4.5       n/a       0      n/a         40,998   n/a     ``fse_engine_27_si.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -185,7 +186,9 @@ partition's floorplan LEF alone (black-box partitions), a trial, at global
 route after repair; E26b and E26c are the top's flow on S20's views at
 global route after repair and after its final stage, whose WNS, TNS, hold
 (FF) and routing markers are the sign-off's (SIGNOFF FAIL on setup in func,
-two scan inputs).
+two scan inputs). E27 is the top's flow of commit 84d68e1, which times SI
+for setup in the flow, on S20's views; its figures are the sign-off's
+(SIGNOFF OPEN on the drop's ``tool:`` row alone, the top of record).
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that

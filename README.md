@@ -11,36 +11,21 @@ times, with 40 SRAMs.
 
 ![Routed engine](runs/fse_engine_routed.png)
 
-The routed engine of run E21 above, as its final stage left it: the top's
+The routed engine of run E27 above, as its route stage left it: the top's
 region with its eight filter SRAMs at the west end, the four partitions to
-the east, and the three M6 bands of that run kept for the chip's descriptor
-buses (seven from run S17 on).
+the east, and the seven M6 bands kept for the chip's descriptor buses.
 
-**The engine is not signed off.** The partition `fse_subtable` is signed off
-(run S20, which the flow at this commit builds: SIGNOFF PASS); the top and
-the checks across levels are not. The top's last sign-off (run E21,
-built and streamed on S14b's views) is SIGNOFF OPEN: 28 checks pass, setup
-and hold among them, and the one open item, its static drop, is a limit of
-the sign-off command (`tool:`). Flat timing of the far request, bus skew and
-clock slew at two top pins fail the project's checks across levels. The
-status of each level and every open item are given below and in
-`signoff/pending`.
-
-The partition's flow at this commit, on the port budgets of run S15b and
-with the descriptor bands of run S17 (seven bands, section 6 of the
-specification), builds run S20 (`runs/fse_subtable_19_pads.rst`), whose
-sign-off passes whole and is recorded. The top has not been built on S20's
-views to the end: E21's figures come from the views of the earlier
-partition of record, S14b, and the top's flow has changed since (the seven
-bands, the clock gates in 30 um clusters of trial E24). Run E26, the top's
-flow of commit a1f3c77 on S20's views (`runs/fse_engine_26_s20.rst`), routed
-to 0 markers and passes every check of its sign-off but `slack`: setup in
-the func mode misses by 23.0 and 10.1 ps on two scan inputs into the SI
-pins of their chains' heads, which the flow cuts from setup and its hold
-repair padded; the drop's `tool:` row stays open (5.35% and 4.90% at the
-one point). The constraints at this commit time SI for setup in the flow
-as the sign-off does; the change reruns the top from synthesis and has not
-been run.
+**The engine is not signed off.** Both levels pass their own sign-off but
+for one item that the sign-off command cannot measure: the partition
+`fse_subtable` (run S20) gives SIGNOFF PASS, and the top `fse_engine` (run
+E27, built and streamed on S20's views by the flow at this commit) gives
+SIGNOFF OPEN with 28 checks passing and its static drop open as a limit of
+the command (`tool:`). Of the project's own checks across levels, flat
+timing, clock slew, the drop at the top's own cells, scan flush, four-state
+reset and the SLVT share pass; bus skew (24.5 to 61.8 ps against 20 ps),
+the IR sum (which carries the command's point figure) and the floorplan
+check of the top (five reset station flops without scan) fail. Each open
+item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -51,18 +36,18 @@ commit that made each.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +0.8 ps at SS, hold +7.0 ps at FF, every port budget met (budgets of specification section 8, rebudgeted from flat timing on S14b, run S15b) | S20 |
-| Core clock, top | as above | sign-off setup +6.5 ps at SS (`upd_valid` into `u_update_seq.ready_q_reg`; E19's miss on `bus_key[20]_reg` now +16.5 ps), hold +3.9 ps at FF, +8.2 ps at TT, +15.5 ps at SS | E21 |
-| Buses across levels (flat) | met, registers at both ends within 20 ps | every bus met at SS and FF, request to `u_subtable3` +2.9 ps at SS (E26 with S20, E26 not signed off; E21 with S14b: -21.8 ps); bus skew 24.5 to 61.8 ps at SS (E26 with S20; E21 with S14b: 37.7 to 65.9 ps) | E26 with S20, E21 with S14b |
+| Core clock, top | as above | sign-off setup +5.2 ps at SS (`u_update_seq.claims_way[11]_reg` into `bus_key[2]_reg`; the scan inputs into their chains' SI pins, E26's misses, +31.4 and +54.6 ps), hold +4.5 ps at FF, +8.7 ps at TT, +12.8 ps at SS | E27 |
+| Buses across levels (flat) | met, registers at both ends within 20 ps | every bus met at SS and FF in both modes (`make flat-timing`), request to `u_subtable3` +2.8 ps at SS, result from `u_subtable0` +5.5 ps of hold at FF; bus skew 24.5 to 61.8 ps at SS (`make clock-tree`, open) | E27 with S20 |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
-| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E21 and S14b (all 12 bench runs pass with the lane check, `make -f tb/bench.mk bench-lanes-netlist`; E19 before) | bench `workload`, lane check |
+| Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E27 and S20 (all 12 bench runs pass with the lane check, `make -f tb/bench.mk bench-lanes-netlist`) | bench `workload`, lane check |
 | Partition utilization | 54% | 55.5% routed, no fill | S20 (S13, S14b the same) |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
-| SLVT share | at most 25% at each level | partition 4.3%, top 5.5% (flow reports) | S20, E21 |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.29% VDD (S20; S14b 0.34% VDD, 0.36% VSS); top at its own cells 0.89% VDD, 1.75% VSS (sum 1.22% and 2.11%, `make ir-cells`); the top's sign-off reads 6.25% and 6.90% at the one point where it draws each partition's whole current (pending, `tool:`) | S20; S13, E16s, E17, E19, E21 (same figures) |
-| Power at the sustained workload, TT | no limit given | engine 343.09 mW (E21 and E19 with S14b; 343.15 mW on E17): each partition 66.77 mW (58.90 mW of it its 8 SRAMs), the top's 8 SRAMs 58.77 mW, the top's own cells 17.25 mW; activity of the bench's `workload` run over 17.44 us (sign-off `power`); the partition of S20 66.52 mW | S14b, E21, S20 |
-| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`; partition 26.4 ps, top 31.9 ps) | S20, E21 |
-| Clock-pin slew | 60 ps at TT | met at the registers of both levels (sign-off `clocks`; partition 48.8 ps on S20); across levels on E21 with S14b 74.6 ps at the top (2 pins, clock gates behind one leaf buffer; 78.6 ps on 7 pins on E17) and 59.1 ps in each partition (`make clock-tree`); across levels on E26 with S20 met at every pin (`make clock-tree`: top 50.0 ps, each partition 52.6 ps at TT) | S14b, E21, E26 with S20 |
+| SLVT share | at most 25% at each level | partition 4.3%, top 4.5% (`make checks`) | S20, E27 |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.29% VDD, 0.20% VSS (S20); top at its own cells 1.01% VDD and 1.38% VSS, 1.30% and 1.58% with the partition's own drop (`make ir-cells`, E27); the top's sign-off reads 5.35% VDD and 4.90% VSS at the one point where it draws each partition's whole current (pending, `tool:`) | S20, E27 |
+| Power at the sustained workload, TT | no limit given | engine 342.0 mW: each partition 66.52 mW (its own run, S20), the top's 8 SRAMs 58.76 mW, the top's own cells 17.17 mW; activity of the bench's `workload` run (sign-off `power`) | S20, E27 |
+| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`; partition 26.4 ps, top 14.4 ps) | S20, E27 |
+| Clock-pin slew | 60 ps at TT | met at every pin of both levels: sign-off `clocks` (partition 48.8 ps, top 38.3 ps) and across levels (`make clock-tree`: top 48.9 ps, each partition 52.6 ps) | S20, E27 with S20 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off `mutants` |
@@ -127,12 +112,12 @@ timing of specification section 4.5.
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with three changes since (table above) |
 | Partition | run S20 (`runs/fse_subtable_19_pads.rst`), built by the flow at this commit: `signoff run --record` whole, **SIGNOFF PASS**, 28 checks pass; setup +0.8 ps at SS, hold +7.0 ps at FF, drop 0.29%, clock slew 48.8 ps, port-register skew 26.4 ps, 1,687.5 um2 of cells, 55.5%, SLVT 4.3%. S20 is run S18's flow with two changes: an input register behind a feed-through gets its pad only where its hold at FF on the first global route, without the pad, is under 25 ps (68 pads, 62 without; S18's seven setup misses were registers behind a pad with 52 to 63 ps of hold), and a trim stage runs the ECO stage's swaps again after the patch stage's route. Run S19 judged the pads on placement estimates and missed setup by 6.0 ps on one register. Earlier partitions of record: S14b (`runs/fse_subtable_14_patch.rst`, SIGNOFF PASS, and again on the port budgets of run S15b), built before the seven descriptor bands of run S17 (`runs/fse_subtable_17_bands.rst`), which S16's 20 routing markers inside the two bands over the SRAM row called for; S17e and S18 (`runs/fse_subtable_18_trial.rst`) were not adopted |
-| Top | run E21 (`runs/fse_engine_21_patch.rst`): run E19 (`runs/fse_engine_19_route.rst`, the whole top on S14b's views by the flow of commit d0bd409, 0 routing markers, setup -24.8 ps at SS on `bus_key[20]_reg`) taken from its routed patch through the final stage of commit 2a54a82, whose second patch splits each heavy buffer net on a path short of setup: the far loads go to a clone of the buffer beside them (3 nets, among them the BUFx24 of 43 loads on E19's miss), routed again to 0 markers on the first try and given an ECO round of its own. `signoff run` whole: SIGNOFF OPEN, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them); open: the drop's `tool:` row alone (see below). Setup +6.5 ps at SS, hold +3.9 ps at FF. Run with `--record` (`runs/signoff.csv`). Trial E22 (clock sinks on clones of their leaf buffer) broke hold and was not adopted. Trial E24 (`runs/fse_engine_24_gates.rst`): the clock gates, which the tree builder clusters as macro sinks up to 324 um across, held to 30 um clusters; on E19's placement the worst gate clock pin reads 56.4 ps at SS at the tree stage against 71.0 ps, global route -3.1 ps (E19 -2.9 ps), detailed route 0 markers; its final stage did not finish in this session. Run E26 (`runs/fse_engine_26_s20.rst`), the top's whole flow of commit a1f3c77 on S20's views, 14 threads: global route +7.8 ps after repair, detailed route 0 markers in 12 iterations, final stage's ECO on the routed patch +3.3 ps setup and +2.3 ps hold; `signoff run`: SIGNOFF FAIL on `slack` alone besides the drop's `tool:` row, setup -23.0 ps at SS in func on `scan_in[3]` into `u_update_seq.place[205]_reg/SI` (two hold buffers of the flow's repair on the port) and -10.1 ps on `scan_in[5]`; hold +2.8 ps at FF in both modes. Not adopted; E21 stays the top's record. The constraints now leave SI timed for setup in the flow, as the sign-off's func mode times it (not yet run) |
-| Static drop of the top | the sign-off now counts each partition at its own run's 66.77 mW and draws it at one point of the partition's supply pins, where it reads 6.25% VDD and 6.90% VSS with the bumps as sources. This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis plus the partition's own drop, 1.22% and 2.11% against 3% (E16s, and E17, E19 and E21 again with signoff 1.6d: the same figures) |
-| Flat timing, clock trees across levels | `make flat-timing` on E26 with S20 and the sign-offs' extraction passes: every bus met at SS and FF, the far request +2.9 ps at SS; the flat arrivals run over two port budgets (own result lane 245.4 to 250.8 ps against 240 ps, `u_subtable3`'s request 678.9 ps against 662 ps), which the script prints without failing. `make clock-tree` on the same pair fails on bus skew alone: 24.5 to 61.8 ps at SS against 20 ps (the top's request launch registers spread 39.6 ps); clock slew at TT is met at every pin of both levels (top 50.0 ps, partitions 52.6 ps). Before, run on E21 with S14b and the sign-offs' extraction: request into `u_subtable3` -21.8 ps at SS (E19: -21.7 ps), all else met, and every port budget but the far request's met; bus skew 37.7 to 65.9 ps at SS against 20 ps; clock slew at TT 74.6 ps on 2 top pins (clock gates), every partition pin met (`doc/bus_plan.rst`) |
-| Hand-off views | `make handoff` on E21 with S14b (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. E21 is not signed off (its drop is open), so these are no release views |
-| Sign-off | the partition is signed off (S20, the flow at this commit); the top is not (E21, on S14b's views: SIGNOFF OPEN on the drop's `tool:` row alone) |
-| Flow since E21 | E21's figures come from the flow of commit d0bd409 up to detailed routing and the final stage of commit 2a54a82; since then the top's tree holds its clock gates to 30 um clusters (E24), and both levels' floorplans carry the seven descriptor bands of S17. The partition's flow builds S20 (signed off); the top's flow built E26 on S20's views (commit a1f3c77), whose sign-off fails setup in func on two scan inputs (-23.0 ps); since then the constraints time SI for setup in the flow, and the top has not been rebuilt |
+| Top | run E27 (`runs/fse_engine_27_si.rst`), the top's whole flow at this commit on S20's views, 14 threads: 0 routing markers, final stage +3.6 ps setup and +4.5 ps hold on its own extraction; `signoff run --record` whole: **SIGNOFF OPEN**, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them), open: the drop's `tool:` row alone (see below). Setup +5.2 ps at SS, hold +4.5 ps at FF, port-register skew 14.4 ps, clock slew 38.3 ps, 40,998 cells, SLVT 4.5%. E27 differs from E26 (`runs/fse_engine_26_s20.rst`, SIGNOFF FAIL on two scan inputs into SI, -23.0 ps) only in the constraints, which now leave SI timed for setup in the flow as the sign-off's func mode times it: the final stage's hold pad on `scan_in[3]` is now an HB1 where E26 had a second HB4, and the path meets by +31.4 ps. Earlier tops of record: E21 (`runs/fse_engine_21_patch.rst`, on S14b's views, SIGNOFF OPEN on the same `tool:` row) |
+| Static drop of the top | the sign-off counts each partition at its own run's power and draws it at one point of the partition's supply pins, where it reads 5.35% VDD and 4.90% VSS on E27 with the bumps as sources (E21: 6.25% and 6.90%). This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis, 1.01% VDD and 1.38% VSS, plus the partition's own drop, 1.30% and 1.58% against 3% (E27 with S20). `make ir-sum`, which adds the two sign-offs' figures, fails on the point figure (5.63% and 5.10%) |
+| Flat timing, clock trees across levels | on E27 with S20 and the sign-offs' extraction: `make flat-timing` passes, every bus met at SS and FF in both modes, the far request +2.8 ps at SS, the result lane from `u_subtable0` +5.5 ps of hold at FF. Against the partition's signed-off port budgets, which the script now reads from `signoff/fse_subtable.toml` (its own table had held the request's budget of before the 160 ps feed-through bound, 662 ps against 632 ps), the flat arrivals run over at three ports: each partition's own result lane leaves at 245.4 to 250.8 ps against 240 ps, `u_subtable3`'s request arrives at 678.9 ps against 632 ps, and `u_subtable3`'s unused request outputs leave at 814.1 ps against 792 ps; the script prints these and does not fail on them (rebudget open). `make clock-tree` fails on bus skew alone: 24.5 to 61.8 ps at SS against 20 ps (the top's request launch registers spread 39.6 ps and each partition's request capture registers 35.4 ps); clock slew at TT is met at every pin (top 48.9 ps, partitions 52.6 ps). `make bus-segments` gives each bus's segments with length, layers and delay (`doc/bus_plan.rst`), and `make scan-hop` proves the func cut on the scan hop from `u_subtable3` |
+| Hand-off views | `make handoff` on E27 with S20 (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. The engine is not signed off, so these are no release views |
+| Sign-off | the partition is signed off (S20, SIGNOFF PASS); the top passes every check of its sign-off but the drop's `tool:` row (E27, SIGNOFF OPEN), both built by the flow at this commit. Open across levels: bus skew, the IR sum, the top's floorplan check (five reset station flops without scan, below) and the port rebudget |
+| Scan of the reset stations | `make checks` on E27 fails the top's floorplan check on one rule: the four reset station registers `part_rst_n[0..3]_reg` and `part_rst_n_stage1_reg` are DFFASRHQNx1 without scan. They are asynchronously cleared by the core reset (commit 33830ff) and ASAP7 has no scan flop with an asynchronous reset, so synthesis kept them plain; the specification exempts only the four flops of the two reset synchronizers. Open in `signoff/pending`: either the stations become scan flops behind a reset mux (an RTL change after the freeze, which rebuilds the top) or the specification names them with the synchronizers. The top's scan flush (8 chains, 6,463 scan flops) and four-state reset check pass |
 
 Each figure above names its run, and each run record names the commit that made it.
 
@@ -140,18 +125,17 @@ Each figure above names its run, and each run record names the commit that made 
 
 No release has been made. Release 1.0 is to be the commit whose `make
 signoff`, from a clean checkout with an empty build folder, this README
-reports with SIGNOFF PASS at both levels and the flat run passing. On the
-runs so far the partition passes (S20) and these
-items are open (`signoff/pending`): the top's drop as the sign-off
-measures it (`tool:`), flat timing of the far request (-21.8 ps at SS, E21
-with S14b), bus skew (37.7 to 65.9 ps against 20 ps) and clock slew at 2
-top pins (74.6 ps against 60 ps at TT), and the IR sum that carries the
-sign-off's drop. The top's sign-off passes every other check (E21, on
-S14b's views). A release run rebuilds the partition, which the flow builds
-as S20 (signed off), and the top on S20's views. The flow of commit
-a1f3c77 built that top as E26, whose sign-off fails setup in func by
-23.0 ps on two scan inputs (`runs/fse_engine_26_s20.rst`), besides the
-drop's `tool:` row; the constraints' change for it has not been run.
+reports with SIGNOFF PASS at both levels and the project's checks across
+levels passing. At this commit the flow builds the partition as S20
+(SIGNOFF PASS) and the top on its views as E27 (SIGNOFF OPEN on the drop's
+`tool:` row alone), and these items are open (`signoff/pending`): the
+top's drop as the sign-off measures it (`tool:`, 5.35% and 4.90%), the IR
+sum that carries that figure, bus skew (24.5 to 61.8 ps against 20 ps), the
+five reset station flops without scan, and the rebudget of the partition's
+request and result ports from flat timing. No `make signoff` from a clean
+checkout has run at this commit: S20 and E27 were built by the same flow
+stage by stage, E27's place and tree stages taken over from a trial whose
+databases were identical to E26's.
 
 ## Use
 
@@ -170,6 +154,8 @@ installed, with the ASAP7 kit in `$PDK_ROOT` and its platform in `$FLOW_HOME`.
 | `make model` | the Murphi ordering models (outside CI; needs the `rumur` package) |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
 | `make ir-cells` | after `make signoff`, the top's static drop at its own cells in the sign-off's analysis plus the partition's own drop, against 3%; stands in for the sign-off's drop at the partitions (`signoff/pending`, `tool:`) |
+| `make bus-segments` | after `make signoff`, each bus's worst path at each partition position split into launch, feed-through, channel and capture segments, with routed length, layers and delay at SS and FF (the bus plan's tables) |
+| `make scan-hop` | after `make signoff`, the proof of the func cut on the scan hop from `u_subtable3`: every scan flop that it reaches has SE at a constant 0 in func |
 | `make handoff` | after `make signoff`, the views of both levels for the chip in `build/handoff` (Olongapo-FSE integration notes, section 2) |
 
 The project's own checks cover only what the sign-off does not measure:
