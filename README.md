@@ -35,7 +35,7 @@ commit that made each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +0.8 ps at SS, hold +7.0 ps at FF, every port budget met (budgets of specification section 8, rebudgeted from flat timing on S14b, run S15b) | S20 |
+| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +0.8 ps at SS, hold +7.0 ps at FF, every port budget met in its own sign-off (budgets of specification section 8, rebudgeted from flat timing on S14b, run S15b); flat timing on E27 runs over three of them, and the rebudget is open | S20 |
 | Core clock, top | as above | sign-off setup +5.2 ps at SS (`u_update_seq.claims_way[11]_reg` into `bus_key[2]_reg`; the scan inputs into their chains' SI pins, E26's misses, +31.4 and +54.6 ps), hold +4.5 ps at FF, +8.7 ps at TT, +12.8 ps at SS | E27 |
 | Buses across levels (flat) | met, registers at both ends within 20 ps | every bus met at SS and FF in both modes (`make flat-timing`), request to `u_subtable3` +2.8 ps at SS, result from `u_subtable0` +5.5 ps of hold at FF; bus skew 24.5 to 61.8 ps at SS (`make clock-tree`, open) | E27 with S20 |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
