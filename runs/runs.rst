@@ -62,6 +62,7 @@ S17e   fse_subtable  final       -15.8     -62.6       19.5      0         0    
 S18    fse_subtable  final       -5.9      -19.8       25.9      0         0      1,691.4     11,905   55.5%   ``fse_subtable_18_trial.rst``
 S19    fse_subtable  final       -6.0      -6.0        17.0      0         0      1,688.0     11,860   55.5%   ``fse_subtable_19_pads.rst``
 S20    fse_subtable  final       0.8       0.0         7.0       0         0      1,687.5     11,854   55.5%   ``fse_subtable_19_pads.rst``
+S21a   fse_subtable  groute      -3.6      -6.3        -0.5      n/a       n/a    n/a         11,863   n/a     ``fse_subtable_21_window.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -121,6 +122,7 @@ E26a   fse_engine    groute      4.9       0.0         0.6       0         n/a  
 E26b   fse_engine    groute      7.8       0.0         -8.1      0         n/a    6,404.8     40,900   40.6%   ``fse_engine_26_s20.rst``
 E26c   fse_engine    final       -23.0     -33.2       2.8       n/a       0      n/a         40,998   n/a     ``fse_engine_26_s20.rst``
 E27    fse_engine    final       5.2       0.0         4.5       n/a       0      n/a         40,998   n/a     ``fse_engine_27_si.rst``
+E28a   fse_engine    groute      4.6       0.0         -3.4      0         n/a    n/a         40,872   n/a     ``fse_engine_28_window_trial.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -189,6 +191,9 @@ global route after repair and after its final stage, whose WNS, TNS, hold
 two scan inputs). E27 is the top's flow of commit 84d68e1, which times SI
 for setup in the flow, on S20's views; its figures are the sign-off's
 (SIGNOFF OPEN on the drop's ``tool:`` row alone, the top of record).
+S21a and E28a are trials of a window for the bus registers of each level,
+at global route after repair, on S20's and E27's placement (S21a at 1
+thread); neither flow is on main.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that

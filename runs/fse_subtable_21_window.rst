@@ -1,0 +1,99 @@
+..
+   --------------------------------------------------------------------------
+   fse_subtable_21_window.rst : the partition's bus registers in one window
+   --------------------------------------------------------------------------
+
+=====================================================================
+fse_subtable trial 21: the partition's bus registers in one window
+=====================================================================
+
+1. Purpose
+==========
+
+The plan holds the registers at both ends of every bus between the top and
+a partition within 20 ps of each other at SS. On E27 with S20 each
+partition's request capture registers (``in_*_reg``, 141) spread 35.4 ps
+in flat timing, on nine leaves from 745.6 to 781.0 ps in ``u_subtable0``,
+most of them before the partition's mean (772.0 ps). The early ones also
+cost the far request's setup: the partition's worst setup path in S20's
+sign-off is ``req_in_key[95]`` into ``in_key[95]_reg``, +0.8 ps at the
+632 ps budget, which is why the request cannot be rebudgeted to the 679 ps
+at which flat timing delivers it to ``u_subtable3``. Trial S21 gives the
+168 bus registers (141 request capture, 27 result lane 0 launch) a window
+of their own at the partition's mean.
+
+2. Change
+=========
+
+The partition's clock balance (``flow/fse_subtable/clock_balance.tcl``,
+run at the tree stage on placement estimates and at the route stage on
+global routes) gets a pass for the bus registers after its branch and leaf
+pads, which now skip them:
+
+- where bus registers share a leaf with other registers, they move to a
+  buffer of their own on the leaf buffer's input net, placed at their
+  centre (10 such buffers);
+- each bus leaf more than 3 ps from the mean register arrival tries the
+  buffers BUFx2 to BUFx12 in R, L and SL and keeps the one whose SS
+  arrival comes closest, with clock slew at SS at most 80 ps; a leaf fed by
+  a buffer of its own tries that buffer too;
+- a leaf still more than 5 ps early gets a pad, and one more than 5 ps late
+  moves up one level of the tree.
+
+On global routes an estimate on placement precedes each estimate after the
+pass's edits: edits outside the resizer otherwise stop the next resizer
+command with EST-0104. The change is commit a2cfc8e (branch
+``trial-partition-bus-window``, and ``fse_subtable_21_window.patch`` beside
+this record); it is not on main.
+
+3. Tree stage and global route
+==============================
+
+Run on S20's placement at 1 thread in a worktree, its baseline the same
+flow unchanged at 1 thread. Bus arrivals are at SS on the stage's own
+estimates, measured by reloading the database. WNS, TNS, hold and cells are
+the stage's own reports.
+
+===================================  ===============  ===============
+Figure                               S20 flow         S21 trial
+===================================  ===============  ===============
+tree: bus registers, ps              271.3 to 287.6   269.4 to 274.2
+tree: bus mean / tree mean, ps       280.1 / 272.9    272.1 / 271.9
+tree: setup WNS, hold WNS, ps        0.0, 5.2         0.0, 9.9
+tree: cells                          10,315           10,372
+global route: bus registers, ps      282.0 to 307.7   297.6 to 307.9
+global route: spread, ps             25.7             10.3
+global route: bus mean / tree, ps    291.3 / 297.9    302.0 / 302.3
+after repair: setup WNS / TNS, ps    -2.8 / -5.0      -3.6 / -6.3
+after repair: hold WNS at FF, ps     5.3              -0.5
+cells after repair                   11,854           11,863
+===================================  ===============  ===============
+
+Earlier forms of the pass: pads only for leaves more than 8 ps early gave
+6.6 ps at global route and +1.3 ps setup, but 14.3 ps at the tree stage;
+pads beyond 5 ps without the feed-buffer trials gave 15.3 ps and -7.0 ps
+setup. The hold miss of the committed form (-0.5 ps at FF) is an inner
+path, ``g_pair[0].bucket[7]_reg`` to ``g_pair[1].bucket[0]_reg``, which the
+ECO stage's hold swaps are there to take. The new buffers load shared
+parent nets: 13 other registers left on ``clkbuf_leaf_0_clk_regs`` moved
+from about 282 to up to 298.7 ps at the tree stage. At 1 thread the tree
+stage took 309 s (85 s before) and the route stage to its global-route
+checkpoint about 1,320 s (280 s).
+
+4. Whole partition
+==================
+
+The partition's whole flow with the change, from S20's placement, 7 threads
+on CPUs 0 and 9 to 14 (``make subtable-abstract``), started at 18:40 UTC.
+Its tree stage gave the 1-thread figures exactly (10,372 cells, hold
++9.9 ps).
+
+5. Not done
+===========
+
+The sign-off's extraction was not read at the trial's global route, and in
+S20 the bus leaves came out about 30 ps earlier after sign-off than on
+global routes, so the window must be judged on the routed partition. The
+top's side of the window is trial E28 (``fse_engine_28_window_trial.rst``),
+and the two windows must still be aligned. Clock slew at TT was not checked
+on the bus leaves. The port rebudget is not part of this trial.
