@@ -84,16 +84,51 @@ checkpoint about 1,320 s (280 s).
 ==================
 
 The partition's whole flow with the change, from S20's placement, 7 threads
-on CPUs 0 and 9 to 14 (``make subtable-abstract``), started at 18:40 UTC.
-Its tree stage gave the 1-thread figures exactly (10,372 cells, hold
-+9.9 ps).
+on CPUs 0 and 9 to 14 (``make subtable-abstract`` in a worktree at
+a2cfc8e), 18:40 to 19:51 UTC. Its tree stage gave the 1-thread figures
+exactly (10,372 cells, hold +9.9 ps). The detailed route reached 0 markers
+in 14 iterations (8,678, 1,990, 1,382, 292, 144, 124, 81, 67, 67, 6, 6, 3,
+3, 0). The ECO stage left setup +3.1 ps and hold -1.9 ps with 4 pins over
+the slew limit, whose drivers (``hold5175``, HB4xp67 SL, and
+``load_slew716``, BUFx16f SL) have no faster twin; the patch stage resized
+one clock buffer and routed 6 nets again, and the final stage reads setup
++3.1 ps and hold +17.9 ps.
+
+``signoff run signoff/fse_subtable.toml -j 14`` in the worktree (its own
+build folder, no record): SIGNOFF FAIL, 27 checks pass, ``electrical``
+fails on 4 pins over the 320 ps slew limit at SS (5 at FF), the worst
+``clone3921/A`` at 356.3 ps and ``wire712/A`` at 355.8 ps. Slack passes:
+setup +3.1 ps at SS, hold +17.9 ps (S20: +0.8 ps and +7.0 ps). The worst
+request path is ``req_in_target[0]`` into ``in_target_reg`` at +4.0 ps
+(S20: ``req_in_key[95]`` at +0.8 ps), since repair still works each
+request path to its budget. Power 66.60 mW.
+
+The window does not survive detailed routing. On the final database with
+the flow's extraction, at SS, the bus registers lie as follows (S20 in the
+same measure):
+
+================================  ================  ================
+Registers                         S20               S21 trial
+================================  ================  ================
+request capture, 141              253.8 to 292.4    264.1 to 294.7
+result lane 0 launch, 27          277.9 to 283.4    259.3 to 265.1
+all 168, spread                   38.6              35.4
+all 1,498, mean                   282.7             288.7
+================================  ================  ================
+
+Eight of the ten bus leaves lie within 281.4 to 294.7 ps, but two came out
+about 25 ps early once routed: ``clkbuf_bus_9`` (the result lane's 26
+registers, 259.3 to 263.7 ps) and ``clkbuf_bus_0`` (17 request registers,
+264.1 to 265.2 ps). The request capture registers' mean moved from 14 ps
+before the tree's mean to 3 ps before it. A trim of the bus leaves on the
+routed partition's extraction, in the ECO stage, is the next step, with a
+slew repair that reaches drivers without a faster twin.
 
 5. Not done
 ===========
 
-The sign-off's extraction was not read at the trial's global route, and in
-S20 the bus leaves came out about 30 ps earlier after sign-off than on
-global routes, so the window must be judged on the routed partition. The
-top's side of the window is trial E28 (``fse_engine_28_window_trial.rst``),
+The bus registers were measured on the flow's extraction, not on the
+sign-off's. No top was built on the trial's views, so no flat timing or
+bus skew across levels was measured. The top's side of the window is trial E28 (``fse_engine_28_window_trial.rst``),
 and the two windows must still be aligned. Clock slew at TT was not checked
 on the bus leaves. The port rebudget is not part of this trial.
