@@ -150,7 +150,8 @@ scan-hop-selftest:
 # be those that its pdn stage wrote. Every later step runs
 # even when an earlier one fails, and the target fails if any did.
 # The top's make reads the partition's views when it starts, so the
-# partition is built by a make of its own first.
+# partition is built by a make of its own first. The checks run with -k, so
+# that a failing check does not hide the figures of the ones after it.
 signoff:
 	$(MAKE) subtable-final subtable-abstract
 	$(MAKE) engine-final
@@ -161,7 +162,7 @@ signoff:
 	       failed="$$failed power-sources"; }; \
 	signoff run signoff/fse_subtable.toml || failed="$$failed fse_subtable"; \
 	signoff run signoff/fse_engine.toml   || failed="$$failed fse_engine"; \
-	$(MAKE) checks OUTLINE_FROZEN=1 \
+	$(MAKE) -k checks OUTLINE_FROZEN=1 \
 	  SUB_CHECK_DB=build/fse_subtable/final.odb SUB_CHECK_NETLIST=build/fse_subtable/final.v \
 	  ENGINE_CHECK_DB=build/fse_engine/final.odb ENGINE_CHECK_NETLIST=build/fse_engine/final.v \
 	                          || failed="$$failed checks"; \
