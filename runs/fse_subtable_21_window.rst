@@ -124,7 +124,64 @@ before the tree's mean to 3 ps before it. A trim of the bus leaves on the
 routed partition's extraction, in the ECO stage, is the next step, with a
 slew repair that reaches drivers without a faster twin.
 
-5. Not done
+5. Patch stage on the routed block
+==================================
+
+The window was not lost in detailed routing. On S21b's routed database
+with the ECO stage's extraction, before the patch, the 168 bus registers
+lie 16.1 ps apart (278.1 to 294.2 ps). The patch stage's clock slew repair
+then took ``max_length3902`` from BUFx3 SL to BUFx12 L, since its net
+``net3748`` read 79.7 ps at SS against 66 ps. That buffer feeds the two bus
+leaves that came out early, ``clkbuf_bus_9`` (the result lane) and
+``clkbuf_bus_0`` (17 request registers), both placed at their registers'
+centre by the bus pass.
+
+Three forms of the patch stage were run on S21b's routed database, 7
+threads on CPUs 7 to 14, each through the trim and final stages
+(``fse_subtable_21_trim.patch`` beside this record, commit d6d6203 of branch
+``trial-partition-bus-trim``, holds the last form):
+
+- S21c, first form: the bus leaves trimmed by cell choice on the ECO
+  stage's extraction, with a pad on a leaf still more than 5 ps early,
+  ahead of the clock slew repair. The repair then undid it (32.6 ps).
+- S21c: the trim after the clock slew repair, with pads, and the scan
+  enable's loads over the slew limit (4 of the 40 on ``net716``) on a
+  buffer of their own at their centre in place of one at the driver.
+  0 pins over the slew limit; bus registers 19.9 ps apart by the flow's
+  own measure. A pad's new nets carry no parasitics until routed, so the
+  result lane's pad was estimated at 283.9 ps and came out at 266 ps.
+- S21d: the clock slew repair takes the cell that meets 66 ps with the
+  least change of arrival at the buffer's loads (BUFx10 R, 51.1 ps), and
+  the trim uses cell choice alone. The two leaves below
+  ``max_length3902`` still read 264.3 and 267.8 ps against a mean of
+  280.7 ps before the trim, since the sharper edge speeds the leaves too,
+  and no cell within 80 ps of clock slew brings them back.
+
+The table gives the bus registers at SS with 5% OCV on each final
+database and its own extraction, one corner loaded, as in section 4.
+
+================================  ============  ============  ============
+Figure                            S21b          S21c, first   S21d
+================================  ============  ============  ============
+request capture, 141, ps          264.1-294.7   262.3-294.8   275.5-294.6
+result lane 0 launch, 27, ps      259.3-265.1   262.3-265.0   270.5-276.3
+all 168, spread, ps               35.4          32.6          24.1
+pins over the slew limit          4             5             0
+setup / hold at the final stage   +3.1 / +17.9  +3.1 / +17.5  +3.1 / +17.9
+================================  ============  ============  ============
+
+``signoff run signoff/fse_subtable.toml -j 8`` on S21d in the worktree (no
+record): SIGNOFF PASS, 28 checks pass. Setup +3.1 ps at SS, hold +17.9 ps
+at FF, port-register skew 17.0 ps (S20: 26.4 ps), clock slew 49.1 ps,
+power 66.60 mW, 0.28% drop. S21d is not on main, and no top was built on
+its views.
+
+The remaining 24.1 ps come from the two leaves below ``max_length3902``.
+The route stage's bus pass should meet the patch stage's clock slew limit
+on the nets above its leaves, so that the patch stage has nothing to
+resize there; that change was not run.
+
+6. Not done
 ===========
 
 The bus registers were measured on the flow's extraction, not on the

@@ -64,6 +64,8 @@ S19    fse_subtable  final       -6.0      -6.0        17.0      0         0    
 S20    fse_subtable  final       0.8       0.0         7.0       0         0      1,687.5     11,854   55.5%   ``fse_subtable_19_pads.rst``
 S21a   fse_subtable  groute      -3.6      -6.3        -0.5      n/a       n/a    n/a         11,863   n/a     ``fse_subtable_21_window.rst``
 S21b   fse_subtable  final       3.1       0.0         17.9      0         0      1,689.1     11,865   55.5%   ``fse_subtable_21_window.rst``
+S21c   fse_subtable  final       3.1       0.0         16.0      n/a       0      n/a         11,869   55.5%   ``fse_subtable_21_window.rst``
+S21d   fse_subtable  final       3.1       0.0         17.9      0         0      1,689.1     11,865   55.5%   ``fse_subtable_21_window.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -195,7 +197,10 @@ for setup in the flow, on S20's views; its figures are the sign-off's
 S21a and E28a are trials of a window for the bus registers of each level,
 at global route after repair, on S20's and E27's placement (S21a at 1
 thread); S21b is the partition's whole flow with that window, whose figures
-are the sign-off's (SIGNOFF FAIL on 4 slew pins); neither flow is on main.
+are the sign-off's (SIGNOFF FAIL on 4 slew pins); S21c and S21d rerun its
+patch stage with a trim of the bus leaves on the routed extraction, S21c's
+figures the final stage's and S21d's the sign-off's (SIGNOFF PASS); none of
+these flows is on main.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
