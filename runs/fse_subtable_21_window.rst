@@ -138,8 +138,10 @@ centre by the bus pass.
 
 Three forms of the patch stage were run on S21b's routed database, 7
 threads on CPUs 7 to 14, each through the trim and final stages
-(``fse_subtable_21_trim.patch`` beside this record, commit d6d6203 of branch
-``trial-partition-bus-trim``, holds the last form):
+(``fse_subtable_21_trim.patch`` beside this record, branch
+``trial-partition-bus-trim``, holds the last form, run as commit d6d6203;
+the branch's next commit only moves the bus register set into a procedure
+and was not run):
 
 - S21c, first form: the bus leaves trimmed by cell choice on the ECO
   stage's extraction, with a pad on a leaf still more than 5 ps early,
