@@ -117,7 +117,7 @@ timing of specification section 4.5.
 | Flat timing, clock trees across levels | on E27 with S20 and the sign-offs' extraction: `make flat-timing` passes, every bus met at SS and FF in both modes, the far request +2.8 ps at SS, the result lane from `u_subtable0` +5.5 ps of hold at FF. Against the partition's signed-off port budgets, which the script now reads from `signoff/fse_subtable.toml` (its own table had held the request's budget of before the 160 ps feed-through bound, 662 ps against 632 ps), the flat arrivals run over at three ports: each partition's own result lane leaves at 245.4 to 250.8 ps against 240 ps, `u_subtable3`'s request arrives at 678.9 ps against 632 ps, and `u_subtable3`'s unused request outputs leave at 814.1 ps against 792 ps; the script prints these and does not fail on them (rebudget open). `make clock-tree` fails on bus skew alone: 24.5 to 61.8 ps at SS against 20 ps (the top's request launch registers spread 39.6 ps and each partition's request capture registers 35.4 ps; trials S21a and E28a, `runs/fse_subtable_21_window.rst` and `runs/fse_engine_28_window_trial.rst`, give each level's bus registers a window of 10.3 and 16.3 ps on global routes, which the partition's whole flow S21b lost to a clock slew repair in its patch stage, 35.4 ps, and S21d brought back to 24.1 ps with SIGNOFF PASS of the partition; not on main); clock slew at TT is met at every pin (top 48.9 ps, partitions 52.6 ps). `make bus-segments` gives each bus's segments with length, layers and delay (`doc/bus_plan.rst`), and `make scan-hop` proves the func cut on the scan hop from `u_subtable3` |
 | Hand-off views | `make handoff` on E27 with S20 (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. The engine is not signed off, so these are no release views |
 | Sign-off | the partition is signed off (S20, SIGNOFF PASS); the top passes every check of its sign-off but the drop's `tool:` row (E27, SIGNOFF OPEN), both built by the flow at this commit. Open across levels: bus skew, the IR sum, the top's floorplan check (five reset station flops without scan, below) and the port rebudget |
-| Scan of the reset stations | `make checks` on E27 fails the top's floorplan check on one rule: the four reset station registers `part_rst_n[0..3]_reg` and `part_rst_n_stage1_reg` are DFFASRHQNx1 without scan. They are asynchronously cleared by the core reset (commit 33830ff) and ASAP7 has no scan flop with an asynchronous reset, so synthesis kept them plain; the specification exempts only the four flops of the two reset synchronizers. Open in `signoff/pending`: either the stations become scan flops behind a reset mux (an RTL change after the freeze, which rebuilds the top) or the specification names them with the synchronizers. The top's scan flush (8 chains, 6,463 scan flops) and four-state reset check pass |
+| Scan of the reset stations | `make checks` on E27 fails the top's floorplan check on one rule: the four reset station registers `part_rst_n[0..3]_reg` and `part_rst_n_stage1_reg` are DFFASRHQNx1 without scan. They are asynchronously cleared by the core reset (commit 33830ff) and ASAP7 has no scan flop with an asynchronous reset, so synthesis kept them plain; the specification exempts only the four flops of the two reset synchronizers. Open in `signoff/pending`. The specification's rule stands, so the RTL changes: branch `trial-reset-station-scan` clears the stations synchronously and ANDs each with the core reset, with a bench check that proves the false path it needs; all twelve bench runs pass on it, and the top's synthesis then maps the five stations to DFFHQNx1. It is not on main, since the top must be rebuilt on it. The top's scan flush (8 chains, 6,463 scan flops) and four-state reset check pass |
 
 Each figure above names its run, and each run record names the commit that made it.
 
