@@ -18,6 +18,13 @@
 # The tree stage balances on placement estimates and the route stage again
 # on global routes, where the clock wires of run S10 came out 18 to 72 ps
 # later than estimated, branch by branch.
+#
+# The bus registers, which capture the request and launch the own result
+# lane, are left to a pass of their own, since a whole buffer step spread
+# them over 38.6 ps at SS (run S20). Each leaf's bus registers get a leaf
+# buffer of their own beside the leaf buffer, and its cell is chosen among
+# buffer sizes and threshold voltages by measured arrival, so that every
+# bus leaf lands within a few ps of the mean register arrival.
 source [file join [file dirname [info script]] port_registers.tcl]
 
 # Registers below a net, through clock buffers and inverters
@@ -88,6 +95,91 @@ proc clock_iterm {inst} {
   return $iterm
 }
 
+# Bus leaves by leaf buffer: {buffer {register ...}}
+proc bus_leaves {bus} {
+  set leaves {}
+  dict for {name entry} [register_arrivals] {
+    if {![dict exists $bus $name]} continue
+    set inst [lindex $entry 1]
+    dict lappend leaves [[[[clock_iterm $inst] getNet] getFirstOutput] getInst] $inst
+  }
+  return $leaves
+}
+
+# Mean arrival and worst clock slew, in ps, of each bus leaf
+proc bus_timing {leaves} {
+  set arrivals [register_arrivals]
+  set timing {}
+  dict for {buffer insts} $leaves {
+    set times {}
+    set slew 0.0
+    foreach inst $insts {
+      set name [string map {\\ {}} [$inst getName]]
+      lappend times [lindex [dict get $arrivals $name] 0]
+      set slew [expr {max($slew, [get_property [get_pins $name/CLK] slew_max_rise])}]
+    }
+    dict set timing $buffer [list [mean_of $times] $slew]
+  }
+  return $timing
+}
+
+# Parasitics after edits. On global routes a net edited outside the
+# resizer (swapMaster, odb connections) stays marked stale through a fresh
+# estimate, and the next resizer command stopped on it (EST-0104); an
+# estimate on placement clears the marks first.
+proc estimate_after_edits {source} {
+  if {$source eq "global_routing"} { estimate_parasitics -placement }
+  estimate_parasitics -$source
+}
+
+# A buffer on the source net that takes the registers' clock pins onto a
+# net of its own, at their centre
+proc bus_buffer {source_net insts name} {
+  global cts_buffers
+  set block [ord::get_db_block]
+  set iterms [lmap inst $insts { clock_iterm $inst }]
+  lassign [iterm_centre $iterms] cx cy
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers 0]] $name]
+  set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation $cx $cy
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Cell trials: the buffers take every cell in turn, and each keeps the one
+# that brings its registers' mean arrival closest to the target, within the
+# slew limit. The trials run outside a routing session on the routes as
+# they are, and every buffer gets its own cell back.
+proc cell_trials {source leaves target masters slew_limit} {
+  set original [dict map {buffer insts} $leaves { $buffer getMaster }]
+  set best {}
+  foreach master $masters {
+    foreach buffer [dict keys $leaves] { $buffer swapMaster $master }
+    estimate_after_edits $source
+    dict for {buffer entry} [bus_timing $leaves] {
+      lassign $entry mean slew
+      set error [expr {$mean - $target}]
+      if {$slew > $slew_limit} continue
+      if {![dict exists $best $buffer] || abs($error) < abs([lindex [dict get $best $buffer] 1])} {
+        dict set best $buffer [list $master $error]
+      }
+    }
+  }
+  dict for {buffer master} $original {
+    if {![dict exists $best $buffer]} { dict set best $buffer [list [lindex $masters end] 0.0] }
+    $buffer swapMaster $master
+  }
+  estimate_after_edits $source
+  return $best
+}
+
 # The source is the estimate_parasitics source: placement or global_routing
 proc balance_clock {source} {
   global cts_buffers gate_delay
@@ -109,7 +201,19 @@ proc balance_clock {source} {
     }
   }
   set port_registers [port_registers]
-  puts "clock balance: [dict size $port_registers] registers on port paths, [llength $gates] clock gates"
+
+  # Bus registers: every request input and the own result lane
+  set lane_width 31
+  set skip {clk scan_en}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match req_in_* $name]} continue
+    if {[regexp {^rsp_out_lanes\[([0-9]+)\]$} $name -> bit] && $bit < $lane_width} continue
+    lappend skip [string map {[ \\[ ] \\]} $name]
+  }
+  set bus [port_registers $skip]
+  puts "clock balance: [dict size $port_registers] registers on port paths, [dict size $bus] on buses,\
+    [llength $gates] clock gates"
 
   # Gated branches
   estimate_parasitics -$source
@@ -156,7 +260,7 @@ proc balance_clock {source} {
     set early {}
     dict for {name entry} $arrivals {
       lassign $entry time inst
-      if {$target - $time <= $delay_step / 2.0} continue
+      if {$target - $time <= $delay_step / 2.0 || [dict exists $bus $name]} continue
       dict lappend early [[clock_iterm $inst] getNet] $inst
     }
     set times [lmap entry [dict values $arrivals] { lindex $entry 0 }]
@@ -183,4 +287,125 @@ proc balance_clock {source} {
     estimate_parasitics -$source
   }
   puts "clock balance: $source, $leaf_buffers buffers ahead of leaf sinks"
+
+  # Bus registers
+  # A bus leaf may stand this far from the mean register arrival, which
+  # leaves 6 ps of the 12 ps window to the spread inside a leaf (up to
+  # 6.7 ps at SS on global routes, run S20's tree). A pad or a move up the
+  # tree shifts a leaf by 10 ps or more, so it is taken only beyond
+  # pad_limit, and the next round chooses the cells again. The clock slew
+  # stays under 80 ps at SS: the slowest leaf of run S20's tree had 81.4 ps
+  # at SS on global routes and 52.6 ps at TT in the sign-off, against 60 ps.
+  set tolerance 3.0
+  set pad_limit 5.0
+  set slew_limit 80.0
+  set masters {}
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12} {
+    foreach vt {R L SL} { lappend masters [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt] }
+  }
+  set default_master [[ord::get_db] findMaster $delay_master]
+
+  # Own leaf buffers
+  # The bus registers of a shared leaf move to a buffer on the leaf buffer's
+  # input net, placed at their centre.
+  set created 0
+  begin_edits $source
+  dict for {leaf insts} [bus_leaves $bus] {
+    set net [[clock_iterm [lindex $insts 0]] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    set buffered [string match BUF* [[$leaf getMaster] getName]]
+    if {$loads == [llength $insts] && $buffered} continue
+
+    bus_buffer [expr {$buffered ? [[$leaf findITerm A] getNet] : $net}] $insts "${prefix}_bus_$created"
+    incr created
+  }
+  end_edits $source
+  puts "clock balance: $source, $created bus leaf buffers"
+
+  # Cells by measured arrival
+  # Every bus leaf off target tries each cell. A leaf fed by a buffer of its
+  # own, such as a padded one, then tries each cell for that buffer too if
+  # it is still off. One that stays early gets a pad on its registers' pins,
+  # and one that stays late moves up a level of the tree, each at most once
+  # a stage.
+  set pads 0
+  set moved {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_after_edits $source
+    set target [mean_of [lmap entry [dict values [register_arrivals]] { lindex $entry 0 }]]
+    set leaves [bus_leaves $bus]
+    set off {}
+    set means {}
+    dict for {leaf entry} [bus_timing $leaves] {
+      set mean [lindex $entry 0]
+      lappend means $mean
+      if {abs($mean - $target) > $tolerance} { dict set off $leaf [dict get $leaves $leaf] }
+    }
+    puts [format "clock balance: %s bus round %d, target %.1f ps, leaves %.1f to %.1f ps, %d off target" \
+      $source $round $target [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [dict size $off]]
+    if {![dict size $off]} break
+
+    set best [cell_trials $source $off $target $masters $slew_limit]
+    set original [dict map {leaf insts} $off { $leaf getMaster }]
+    set feeds {}
+    dict for {leaf insts} $off {
+      if {abs([lindex [dict get $best $leaf] 1]) <= $tolerance} continue
+      set input [[$leaf findITerm A] getNet]
+      set feed [$input getFirstOutput]
+      if {$feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
+      set loads 0
+      foreach iterm [$input getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      if {$loads == 1} { dict set feeds [$feed getInst] $leaf }
+    }
+    set feed_best {}
+    if {[dict size $feeds]} {
+      dict for {feed leaf} $feeds { $leaf swapMaster [lindex [dict get $best $leaf] 0] }
+      set feed_best [cell_trials $source [dict map {feed leaf} $feeds { dict get $off $leaf }] $target $masters $slew_limit]
+      dict for {feed leaf} $feeds { $leaf swapMaster [dict get $original $leaf] }
+    }
+
+    set changes 0
+    begin_edits $source
+    dict for {leaf insts} $off {
+      lassign [dict get $best $leaf] master error
+      if {$master ne [dict get $original $leaf]} { incr changes }
+      $leaf swapMaster $master
+      puts [format "clock balance: %s bus round %d, %s %s %+.1f ps" $source $round [$leaf getName] [$master getName] $error]
+    }
+    dict for {feed leaf} $feeds {
+      lassign [dict get $feed_best $feed] master error
+      if {$master ne [$feed getMaster]} { incr changes }
+      $feed swapMaster $master
+      dict set best $leaf [list [lindex [dict get $best $leaf] 0] $error]
+      puts [format "clock balance: %s bus round %d, %s %s %+.1f ps" $source $round [$feed getName] [$master getName] $error]
+    }
+
+    # A padded leaf drives the pad alone, with the default cell
+    dict for {leaf insts} $off {
+      set error [lindex [dict get $best $leaf] 1]
+      if {[dict exists $moved $leaf]} continue
+      if {$error < -$pad_limit} {
+        $leaf swapMaster $default_master
+        set pad [bus_buffer [[$leaf findITerm Y] getNet] $insts "${prefix}_bus_pad_$pads"]
+        dict set moved $leaf 1
+        dict set moved $pad 1
+        incr pads
+        incr changes
+      } elseif {$error > $pad_limit} {
+        set upper [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} continue
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect [[[$upper getInst] findITerm A] getNet]
+        dict set moved $leaf 1
+        incr changes
+      }
+    }
+    end_edits $source
+    if {!$changes} break
+  }
+  estimate_after_edits $source
+  puts "clock balance: $source, $pads pads on bus leaves"
 }
+
