@@ -69,6 +69,19 @@ proc register_arrivals {} {
   return $arrivals
 }
 
+# Bus registers: every request input and the own result lane
+proc bus_registers {} {
+  set lane_width 31
+  set skip {clk scan_en}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match req_in_* $name]} continue
+    if {[regexp {^rsp_out_lanes\[([0-9]+)\]$} $name -> bit] && $bit < $lane_width} continue
+    lappend skip [string map {[ \\[ ] \\]} $name]
+  }
+  return [port_registers $skip]
+}
+
 proc mean_of {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 
 # On global routes each round's buffers are routed before the next estimate.
@@ -128,6 +141,7 @@ proc bus_timing {leaves} {
 # estimate, and the next resizer command stopped on it (EST-0104); an
 # estimate on placement clears the marks first.
 proc estimate_after_edits {source} {
+  if {$source eq "spef"} return
   if {$source eq "global_routing"} { estimate_parasitics -placement }
   estimate_parasitics -$source
 }
@@ -202,16 +216,7 @@ proc balance_clock {source} {
   }
   set port_registers [port_registers]
 
-  # Bus registers: every request input and the own result lane
-  set lane_width 31
-  set skip {clk scan_en}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match req_in_* $name]} continue
-    if {[regexp {^rsp_out_lanes\[([0-9]+)\]$} $name -> bit] && $bit < $lane_width} continue
-    lappend skip [string map {[ \\[ ] \\]} $name]
-  }
-  set bus [port_registers $skip]
+  set bus [bus_registers]
   puts "clock balance: [dict size $port_registers] registers on port paths, [dict size $bus] on buses,\
     [llength $gates] clock gates"
 
@@ -409,3 +414,105 @@ proc balance_clock {source} {
   puts "clock balance: $source, $pads pads on bus leaves"
 }
 
+# ----------------------------------------------------------------------------
+# Clock slew repair
+# ----------------------------------------------------------------------------
+# Each buffer that drives a clock net with a load over the limit at SS takes
+# the cell that meets it with the least change of arrival at its loads. The
+# tree's largest buffer in place of a BUFx3 (max_length3902 of run S21b, an
+# inserted repeater above two bus leaves) made those leaves 17 ps early.
+proc clock_loads_timing {loads} {
+  set worst 0.0
+  foreach load $loads { set worst [expr {max($worst, [get_property $load slew_max])}] }
+  return [list $worst [get_property [lindex $loads 0] arrival_max_rise]]
+}
+
+proc repair_clock_slew {limit label} {
+  global cts_buffers
+  set db [ord::get_db]
+  set cells {}
+  foreach size {BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+    foreach vt {R L SL} {
+      set master [$db findMaster ${size}_ASAP7_75t_$vt]
+      if {$master ne "NULL"} { lappend cells $master }
+    }
+  }
+  set resized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [get_pins -quiet "[string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName]"]
+    if {[llength $output] != 1} { error "$label: no timing pin for the clock driver [$inst getName]" }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+    if {![llength $loads]} continue
+    lassign [clock_loads_timing $loads] worst arrival
+    if {$worst <= $limit} continue
+
+    set original [$inst getMaster]
+    set best ""
+    foreach master $cells {
+      $inst swapMaster $master
+      lassign [clock_loads_timing $loads] slew time
+      if {$slew > $limit} continue
+      set shift [expr {abs($time - $arrival)}]
+      if {$best eq "" || $shift < [lindex $best 1]} { set best [list $master $shift] }
+    }
+    set chosen [expr {$best eq "" ? [$db findMaster [lindex $cts_buffers end]] : [lindex $best 0]}]
+    $inst swapMaster $chosen
+    lassign [clock_loads_timing $loads] slew time
+    puts [format "%s: %s (%s) drives %s at %.1f ps at SS, takes %s: %.1f ps, arrival %+.1f ps" $label \
+      [$inst getName] [$original getName] [$net getName] $worst [$chosen getName] $slew [expr {$time - $arrival}]]
+    incr resized
+  }
+  puts "$label: $resized clock buffers resized for slew"
+  return $resized
+}
+
+# ----------------------------------------------------------------------------
+# Bus leaf trim
+# ----------------------------------------------------------------------------
+# Each bus leaf more than 3 ps from the mean register arrival tries the bus
+# pass's cells. No pad is added: a pad's new nets have no parasitics until
+# they are routed, and one on the result lane's leaf came out 16 ps earlier
+# than estimated on the routed extraction.
+proc trim_bus_leaves {source label} {
+  set db [ord::get_db]
+  set bus [bus_registers]
+  set masters {}
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12} {
+    foreach vt {R L SL} { lappend masters [$db findMaster ${size}_ASAP7_75t_$vt] }
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_after_edits $source
+    set target [mean_of [lmap entry [dict values [register_arrivals]] { lindex $entry 0 }]]
+    set leaves [bus_leaves $bus]
+    set off {}
+    set means {}
+    dict for {leaf entry} [bus_timing $leaves] {
+      set mean [lindex $entry 0]
+      lappend means $mean
+      puts [format "%s: bus trim round %d, %s (%s) %d registers %.1f ps" $label $round [$leaf getName] \
+        [[$leaf getMaster] getName] [llength [dict get $leaves $leaf]] $mean]
+      if {abs($mean - $target) > 3.0} { dict set off $leaf [dict get $leaves $leaf] }
+    }
+    puts [format "%s: bus trim round %d, %d bus registers, target %.1f ps, leaves %.1f to %.1f ps, %d off" \
+      $label $round [dict size $bus] $target [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [dict size $off]]
+    if {![dict size $off]} break
+
+    set best [cell_trials $source $off $target $masters 80.0]
+    set changes 0
+    begin_edits $source
+    dict for {leaf insts} $off {
+      lassign [dict get $best $leaf] master error
+      if {$master ne [$leaf getMaster]} { incr changes }
+      $leaf swapMaster $master
+      puts [format "%s: bus trim round %d, %s %s %+.1f ps" $label $round [$leaf getName] [$master getName] $error]
+    }
+    end_edits $source
+    if {!$changes} break
+  }
+  estimate_after_edits $source
+}

@@ -51,53 +51,63 @@ foreach inst [$block getInsts] {
 detailed_placement
 global_route -start_incremental
 
-# A resize judged on estimated wires left the net 2 ps under its old slew
-# (run S13, first patch), so each driver of a net over the limit gets a
-# buffer beside it that drives the whole net.
+# Nets over the slew or capacitance limit. A resize judged on estimated wires
+# left the net 2 ps under its old slew (run S13, first patch), so each such
+# net gets a buffer instead: beside its driver for the whole net, or at the
+# loads over the limit when only some are. A BUFx12f at the driver of the
+# scan enable's net716 of run S21b (40 loads over 55 by 35 um) left four of
+# its loads at up to 356 ps.
 with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
 set slow_nets {}
+set slow_loads {}
 foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-  set net [get_nets -of_objects [get_pins $name]]
-  if {[get_full_name $net] ni $slow_nets} { lappend slow_nets [get_full_name $net] }
+  set pin [get_pins $name]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {$net ni $slow_nets} { lappend slow_nets $net }
+  if {[get_property $pin direction] eq "input"} { dict lappend slow_loads $net $pin }
 }
 set buffers 0
+set dbu [$block getDbUnitsPerMicron]
 foreach name $slow_nets {
-  set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-  insert_buffer -net $name -buffer_cell $patch_buffer \
-    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-    -buffer_name patch_buffer
+  set loads [get_pins -of_objects [get_nets $name] -filter "direction==input"]
+  set late [expr {[dict exists $slow_loads $name] ? [lsort -unique [dict get $slow_loads $name]] : {}}]
+  if {[llength $late] && [llength $late] < [llength $loads]} {
+    set xs {}
+    set ys {}
+    foreach pin $late {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    insert_buffer -buffer_cell $patch_buffer -load_pins $late \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name patch_buffer
+    puts "patch: $name, [llength $late] of [llength $loads] loads over the limit get a buffer of their own"
+  } else {
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    insert_buffer -net $name -buffer_cell $patch_buffer \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name patch_buffer
+    puts "patch: $name gets a buffer at its driver"
+  }
   incr buffers
 }
-puts "patch: $buffers nets over the slew or capacitance limit get a buffer at their driver"
+puts "patch: $buffers nets over the slew or capacitance limit get a buffer"
 
 # Clock slew. The clock-tree check across levels holds every pin of the
 # tree to 60 ps at TT: on run S13 the loads of a BUFx4f repeater on a long
-# clock wire (wire4040) read 71.8 ps there and 86.2 ps at SS. Each buffer
-# that drives a clock net with a load over clock_slew_ps at SS (60 ps at TT
-# is about 72 ps at SS on these nets) takes the tree's largest buffer.
-set clock_slew_ps 66
-set clock_driver [$db findMaster [lindex $cts_buffers end]]
-set clock_resized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getMaster] eq $clock_driver} continue
-  set output [get_pins -quiet "[string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName]"]
-  if {[llength $output] != 1} { error "patch: no timing pin for the clock driver [$inst getName]" }
-  set worst 0.0
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-    set worst [expr {max($worst, [get_property $load slew_max])}]
-  }
-  if {$worst <= $clock_slew_ps} continue
-  puts [format "patch: %s (%s) drives %s at %.1f ps at SS, takes %s" [$inst getName] \
-    [[$inst getMaster] getName] [$net getName] $worst [$clock_driver getName]]
-  $inst swapMaster $clock_driver
-  incr clock_resized
-}
-puts "patch: $clock_resized clock buffers resized for slew"
+# clock wire (wire4040) read 71.8 ps there and 86.2 ps at SS. A limit of
+# 66 ps at SS keeps a margin on that (60 ps at TT is about 72 ps at SS on
+# these nets).
+source [file join [file dirname [info script]] clock_balance.tcl]
+repair_clock_slew 66 patch
+
+# Bus leaves on the routed extraction. The window of run S21b held through
+# detailed routing (16.1 ps) and was lost to the clock slew repair of the
+# two early leaves' parent, so the trim follows that repair.
+trim_bus_leaves spef patch
+
 repair_timing -hold -hold_margin 5
 
 set changed {}
