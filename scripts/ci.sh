@@ -45,6 +45,9 @@ step subtable-function bash -c 'signoff_step build/ci/subtable-function.out sign
 # Result lane timing at the partition ports, which the sign-off's bench may not read
 step bench-lanes make -f tb/bench.mk bench-lanes bench-lanes-selftest
 
+# Core reset against the reset stations, the proof of the reset cut in the SDC
+step bench-reset make -f tb/bench.mk bench bench-reset-selftest
+
 # Partition flow through global placement, with its own checks
 step subtable-flow make ci-subtable
 

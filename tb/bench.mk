@@ -18,17 +18,25 @@ BENCH_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 BENCH_TB     := tb/fse_tb_pkg.sv tb/fse_tb.sv
 BENCH_BIN    := $(BENCH_DIR)/obj/fse_tb
 
-.PHONY: bench bench-build bench-lanes bench-lanes-selftest
+# The reset check reads registers inside the engine, which the sign-off's
+# bench may not, so only this build binds it
+BENCH_CHECKS := tb/fse_reset_check.sv
+
+.PHONY: bench bench-build bench-reset-selftest bench-lanes bench-lanes-selftest
 
 bench-build: $(BENCH_BIN)
 
 # The clock gate wrapper instantiates the kit's ICG, read in place
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB)
-	mkdir -p $(BENCH_DIR)
-	TMPDIR=/tmp verilator --binary --timing -Wno-fatal -O2 -j $(BENCH_JOBS) \
-	  -Mdir $(BENCH_DIR)/obj -o fse_tb --top-module fse_tb \
-	  $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+define bench_build
+mkdir -p $(1)
+TMPDIR=/tmp verilator --binary --timing -Wno-fatal -O2 -j $(BENCH_JOBS) \
+	  -Mdir $(1)/obj -o fse_tb --top-module fse_tb \
+	  $(2) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_CHECKS) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS)
+	$(call bench_build,$(BENCH_DIR),$(BENCH_RTL))
 
 # One run per bench run, given the binary
 define bench_runs
@@ -49,6 +57,22 @@ endef
 
 bench: $(BENCH_BIN)
 	$(call bench_runs,$(BENCH_BIN),$(BENCH_DIR))
+
+# Self-test of the reset check: core_rst_n pulled low for one cycle by a
+# register, and the stations without their clear, must each fail a run
+RESET_BAD_RTL = $(filter-out rtl/top/fse_engine.sv,$(BENCH_RTL)) $(BENCH_DIR)/reset_$(1)/fse_engine.sv
+
+define reset_case
+mkdir -p $(BENCH_DIR)/reset_$(1)
+python3 tests/cases/reset_station.py $(1) rtl/top/fse_engine.sv $(BENCH_DIR)/reset_$(1)/fse_engine.sv
+$(call bench_build,$(BENCH_DIR)/reset_$(1),$(RESET_BAD_RTL))
+@sh scripts/expect_fail.sh reset_$(1) $(BENCH_DIR)/reset_$(1)/core_reset.log $(2) -- \
+	  $(BENCH_DIR)/reset_$(1)/obj/fse_tb +test=core_reset +seed=2 +period_ns=$(BENCH_PERIOD)
+endef
+
+bench-reset-selftest:
+	$(call reset_case,glitch,'^BENCH FAIL cycle [0-9]+: core_rst_n fell while rst_n was high')
+	$(call reset_case,no_clear,'^BENCH FAIL cycle [0-9]+: core_rst_n rose with reset stations 11111 before')
 
 # ============================================================================
 # Result lane check

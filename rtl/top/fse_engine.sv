@@ -56,6 +56,7 @@ module fse_engine
   logic apb_rst_n;
   logic                 part_rst_n_stage1;
   logic [SUBTABLES-1:0] part_rst_n;
+  logic [SUBTABLES-1:0] subtable_rst_n;
 
   fse_reset_sync u_core_reset (
     .clk        (clk),
@@ -75,25 +76,21 @@ module fse_engine
   // register a partition, kept apart in synthesis, so that each can stand
   // near its partition: one register for all four missed setup by 139 ps
   // at the far partition (run E09).
-  // Both stations are cleared at once by core_rst_n and released through
-  // the chain as before. A partition samples its reset synchronously, so
-  // without the clear it would run for two edges on the stations' power-on
-  // values, with its own state still arbitrary.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      part_rst_n_stage1 <= 1'b0;
-    else
-      part_rst_n_stage1 <= 1'b1;
+  // The stations are cleared synchronously, so that they can be scan flops:
+  // the kit has no scan flop with an asynchronous reset. The AND with
+  // core_rst_n asserts each partition's reset at once, and its core_rst_n
+  // input is cut from timing (constraints/fse_engine.sdc, Resets).
+  always_ff @(posedge clk) begin
+    part_rst_n_stage1 <= core_rst_n;
   end
 
   for (genvar part = 0; part < SUBTABLES; part++) begin : g_part_reset
     (* keep *)
-    always_ff @(posedge clk or negedge core_rst_n) begin
-      if (!core_rst_n)
-        part_rst_n[part] <= 1'b0;
-      else
-        part_rst_n[part] <= part_rst_n_stage1;
+    always_ff @(posedge clk) begin
+      part_rst_n[part] <= core_rst_n & part_rst_n_stage1;
     end
+
+    assign subtable_rst_n[part] = core_rst_n & part_rst_n[part];
   end
 
   // --------------------------------------------------------------------------
@@ -394,7 +391,7 @@ module fse_engine
 
   fse_subtable u_subtable0 (
     .clk            (clk),
-    .rst_n          (part_rst_n[0]),
+    .rst_n          (subtable_rst_n[0]),
     .scan_en        (scan_en),
     .scan_in        (part_scan[0]),
     .scan_out       (part_scan[1]),
@@ -418,7 +415,7 @@ module fse_engine
 
   fse_subtable u_subtable1 (
     .clk            (clk),
-    .rst_n          (part_rst_n[1]),
+    .rst_n          (subtable_rst_n[1]),
     .scan_en        (scan_en),
     .scan_in        (part_scan[1]),
     .scan_out       (part_scan[2]),
@@ -442,7 +439,7 @@ module fse_engine
 
   fse_subtable u_subtable2 (
     .clk            (clk),
-    .rst_n          (part_rst_n[2]),
+    .rst_n          (subtable_rst_n[2]),
     .scan_en        (scan_en),
     .scan_in        (part_scan[2]),
     .scan_out       (part_scan[3]),
@@ -466,7 +463,7 @@ module fse_engine
 
   fse_subtable u_subtable3 (
     .clk            (clk),
-    .rst_n          (part_rst_n[3]),
+    .rst_n          (subtable_rst_n[3]),
     .scan_en        (scan_en),
     .scan_in        (part_scan[3]),
     .scan_out       (part_scan[4]),
