@@ -154,6 +154,13 @@ set_max_delay 840 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_
 # rst_n is asynchronous to clk, so it has no hold relation to it
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_flops
 
+# Each partition's reset is its last station ANDed with core_rst_n. At a clock
+# edge core_rst_n only rises, while every station is 0 on both sides of that
+# edge, so no edge passes through the AND from it (tb/fse_reset_check.sv).
+set_false_path -from [get_cells u_core_reset.stage2_reg] -through [get_pins u_subtable*/rst_n]
+# The fall through the synchronizer's clear starts at rst_n, which has no
+# input delay, so it is left untimed as at every other load of core_rst_n.
+
 # presetn is asynchronous to pclk: bounded alike, to one core period
 set_max_delay 840 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_flops
 # presetn is asynchronous to pclk, so it has no hold relation to it
