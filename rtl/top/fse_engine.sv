@@ -76,10 +76,10 @@ module fse_engine
   // register a partition, kept apart in synthesis, so that each can stand
   // near its partition: one register for all four missed setup by 139 ps
   // at the far partition (run E09).
-  // The stations are cleared synchronously, so that they can be scan flops:
-  // the kit has no scan flop with an asynchronous reset. The AND with
-  // core_rst_n asserts each partition's reset at once, and its core_rst_n
-  // input is cut from timing (constraints/fse_engine.sdc, Resets).
+  // The stations are cleared synchronously because they must be scan flops,
+  // and the kit has no scan flop with an asynchronous reset. The AND with
+  // core_rst_n still asserts each partition's reset at once. Its core_rst_n
+  // input is a false path in constraints/fse_engine.sdc.
   always_ff @(posedge clk) begin
     part_rst_n_stage1 <= core_rst_n;
   end
