@@ -291,7 +291,9 @@ top's own flip-flops, chains 2 to 6 hold the top's other core flip-flops and
 chain 7 is the APB domain. Every flip-flop is scanned except the four of the
 two reset synchronizers and, on run E27, the five reset station registers
 (``part_rst_n[0..3]_reg`` and ``part_rst_n_stage1_reg``), which are
-cleared asynchronously and have no scan twin in the kit (open). The chain lengths are listed below, from the scan flush of run E27 with
+cleared asynchronously and have no scan twin in the kit (open). The RTL now
+clears the stations synchronously, and its synthesis maps them to flops with
+a scan twin, but the top has not been rebuilt on it. The chain lengths are listed below, from the scan flush of run E27 with
 S20 (``make checks``), with 749 cells in each partition chain.
 
 =====  =====  =========  =========  =====  ==========

@@ -499,7 +499,7 @@ Port group                       Budget     Derivation
 ``rsp_in_lanes`` input           580 ps     240 from the far result register + 2 x 170
 ``rsp_out_lanes`` lanes 1 to 3   65 ps      840 - 25 - 580 - 170
 ``rsp_out_lanes`` lane 0         575 ps     the result leaves its register within 240 ps
-``rst_n`` input                  400 ps     registered in the top by a station of its own
+``rst_n`` input                  400 ps     a station of its own, ANDed with the core reset
 ===============================  =========  ===============================================
 
 The budgets against flat timing are given below: for each port group the
