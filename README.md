@@ -124,7 +124,7 @@ timing of specification section 4.5.
 | Partition | run S20 (`runs/fse_subtable_19_pads.rst`), built by the flow at this commit: `signoff run --record` whole, **SIGNOFF PASS**, 28 checks pass; setup +0.8 ps at SS, hold +7.0 ps at FF, drop 0.29%, clock slew 48.8 ps, port-register skew 26.4 ps, 1,687.5 um2 of cells, 55.5%, SLVT 4.3%. S20 is run S18's flow with two changes: an input register behind a feed-through gets its pad only where its hold at FF on the first global route, without the pad, is under 25 ps (68 pads, 62 without; S18's seven setup misses were registers behind a pad with 52 to 63 ps of hold), and a trim stage runs the ECO stage's swaps again after the patch stage's route. Run S19 judged the pads on placement estimates and missed setup by 6.0 ps on one register. Earlier partitions of record: S14b (`runs/fse_subtable_14_patch.rst`, SIGNOFF PASS, and again on the port budgets of run S15b), built before the seven descriptor bands of run S17 (`runs/fse_subtable_17_bands.rst`), which S16's 20 routing markers inside the two bands over the SRAM row called for; S17e and S18 (`runs/fse_subtable_18_trial.rst`) were not adopted |
 | Top | run E27 (`runs/fse_engine_27_si.rst`), the top's whole flow at this commit on S20's views, 14 threads: 0 routing markers, final stage +3.6 ps setup and +4.5 ps hold on its own extraction; `signoff run --record` whole: **SIGNOFF OPEN**, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them), open: the drop's `tool:` row alone (see below). Setup +5.2 ps at SS, hold +4.5 ps at FF, port-register skew 14.4 ps, clock slew 38.3 ps, 40,998 cells, SLVT 4.5%. E27 differs from E26 (`runs/fse_engine_26_s20.rst`, SIGNOFF FAIL on two scan inputs into SI, -23.0 ps) only in the constraints, which now leave SI timed for setup in the flow as the sign-off's func mode times it: the final stage's hold pad on `scan_in[3]` is now an HB1 where E26 had a second HB4, and the path meets by +31.4 ps. Earlier tops of record: E21 (`runs/fse_engine_21_patch.rst`, on S14b's views, SIGNOFF OPEN on the same `tool:` row) |
 | Static drop of the top | the sign-off counts each partition at its own run's power and draws it at one point of the partition's supply pins, where it reads 5.35% VDD and 4.90% VSS on E27 with the bumps as sources (E21: 6.25% and 6.90%). This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis, 1.01% VDD and 1.38% VSS, plus the partition's own drop, 1.30% and 1.58% against 3% (E27 with S20). `make ir-sum`, which adds the two sign-offs' figures, fails on the point figure (5.63% and 5.10%) |
-| Flat timing, clock trees across levels | on E27 with S20 and the sign-offs' extraction: `make flat-timing` passes, every bus met at SS and FF in both modes, the far request +2.8 ps at SS, the result lane from `u_subtable0` +5.5 ps of hold at FF. Against the partition's signed-off port budgets, which the script now reads from `signoff/fse_subtable.toml` (its own table had held the request's budget of before the 160 ps feed-through bound, 662 ps against 632 ps), the flat arrivals run over at three ports: each partition's own result lane leaves at 245.4 to 250.8 ps against 240 ps, `u_subtable3`'s request arrives at 678.9 ps against 632 ps, and `u_subtable3`'s unused request outputs leave at 814.1 ps against 792 ps; the script prints these and does not fail on them (rebudget open). `make clock-tree` fails on bus skew alone: 24.5 to 61.8 ps at SS against 20 ps (the top's request launch registers spread 39.6 ps and each partition's request capture registers 35.4 ps; trials S21a and E28a, `runs/fse_subtable_21_window.rst` and `runs/fse_engine_28_window_trial.rst`, give each level's bus registers a window of 10.3 and 16.3 ps on global routes, which the partition's whole flow S21b lost in detailed routing, 35.4 ps; not on main); clock slew at TT is met at every pin (top 48.9 ps, partitions 52.6 ps). `make bus-segments` gives each bus's segments with length, layers and delay (`doc/bus_plan.rst`), and `make scan-hop` proves the func cut on the scan hop from `u_subtable3` |
+| Flat timing, clock trees across levels | on E27 with S20 and the sign-offs' extraction: `make flat-timing` passes, every bus met at SS and FF in both modes, the far request +2.8 ps at SS, the result lane from `u_subtable0` +5.5 ps of hold at FF. Against the partition's signed-off port budgets, which the script now reads from `signoff/fse_subtable.toml` (its own table had held the request's budget of before the 160 ps feed-through bound, 662 ps against 632 ps), the flat arrivals run over at three ports: each partition's own result lane leaves at 245.4 to 250.8 ps against 240 ps, `u_subtable3`'s request arrives at 678.9 ps against 632 ps, and `u_subtable3`'s unused request outputs leave at 814.1 ps against 792 ps; the script prints these and does not fail on them (rebudget open). `make clock-tree` fails on bus skew alone: 24.5 to 61.8 ps at SS against 20 ps (the top's request launch registers spread 39.6 ps and each partition's request capture registers 35.4 ps; trials S21a and E28a, `runs/fse_subtable_21_window.rst` and `runs/fse_engine_28_window_trial.rst`, give each level's bus registers a window of 10.3 and 16.3 ps on global routes, which the partition's whole flow S21b lost to a clock slew repair in its patch stage, 35.4 ps, and S21d brought back to 24.1 ps with SIGNOFF PASS of the partition; not on main); clock slew at TT is met at every pin (top 48.9 ps, partitions 52.6 ps). `make bus-segments` gives each bus's segments with length, layers and delay (`doc/bus_plan.rst`), and `make scan-hop` proves the func cut on the scan hop from `u_subtable3` |
 | Hand-off views | `make handoff` on E27 with S20 (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. The engine is not signed off, so these are no release views |
 | Sign-off | the partition is signed off (S20, SIGNOFF PASS); the top passes every check of its sign-off but the drop's `tool:` row (E27, SIGNOFF OPEN), both built by the flow at this commit. Open across levels: bus skew, the IR sum, the top's floorplan check (five reset station flops without scan, below) and the port rebudget |
 | Scan of the reset stations | `make checks` on E27 fails the top's floorplan check on one rule: the four reset station registers `part_rst_n[0..3]_reg` and `part_rst_n_stage1_reg` are DFFASRHQNx1 without scan. They are asynchronously cleared by the core reset (commit 33830ff) and ASAP7 has no scan flop with an asynchronous reset, so synthesis kept them plain; the specification exempts only the four flops of the two reset synchronizers. The top's scan flush (8 chains, 6,463 scan flops) and four-state reset check pass. Since commit 9893040 the stations are cleared synchronously (table above), and the top's synthesis maps all five to DFFHQNx1, as the top's other flops, which the place stage swaps for scan flops; the four-state reset check passes on that netlist. The top has not been rebuilt on it, so E27 and its figures above predate the change, and the item stays open in `signoff/pending` until a rebuilt top passes the check |
