@@ -145,6 +145,12 @@ scan-hop-selftest:
 # ============================================================================
 # Sign-off of both levels
 # ============================================================================
+# Cores that each sign-off run uses (signoff run -j), and its other flags:
+# SIGNOFF_FLAGS=--record writes a new build's figures to runs/signoff.csv,
+# which the sign-off's record check compares every later run with
+SIGNOFF_JOBS  ?= 14
+SIGNOFF_FLAGS ?=
+
 # The partition is signed off whole before the top. The top's supply feed
 # points, which its sign-off reads from signoff/fse_engine.power.toml, must
 # be those that its pdn stage wrote. Every later step runs
@@ -160,8 +166,8 @@ signoff:
 	  && grep -v '^#' build/fse_engine/power_sources.toml | cmp -s - build/power_sources.committed; } \
 	  || { echo "signoff/fse_engine.power.toml differs from build/fse_engine/power_sources.toml of the pdn stage"; \
 	       failed="$$failed power-sources"; }; \
-	signoff run signoff/fse_subtable.toml || failed="$$failed fse_subtable"; \
-	signoff run signoff/fse_engine.toml   || failed="$$failed fse_engine"; \
+	signoff run signoff/fse_subtable.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fse_subtable"; \
+	signoff run signoff/fse_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fse_engine"; \
 	$(MAKE) -k checks OUTLINE_FROZEN=1 \
 	  SUB_CHECK_DB=build/fse_subtable/final.odb SUB_CHECK_NETLIST=build/fse_subtable/final.v \
 	  ENGINE_CHECK_DB=build/fse_engine/final.odb ENGINE_CHECK_NETLIST=build/fse_engine/final.v \
