@@ -68,6 +68,7 @@ S21c   fse_subtable  final       3.1       0.0         16.0      n/a       0    
 S21d   fse_subtable  final       3.1       0.0         17.9      0         0      1,689.1     11,865   55.5%   ``fse_subtable_21_window.rst``
 S22    fse_subtable  final       -0.6      -0.6        6.1       0         0      n/a         11,855   55.5%   ``fse_subtable_22_clean.rst``
 S23    fse_subtable  final       3.1       0.0         17.6      0         0      1,689.1     11,865   55.5%   ``fse_subtable_23_window.rst``
+S24    fse_subtable  final       3.2       0.0         18.0      0         0      1,688.9     11,864   55.5%   ``fse_subtable_24_rebuild.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -205,8 +206,10 @@ figures the final stage's and S21d's the sign-off's (SIGNOFF PASS); none of
 these flows is on main. S22 is main's flow of S20 built from an empty
 folder, whose WNS, TNS and hold are the sign-off's slack check alone. S23
 is main's flow with the bus window of S21a and the patch stage of S21d,
-built from an empty folder; its figures are the sign-off's (SIGNOFF PASS,
-the partition of record).
+built from an empty folder; its figures are the sign-off's (SIGNOFF PASS).
+S24 is the same flow built from an empty folder on another machine, whose
+detailed route differs from S23's; its figures are the sign-off's (SIGNOFF
+PASS, the partition of record).
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that
