@@ -141,8 +141,8 @@ F3    Router markers at the SRAM pin edges in the pair channels, and    serious 
                                                                                   in each sixth of the SRAM row, so that no pin lies
                                                                                   more than 2.76 um from M6; the lower band and every
                                                                                   signal pin stay, the M6 supply pins follow the
-                                                                                  bands. Run S17e routed with no marker; run S20, the
-                                                                                  partition of record, passes its sign-off whole
+                                                                                  bands. Run S17e routed with no marker; runs S20 and
+                                                                                  S24 (of record) pass their sign-off whole
 F4    A feed-through took 160 ps over 158 um and the far request        serious   Repeated feed-throughs, no station: every port-to-port  partition sign-off ``slack`` (run S13); flat
       missed into ``u_subtable3``.                                                path has a BUFx12f driver beside its pin and a          timing (bus plan, E27 with S20); rebudget open
                                                                                   repeater halfway on M4 to M6; latency stays 11 cycles.

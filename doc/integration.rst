@@ -125,7 +125,7 @@ and pins, and six of a 27th, one centred in each sixth of its SRAM row. The
 bands run the whole length of the engine, over every partition, channel and
 the top's region, and no shape of the engine lies on M6 inside them. They
 are listed below in the engine's coordinates and in those of each partition
-(placed at y = 10.176 um), as the flow at this commit builds them (runs S20 and E27). A track counts where an M6 wire 32
+(placed at y = 10.176 um), as the flow at this commit builds them (runs S20, S24 and E27). A track counts where an M6 wire 32
 nm wide on the kit's grid (pitch 64 nm, offset 16 nm from the engine's
 origin) keeps 32 nm from the band's edge: 765 tracks in all, counted from
 the band edges below.
