@@ -129,6 +129,7 @@ E26b   fse_engine    groute      7.8       0.0         -8.1      0         n/a  
 E26c   fse_engine    final       -23.0     -33.2       2.8       n/a       0      n/a         40,998   n/a     ``fse_engine_26_s20.rst``
 E27    fse_engine    final       5.2       0.0         4.5       n/a       0      n/a         40,998   n/a     ``fse_engine_27_si.rst``
 E28a   fse_engine    groute      4.6       0.0         -3.4      0         n/a    n/a         40,872   n/a     ``fse_engine_28_window_trial.rst``
+E29    fse_engine    groute      -24.7     -1,212.8    -24.5     0         n/a    6,434.5     41,427   n/a     ``fse_engine_29_s24.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -189,7 +190,7 @@ trial, at global route after repair and after detailed routing (the
 router's own count); its cell count and area were not read before its
 build folder was lost. S20 is S19's flow with the pads judged on the first
 global route; its WNS, hold, area and routing markers are the sign-off's
-(SIGNOFF PASS, the partition of record). E26a is the top's flow on the
+(SIGNOFF PASS). E26a is the top's flow on the
 partition's floorplan LEF alone (black-box partitions), a trial, at global
 route after repair; E26b and E26c are the top's flow on S20's views at
 global route after repair and after its final stage, whose WNS, TNS, hold
@@ -209,7 +210,9 @@ is main's flow with the bus window of S21a and the patch stage of S21d,
 built from an empty folder; its figures are the sign-off's (SIGNOFF PASS).
 S24 is the same flow built from an empty folder on another machine, whose
 detailed route differs from S23's; its figures are the sign-off's (SIGNOFF
-PASS, the partition of record).
+PASS, the partition of record). E29 is the top on S24's views with the reset
+station RTL, after repair on global routes; it was stopped in its detailed
+route.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that

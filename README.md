@@ -21,8 +21,8 @@ SIGNOFF PASS (run S24, built from an empty folder by the flow at commit
 an earlier partition run (S20) and before the RTL change to the reset
 stations, and gives SIGNOFF OPEN with 28 checks passing and its static drop
 open as a limit of the command (`tool:`). The top has not yet been built on
-S24's views: that build (run E29) was started at commit e8138b1 and had not
-reached detailed routing when this README was written. Of the project's own
+S24's views: that build (run E29, commit e8138b1) was stopped after its global
+route for lack of time. Of the project's own
 checks across levels on E27 with S20, flat timing, clock slew, the drop at
 the top's own cells, scan flush, four-state reset and the SLVT share pass;
 bus skew (24.5 to 61.8 ps against 20 ps), the IR sum (which carries the
@@ -125,12 +125,12 @@ timing of specification section 4.5.
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all twelve bench runs pass; RTL frozen, with four changes since (table above) |
 | Partition | run S24 (`runs/fse_subtable_24_rebuild.rst`), main's flow built from an empty folder in a clean clone of commit 753d3c9, 7 threads: `signoff run -j 14 --record` whole, **SIGNOFF PASS**, 28 checks pass; setup +3.2 ps at SS, hold +18.0 ps at FF, drop 0.28%, clock slew 49.5 ps, port-register skew 18.0 ps, 1,688.9 um2 of cells, 55.5%, SLVT 3.9%. The flow is that of run S23 (`runs/fse_subtable_23_window.rst`, SIGNOFF PASS on the machine before this one): S20's flow with a clock window for the 168 bus registers in the route stage and a patch stage that repairs clock slew with the least change of arrival and trims the bus leaves on the routed extraction. S24's global route repeats S23's figures and its detailed route differs from the first iteration; a second run on the same machine repeated S24's global-route database byte for byte and its first detailed iteration, so the flow repeats on one machine and not across machines (S22, `runs/fse_subtable_22_clean.rst`, had not repeated S20 either). Earlier partitions of record: S23, S20 (`runs/fse_subtable_19_pads.rst`), S14b (`runs/fse_subtable_14_patch.rst`) |
-| Top | run E27 (`runs/fse_engine_27_si.rst`), the top's flow of commit 84d68e1 on S20's views, before the reset station change, 14 threads: 0 routing markers; `signoff run --record` whole: **SIGNOFF OPEN**, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them), open: the drop's `tool:` row alone (see below). Setup +5.2 ps at SS, hold +4.5 ps at FF, port-register skew 14.4 ps, clock slew 38.3 ps, 40,998 cells, SLVT 4.5%. The top on S24's views at commit e8138b1 (run E29, the reset station RTL) was started after S24's sign-off and had not finished when this README was written, so it has no figures here. Earlier tops of record: E21 (`runs/fse_engine_21_patch.rst`, on S14b's views, SIGNOFF OPEN on the same `tool:` row) |
+| Top | run E27 (`runs/fse_engine_27_si.rst`), the top's flow of commit 84d68e1 on S20's views, before the reset station change, 14 threads: 0 routing markers; `signoff run --record` whole: **SIGNOFF OPEN**, 28 checks pass (slack, routing, drc, lvs, electrical, clocks, levels, gatesim, power among them), open: the drop's `tool:` row alone (see below). Setup +5.2 ps at SS, hold +4.5 ps at FF, port-register skew 14.4 ps, clock slew 38.3 ps, 40,998 cells, SLVT 4.5%. The top on S24's views at commit e8138b1 (run E29, `runs/fse_engine_29_s24.rst`, the reset station RTL) was stopped after its global route for lack of time, so it has no sign-off. Earlier tops of record: E21 (`runs/fse_engine_21_patch.rst`, on S14b's views, SIGNOFF OPEN on the same `tool:` row) |
 | Static drop of the top | the sign-off counts each partition at its own run's power and draws it at one point of the partition's supply pins, where it reads 5.35% VDD and 4.90% VSS on E27 with the bumps as sources (E21: 6.25% and 6.90%). This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis, 1.01% VDD and 1.38% VSS, plus the partition's own drop, 1.30% and 1.58% against 3% (E27 with S20). `make ir-sum`, which adds the two sign-offs' figures, fails on the point figure (5.63% and 5.10%) |
-| Flat timing, clock trees across levels | on E27 with S20 and the sign-offs' extraction (not yet run on S24, whose top E29 is not finished): `make flat-timing` passes, every bus met at SS and FF in both modes, the far request +2.8 ps at SS, the result lane from `u_subtable0` +5.5 ps of hold at FF. Against the partition's signed-off port budgets, which the script now reads from `signoff/fse_subtable.toml` (its own table had held the request's budget of before the 160 ps feed-through bound, 662 ps against 632 ps), the flat arrivals run over at three ports: each partition's own result lane leaves at 245.4 to 250.8 ps against 240 ps, `u_subtable3`'s request arrives at 678.9 ps against 632 ps, and `u_subtable3`'s unused request outputs leave at 814.1 ps against 792 ps; the script prints these and does not fail on them (rebudget open). `make clock-tree` fails on bus skew alone: 24.5 to 61.8 ps at SS against 20 ps (the top's request launch registers spread 39.6 ps and each partition's request capture registers 35.4 ps; trials S21a and E28a, `runs/fse_subtable_21_window.rst` and `runs/fse_engine_28_window_trial.rst`, give each level's bus registers a window of 10.3 and 16.3 ps on global routes, which the partition's whole flow S21b lost to a clock slew repair in its patch stage, 35.4 ps, and S21d brought back to 24.1 ps with SIGNOFF PASS of the partition; the partition's window is main's flow since S23, the top's is not); clock slew at TT is met at every pin (top 48.9 ps, partitions 52.6 ps). `make bus-segments` gives each bus's segments with length, layers and delay (`doc/bus_plan.rst`), and `make scan-hop` proves the func cut on the scan hop from `u_subtable3` |
+| Flat timing, clock trees across levels | on E27 with S20 and the sign-offs' extraction (not yet run on S24, whose top E29 was stopped after its global route): `make flat-timing` passes, every bus met at SS and FF in both modes, the far request +2.8 ps at SS, the result lane from `u_subtable0` +5.5 ps of hold at FF. Against the partition's signed-off port budgets, which the script now reads from `signoff/fse_subtable.toml` (its own table had held the request's budget of before the 160 ps feed-through bound, 662 ps against 632 ps), the flat arrivals run over at three ports: each partition's own result lane leaves at 245.4 to 250.8 ps against 240 ps, `u_subtable3`'s request arrives at 678.9 ps against 632 ps, and `u_subtable3`'s unused request outputs leave at 814.1 ps against 792 ps; the script prints these and does not fail on them (rebudget open). `make clock-tree` fails on bus skew alone: 24.5 to 61.8 ps at SS against 20 ps (the top's request launch registers spread 39.6 ps and each partition's request capture registers 35.4 ps; trials S21a and E28a, `runs/fse_subtable_21_window.rst` and `runs/fse_engine_28_window_trial.rst`, give each level's bus registers a window of 10.3 and 16.3 ps on global routes, which the partition's whole flow S21b lost to a clock slew repair in its patch stage, 35.4 ps, and S21d brought back to 24.1 ps with SIGNOFF PASS of the partition; the partition's window is main's flow since S23, the top's is not); clock slew at TT is met at every pin (top 48.9 ps, partitions 52.6 ps). `make bus-segments` gives each bus's segments with length, layers and delay (`doc/bus_plan.rst`), and `make scan-hop` proves the func cut on the scan hop from `u_subtable3` |
 | Hand-off views | `make handoff` on E27 with S20 (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. The engine is not signed off, so these are no release views |
 | Sign-off | the partition is signed off (S24, SIGNOFF PASS); the top of record passes every check of its sign-off but the drop's `tool:` row (E27, SIGNOFF OPEN), built on S20's views by the flow of commit 84d68e1. Open across levels: bus skew, the IR sum, the top's floorplan check (five reset station flops without scan on E27, below) and the port rebudget |
-| Scan of the reset stations | `make checks` on E27 fails the top's floorplan check on one rule: the four reset station registers `part_rst_n[0..3]_reg` and `part_rst_n_stage1_reg` are DFFASRHQNx1 without scan. They are asynchronously cleared by the core reset (commit 33830ff) and ASAP7 has no scan flop with an asynchronous reset, so synthesis kept them plain; the specification exempts only the four flops of the two reset synchronizers. The top's scan flush (8 chains, 6,463 scan flops) and four-state reset check pass. Since commit 9893040 the stations are cleared synchronously (table above), and the top's synthesis maps all five to DFFHQNx1, as the top's other flops, which the place stage swaps for scan flops; the four-state reset check passes on that netlist. E27 and its figures above predate the change, and the item stays open in `signoff/pending` until a rebuilt top passes the check (E29 is that build) |
+| Scan of the reset stations | `make checks` on E27 fails the top's floorplan check on one rule: the four reset station registers `part_rst_n[0..3]_reg` and `part_rst_n_stage1_reg` are DFFASRHQNx1 without scan. They are asynchronously cleared by the core reset (commit 33830ff) and ASAP7 has no scan flop with an asynchronous reset, so synthesis kept them plain; the specification exempts only the four flops of the two reset synchronizers. The top's scan flush (8 chains, 6,463 scan flops) and four-state reset check pass. Since commit 9893040 the stations are cleared synchronously (table above), and the top's synthesis maps all five to DFFHQNx1, as the top's other flops, which the place stage swaps for scan flops; the four-state reset check passes on that netlist. E27 and its figures above predate the change. Run E29, the top rebuilt on it and on S24's views, passes the floorplan and scan check on its placed database (6,468 scan flops, the five stations among them); the item stays open in `signoff/pending` until a final database passes it |
 
 Each figure above names its run, and each run record names the commit that made it.
 
@@ -145,8 +145,9 @@ figures in `runs/signoff.csv`. On the present machine the partition alone
 took 3 h 55 min from an empty folder (S24; S23 took 1 h 29 min on the
 machine before), and the top's flow follows it.
 
-Such a run of commit e8138b1 is under way: it has built the partition
-(S24, SIGNOFF PASS) and started the top on its views (E29). These items are
+Such a run of commit e8138b1 built the partition (S24, SIGNOFF PASS)
+and the top on its views through global routing (E29), where it was
+stopped. These items are
 open (`signoff/pending`): the top's drop as the sign-off measures it
 (`tool:`, 5.35% and 4.90% on E27), the IR sum that carries that figure, bus
 skew (24.5 to 61.8 ps against 20 ps on E27 with S20), the five reset
