@@ -113,14 +113,15 @@ flow in the table is never screened. In a cycle without ``res_valid``, every
 ------------------------
 
 An update is accepted in a cycle where ``upd_valid`` and ``upd_ready`` are
-both 1. The source holds the request until then. Every accepted update
+both 1. The source holds the request until then. While ``rst_n`` is 0 the
+source may withdraw a request. Every accepted update
 returns exactly one status on ``sts_valid`` and ``sts_code``, in the order of
 acceptance, at the earliest in the cycle after acceptance. The delay to the
 status is not fixed. ``sts_code`` is not defined while ``sts_valid`` is 0.
 
 At most twelve updates are accepted and without status at any time. An
-update counts against this limit from the cycle after its acceptance up to
-and including the cycle of its status. ``upd_ready`` is 0 only in the cases
+update counts against this limit from the cycle after its acceptance to the
+cycle before its status. ``upd_ready`` is 0 only in the cases
 listed below.
 
 =============================================  ======================================
@@ -180,7 +181,8 @@ flow that raised them has been torn down.
 5.1 Map
 -------
 
-The registers are listed below. Accesses are 32 bits wide.
+The registers are listed below. Accesses are 32 bits wide. The Reset column
+gives the values after ``rst_n``; ``presetn`` alone changes no register.
 
 ========  ==========  ====  =======  =====================================================
 Address   Name        Type  Reset    Content
@@ -199,11 +201,13 @@ Address   Name        Type  Reset    Content
 READY is 1 when the core is out of reset and its tables are cleared, that is
 from the cycle in which ``upd_ready`` first rises after reset. It reaches the
 APB side through a two-flop synchronizer, so it follows the core two to three
-``pclk`` cycles late. That synchronizer belongs to the core's state, so
+``pclk`` cycles late. A read of STATUS returns READY as it stands at the end
+of the setup phase. That synchronizer belongs to the core's state, so
 ``presetn`` alone does not disturb READY. The five counting statistics wrap
 at 2^32 and count in the core domain. Results given while the tables are
 cleared after reset are counted. FLOWS is the number of flows in the table and is not changed by
-CLEAR_COUNTS. A write of COMMAND with bit 0 at 1 sets LOOKUPS, HITS,
+CLEAR_COUNTS. FLOWS changes with the status of each successful insert or
+teardown, as UPDATES does. A write of COMMAND with bit 0 at 1 sets LOOKUPS, HITS,
 SCREENED, UPDATES and FAILURES to 0. A write with bit 0 at 0 completes in the
 same way and has no effect.
 
@@ -218,7 +222,7 @@ Access                                 ``pslverr``  Completion
 read of ID or STATUS                   0            no wait state
 read of a statistic or FLOWS           0            after the core acknowledges
 write of COMMAND                       0            after the core acknowledges
-read of COMMAND                        0            ``prdata`` = 0
+read of COMMAND                        0            no wait state, ``prdata`` = 0
 write of any other listed register     1            no wait state, ``prdata`` = 0
 address not listed                     1            no wait state, ``prdata`` = 0
 ``paddr[1:0]`` other than 0            1            no wait state, ``prdata`` = 0
@@ -226,8 +230,8 @@ address not listed                     1            no wait state, ``prdata`` = 
 
 An access that goes to the core is handed over by a request and acknowledge
 handshake and usually completes within about four ``pclk`` cycles. The value
-read is the count at the cycle in which the core takes the request, which
-lies between the start and the end of the access. A failed access changes
+read counts every event of the cycles before the one in which the core takes
+the request, which lies between the start and the end of the access. A failed access changes
 nothing.
 
 6. Resets
@@ -327,8 +331,8 @@ Requests                                                  Outcome
 ========================================================  ==========================================================
 CLEAR_COUNTS and a counted event in the same core cycle   the event is lost; earlier events are cleared and later
                                                           ones counted
-statistic read and counted events                         the value counts every event up to the cycle in which the
-                                                          core takes the request
+statistic read and counted events                         the value counts every event of the cycles before the one
+                                                          in which the core takes the request
 ``presetn`` during an access that reads the core          the access is dropped; a later access returns its own
                                                           value, never the dropped one's
 ``presetn`` during a COMMAND write                        order free: the clear may or may not take effect

@@ -212,8 +212,8 @@ Address   Name        Type  Content
 A read of COMMAND returns 0 without an error, and a write of COMMAND with bit
 0 at 0 completes the handshake and has no effect. The statistics count in the
 core domain and wrap at 2^32. FLOWS is not
-cleared by CLEAR_COUNTS. ID, STATUS and error accesses complete without wait
-states. A read of a statistic or FLOWS, or a write of COMMAND, is handed to
+cleared by CLEAR_COUNTS. ID and STATUS reads, COMMAND reads and error
+accesses complete without wait states. A read of a statistic or FLOWS, or a write of COMMAND, is handed to
 the core domain by a request and acknowledge handshake and completes when the
 core acknowledges, after about four ``pclk`` cycles. The value read is the
 count at the moment the core takes the request. CLEAR_COUNTS takes effect at
@@ -243,8 +243,9 @@ Reset         Minimum      Effect
 ``upd_ready``, ``res_valid``, ``sts_valid`` and ``pready`` are 0 from the
 moment their domain's reset is asserted, so no transfer is accepted or given
 at the edge where a reset takes effect. The first cycle after release is
-an ordinary cycle for the APB port. The first update can be accepted 264
-cycles after ``rst_n`` is released, when ``upd_ready`` rises.
+an ordinary cycle for the APB port. The first update can be accepted in cycle
+r + 266, where cycle r is the first with ``rst_n`` at 1, when ``upd_ready``
+rises.
 
 In ``test_mode`` the synchronizers are bypassed and the reset pins drive the
 domains directly.
