@@ -192,8 +192,10 @@ set_max_delay 840 -ignore_clock_latency -from $command_flops -to [get_clocks clk
 # The held command is stable around every core edge that samples it
 set_false_path -hold -from $command_flops -to [get_clocks clk]
 
-# The snapshot is loaded one core cycle before the acknowledge, and the read
-# data register takes it only after the acknowledge has passed its two-flop
+# The core loads the snapshot once a request, one core cycle before the
+# acknowledge, and not again before the next request, because the request
+# synchronizer and the acknowledge stay out of the core reset. The read data
+# register takes it only after the acknowledge has passed its two-flop
 # synchronizer, at least two APB periods later. Bounded to one APB period.
 set snapshot_flops [get_cells u_apb_regs.snapshot*_reg]
 set read_data_flops [get_cells u_apb_regs.data_q*_reg]

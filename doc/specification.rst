@@ -340,9 +340,11 @@ order: the clear sweep, a lookup read, the write of a modified word, or the
 read of a counter operation. A counter operation's word is read, one counter
 is incremented or decremented (unchanged at 15) and the word is written back
 in a later free cycle. A read may be issued while the previous word still
-waits to be written, when the next cycle is known to be free. The modified
-word is then forwarded to the new read in place of the SRAM's data, since
-the SRAM read it before the write.
+waits to be written, when the next cycle is known to be free and the previous
+read was not a decrement. The modified word is then forwarded to the new read
+in place of the SRAM's data, since the SRAM read it before the write. A
+decrement's word waits in the write register while the sequencer holds it,
+and no read is issued meanwhile.
 
 4.5 Update sequencer
 --------------------
@@ -368,7 +370,9 @@ any other status   the status
 =================  ===============================================================
 
 Probes, decisions and counter operations each serve the entries in acceptance
-order, and so do statuses. Table writes of inserts go on the bus in acceptance
+order, and so do statuses. Each entry records that the counter pointer and the
+table pointer have served it, so a pointer that comes round to the head entry
+with twelve in flight waits there until the entry is allocated again. Table writes of inserts go on the bus in acceptance
 order. A clear or a modify's write whose key has no earlier update in flight
 may pass inserts that wait for their counters, since no pending insert can
 touch its way. This keeps a teardown's counter operation from waiting behind
@@ -384,22 +388,29 @@ the probe's moment is needed. The first cycle also counts the free ways of
 each bucket. The second picks the bucket and the way. Probes are spaced two
 cycles apart so that a decision has finished before the next one starts.
 
-An insert's table write goes on the bus no earlier than three cycles after
-its last counter write is captured, so that a lookup that was screened by the
-old counter has already taken its bus slot. A teardown's counter operation is
-read no earlier than the cycle after its clear goes on the bus, so that a
-lookup screened by the lowered counter probes after the clear. An entry
+A lookup reads the filter in a cycle without a counter write and takes its
+bus slot two cycles later. An insert's table write therefore goes on the bus
+no earlier than two cycles after its last counter write, so that a lookup
+that was screened by the old counter has already taken its bus slot. A
+teardown's counter operation is read in counter order, but its word is written
+no earlier than the cycle after its clear was offered as the ordered table
+operation or went on the bus. An ordered offer has priority over every other
+operation of the sequencer and is refused only by a lookup's probe, so it goes
+on the bus in its cycle or the next, and a lookup screened by the lowered
+counter probes after the clear. An entry
 stays in the table seven cycles after its table operation, so that every
 probe that went on the bus before that operation is decided while the entry
 can still correct it.
 
 An update takes about 25 cycles from acceptance to status at full load: a
 probe slot within two cycles, six cycles of bus round trip, two cycles of
-decision, the counter read-modify-write in two free filter cycles, three
+decision, the counter read-modify-write in two free filter cycles, two
 cycles before the table write and seven cycles of hold. At one update every
-four cycles that keeps six or seven entries busy, and twelve entries leave
-room for the cycles lost when a teardown's counter operation waits for its
-clear.
+four cycles that keeps six or seven entries busy. One key inserted and torn
+down in turn keeps the filter at one counter operation every four cycles, its
+limit with lookups every second cycle: counter reads of the insert and the
+teardown in cycles c and c + 4, the insert's counter write in c + 2 and table
+write in c + 4, the clear in c + 5 and the teardown's counter write in c + 6.
 
 5. Clocks, modes and test
 =========================

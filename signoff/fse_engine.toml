@@ -143,5 +143,5 @@ reason = "COMMAND is held from the request until its acknowledge; the clk side t
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.snapshot[*]_reg"]
-reason = "the snapshot is held from the request's capture until the acknowledge; the pclk side loads it only on the synchronized acknowledge"
+reason = "the core loads the snapshot once a request and holds it until the next, since the request synchronizer and the acknowledge stay out of the core reset; the pclk side loads it only on the synchronized acknowledge"
 

@@ -195,19 +195,24 @@ module fse_apb_regs
   // --------------------------------------------------------------------------
   // Request, clk side
   // --------------------------------------------------------------------------
+  // The request synchronizer and the acknowledge stay out of the core reset,
+  // which the APB side does not see. A request taken before a core reset keeps
+  // its acknowledge through it, so the core never takes it twice, and one that
+  // arrives during the reset is taken after it. The acknowledge may fall in
+  // reset, which also clears it at power-on once the APB reset has cleared req.
   fse_sync u_req_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (req),
     .q     (req_sync)
   );
 
-  assign take  = req_sync & ~ack;
+  assign take  = req_sync & ~ack & core_rst_n;
   assign clear = take & (command == CMD_CLEAR);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ack <= 1'b0;
+      ack <= ack & req_sync;
     end else begin
       ack <= req_sync;
     end
@@ -224,7 +229,7 @@ module fse_apb_regs
     endcase
   end
 
-  // Held for the pclk side from the acknowledge to the end of the access
+  // Loaded once a request and held for the pclk side until the next request
   always_ff @(posedge clk) begin
     if (take) begin
       snapshot <= count;

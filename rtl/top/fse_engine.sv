@@ -154,6 +154,7 @@ module fse_engine
   logic [FILTER_BANKS*FILTER_W-1:0]  counter_op_index;
   logic [FILTER_BANKS-1:0]           counter_op_ready;
   logic [FILTER_BANKS-1:0]           counter_write_done;
+  logic                              counter_write_hold;
   logic [FILTER_BANKS-1:0]           filter_nonzero;
   logic                              clear_write;
   logic [ADDR_W-1:0]                 clear_address;
@@ -173,6 +174,7 @@ module fse_engine
       .op_decrement  (counter_op_decrement),
       .op_index      (counter_op_index[bank*FILTER_W +: FILTER_W]),
       .op_ready      (counter_op_ready[bank]),
+      .write_hold    (counter_write_hold),
       .write_done    (counter_write_done[bank])
     );
   end
@@ -223,6 +225,7 @@ module fse_engine
     .counter_op_index     (counter_op_index),
     .counter_op_ready     (counter_op_ready[0]),
     .counter_write_done   (counter_write_done[0]),
+    .counter_write_hold   (counter_write_hold),
     .bus_op_valid         (seq_op_valid),
     .bus_op               (seq_op),
     .bus_key              (seq_key),

@@ -17,6 +17,7 @@ module fse_filter_bank
   input  logic                op_decrement,
   input  logic [FILTER_W-1:0] op_index,
   output logic                op_ready,
+  input  logic                write_hold,
   output logic                write_done
 );
 
@@ -61,10 +62,12 @@ module fse_filter_bank
   // Port arbitration
   // --------------------------------------------------------------------------
   // A read may leave the modified word waiting in the write register only when
-  // the next cycle has no lookup read, so that the word is written there.
-  assign op_ready   = ~clear_write & ~lookup_read & ~write_valid & (~read_valid | ~lookup_next);
+  // the next cycle has no lookup read, so that the word is written there. A
+  // decrement's write can be held, so no read follows it that closely.
+  assign op_ready   = ~clear_write & ~lookup_read & ~write_valid
+                    & (~read_valid | (~lookup_next & ~read_decrement));
   assign op_fire    = op_valid & op_ready;
-  assign write_fire = write_valid & ~clear_write & ~lookup_read;
+  assign write_fire = write_valid & ~clear_write & ~lookup_read & ~write_hold;
   assign write_done = write_fire;
 
   always_comb begin

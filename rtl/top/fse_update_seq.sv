@@ -35,6 +35,7 @@ module fse_update_seq
   output logic [FILTER_BANKS*FILTER_W-1:0] counter_op_index,
   input  logic                             counter_op_ready,
   input  logic                             counter_write_done,
+  output logic                             counter_write_hold,
 
   // Request bus
   output logic                             bus_op_valid,
@@ -64,7 +65,7 @@ module fse_update_seq
   localparam int ENTRIES      = 12;
   localparam int INDEX_W      = 4;
   localparam int CLEAR_CYCLES = 264;
-  localparam int WRITE_GAP    = 2;
+  localparam int WRITE_GAP    = 1;
   localparam int HOLD_CYCLES  = 7;
 
   localparam logic [INDEX_W-1:0] LAST_ENTRY = INDEX_W'(ENTRIES - 1);
@@ -140,6 +141,9 @@ module fse_update_seq
   logic [ENTRIES-1:0]               decided;
   logic [ENTRIES-1:0]               counter_written;
   logic [ENTRIES-1:0]               table_launched;
+  logic [ENTRIES-1:0]               counter_served;
+  logic [ENTRIES-1:0]               table_served;
+  logic [ENTRIES-1:0]               clear_due;
   logic [ENTRIES-1:0]               latest;
   logic [ENTRIES-1:0]               prev_valid;
   logic [ENTRIES-1:0]               present;
@@ -242,18 +246,21 @@ module fse_update_seq
 
   assign probe_offer = valid[probe_ptr] & hashed[probe_ptr] & ~probed[probe_ptr] & ~probe_spacing;
 
-  // An insert's write waits until its counters have been written for three
-  // cycles, so that a lookup screened by the old counters has used its slot.
-  // Inserts go on the bus in acceptance order.
+  // An insert's write waits two cycles after its counter write, so that a
+  // lookup screened by the old counters has used its slot. Inserts go on the
+  // bus in acceptance order. With twelve in flight the table and counter
+  // pointers come round to the head entry, which they have already served.
   logic               ordered_offer;
   logic               early_any;
   logic [INDEX_W-1:0] early_entry;
   logic [INDEX_W-1:0] table_entry;
   logic [ENTRIES-1:0] early_ready;
 
-  assign ordered_offer = valid[table_ptr] & decided[table_ptr] & needs_table[table_ptr] & ~table_launched[table_ptr]
+  assign ordered_offer = valid[table_ptr] & decided[table_ptr] & ~table_served[table_ptr]
+                       & needs_table[table_ptr] & ~table_launched[table_ptr]
                        & (~claims_way[table_ptr] | (counter_written[table_ptr] & (write_gap[table_ptr] == 2'd0)));
-  assign table_skip    = valid[table_ptr] & decided[table_ptr] & (~needs_table[table_ptr] | table_launched[table_ptr]);
+  assign table_skip    = valid[table_ptr] & decided[table_ptr] & ~table_served[table_ptr]
+                       & (~needs_table[table_ptr] | table_launched[table_ptr]);
 
   // A clear or a modify with no earlier update of its key in flight touches a
   // way that no older write in flight can touch, so it may pass waiting inserts.
@@ -305,34 +312,58 @@ module fse_update_seq
   logic [INDEX_W-1:0] written_queue [2];
   logic [1:0]         written_count;
   logic [INDEX_W-1:0] written_entry;
+  logic [INDEX_W-1:0] written_next;
+  logic [1:0]         written_count_next;
+  logic [ENTRIES-1:0] clear_due_next;
 
-  // A teardown lowers its counters only once its clear is on the bus
-  assign counter_op_valid     = valid[counter_ptr] & decided[counter_ptr] & needs_counter[counter_ptr]
-                              & (~frees_way[counter_ptr] | table_launched[counter_ptr]);
-  assign counter_skip         = valid[counter_ptr] & decided[counter_ptr] & ~needs_counter[counter_ptr];
+  assign counter_op_valid     = valid[counter_ptr] & decided[counter_ptr] & ~counter_served[counter_ptr]
+                              & needs_counter[counter_ptr];
+  assign counter_skip         = valid[counter_ptr] & decided[counter_ptr] & ~counter_served[counter_ptr]
+                              & ~needs_counter[counter_ptr];
   assign counter_op_decrement = frees_way[counter_ptr];
   assign counter_op_index     = entry_index[counter_ptr];
   assign counter_taken        = counter_op_valid & counter_op_ready;
   assign written_entry        = written_queue[0];
 
   // The filter finishes operations in order, at most two at a time
+  assign written_count_next = written_count + 2'(counter_taken) - 2'(counter_write_done);
+
+  always_comb begin
+    written_next = counter_write_done ? written_queue[1] : written_queue[0];
+    if (counter_taken && (written_count == 2'd0 || (written_count == 2'd1 && counter_write_done)))
+      written_next = counter_ptr;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written_count <= '0;
     end else begin
-      written_count <= written_count + 2'(counter_taken) - 2'(counter_write_done);
+      written_count <= written_count_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (counter_write_done)
-      written_queue[0] <= written_queue[1];
-    if (counter_taken) begin
-      if (written_count == 2'd0 || (written_count == 2'd1 && counter_write_done))
-        written_queue[0] <= counter_ptr;
-      else
-        written_queue[1] <= counter_ptr;
-    end
+    written_queue[0] <= written_next;
+    if (counter_taken && !(written_count == 2'd0 || (written_count == 2'd1 && counter_write_done)))
+      written_queue[1] <= counter_ptr;
+  end
+
+  // A teardown's decrement is read in counter order but written only from the
+  // cycle after its clear was offered in order or went on the bus. An ordered
+  // offer has the bus in its cycle or the next, so a lookup that reads the
+  // lowered counter probes after the clear.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++)
+      clear_due_next[entry] = clear_due[entry]
+                            | (ordered_offer & (table_ptr == INDEX_W'(entry)))
+                            | (table_taken & (table_entry == INDEX_W'(entry)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      counter_write_hold <= 1'b0;
+    else
+      counter_write_hold <= (written_count_next != 2'd0) & frees_way[written_next] & ~clear_due_next[written_next];
   end
 
   // ==========================================================================
@@ -639,6 +670,9 @@ module fse_update_seq
       decided         <= '0;
       counter_written <= '0;
       table_launched  <= '0;
+      counter_served  <= '0;
+      table_served    <= '0;
+      clear_due       <= '0;
       latest          <= '0;
       prev_valid      <= '0;
     end else begin
@@ -662,6 +696,9 @@ module fse_update_seq
           decided[entry]         <= 1'b0;
           counter_written[entry] <= 1'b0;
           table_launched[entry]  <= 1'b0;
+          counter_served[entry]  <= 1'b0;
+          table_served[entry]    <= 1'b0;
+          clear_due[entry]       <= 1'b0;
           latest[entry]          <= 1'b1;
           prev_valid[entry]      <= |key_match;
         end
@@ -680,6 +717,15 @@ module fse_update_seq
 
         if (table_taken && table_entry == INDEX_W'(entry))
           table_launched[entry] <= 1'b1;
+
+        if ((counter_taken | counter_skip) && counter_ptr == INDEX_W'(entry))
+          counter_served[entry] <= 1'b1;
+
+        if (((table_taken & ordered_offer) | table_skip) && table_ptr == INDEX_W'(entry))
+          table_served[entry] <= 1'b1;
+
+        if (clear_due_next[entry] & valid[entry])
+          clear_due[entry] <= 1'b1;
       end
     end
   end
@@ -818,6 +864,8 @@ module fse_update_seq
         assert (valid[prev_index[decide_ptr]] & decided[prev_index[decide_ptr]]) else $error("same-key entry gone before the decision");
       if (counter_write_done)
         assert (written_count != 2'd0) else $error("counter write without an operation");
+      if (counter_write_done & frees_way[written_entry])
+        assert (clear_due[written_entry]) else $error("decrement written before its clear was due");
     end
   end
 `endif
