@@ -352,38 +352,53 @@ scoreboard of the rules above. Each run is selected by ``+test`` and
 ``+seed`` and takes the core period from ``+period_ns``. The runs and their
 seeds are listed below.
 
-==============  ====  ======================================================================
-Run             Seed  Content
-==============  ====  ======================================================================
-workload        1     a lookup every second cycle and an update offered every fourth for
-                      20,000 cycles, with the figures ``lookup_interval`` (at most 2.0),
-                      ``update_interval`` (at most 4.0) and ``lookup_latency`` (at most
-                      14), and hits in all four subtables
-collide         1     back-to-back inserts into shared candidate buckets with one or two
-                      free ways, flows that share only some buckets, and every way of
-                      every subtable filled in a bucket and in the eight buckets that
-                      differ from it in one address bit
-same_key        1     updates of one key one to four cycles apart, each accepted in the
-                      cycle it is offered, with lookups of the key
-counter         1     a teardown and an insert on a shared counter at 14, four cycles
-                      apart, two counter operations on one filter word one to six
-                      cycles apart with no lookup between them, and lookups whose
-                      filter index differs from a present flow's in one bit of one bank,
-                      which must be screened
-saturate        1     a counter held at 15, full buckets and every failing status
-gaps            1     lookups at gaps of one to twenty cycles, with and without updates
-registers       1     ID, STATUS, every statistic, COMMAND reads and writes, CLEAR_COUNTS
-                      and every error response
-core_reset      2     ``rst_n`` in mid-traffic, in each cycle of an update handshake and
-                      during APB accesses to the core
-apb_reset       3     ``presetn`` in each cycle of an access to the core and in mid-traffic
-both_reset      4     both resets together from random traffic, at their minimum lengths
-random          5     random traffic over few keys, with same-key updates in flight, then
-                      six bursts of an update offered in every cycle for 32 to 47 cycles
-                      against lookups at gaps of 2 and 3, in which the first twelve are
-                      accepted in consecutive cycles and the table fills
-ordering        1     the directed ordering tests listed below
-==============  ====  ======================================================================
+===============  ====  ======================================================================
+Run              Seed  Content
+===============  ====  ======================================================================
+workload         1     a lookup every second cycle and an update offered every fourth for
+                       20,000 cycles, with the figures ``lookup_interval`` (at most 2.0),
+                       ``update_interval`` (at most 4.0) and ``lookup_latency`` (at most
+                       14), and hits in all four subtables
+collide          1     back-to-back inserts into shared candidate buckets with one or two
+                       free ways, flows that share only some buckets, and every way of
+                       every subtable filled in a bucket and in the eight buckets that
+                       differ from it in one address bit
+same_key         1     updates of one key one to four cycles apart, each accepted in the
+                       cycle it is offered, with lookups of the key
+counter          1     a teardown and an insert on a shared counter at 14, four cycles
+                       apart, two counter operations on one filter word one to six
+                       cycles apart with no lookup between them, and lookups whose
+                       filter index differs from a present flow's in one bit of one bank,
+                       which must be screened
+saturate         1     a counter held at 15, full buckets and every failing status
+gaps             1     lookups at gaps of one to twenty cycles, with and without updates
+registers        1     ID, STATUS, every statistic, COMMAND reads and writes, CLEAR_COUNTS
+                       and every error response
+core_reset       2     ``rst_n`` in mid-traffic, in each cycle of an update handshake and
+                       during APB accesses to the core
+apb_reset        3     ``presetn`` in each cycle of an access to the core and in mid-traffic
+both_reset       4     both resets together from random traffic, at their minimum lengths
+random           5     random traffic over few keys, with same-key updates in flight, then
+                       six bursts of an update offered in every cycle for 32 to 47 cycles
+                       against lookups at gaps of 2 and 3, in which the first twelve are
+                       accepted in consecutive cycles and the table fills
+ordering         1     the directed ordering tests listed below
+inflight_lap     6     a fixed stream that brings twelve updates in flight and the counter
+                       and table pointers round to the head entry, then 24 bursts of 60 updates
+                       that keep twelve in flight with the oldest waiting; every status, a
+                       status within 100 cycles while updates are in flight, and the
+                       counters through lookups after each burst
+same_key_rate    7     one key inserted and torn down in turn, each update offered four
+                       cycles after the previous acceptance, with lookups of other keys
+                       every second cycle; every update accepted within four cycles of the
+                       previous one
+same_key_lookup  7     as ``same_key_rate``, with lookups of the key itself
+apb_core_reset   8     ``rst_n`` across each core cycle of a LOOKUPS read and of a COMMAND
+                       write, released in each core cycle before the pclk edge that
+                       completes the access; the bench's APB check fails a run in which the
+                       core takes a request twice or the snapshot changes before the read
+                       data register loads it
+===============  ====  ======================================================================
 
 The ordering run holds the directed tests that the ordering models of the
 update path suggest (Olongapo-FSE ordering models, section 7), as listed

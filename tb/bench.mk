@@ -7,7 +7,8 @@ BENCH_DIR    ?= build/tb2
 BENCH_PERIOD ?= 0.84
 BENCH_JOBS   ?= 8
 BENCH_RUNS   ?= workload:1 collide same_key counter saturate gaps registers \
-                core_reset:2 apb_reset:3 both_reset:4 random:5 ordering
+                core_reset:2 apb_reset:3 both_reset:4 random:5 ordering \
+                inflight_lap:6 same_key_rate:7 same_key_lookup:7 apb_core_reset:8
 
 BENCH_RTL    := rtl/lib/fse_pkg.sv \
                 $(filter-out rtl/lib/fse_pkg.sv,$(wildcard rtl/lib/*.sv)) \
@@ -18,9 +19,9 @@ BENCH_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 BENCH_TB     := tb/fse_tb_pkg.sv tb/fse_tb.sv
 BENCH_BIN    := $(BENCH_DIR)/obj/fse_tb
 
-# The reset check reads registers inside the engine, which the sign-off's
-# bench may not, so only this build binds it
-BENCH_CHECKS := tb/fse_reset_check.sv
+# The reset and APB checks read registers inside the engine, which the
+# sign-off's bench may not, so only this build binds them
+BENCH_CHECKS := tb/fse_reset_check.sv tb/fse_apb_check.sv
 
 .PHONY: bench bench-build bench-reset-selftest bench-lanes bench-lanes-selftest
 
@@ -50,7 +51,7 @@ define bench_runs
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  [ "$$verdict" = "BENCH PASS" ] || { failed=1; verdict=$${verdict:-no verdict}; }; \
-	  printf '%-12s seed %-3s %6.2f s  %s\n' $$test $$seed $$(awk "BEGIN { print $$end - $$start }") "$$verdict"; \
+	  printf '%-15s seed %-3s %6.2f s  %s\n' $$test $$seed $$(awk "BEGIN { print $$end - $$start }") "$$verdict"; \
 	done; \
 	exit $$failed
 endef
@@ -117,7 +118,10 @@ LANE_NET_DIR    ?= build/lanes_netlist
 LANE_NET_TOP    ?= build/fse_engine/final.v
 LANE_NET_PART   ?= build/fse_subtable/final.v
 LANE_NET_SRAM   ?= rtl/macros/fakeram_256x128.v
-LANE_NET_RUNS   ?= $(BENCH_RUNS)
+# apb_core_reset is left out on the netlists: its 1.2 million cycles would take
+# hours at gate level, and the APB check that judges it is bound only in the
+# RTL build
+LANE_NET_RUNS   ?= $(filter-out apb_core_reset:%,$(BENCH_RUNS))
 LANE_NET_CELLS  := $(LANE_NET_DIR)/models/cells.f
 LANE_NET_DESIGN := $(LANE_NET_TOP) $(LANE_NET_PART) $(LANE_NET_SRAM)
 LANE_NET_BIN    := $(LANE_NET_DIR)/obj/fse_tb

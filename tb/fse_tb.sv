@@ -181,6 +181,8 @@ module fse_tb;
   longint           dropped_updates;
   bit               ready_cond;
   longint           ready_cond_since;
+  int               status_limit;
+  longint           status_last_cycle;
 
   // Offers as the drivers present them
   int               offer_expect;
@@ -222,6 +224,7 @@ module fse_tb;
   // APB monitor
   int               apb_since_release;
   realtime          pclk_fall;
+  bit               pready_strict;
 
   // Traffic generator
   key_t             pool_key     [POOL];
@@ -659,10 +662,19 @@ module fse_tb;
       lookup_previous = 0;
     end
 
-    if (sts_valid)
+    if (sts_valid) begin
       apply_status();
+      status_last_cycle = cycle;
+    end
     if (fire)
       accept_update();
+
+    // Statuses overdue
+    if (status_limit > 0 && inflight.size() > 0 &&
+        cycle - (status_last_cycle > inflight[0].accepted ? status_last_cycle : inflight[0].accepted) > status_limit)
+      fail($sformatf("no status for %0d cycles with %0d updates in flight, the oldest accepted in cycle %0d",
+                     status_limit, inflight.size(), inflight[0].accepted));
+
     take_result();
     track_windows();
   endfunction
@@ -673,6 +685,8 @@ module fse_tb;
   function automatic void apb_sample();
     if (!monitor_on)
       return;
+    if (pready_strict && pready === 1'b1 && !(psel && penable))
+      fail($sformatf("pready high outside an access phase (psel %0d penable %0d)", psel, penable));
     if (!presetn) begin
       if (pready !== 1'b0)
         fail("pready high while presetn is low");
@@ -1741,6 +1755,143 @@ module fse_tb;
     end
   endtask
 
+  // One access to the core with rst_n asserted assert_at core cycles after
+  // its start, for length cycles. A read must return a count from between
+  // its start and the reset or, if it completes after the core has left
+  // reset, a count from after the reset.
+  task automatic access_across_reset(bit [11:0] addr, bit write, int assert_at, int length,
+                                     output int side);
+    apb_t   result;
+    string  what;
+    int     stat;
+    longint pre_lo;
+    longint pre_hi;
+    longint post_max [5];
+    bit     reset_seen;
+    bit     post_seen;
+    bit     loaded;
+    bit     finished;
+
+    what = write ? $sformatf("write %03h", addr) : $sformatf("read %03h", addr);
+    stat = write ? STAT_LOOKUPS : (int'(addr) - int'(ADDR_LOOKUPS)) / 4;
+    if ($realtime != pclk_fall)
+      @(negedge pclk);
+    pre_lo     = stat_lo(stat);
+    pre_hi     = stat_hi(stat);
+    reset_seen = 0;
+    post_seen  = 0;
+    loaded     = 0;
+    finished   = 0;
+    foreach (post_max[i])
+      post_max[i] = 0;
+    fork
+      begin
+        apb_access(write, addr, 32'h1, result);
+        finished = 1;
+      end
+      begin
+        @(negedge clk);
+        idle(assert_at);
+        core_reset(length);
+      end
+      begin
+        // Count windows, closed when pready rises with the read data
+        while (!finished) begin
+          @(negedge clk);
+          if (!loaded) begin
+            if (core_in_reset) begin
+              reset_seen = 1;
+            end else if (!reset_seen) begin
+              if (stat_hi(stat) > pre_hi)
+                pre_hi = stat_hi(stat);
+            end else begin
+              post_seen = 1;
+              for (int i = 0; i < 5; i++)
+                if (total[i] > post_max[i])
+                  post_max[i] = total[i];
+            end
+            loaded = pready;
+          end
+        end
+      end
+    join
+
+    if (result.error)
+      fail($sformatf("%s across a core reset gave pslverr", what));
+    side = 0;
+    if (!reset_seen)
+      return;
+    side = post_seen ? 2 : 1;
+    if (!write && result.rdata >= pre_lo && result.rdata <= pre_hi)
+      side = 1;
+    if (write) begin
+      // A clear taken before the reset is undone by it
+      for (int i = 0; i < 5; i++) begin
+        base_lo[i] = 0;
+        base_hi[i] = post_max[i];
+      end
+    end else if (!(result.rdata >= pre_lo && result.rdata <= pre_hi) &&
+                 !(post_seen && result.rdata <= post_max[stat])) begin
+      fail($sformatf("%s with rst_n low from %0d cycles into it for %0d cycles gave %0d, expected %0d to %0d from before the reset%s",
+                     what, assert_at, length, result.rdata, pre_lo, pre_hi,
+                     post_seen ? $sformatf(" or 0 to %0d from after it", post_max[stat]) : ""));
+    end
+  endtask
+
+  // rst_n in each core cycle of an access to the core, released in each core
+  // cycle up to one pclk period after the end of an undisturbed access
+  task automatic core_reset_sweep(bit [11:0] addr, bit write);
+    apb_t   result;
+    string  what;
+    longint start;
+    int     span;
+    int     margin;
+    int     side;
+    int     sides [3];
+    bit     done;
+
+    what   = write ? $sformatf("write %03h", addr) : $sformatf("read %03h", addr);
+    margin = $rtoi(2.0 * PCLK_HALF_NS / period_ns) + 1;
+    sides  = '{0, 0, 0};
+    done   = 0;
+    fork
+      begin
+        while (!done) begin
+          lookup(rng.key());
+          idle(1);
+        end
+      end
+      begin
+        idle(100);
+        @(negedge pclk);
+        start = cycle;
+        apb_access(write, addr, 32'h1, result);
+        apb_check(write, addr, 32'h1, result);
+        span = int'(result.done_cycle - start);
+        $display("NOTE %s takes %0d core cycles undisturbed, from cycle %0d", what, span, cycle);
+        for (int assert_at = 0; assert_at <= span; assert_at++)
+          for (int length = 4; assert_at + length + SYNC_STAGES <= span + margin; length++) begin
+            access_across_reset(addr, write, assert_at, length, side);
+            sides[side]++;
+            idle(60);
+            apb_read(ADDR_LOOKUPS, result);
+          end
+        done = 1;
+      end
+    join
+    wait_quiet();
+    $display("NOTE %s: %0d accesses with rst_n asserted up to %0d core cycles in, answered from before the reset %0d, from after it %0d, complete before rst_n fell %0d",
+             what, sides[0] + sides[1] + sides[2], span, sides[1], sides[2], sides[0]);
+  endtask
+
+  task automatic run_apb_core_reset();
+    watchdog_cycles = cycle + 2000000;
+    pready_strict = 1;
+    core_reset_sweep(ADDR_LOOKUPS, 1'b0);
+    core_reset_sweep(ADDR_COMMAND, 1'b1);
+    pready_strict = 0;
+  endtask
+
   // An update offered in every cycle from an empty table, against lookups
   // at gaps of 2 and 3. The first twelve must be accepted in consecutive
   // cycles, and the monitor holds upd_ready at 1 below twelve in flight.
@@ -1822,6 +1973,308 @@ module fse_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // In-flight table wrap
+  // --------------------------------------------------------------------------
+  // An update offered in exactly one cycle, which must accept it
+  task automatic update_at(longint at, bit [1:0] op, key_t key, bit [2:0] state, bit [19:0] flow,
+                           int expected);
+    while (cycle < at)
+      @(negedge clk);
+    if (cycle != at)
+      fail($sformatf("update of key %026h due in cycle %0d, driver reached cycle %0d", key, at, cycle));
+    upd_valid    = 1'b1;
+    upd_op       = op;
+    upd_key      = key;
+    upd_state    = state;
+    upd_flow     = flow;
+    offer_expect = expected;
+    offer_owner  = -1;
+    @(negedge clk);
+    if (upd_fired_cycle != cycle - 1)
+      fail($sformatf("update op %0d key %026h not accepted in cycle %0d, upd_ready 0 with %0d in flight",
+                     op, key, at, inflight.size()));
+    upd_valid    = 1'b0;
+    upd_op       = 2'(rng.next());
+    upd_key      = rng.key();
+    upd_state    = 3'(rng.next());
+    upd_flow     = 20'(rng.next());
+    offer_expect = -1;
+  endtask
+
+  task automatic lookup_at(longint at, key_t key);
+    while (cycle < at)
+      @(negedge clk);
+    if (cycle != at)
+      fail($sformatf("lookup of key %026h due in cycle %0d, driver reached cycle %0d", key, at, cycle));
+    lookup(key);
+  endtask
+
+  // Lookup with the one result that the settled table allows
+  task automatic lookup_settled(key_t key);
+    view_t v;
+    if (inflight.size() > 0)
+      fail("settled lookup with updates in flight");
+    v = board.view(key);
+    lookup(key, v.present ? 1 : v.nonzero ? 0 : 2, v.state, v.flow);
+  endtask
+
+  task automatic check_settled(key_t keys [$]);
+    wait_quiet();
+    foreach (keys[i]) begin
+      lookup_settled(keys[i]);
+      idle(1);
+    end
+    wait_quiet();
+  endtask
+
+  // Statuses within a limit, so that a stuck port fails the run
+  task automatic drain(int limit, string what);
+    longint start;
+    start = cycle;
+    while (inflight.size() > 0) begin
+      if (cycle - start > limit)
+        fail($sformatf("%s: %0d updates without status %0d cycles later", what, inflight.size(), limit));
+      @(negedge clk);
+    end
+  endtask
+
+  // Fixed stream, in cycles from t = 0
+  task automatic lap_fixed();
+    localparam key_t KEY_A = 104'h9c6ca2e8589d89643022ba8fbd;
+    localparam key_t KEY_B = 104'h87122f8b65bae2de806dd044b9;
+    localparam key_t KEY_C = 104'hb1f7a06e2394065ca6d4f859d7;
+    localparam key_t KEY_D = 104'h8f881fc71be2213ba89da869ba;
+    localparam key_t KEY_E = 104'hcbcd59f75a3bc7078dd75cc01b;
+    localparam key_t KEY_F = 104'h6d2b39f972c41ce97fa1ec9080;
+    localparam key_t KEY_G = 104'hb7e45bbbc6eccd318335a4deb5;
+    key_t   keys [$];
+    longint accepted;
+    longint origin;
+
+    keys = '{KEY_A, KEY_B, KEY_C, KEY_D, KEY_E, KEY_F, KEY_G,
+             104'hc1389e10c6b4e297cf46cda641, 104'hbdc5668238222fa6e8b00a4e04,
+             104'hb0990c0fedc6f6bcc9389853f3, 104'h3d33ea33d42df4a8178b7de084};
+
+    update(OP_INSERT, KEY_A, 0, 20'hf1afd, ST_OK, -1, accepted);
+    update(OP_INSERT, KEY_B, 7, 20'hb9c25, ST_OK, -1, accepted);
+    wait_statuses();
+    idle(30);
+
+    origin = cycle;
+    status_limit = 100;
+    $display("NOTE fixed stream: t=0 is cycle %0d", origin);
+    fork
+      begin
+        update_at(origin +   0, OP_TEARDOWN, KEY_C, 0, 0,        ST_ABSENT);
+        update_at(origin +   1, OP_TEARDOWN, KEY_A, 0, 0,        ST_OK);
+        update_at(origin +   3, OP_INSERT,   KEY_C, 1, 20'h69f53, ST_OK);
+        update_at(origin +   4, OP_INSERT,   KEY_A, 4, 20'h629d9, ST_OK);
+        update_at(origin +   5, OP_TEARDOWN, KEY_A, 0, 0,        ST_OK);
+        update_at(origin +   6, OP_TEARDOWN, KEY_C, 0, 0,        ST_OK);
+        update_at(origin +   7, OP_TEARDOWN, KEY_B, 0, 0,        ST_OK);
+        update_at(origin +   8, OP_INSERT,   KEY_D, 4, 20'h33bfe, ST_OK);
+        update_at(origin +   9, OP_TEARDOWN, KEY_B, 0, 0,        ST_ABSENT);
+        update_at(origin +  10, OP_TEARDOWN, KEY_E, 0, 0,        ST_ABSENT);
+        update_at(origin +  11, OP_TEARDOWN, KEY_A, 0, 0,        ST_ABSENT);
+        update_at(origin +  13, OP_INSERT,   KEY_A, 5, 20'h9dcb2, ST_OK);
+        update_at(origin +  23, OP_RESERVED, KEY_D, 0, 0,        ST_REJECTED);
+        update_at(origin +  24, OP_INSERT,   KEY_F, 1, 20'h1674f, ST_OK);
+        update_at(origin +  35, OP_TEARDOWN, KEY_G, 0, 0,        ST_ABSENT);
+        update_at(origin +  38, OP_RESERVED, KEY_A, 0, 0,        ST_REJECTED);
+        update_at(origin +  39, OP_TEARDOWN, KEY_B, 0, 0,        ST_ABSENT);
+        update_at(origin +  40, OP_RESERVED, KEY_F, 0, 0,        ST_REJECTED);
+        update_at(origin +  44, OP_INSERT,   KEY_D, 0, 0,        ST_EXISTS);
+        update_at(origin + 100, OP_TEARDOWN, KEY_A, 0, 0,        ST_OK);
+      end
+      begin
+        lookup_at(origin + 15, 104'hc1389e10c6b4e297cf46cda641);
+        lookup_at(origin + 19, KEY_F);
+        lookup_at(origin + 23, 104'hbdc5668238222fa6e8b00a4e04);
+        lookup_at(origin + 31, KEY_G);
+        lookup_at(origin + 35, 104'hb0990c0fedc6f6bcc9389853f3);
+        lookup_at(origin + 39, 104'h3d33ea33d42df4a8178b7de084);
+        lookup_at(origin + 43, KEY_E);
+      end
+    join
+    drain(100, "update accepted at t=100");
+    $display("NOTE fixed stream: the last status %0d cycles after its update at t=100",
+             status_last_cycle - (origin + 100));
+    status_limit = 0;
+    check_settled(keys);
+  endtask
+
+  // Bursts of updates offered in every cycle. Each period of twenty starts
+  // with a chain that serializes the counter operations (two inserts, their
+  // teardowns in reverse order, a teardown of a present flow), then an insert
+  // that waits behind that chain as the oldest entry, and fourteen updates
+  // without counters or with few, which are decided and served meanwhile.
+  // The plan board is a copy of the scoreboard that applies each update as
+  // it is offered, to choose the keys and give the statuses.
+  task automatic lap_bursts(int rounds, int periods, int spacing_min, int spacing_max);
+    fse_tb_scoreboard plan;
+    key_t             keys [$];
+    key_t             chain [3];
+    key_t             key;
+    bit               touched [key_t];
+    bit [1:0]         op;
+    bit [2:0]         state;
+    bit [19:0]        flow;
+    bit [2:0]         code;
+    int               roll;
+    int               s;
+    int               w;
+    int               full_cycles;
+    int               full_total;
+    longint           accepted;
+    bit               done;
+
+    load_pool();
+    plan = new board;
+    full_total = 0;
+    status_limit = 100;
+    for (int round = 0; round < rounds; round++) begin
+      keys.delete();
+      touched.delete();
+      done = 0;
+      full_cycles = 0;
+      fork
+        begin
+          for (int step = 0; step < 20 * periods; step++) begin
+            roll = rng.below(100);
+            key  = pool_key[rng.below(pool_size)];
+            case (step % 20)
+              0, 1, 5: begin
+                for (int attempt = 0; attempt < 8 && plan.find(key, s, w); attempt++)
+                  key = pool_key[rng.below(pool_size)];
+                chain[step % 20 == 5 ? 2 : step % 20] = key;
+                op  = OP_INSERT;
+              end
+              2: begin
+                key = chain[1];
+                op  = OP_TEARDOWN;
+              end
+              3: begin
+                key = chain[0];
+                op  = OP_TEARDOWN;
+              end
+              4: begin
+                for (int attempt = 0; attempt < 8 && !plan.find(key, s, w); attempt++)
+                  key = pool_key[rng.below(pool_size)];
+                op  = OP_TEARDOWN;
+              end
+              default: begin
+                if (roll < 25) begin
+                  op  = OP_RESERVED;
+                end else if (roll < 40) begin
+                  key = chain[2];
+                  op  = roll < 30 ? OP_INSERT : OP_MODIFY;
+                end else if (roll < 90) begin
+                  op  = plan.find(key, s, w) ? (roll < 60 ? OP_INSERT : OP_MODIFY)
+                                             : (roll < 75 ? OP_TEARDOWN : OP_MODIFY);
+                end else begin
+                  op  = plan.find(key, s, w) ? OP_TEARDOWN : OP_INSERT;
+                end
+              end
+            endcase
+            state = 3'(rng.next());
+            flow  = 20'(rng.next());
+            code  = plan.apply(op, key, state, flow);
+            if (!touched.exists(key)) begin
+              touched[key] = 1;
+              keys.push_back(key);
+            end
+            update(op, key, state, flow, code, -1, accepted);
+            if (step % 20 >= 5)
+              idle(spacing_min + rng.below(spacing_max - spacing_min + 1) - 1);
+          end
+          done = 1;
+        end
+        begin
+          while (!done) begin
+            lookup(keys.size() > 0 && rng.below(2) == 0 ? keys[rng.below(keys.size())]
+                                                        : pool_key[rng.below(pool_size)]);
+            idle(1);
+          end
+        end
+        begin
+          while (!done) begin
+            @(negedge clk);
+            if (inflight.size() == MAX_IN_FLIGHT)
+              full_cycles++;
+          end
+        end
+      join
+      if (full_cycles == 0)
+        fail($sformatf("burst %0d never held twelve updates in flight", round));
+      full_total += full_cycles;
+      drain(200, $sformatf("burst %0d", round));
+      check_settled(keys);
+    end
+    status_limit = 0;
+    $display("NOTE %0d bursts of %0d updates, twelve in flight in %0d cycles, %0d flows",
+             rounds, 20 * periods, full_total, board.flows);
+  endtask
+
+  task automatic run_inflight_lap();
+    lap_fixed();
+    lap_bursts(24, 3, 1, 4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Update rate of one key
+  // --------------------------------------------------------------------------
+  // One key inserted and torn down in turn, each update offered four cycles
+  // after the previous acceptance, against a lookup every second cycle. The
+  // series runs in both phases of the lookups. With own_key the lookups are
+  // of that key, so they are not screened while it is present and take their
+  // bus slots.
+  task automatic same_key_series(bit own_key, int count);
+    key_t   key;
+    key_t   keys [$];
+    longint accepted;
+    longint previous;
+    int     gap_max;
+    bit     done;
+
+    key = rng.key();
+    gap_max = 0;
+    status_limit = 100;
+    for (int phase = 0; phase < 2; phase++) begin
+      done = 0;
+      fork
+        begin
+          for (int step = 0; step < count; step++) begin
+            update(step % 2 ? OP_TEARDOWN : OP_INSERT, key, 3'(rng.next()), 20'(rng.next()),
+                   ST_OK, -1, accepted);
+            if (step > 0 && accepted - previous > 4)
+              fail($sformatf("update %0d of key %026h accepted %0d cycles after the previous one, in phase %0d",
+                             step + 1, key, accepted - previous, phase));
+            if (step > 0 && accepted - previous > gap_max)
+              gap_max = int'(accepted - previous);
+            previous = accepted;
+            idle(3);
+          end
+          done = 1;
+        end
+        begin
+          idle(phase);
+          while (!done) begin
+            lookup(own_key ? key : rng.key());
+            idle(1);
+          end
+        end
+      join
+      drain(100, "same-key series");
+      wait_quiet();
+    end
+    status_limit = 0;
+    keys.push_back(key);
+    check_settled(keys);
+    $display("NOTE %0d updates of one key in each lookup phase, at most %0d cycles apart",
+             count, gap_max);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   initial begin : main
@@ -1875,6 +2328,9 @@ module fse_tb;
     dropped_updates     = 0;
     ready_cond          = 0;
     ready_cond_since    = 0;
+    status_limit        = 0;
+    status_last_cycle   = 0;
+    pready_strict       = 0;
     offer_expect        = -1;
     offer_owner         = -1;
     lookup_expect       = -1;
@@ -1939,19 +2395,23 @@ module fse_tb;
     @(negedge clk);
 
     case (test_name)
-      "workload":   run_workload();
-      "collide":    run_script("tests/cases/collide.hex");
-      "same_key":   run_same_key();
-      "counter":    run_script("tests/cases/counter.hex");
-      "ordering":   run_script("tests/cases/ordering.hex");
-      "saturate":   run_script("tests/cases/saturate.hex");
-      "gaps":       run_gaps();
-      "registers":  run_registers();
-      "core_reset": run_core_reset();
-      "apb_reset":  run_apb_reset();
-      "both_reset": run_both_reset();
-      "random":     run_random();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":        run_workload();
+      "collide":         run_script("tests/cases/collide.hex");
+      "same_key":        run_same_key();
+      "counter":         run_script("tests/cases/counter.hex");
+      "ordering":        run_script("tests/cases/ordering.hex");
+      "saturate":        run_script("tests/cases/saturate.hex");
+      "gaps":            run_gaps();
+      "registers":       run_registers();
+      "core_reset":      run_core_reset();
+      "apb_reset":       run_apb_reset();
+      "both_reset":      run_both_reset();
+      "random":          run_random();
+      "inflight_lap":    run_inflight_lap();
+      "same_key_rate":   same_key_series(0, 128);
+      "same_key_lookup": same_key_series(1, 128);
+      "apb_core_reset":  run_apb_core_reset();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_quiet();
