@@ -424,6 +424,8 @@ Test  Stimulus and check
 7     a flow torn down, then A inserted and torn down and B inserted and modified, one to
       four cycles apart and all in the freed way, in every subtable; B holds the way and a
       third insert is FULL
+8     insert A, teardown A three cycles later and insert A in the next cycle, with no
+      lookups; statuses OK, OK and OK, A present once and screened after its teardown
 ====  ======================================================================================
 
 Every check at the ports is made by the scoreboard: a status must equal the

@@ -19,7 +19,10 @@ sequencer as messages between the sequencer, the filter and the subtable. The
 pipeline model (``model/ordering_pipeline.m``) checks the same rules cycle by
 cycle, with the timing of the lookup pipeline, the filter read-modify-write
 and the partition's write buffer as given in sections 4.1 to 4.5 of the
-specification (Olongapo-FSE flow-state engine).
+specification (Olongapo-FSE flow-state engine). Under these rules an
+insert's write follows its counter write by two cycles and a teardown's
+decrement may be read before its clear, so that one key can be inserted and
+torn down in turn at one update every four cycles.
 
 Both models compare every status and every lookup result with a sequential
 reference. The flow payload (state and flow index) is reduced to one bit,
@@ -56,13 +59,14 @@ Each step of section 4.5 of the specification serves the entries in
 acceptance order. The timing rules become the guards listed below.
 
 =================================  ==================================================
-Rule of the specification          Guard in the message model
+Timing rule                        Guard in the message model
 =================================  ==================================================
-three cycles after the counter     an insert's write is sent after its counter
-                                   acknowledge, and after every lookup that read the
+insert write two cycles after      an insert's write is sent after its counter
+the counter write                  acknowledge, and after every lookup that read the
                                    filter before an increment has sent its slot
-clear before decrement             a teardown's decrement is sent after its clear is
-                                   on the bus
+decrement written after the        a teardown's decrement is sent in counter order,
+clear's offer                      and the filter applies it only once the clear is
+                                   on the bus, every later operation waiting behind it
 six-cycle hold                     an entry returns its status only when every
                                    younger probe that it corrects has been decided
 status                             oldest entry, every acknowledge received
@@ -89,36 +93,53 @@ Cycle         Event
 ============  ==================================================================
 1             lookup hash, so no update is hashed in this cycle
 2             lookup filter read, from the SRAM without forwarding
-4             screen decision and the lookup's own bus slot, screened or not
+4             screen decision, and the lookup's bus slot unless screened
 s + 2         probe reads all ways, or a write or clear moves next to the SRAMs
 s + 3         probe data with the pending word forwarded, or the write commits
               if no probe reads, else it becomes the pending write
 s + 6         decision of an update probe
 ============  ==================================================================
 
-A counter read issued in cycle r returns its data in r + 1, and the modified
-word is held in the W register until the next cycle without a lookup read,
-which writes it. W's word replaces the read data when W is still occupied at
-r + 1. A read may be issued in the cycle in which earlier data arrives only
-when the next cycle has no lookup read. An insert's write goes on the bus at
-least ``INSERT_GAP`` = 3 cycles after its W word is written into the SRAM, a
-teardown's counter read follows its clear by at least one cycle, and an entry
-returns its status no earlier than ``HOLD`` = 6 cycles after its table
-operation.
+A screened lookup leaves its slot to the sequencer. The oldest table
+operation, once it may go, is offered ahead of every probe and is refused
+only by a lookup probe, so a clear goes on the bus in the cycle of its first
+offer (o) or the next. The steps of
+the update path are listed below, for a counter read issued in cycle r whose
+word is written from the W register in cycle W.
+
+=====================================  ==========================================
+Step                                   Earliest cycle
+=====================================  ==========================================
+counter data into W                    r + 1
+W write                                the next cycle without a lookup read, and
+                                       for a decrement also o + 1 or later
+next counter read                      W + 1, or r + 1 behind an increment when
+                                       r + 2 has no lookup read
+insert write on the bus                W + ``INSERT_GAP`` (2)
+status                                 table operation + ``HOLD`` (6), and W + 1
+=====================================  ==========================================
+
+A read issued in r + 1 takes W's word in place of the SRAM's data. A
+teardown's decrement is read in counter order, before or after its clear,
+and no counter read is issued while its word waits in W.
 
 3.2 Sizes
 ---------
 
-The sizes of the pipeline model are listed below.
+The pipeline model runs twice, with the sizes listed below. The second run
+holds three entries in flight, as when one key is inserted and torn down in
+turn at full rate, which the first cannot reach.
 
-=====================  =======  ===============================================
-Size                   Value    Reason
-=====================  =======  ===============================================
-ways                   2        an insert can claim the way a teardown frees
-in-flight entries      2        two entries already overlap every step
-updates per run        3        insert, modify or teardown, then a third update
-counter start          0, 14    zero crossing, and saturation at the first insert
-=====================  =======  ===============================================
+=====================  ========  =============  ==========================================
+Size                   Pipeline  Three entries  Reason
+=====================  ========  =============  ==========================================
+keys                   2         1              a second key shares the bucket and counter
+ways                   2         2              an insert can claim the way a teardown frees
+in-flight entries      2         3              a counter read can follow a decrement
+updates per run        3         4              insert, teardown, insert, teardown
+counter start          0, 14     0, 14          zero crossing, and saturation at the first
+                                                insert
+=====================  ========  =============  ==========================================
 
 4. Properties
 =============
@@ -131,7 +152,8 @@ it.
 Property                                        Check
 ==============================================  ======================================
 a present flow is never screened                at a screened lookup's slot, the table
-                                                in bus order holds no flow
+                                                in bus order holds no flow, before the
+                                                operation that takes the slot
 counter covers the flows                        counter is 15 or at least the flows
                                                 present (plus the start value)
 counter equals the flows                        same, with equality when idle
@@ -156,41 +178,77 @@ progress                                        message model: every state can r
 5. Results
 ==========
 
-The runs of ``make model`` gave the results listed below, with four threads.
+The runs of ``make model`` gave the results listed below, with four threads
+on a 15-core AMD EPYC.
 
-=========================  ===========  =========  =================
-Run                        States       Time (s)   Result
-=========================  ===========  =========  =================
-messages, two ways         2,690,343    34         no error found
-messages, one way          586,943      7          no error found
-pipeline                   13,758,798   108        no error found
-=========================  ===========  =========  =================
+=========================  ===========  ===========  ========  ==============
+Run                        States       Rules fired  Time (s)  Result
+=========================  ===========  ===========  ========  ==============
+messages, two ways         2,754,275    7,791,036    29        no error found
+messages, one way          595,921      1,642,333    6         no error found
+pipeline                   13,531,100   34,208,558   100       no error found
+pipeline, three entries    7,405,527    16,718,797   47        no error found
+=========================  ===========  ===========  ========  ==============
 
-With the rules as specified, neither model finds a counterexample. The
-sensitivity runs listed below change one rule in a copy of the pipeline model
-to show that the properties can fail and to measure the margins.
+With the rules as given, no run finds a counterexample. The sensitivity runs
+listed below change one rule in a copy of a model to show that the
+properties can fail and to measure the margins. A run that stops at an error
+explores a number of states that varies with the threads' timing.
 
-======================  =================================================  ==========
-Change                  Result                                             States
-======================  =================================================  ==========
-``INSERT_GAP`` = 0      no error found                                     13,181,858
-``INSERT_GAP`` = 1, 2   no error found                                     13,181,858
-``HOLD`` = 5            no error found                                     12,722,632
-``HOLD`` = 4            status differs from the sequential reference       1,048,485
-``HOLD`` = 0            status differs from the sequential reference       703,514
-teardown counter read   counter below the flows present                    58,489
-before its clear
-pending word forwarded  probe misses a table operation ahead of it         163,611
-at the SRAM read
-======================  =================================================  ==========
+=========================================  =============  ============================================  ==========
+Change                                     Run            Result                                        States
+=========================================  =============  ============================================  ==========
+``INSERT_GAP`` = 1                         pipeline       no error found                                13,331,044
+``INSERT_GAP`` = 1                         three entries  no error found                                7,241,281
+``INSERT_GAP`` = 0                         pipeline       present flow screened by the filter           46,550
+decrement written in its clear's first     pipeline       counter below the flows present               66,364
+offer cycle
+same, without the counter property         pipeline       no error found                                13,534,060
+same, without the counter property         three entries  no error found                                7,416,427
+decrement written without waiting for      pipeline       counter below the flows present               56,448
+its clear
+same, without the counter property         pipeline       no error found                                13,535,772
+same, without the counter property         three entries  present flow screened by the filter           658,585
+counter read in the cycle after a          pipeline       no error found                                13,545,572
+decrement read
+counter read in the cycle after a          three entries  W busy when read data arrives                 97,413
+decrement read
+counter read while a decrement waits       three entries  W busy when read data arrives                 367,174
+in W
+decrement applied before its clear is      messages       counter below the flows present               43,615
+on the bus
+``HOLD`` = 7                               pipeline       no error found                                14,643,962
+``HOLD`` = 7                               three entries  no error found                                8,467,593
+``HOLD`` = 5                               pipeline       no error found                                12,476,032
+``HOLD`` = 5                               three entries  no error found                                6,506,494
+``HOLD`` = 4                               pipeline       status differs from the sequential reference  1,344,446
+``HOLD`` = 0                               pipeline       status differs from the sequential reference  878,326
+pending word forwarded at the SRAM read    pipeline       probe misses a table operation ahead of it    138,133
+=========================================  =============  ============================================  ==========
 
-An insert's write needs only to follow its W write by one cycle: a lookup
-that read the old counter in the cycle before the W write owns the slot two
-cycles later, so the write cannot go on the bus before that slot. The model
-can take no table operation in the cycle of its own W write, so a gap of 0
-behaves as 1. The three-cycle rule therefore has two cycles of margin. The
-six-cycle hold has one cycle of margin: a hold of five passes only because
-the model decides a probe before it returns a status in the same cycle.
+An insert's write needs to follow its W write by one cycle only. A lookup
+that read the old counter in the cycle before the W write owns the slot one
+cycle after it, and the write can take that slot only when the lookup was
+screened, which then counts as ahead of the write. The two-cycle rule
+therefore has one cycle of margin. With a gap of 0, a lookup screened by the
+old counter has its slot one cycle after the write.
+
+The wait of a decrement for its clear's offer has one cycle of margin as
+well. Written in the offer cycle, the word lowers the counter one cycle
+before a refused clear goes on the bus. Only the counter property (counter
+covers the flows) sees this, because a lookup that reads the lowered counter
+has its slot at least three cycles after the write. A decrement written
+without waiting can lower the counter while its clear waits behind an
+earlier table write of the same key. A lookup is then screened while the
+flow is present, which takes three entries (insert, modify and teardown of
+one key). The counter read behind a decrement also fails only with three
+entries, because the decrement must wait for a clear that queues behind an
+earlier write (section 6.4).
+
+The six-cycle hold has one cycle of margin, and a hold of five passes only
+because the model decides a probe before it returns a status in the same
+cycle. A hold of seven cycles, as in section 4.5 of the specification,
+passes as well.
 
 6. Findings
 ===========
@@ -232,14 +290,13 @@ read.
 6.2 Order of the teardown's steps
 ---------------------------------
 
-Section 4.5 of the specification lists the counter operation before the table
-operation and states that each entry passes the steps in order, but it also
-requires a teardown's counter read to follow its clear. Read literally, a
-teardown can never proceed. Both models issue a teardown's clear first and
-its counter operation after, while the counter operations and the table
-operations each stay in acceptance order. The sensitivity run in section 5
-shows that the counter falls below the flows present when the clear does not
-come first. The specification should list the order per operation.
+An earlier text of section 4.5 of the specification listed the counter
+operation before the table operation for every entry, but required a
+teardown's counter read to follow its clear, so that a teardown read
+literally could never proceed. Section 4.5 now reads the decrement in
+counter order and holds only its write until the cycle after the clear's
+offer, and both models follow it. The outcome table of section 4.5 still
+lists the clear before the decrement, which holds for the decrement's write.
 
 6.3 Recorded same-key entry
 ---------------------------
@@ -251,6 +308,29 @@ in-flight table can then be taken by a newer update. Both models drop the
 record when the recorded entry leaves, and the younger entry then uses its
 own probe, which already sees the table operation. The RTL must drop the
 record in the same way, or it will read the outcome of an unrelated entry.
+
+6.4 Counter read behind a decrement
+-----------------------------------
+
+The earlier pipeline model read a counter only once every earlier counter
+operation had been written, so the read in the cycle in which earlier data
+arrives, and the forwarding of W's word, were never exercised. The model now
+issues that read. Behind a decrement it overruns W, because the decrement can
+wait there for its clear. The trace (three entries of one key, counter
+starting at 0, no lookups, read allowed behind a decrement) is listed below.
+
+=====  ============================================================
+Cycle  Event
+=====  ============================================================
+1      insert of key A accepted
+4, 5   teardown of A and a second insert of A accepted
+10     increment read, data into W in 11, written in 12
+13     decrement read, its clear queued behind the insert's write
+14     decrement word into W, insert's write on the bus, read of the
+       second insert's counter
+15     increment data arrives while W holds the decrement, whose clear
+       is first offered in this cycle: the error
+=====  ============================================================
 
 7. Bench tests
 ==============
@@ -274,6 +354,8 @@ Test  Stimulus                                        Expected outcome
       cycle                                           A is present
 5     insert A and B with a single free way, then     B FULL while A is present, B OK after A's
       teardown A and insert B back to back            teardown, in the way that A held
+6     insert A, teardown A three cycles later and     statuses OK, OK, OK, A present once, its
+      insert A in the next cycle, no lookups          counter raised once
 ====  ==============================================  ===============================================
 
 8. Decisions
@@ -287,7 +369,12 @@ Point                                      Choice
 =========================================  ====================================================
 when a flow is present                     from the slot of its write on the bus
 when the pending word is compared          in the probe's data cycle (section 6.1)
-order of a teardown's steps                clear, then counter operation (section 6.2)
+order of a teardown's steps                counter read, then clear, then counter write
+                                           (section 6.2)
+offer of a clear                           a cycle in which it is the oldest table
+                                           operation, taken or refused by a lookup probe
+screened lookup and the operation that     the lookup is ahead, as its probe would have
+takes its slot                             been
 "last counter write is captured"           the W word is written into the SRAM
 bus slot between a probe and a table       the older entry first, which is always the
 operation                                  table operation
@@ -311,8 +398,15 @@ The models leave out the items listed below.
   the result merge.
 - Throughput: the pipeline model checks progress, not the rate of one update
   every four cycles.
+- A clear or modify that passes waiting inserts. Both models send table
+  operations in acceptance order, so a passing clear, which releases its
+  decrement only once it is on the bus, is not checked.
+- The spacing of update probes: the pipeline model lets probes go in
+  consecutive slots and decides in one cycle, which allows more orders than
+  the sequencer.
 - The message model has one lookup in flight. The first run, with two, took
   16 minutes for 68,689,954 states and found no error.
-- The pipeline model has two in-flight entries and three updates per run,
-  which take 108 s. Three entries in flight, as at full rate, and runs of
-  four updates or more are not checked.
+- Three entries in flight are checked with one key only. With two keys and
+  three updates the run takes 477 s for 51,636,472 states, past the limit of
+  ``make model``, and found no error. Four entries and runs of five updates
+  or more are not checked.

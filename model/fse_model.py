@@ -814,6 +814,18 @@ def case_ordering(rng):
         script.update(TEARDOWN, key, 1)
     script.drain()
     script.register(ADDR_FLOWS, engine.flows)
+
+    # Insert, teardown three cycles later and insert in the next cycle of one
+    # key with no lookups, so that the second insert's counter read can come
+    # right behind the decrement, whose write waits for its clear
+    key = rng.getrandbits(KEY_BITS)
+    script.update(INSERT, key, 3, *payload(rng))
+    script.update(TEARDOWN, key, 1)
+    script.update(INSERT, key, 0, *payload(rng))
+    script.lookups([key])
+    script.update(TEARDOWN, key, 0)
+    script.lookups([key])
+    script.register(ADDR_FLOWS, engine.flows)
     return script
 
 

@@ -14,7 +14,9 @@ MODEL_LIMIT   := 300
 MODEL_BUILD   := build/model
 
 # The message model runs at two ways and again at one way, where FULL occurs.
-MODEL_RUNS := ordering_messages ordering_messages_1way ordering_pipeline
+# The pipeline model runs again with three entries and four updates of one
+# key, as when one key is inserted and torn down in turn at full rate.
+MODEL_RUNS := ordering_messages ordering_messages_1way ordering_pipeline ordering_pipeline_3entries
 
 # ============================================================================
 # Targets
@@ -24,7 +26,7 @@ MODEL_RUNS := ordering_messages ordering_messages_1way ordering_pipeline
 
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
 	@for run in $(MODEL_RUNS); do \
-	  printf '%-24s ' $$run; \
+	  printf '%-28s ' $$run; \
 	  grep -E ' states, [0-9]+ rules fired in |No error found|error\(s\) found' $(MODEL_BUILD)/$$run.log | tr '\n' ' '; \
 	  echo; \
 	done
@@ -38,6 +40,13 @@ $(MODEL_BUILD)/ordering_messages_1way.m: model/ordering_messages.m
 	@mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  WAYS: *2;/  WAYS:      1;/' $< > $@
 	grep -q '^  WAYS:      1;' $@
+
+$(MODEL_BUILD)/ordering_pipeline_3entries.m: model/ordering_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  KEYS: *2;/  KEYS:            1;/' \
+	    -e 's/^  ENTRIES: *2;/  ENTRIES:         3;/' \
+	    -e 's/^  UPDATES: *3;/  UPDATES:         4;/' $< > $@
+	test $$(grep -c '^  \(KEYS: *1\|ENTRIES: *3\|UPDATES: *4\);' $@) -eq 3
 
 $(MODEL_BUILD)/%.c: model/%.m | model-tool
 	@mkdir -p $(MODEL_BUILD)

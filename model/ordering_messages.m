@@ -205,6 +205,32 @@ begin
   return found;
 end;
 
+-- entry of the counter operation at the head of the queue, or ENTRIES
+function counter_head(): link_t;
+var skip: 0..ENTRIES;
+begin
+  skip := counter_acks;
+  for e: entry_t do
+    if e < entry_count then
+      if entries[e].count_sent & !entries[e].count_done then
+        if skip = 0 then return e; endif;
+        skip := skip - 1;
+      endif;
+    endif;
+  endfor;
+  return ENTRIES;
+end;
+
+-- head operation may be applied
+function counter_ready(): boolean;
+var e: link_t;
+begin
+  if counter_ops[0] then return true; endif;
+  e := counter_head();
+  if e = ENTRIES then error "counter operation with no entry"; endif;
+  return entries[e].table_sent;
+end;
+
 -- ============================================================================
 -- Update port and reference
 -- ============================================================================
@@ -384,11 +410,10 @@ ruleset e: entry_t do
     undefine entries[e].free;
   end;
 
-  -- counter operations in acceptance order, a teardown only after its clear
+  -- counter operations in acceptance order
   rule "send counter operation"
     e < entry_count & entries[e].decided
     & entries[e].needs_count & !entries[e].count_sent
-    & (entries[e].op = INSERT | entries[e].table_sent)
     & forall j: entry_t do
         j >= e | !entries[j].needs_count | entries[j].count_sent
       endforall
@@ -495,8 +520,10 @@ end;
 -- Filter
 -- ============================================================================
 
+-- A decrement waits at the head of the queue until its clear is on the bus,
+-- and every later operation waits behind it.
 rule "apply counter operation"
-  counter_count > 0
+  counter_count > 0 & counter_ready()
 ==>
 begin
   if counter_ops[0] then

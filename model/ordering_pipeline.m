@@ -8,17 +8,18 @@
 
 const
   WAYS:            2;
+  KEYS:            2;
   ENTRIES:         2;
   UPDATES:         3;
   TOP:             15;
   HOLD:            6;
-  INSERT_GAP:      3;
+  INSERT_GAP:      2;
   DECIDE_AGE:      6;
   STALL_LIMIT:     4;
   FORWARD_AT_READ: false;
 
 type
-  key_t:     0..1;
+  key_t:     0..KEYS-1;
   value_t:   0..1;
   way_t:     0..WAYS-1;
   count_t:   0..TOP;
@@ -32,7 +33,7 @@ type
   bus_op_t:  enum { BUS_NONE, LOOKUP_PROBE, UPDATE_PROBE, TABLE_WRITE, TABLE_CLEAR };
   step_t:    enum { ACCEPTED, HASHED, PROBING, DECIDED };
   count_step_t: enum { COUNT_NONE, COUNT_WAIT, COUNT_READ, COUNT_HELD, COUNT_DONE };
-  table_step_t: enum { TABLE_NONE, TABLE_WAIT, TABLE_SENT };
+  table_step_t: enum { TABLE_NONE, TABLE_WAIT, TABLE_OFFERED, TABLE_SENT };
 
   way_mask_t:  array [way_t] of boolean;
   view_mask_t: array [view_t] of boolean;
@@ -176,6 +177,25 @@ begin
          | (entries[e].code = STATUS_OK & entries[e].op != TEARDOWN);
 end;
 
+-- oldest table operation, or ENTRIES while it may not go on the bus
+function table_pointer(): link_t;
+begin
+  for j: entry_t do
+    if j < entry_count then
+      if entries[j].step = DECIDED
+         & (entries[j].table_step = TABLE_WAIT | entries[j].table_step = TABLE_OFFERED) then
+        if entries[j].op = INSERT then
+          if entries[j].count_step != COUNT_DONE | entries[j].count_age < INSERT_GAP then
+            return ENTRIES;
+          endif;
+        endif;
+        return j;
+      endif;
+    endif;
+  endfor;
+  return ENTRIES;
+end;
+
 procedure idle_word(var r: bus_word_t);
 begin
   undefine r;
@@ -218,6 +238,7 @@ var
   next_read: bus_word_t;
   modified:  count_t;
   arrived:   boolean;
+  after_decrement: boolean;
   hit:       boolean;
   way:       way_t;
   free:      way_mask_t;
@@ -328,7 +349,9 @@ begin
   -- ==========================================================================
 
   arrived := filter_read.valid;
+  after_decrement := false;
   if arrived then
+    after_decrement := !filter_read.increment;
     if held.valid then modified := held.data; else modified := filter_read.data; endif;
     if filter_read.increment then
       if modified < TOP then modified := modified + 1; endif;
@@ -351,12 +374,11 @@ begin
   undefine filter_read;
   filter_read.valid := false;
 
+  -- A read may be issued in the cycle in which earlier data arrives only
+  -- behind an increment, because a decrement's word can stay in W.
   if lookup_line[2].valid then
     lookup_line[2].screened := filter = 0;
   elsif held.valid then
-    filter := held.data;
-    undefine held;
-    held.valid := false;
     found := ENTRIES;
     for j: entry_t do
       if found = ENTRIES & j < entry_count then
@@ -366,11 +388,21 @@ begin
       endif;
     endfor;
     if found = ENTRIES then error "counter write with no owner"; endif;
-    entries[found].count_step := COUNT_DONE;
-    entries[found].count_age := 0;
-    moved[found] := true;
-  elsif !arrived | !lookup_line[1].valid then
-    -- counter read, oldest first, teardown after its clear
+
+    -- A decrement stays in W until the cycle after its clear was offered,
+    -- and no counter read is issued while it waits.
+    if entries[found].op = INSERT
+       | entries[found].table_step = TABLE_OFFERED
+       | entries[found].table_step = TABLE_SENT then
+      filter := held.data;
+      undefine held;
+      held.valid := false;
+      entries[found].count_step := COUNT_DONE;
+      entries[found].count_age := 0;
+      moved[found] := true;
+    endif;
+  elsif !arrived | (!after_decrement & !lookup_line[1].valid) then
+    -- counter read, oldest first
     found := ENTRIES;
     for j: entry_t do
       if found = ENTRIES & j < entry_count then
@@ -380,11 +412,7 @@ begin
       endif;
     endfor;
     if found != ENTRIES then
-      if !moved[found]
-         & forall j: entry_t do
-             j >= found | entries[j].count_step = COUNT_NONE | entries[j].count_step = COUNT_DONE
-           endforall
-         & (entries[found].op = INSERT | entries[found].table_step = TABLE_SENT) then
+      if !moved[found] then
         filter_read.valid := true;
         filter_read.increment := entries[found].op = INSERT;
         filter_read.data := filter;
@@ -404,6 +432,17 @@ begin
   -- Request bus slot
   -- ==========================================================================
 
+  -- table operations and probes each in acceptance order
+  table_next := table_pointer();
+  probe_next := ENTRIES;
+  for j: entry_t do
+    if probe_next = ENTRIES & j < entry_count then
+      if entries[j].step = HASHED then probe_next := j; endif;
+    endif;
+  endfor;
+
+  -- A screened lookup leaves its slot to the sequencer. It counts as ahead
+  -- of the operation that takes the slot, as its probe would have been.
   idle_word(slot);
   if lookup_line[4].valid then
     if lookup_line[4].screened then
@@ -416,29 +455,14 @@ begin
       slot.key := lookup_line[4].key;
       slot.expect := bus_table;
     endif;
-  else
-    -- table operations and probes each in acceptance order, the older first
-    table_next := ENTRIES;
-    probe_next := ENTRIES;
-    for j: entry_t do
-      if j < entry_count then
-        if table_next = ENTRIES & entries[j].step = DECIDED then
-          if entries[j].table_step = TABLE_WAIT then table_next := j; endif;
-        endif;
-        if probe_next = ENTRIES & entries[j].step = HASHED then probe_next := j; endif;
-      endif;
-    endfor;
+  endif;
+
+  -- the table operation goes first, and only a lookup probe refuses it
+  if slot.op = LOOKUP_PROBE then
     if table_next != ENTRIES then
-      if moved[table_next] then
-        table_next := ENTRIES;
-      elsif entries[table_next].op = INSERT then
-        if entries[table_next].count_step != COUNT_DONE then
-          table_next := ENTRIES;
-        elsif entries[table_next].count_age < INSERT_GAP then
-          table_next := ENTRIES;
-        endif;
-      endif;
+      entries[table_next].table_step := TABLE_OFFERED;
     endif;
+  else
     if table_next != ENTRIES then
       found := table_next;
     else
@@ -624,7 +648,7 @@ begin
         endif;
       endif;
       if entries[j].step = DECIDED then
-        if entries[j].count_step = COUNT_DONE then
+        if entries[j].op = INSERT & entries[j].count_step = COUNT_DONE then
           if entries[j].count_age < INSERT_GAP then
             entries[j].count_age := entries[j].count_age + 1;
             progress := true;
@@ -716,7 +740,7 @@ end;
 -- ============================================================================
 
 -- lookups at least two cycles apart, updates while ready and within budget
-ruleset lookup_in: 0..2; op_in: 0..3; key_in: key_t; value_in: value_t do
+ruleset lookup_in: 0..KEYS; op_in: 0..3; key_in: key_t; value_in: value_t do
   rule "clock"
     (lookup_in = 0 | !lookup_line[0].valid)
     & (op_in = 0 | (entry_count < ENTRIES & accepted < UPDATES))
@@ -724,7 +748,7 @@ ruleset lookup_in: 0..2; op_in: 0..3; key_in: key_t; value_in: value_t do
     & (op_in != 2 | value_in = 0)
   ==>
   begin
-    cycle(lookup_in != 0, (lookup_in = 2) ? 1 : 0,
+    cycle(lookup_in != 0, (lookup_in = 0) ? 0 : lookup_in - 1,
           op_in != 0, (op_in = 2) ? TEARDOWN : ((op_in = 3) ? MODIFY : INSERT),
           key_in, value_in);
   end;
