@@ -141,8 +141,6 @@ module fse_update_seq
   logic [ENTRIES-1:0]               decided;
   logic [ENTRIES-1:0]               counter_written;
   logic [ENTRIES-1:0]               table_launched;
-  logic [ENTRIES-1:0]               counter_served;
-  logic [ENTRIES-1:0]               table_served;
   logic [ENTRIES-1:0]               clear_due;
   logic [ENTRIES-1:0]               latest;
   logic [ENTRIES-1:0]               prev_valid;
@@ -178,6 +176,8 @@ module fse_update_seq
   logic [INDEX_W-1:0]               counter_ptr;
   logic [INDEX_W-1:0]               table_ptr;
   logic [INDEX_W:0]                 occupancy;
+  logic                             counter_caught_up;
+  logic                             table_caught_up;
 
   logic                             hash_capture;
   logic [INDEX_W-1:0]               hash_entry;
@@ -248,18 +248,19 @@ module fse_update_seq
 
   // An insert's write waits two cycles after its counter write, so that a
   // lookup screened by the old counters has used its slot. Inserts go on the
-  // bus in acceptance order. With twelve in flight the table and counter
-  // pointers come round to the head entry, which they have already served.
+  // bus in acceptance order. A pointer that has caught up with the tail serves
+  // nothing, since with twelve in flight it stands on the head entry, which it
+  // has already served.
   logic               ordered_offer;
   logic               early_any;
   logic [INDEX_W-1:0] early_entry;
   logic [INDEX_W-1:0] table_entry;
   logic [ENTRIES-1:0] early_ready;
 
-  assign ordered_offer = valid[table_ptr] & decided[table_ptr] & ~table_served[table_ptr]
+  assign ordered_offer = valid[table_ptr] & decided[table_ptr] & ~table_caught_up
                        & needs_table[table_ptr] & ~table_launched[table_ptr]
                        & (~claims_way[table_ptr] | (counter_written[table_ptr] & (write_gap[table_ptr] == 2'd0)));
-  assign table_skip    = valid[table_ptr] & decided[table_ptr] & ~table_served[table_ptr]
+  assign table_skip    = valid[table_ptr] & decided[table_ptr] & ~table_caught_up
                        & (~needs_table[table_ptr] | table_launched[table_ptr]);
 
   // A clear or a modify with no earlier update of its key in flight touches a
@@ -316,9 +317,9 @@ module fse_update_seq
   logic [1:0]         written_count_next;
   logic [ENTRIES-1:0] clear_due_next;
 
-  assign counter_op_valid     = valid[counter_ptr] & decided[counter_ptr] & ~counter_served[counter_ptr]
+  assign counter_op_valid     = valid[counter_ptr] & decided[counter_ptr] & ~counter_caught_up
                               & needs_counter[counter_ptr];
-  assign counter_skip         = valid[counter_ptr] & decided[counter_ptr] & ~counter_served[counter_ptr]
+  assign counter_skip         = valid[counter_ptr] & decided[counter_ptr] & ~counter_caught_up
                               & ~needs_counter[counter_ptr];
   assign counter_op_decrement = frees_way[counter_ptr];
   assign counter_op_index     = entry_index[counter_ptr];
@@ -627,9 +628,15 @@ module fse_update_seq
   // ==========================================================================
   // Pointers and ready
   // ==========================================================================
-  logic [INDEX_W:0] occupancy_next;
+  logic [INDEX_W:0]   occupancy_next;
+  logic [INDEX_W-1:0] tail_next;
+  logic               counter_advance;
+  logic               table_advance;
 
-  assign occupancy_next = occupancy + (INDEX_W+1)'(allocate) - (INDEX_W+1)'(retire);
+  assign occupancy_next  = occupancy + (INDEX_W+1)'(allocate) - (INDEX_W+1)'(retire);
+  assign tail_next       = allocate ? next_index(tail) : tail;
+  assign counter_advance = counter_taken | counter_skip;
+  assign table_advance   = (table_taken & ordered_offer) | table_skip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -641,6 +648,8 @@ module fse_update_seq
       table_ptr   <= '0;
       occupancy   <= '0;
       ready_q     <= 1'b0;
+      counter_caught_up <= 1'b1;
+      table_caught_up   <= 1'b1;
     end else begin
       if (retire)
         head <= next_index(head);
@@ -650,10 +659,12 @@ module fse_update_seq
         probe_ptr <= next_index(probe_ptr);
       if (choose_valid)
         decide_ptr <= next_index(decide_ptr);
-      if (counter_taken | counter_skip)
+      if (counter_advance)
         counter_ptr <= next_index(counter_ptr);
-      if ((table_taken & ordered_offer) | table_skip)
+      if (table_advance)
         table_ptr <= next_index(table_ptr);
+      counter_caught_up <= counter_advance ? (next_index(counter_ptr) == tail_next) : (counter_caught_up & ~allocate);
+      table_caught_up   <= table_advance ? (next_index(table_ptr) == tail_next) : (table_caught_up & ~allocate);
       occupancy <= occupancy_next;
       ready_q   <= clearing ? clear_last : ((occupancy_next + (INDEX_W+1)'(accept)) < (INDEX_W+1)'(ENTRIES));
     end
@@ -670,8 +681,6 @@ module fse_update_seq
       decided         <= '0;
       counter_written <= '0;
       table_launched  <= '0;
-      counter_served  <= '0;
-      table_served    <= '0;
       clear_due       <= '0;
       latest          <= '0;
       prev_valid      <= '0;
@@ -696,8 +705,6 @@ module fse_update_seq
           decided[entry]         <= 1'b0;
           counter_written[entry] <= 1'b0;
           table_launched[entry]  <= 1'b0;
-          counter_served[entry]  <= 1'b0;
-          table_served[entry]    <= 1'b0;
           clear_due[entry]       <= 1'b0;
           latest[entry]          <= 1'b1;
           prev_valid[entry]      <= |key_match;
@@ -717,12 +724,6 @@ module fse_update_seq
 
         if (table_taken && table_entry == INDEX_W'(entry))
           table_launched[entry] <= 1'b1;
-
-        if ((counter_taken | counter_skip) && counter_ptr == INDEX_W'(entry))
-          counter_served[entry] <= 1'b1;
-
-        if (((table_taken & ordered_offer) | table_skip) && table_ptr == INDEX_W'(entry))
-          table_served[entry] <= 1'b1;
 
         if (clear_due_next[entry] & valid[entry])
           clear_due[entry] <= 1'b1;
