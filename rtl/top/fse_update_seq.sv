@@ -229,7 +229,6 @@ module fse_update_seq
   logic               probe_offer;
   logic               table_offer;
   logic               table_skip;
-  logic [INDEX_W-1:0] bus_entry;
   logic               probe_taken;
   logic               table_taken;
 
@@ -284,13 +283,20 @@ module fse_update_seq
 
   assign table_offer  = ordered_offer | early_any;
   assign table_entry  = ordered_offer ? table_ptr : early_entry;
-  assign bus_entry    = table_offer ? table_entry : probe_ptr;
   assign bus_op_valid = table_offer | probe_offer;
   assign bus_op       = table_offer ? (frees_way[table_entry] ? OP_CLEAR : OP_WRITE) : OP_PROBE;
-  assign bus_key      = entry_key[bus_entry];
-  assign bus_bucket   = entry_bucket[bus_entry];
-  assign bus_state    = entry_state[bus_entry];
-  assign bus_flow     = entry_flow[bus_entry];
+
+  // The fields are selected at the table pointer, the early entry and the
+  // probe pointer side by side, and the offers pick among them last, so that
+  // the offer logic stays off the wide entry select.
+  assign bus_key    = ordered_offer ? entry_key[table_ptr]
+                    : early_any     ? entry_key[early_entry]    : entry_key[probe_ptr];
+  assign bus_bucket = ordered_offer ? entry_bucket[table_ptr]
+                    : early_any     ? entry_bucket[early_entry] : entry_bucket[probe_ptr];
+  assign bus_state  = ordered_offer ? entry_state[table_ptr]
+                    : early_any     ? entry_state[early_entry]  : entry_state[probe_ptr];
+  assign bus_flow   = ordered_offer ? entry_flow[table_ptr]
+                    : early_any     ? entry_flow[early_entry]   : entry_flow[probe_ptr];
   assign bus_way      = table_offer ? entry_way[table_entry] : '0;
 
   always_comb begin
