@@ -370,9 +370,10 @@ any other status   the status
 =================  ===============================================================
 
 Probes, decisions and counter operations each serve the entries in acceptance
-order, and so do statuses. Each entry records that the counter pointer and the
-table pointer have served it, so a pointer that comes round to the head entry
-with twelve in flight waits there until the entry is allocated again. Table writes of inserts go on the bus in acceptance
+order, and so do statuses. The counter pointer and the table pointer each
+keep a flag that they have caught up with the tail, so a pointer that comes
+round to the head entry with twelve in flight waits there until a new entry
+is allocated. Table writes of inserts go on the bus in acceptance
 order. A clear or a modify's write whose key has no earlier update in flight
 may pass inserts that wait for their counters, since no pending insert can
 touch its way. This keeps a teardown's counter operation from waiting behind
