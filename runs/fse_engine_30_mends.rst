@@ -73,7 +73,10 @@ UTC, 14 threads on CPUs 1 to 14. The first detailed iterations left
 
 E30c has no routed database yet, and so no final stage, sign-off, flat
 timing, clock-tree, scan flush, four-state reset check on the final netlist,
-bus-segment or lane check on the netlists. Its placed database was not put
-through the top's floorplan and scan check. The four-state reset check
+bus-segment or lane check on the netlists. Its placed database passes the
+top's floorplan and scan check (``make check-floorplan-engine`` on
+``placed.odb``): 6,483 scan flops with the four reset synchronizer flops left
+out, 8 chains (920, 919, 920, 919, 920, 920, 920 and 45 flops), channels of
+10.37 um, the seven bands clear. The four-state reset check
 passed on the synthesized netlist of commit b22700c with S25's synthesized
 partition (``make check-reset-engine`` on ``synth.v``).
