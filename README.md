@@ -171,7 +171,7 @@ installed, with the ASAP7 kit in `$PDK_ROOT` and its platform in `$FLOW_HOME`.
 | `make ci` | the test command: RTL sign-off checks, partition flow through global placement, early constraint checks of both levels, own checks with self-tests |
 | `make -f tb/bench.mk bench` | every bench run |
 | `make -f tb/bench.mk bench-lanes` | every bench run with the result lane check at the partition ports; `bench-lanes-selftest` runs it on a top whose `u_subtable2` lane is one cycle late |
-| `make -f tb/bench.mk bench-lanes-netlist` | every bench run with the lane check on the final netlists of both levels (`LANE_NET_TOP`, `LANE_NET_PART`, by default `build/fse_engine/final.v` and `build/fse_subtable/final.v`); `bench-lanes-netlist-selftest` runs it on a copy of the top's netlist whose `u_subtable2` lane is one cycle late after reset, and `vt-models-selftest` compares the generated sequential cell models with the kit's |
+| `make -f tb/bench.mk bench-lanes-netlist` | every bench run but `apb_core_reset` (1.2 million cycles, and its APB check is bound only in the RTL build) with the lane check on the final netlists of both levels (`LANE_NET_TOP`, `LANE_NET_PART`, by default `build/fse_engine/final.v` and `build/fse_subtable/final.v`); `bench-lanes-netlist-selftest` runs it on a copy of the top's netlist whose `u_subtable2` lane is one cycle late after reset, and `vt-models-selftest` compares the generated sequential cell models with the kit's |
 | `make subtable-place`, `make engine-place` | the flow of a level through placement (other stages likewise) |
 | `make model` | the Murphi ordering models (outside CI; needs the `rumur` package) |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
