@@ -8,7 +8,8 @@ BENCH_PERIOD ?= 0.84
 BENCH_JOBS   ?= 8
 BENCH_RUNS   ?= workload:1 collide same_key counter saturate gaps registers \
                 core_reset:2 apb_reset:3 both_reset:4 random:5 ordering \
-                inflight_lap:6 same_key_rate:7 same_key_lookup:7 apb_core_reset:8
+                inflight_lap:6 same_key_rate:7 same_key_lookup:7 apb_core_reset:8 \
+                clear_hold:9 way_reuse:10 decrement_order:11
 
 BENCH_RTL    := rtl/lib/fse_pkg.sv \
                 $(filter-out rtl/lib/fse_pkg.sv,$(wildcard rtl/lib/*.sv)) \

@@ -115,9 +115,10 @@ module fse_tb;
   localparam real   PCLK_PHASE_NS    = 3.137;
   localparam real   SAMPLE_LEAD_NS   = 0.001;
 
-  // A lookup's request is on the bus in its cycle 5. A write that it missed
-  // goes on the bus in cycle 6 at the earliest and its entry then stays seven
-  // cycles, so the status comes no earlier than cycle 14.
+  // A lookup's request is on the bus in its cycle 5. A write that it missed,
+  // or the clear of a flow that it hit, goes on the bus in cycle 6 at the
+  // earliest and its entry then stays seven cycles, so the status comes no
+  // earlier than cycle 14.
   localparam int    HOLD_STATUS      = 14;
 
   typedef struct {
@@ -130,6 +131,7 @@ module fse_tb;
     int        expected;
     int        owner;
     longint    missed_by;
+    longint    hit_by;
   } update_t;
 
   typedef struct {
@@ -209,6 +211,10 @@ module fse_tb;
   longint           hold_margin_min;
   longint           hold_checked;
   longint           insert_status_cycle [longint];
+  longint           clear_margin_min;
+  longint           clear_checked;
+  longint           teardown_status_cycle [longint];
+  longint           last_hit [key_t];
 
   // Statistics as the core counts them, and the uncertainty of a clear
   longint           total [5];
@@ -403,6 +409,7 @@ module fse_tb;
     end
     lookup_previous = 0;
     ready_risen = 0;
+    last_hit.delete();
   endfunction
 
   function automatic void register_lookup(longint last_seq);
@@ -417,8 +424,10 @@ module fse_tb;
     check.expect_flow   = lookup_expect_flow;
     check.add_view(board.view(check.key));
     foreach (inflight[i])
-      if (inflight[i].key == check.key)
-        check.insert_seq = inflight[i].op == OP_INSERT ? inflight[i].seq : -1;
+      if (inflight[i].key == check.key) begin
+        check.insert_seq   = inflight[i].op == OP_INSERT ? inflight[i].seq : -1;
+        check.teardown_seq = inflight[i].op == OP_TEARDOWN ? inflight[i].seq : -1;
+      end
     check.views_done = last_seq < applied_seq;
     if (!check.views_done)
       awaiting_views.push_back(check);
@@ -475,6 +484,17 @@ module fse_tb;
         hold_checked++;
       end
     end
+    if (entry.op == OP_TEARDOWN && code == ST_OK) begin
+      teardown_status_cycle[entry.seq] = cycle;
+      if (entry.hit_by >= 0) begin
+        if (cycle - entry.hit_by < HOLD_STATUS)
+          fail($sformatf("teardown of key %026h returned its status %0d cycles after a lookup that hit the flow, expected at least %0d",
+                         entry.key, cycle - entry.hit_by, HOLD_STATUS));
+        if (cycle - entry.hit_by < clear_margin_min)
+          clear_margin_min = cycle - entry.hit_by;
+        clear_checked++;
+      end
+    end
     applied_seq++;
     status_by_code[code]++;
     if (cycle - entry.accepted > status_latency_max)
@@ -513,6 +533,7 @@ module fse_tb;
     entry.expected   = offer_expect;
     entry.owner    = offer_owner;
     entry.missed_by = -1;
+    entry.hit_by    = -1;
     accepted_seq++;
     inflight.push_back(entry);
     if (inflight.size() > MAX_IN_FLIGHT)
@@ -543,6 +564,20 @@ module fse_tb;
                      check.key, insert_status_cycle[check.insert_seq], check.presented));
   endfunction
 
+  // A lookup that hit a key whose teardown was the youngest update of that
+  // key in flight went on the bus before the clear
+  function automatic void note_hit(fse_tb_lookup check);
+    foreach (inflight[i])
+      if (inflight[i].seq == check.teardown_seq) begin
+        if (check.presented > inflight[i].hit_by)
+          inflight[i].hit_by = check.presented;
+        return;
+      end
+    if (teardown_status_cycle.exists(check.teardown_seq))
+      fail($sformatf("teardown of key %026h returned its status in cycle %0d, before the result of a lookup of cycle %0d that hit the flow",
+                     check.key, teardown_status_cycle[check.teardown_seq], check.presented));
+  endfunction
+
   function automatic void take_result();
     fse_tb_lookup check;
 
@@ -569,6 +604,18 @@ module fse_tb;
     check.flow         = res_flow;
     if (!res_hit && !res_screened && check.insert_seq >= 0)
       note_miss(check);
+    if (res_hit && check.teardown_seq >= 0)
+      note_hit(check);
+
+    // A hit of cycle L took its bus slot in cycle L + 4, so the clear of the
+    // flow is offered in cycle L + 4 at the earliest and its decrement is
+    // written later still. The lookup of cycle L + 2 reads the filter before
+    // that and must find the counters raised.
+    if (res_screened && last_hit.exists(check.key) && last_hit[check.key] == check.presented - 2)
+      fail($sformatf("lookup key %026h presented in cycle %0d screened two cycles after a lookup that hit it",
+                     check.key, check.presented));
+    if (res_hit)
+      last_hit[check.key] = check.presented;
     total[STAT_LOOKUPS]++;
     if (res_hit)
       total[STAT_HITS]++;
@@ -2275,6 +2322,143 @@ module fse_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Hold after a clear
+  // --------------------------------------------------------------------------
+  // A teardown against lookups of its key every second cycle, so that one
+  // lookup takes the slot next to the clear and hits. With five updates a
+  // round the teardown lands in every entry of the in-flight table over
+  // twelve rounds, and the second twelve shift the lookups by a cycle.
+  task automatic run_clear_hold();
+    key_t   key;
+    key_t   keys [$];
+    longint accepted;
+    bit     done;
+
+    key = rng.key();
+    keys.push_back(key);
+    status_limit = 100;
+    for (int round = 0; round < 24; round++) begin
+      for (int filler = 0; filler < 3; filler++)
+        update(OP_RESERVED, key, 0, 0, ST_REJECTED, -1, accepted);
+      update(OP_INSERT, key, 3'(rng.next()), 20'(rng.next()), ST_OK, -1, accepted);
+      wait_statuses();
+
+      done = 0;
+      fork
+        begin
+          idle(4);
+          update(OP_TEARDOWN, key, 0, 0, ST_OK, -1, accepted);
+          drain(100, "teardown under lookups");
+          done = 1;
+        end
+        begin
+          idle(round / 12);
+          while (!done) begin
+            lookup(key);
+            idle(1);
+          end
+        end
+      join
+      wait_quiet();
+    end
+    status_limit = 0;
+    check_settled(keys);
+    if (clear_checked == 0)
+      fail("no lookup hit a flow while its teardown was in flight");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Way freed and taken in flight
+  // --------------------------------------------------------------------------
+  // Keys A, B and X share bucket 21 of subtable 0, F1 and F2 share bucket 151
+  // there, and their other buckets differ. F2 therefore sits in subtable 1.
+  // Each round frees A's way with a teardown, lets B take it, decides a
+  // modify of F2 in another place and then X, all four accepted back to back.
+  // For X the way is taken, since B is the younger of the two that touch it.
+  // With seven updates a round, A's teardown lands in every entry over the
+  // twelve rounds.
+  task automatic run_way_reuse();
+    localparam key_t KEY_A  = 104'hadaf0e4600f7ae94662c20b8bd;
+    localparam key_t KEY_B  = 104'h75f2ff5cd566f9ddcf294ede54;
+    localparam key_t KEY_X  = 104'h70be0bbbcdc83ef048d825e18c;
+    localparam key_t KEY_F1 = 104'h41d3b6afae754452af77277a7b;
+    localparam key_t KEY_F2 = 104'hd79a7192b03019f95c3e615901;
+    key_t   keys [$];
+    longint accepted;
+
+    keys = '{KEY_A, KEY_B, KEY_X, KEY_F1, KEY_F2};
+    status_limit = 100;
+    update(OP_INSERT, KEY_F1, 3'(rng.next()), 20'(rng.next()), ST_OK, -1, accepted);
+    update(OP_INSERT, KEY_F2, 3'(rng.next()), 20'(rng.next()), ST_OK, -1, accepted);
+    wait_statuses();
+    for (int round = 0; round < 12; round++) begin
+      update(OP_INSERT, KEY_A, 3'(rng.next()), 20'(rng.next()), ST_OK, -1, accepted);
+      wait_statuses();
+
+      update(OP_TEARDOWN, KEY_A,  0, 0, ST_OK, -1, accepted);
+      update(OP_INSERT,   KEY_B,  3'(rng.next()), 20'(rng.next()), ST_OK, -1, accepted);
+      update(OP_MODIFY,   KEY_F2, 3'(rng.next()), 20'(rng.next()), ST_OK, -1, accepted);
+      update(OP_INSERT,   KEY_X,  3'(rng.next()), 20'(rng.next()), ST_OK, -1, accepted);
+      drain(100, $sformatf("way reuse round %0d", round));
+      check_settled(keys);
+
+      update(OP_TEARDOWN, KEY_B, 0, 0, ST_OK, -1, accepted);
+      update(OP_TEARDOWN, KEY_X, 0, 0, ST_OK, -1, accepted);
+      wait_statuses();
+    end
+    status_limit = 0;
+    check_settled(keys);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Decrement behind its clear
+  // --------------------------------------------------------------------------
+  // An insert, a modify and a teardown of one key back to back, against
+  // lookups of that key every second cycle. The teardown's clear queues
+  // behind the two writes, while its counter operation is read right after
+  // the insert's, so the decrement must wait for the clear. The lookup after
+  // the last hit then still finds the counters raised. Two rejected updates
+  // a round place the teardown in every entry over twelve rounds, and the
+  // second twelve shift the lookups by a cycle.
+  task automatic run_decrement_order();
+    key_t   key;
+    key_t   keys [$];
+    longint accepted;
+    bit     done;
+
+    key = rng.key();
+    keys.push_back(key);
+    status_limit = 100;
+    for (int round = 0; round < 24; round++) begin
+      for (int filler = 0; filler < 2; filler++)
+        update(OP_RESERVED, key, 0, 0, ST_REJECTED, -1, accepted);
+      wait_statuses();
+
+      done = 0;
+      fork
+        begin
+          idle(4);
+          update(OP_INSERT,   key, 3'(rng.next()), 20'(rng.next()), ST_OK, -1, accepted);
+          update(OP_MODIFY,   key, 3'(rng.next()), 20'(rng.next()), ST_OK, -1, accepted);
+          update(OP_TEARDOWN, key, 0, 0, ST_OK, -1, accepted);
+          drain(100, "insert, modify and teardown of one key");
+          done = 1;
+        end
+        begin
+          idle(round / 12);
+          while (!done) begin
+            lookup(key);
+            idle(1);
+          end
+        end
+      join
+      wait_quiet();
+    end
+    status_limit = 0;
+    check_settled(keys);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   initial begin : main
@@ -2350,6 +2534,8 @@ module fse_tb;
     status_latency_max  = 0;
     hold_margin_min     = 1000000;
     hold_checked        = 0;
+    clear_margin_min    = 1000000;
+    clear_checked       = 0;
     window_active       = 0;
     clear_active        = 0;
     apb_since_release   = 1000;
@@ -2411,6 +2597,9 @@ module fse_tb;
       "same_key_rate":   same_key_series(0, 128);
       "same_key_lookup": same_key_series(1, 128);
       "apb_core_reset":  run_apb_core_reset();
+      "clear_hold":      run_clear_hold();
+      "way_reuse":       run_way_reuse();
+      "decrement_order": run_decrement_order();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2424,6 +2613,9 @@ module fse_tb;
     if (hold_checked > 0)
       $display("NOTE %0d inserts returned their status at least %0d cycles after a lookup that missed their write",
                hold_checked, hold_margin_min);
+    if (clear_checked > 0)
+      $display("NOTE %0d teardowns returned their status at least %0d cycles after a lookup that hit the flow",
+               clear_checked, clear_margin_min);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;

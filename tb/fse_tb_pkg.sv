@@ -274,6 +274,7 @@ package fse_tb_pkg;
     longint    presented;
     longint    last_seq;
     longint    insert_seq;
+    longint    teardown_seq;
     int        expect_result;
     bit [2:0]  expect_state;
     bit [19:0] expect_flow;
@@ -296,6 +297,7 @@ package fse_tb_pkg;
     function new();
       expect_result = -1;
       insert_seq    = -1;
+      teardown_seq  = -1;
     endfunction
 
     function void add_view(view_t v);
