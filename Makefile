@@ -5,7 +5,7 @@
 
 include flow/common/flow.mk
 include flow/fse_subtable/subtable.mk
--include flow/fse_engine/engine.mk model/model.mk tb/bench.mk
+-include flow/fse_engine/engine.mk flow/fse_engine/eco_final.mk model/model.mk tb/bench.mk
 include checks.mk ci.mk
 -include signoff.mk
 include handoff.mk

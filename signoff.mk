@@ -170,7 +170,7 @@ signoff:
 	signoff run signoff/fse_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed fse_engine"; \
 	$(MAKE) -k checks OUTLINE_FROZEN=1 \
 	  SUB_CHECK_DB=build/fse_subtable/final.odb SUB_CHECK_NETLIST=build/fse_subtable/final.v \
-	  ENGINE_CHECK_DB=build/fse_engine/final.odb ENGINE_CHECK_NETLIST=build/fse_engine/final.v \
+	  ENGINE_CHECK_DB=build/fse_engine/eco_final.odb ENGINE_CHECK_NETLIST=build/fse_engine/eco_final.v \
 	                          || failed="$$failed checks"; \
 	$(MAKE) ir-sum            || failed="$$failed ir-sum"; \
 	$(MAKE) ir-cells          || failed="$$failed ir-cells"; \
@@ -188,7 +188,7 @@ signoff:
 # Routed lengths come from the final databases and delays from the flat
 # timing at each corner: the buses, clock and test_mode in func, the scan
 # chains in shift.
-BUS_ENGINE_DB   ?= build/fse_engine/final.odb
+BUS_ENGINE_DB   ?= build/fse_engine/eco_final.odb
 BUS_SUBTABLE_DB ?= build/fse_subtable/final.odb
 BUS_OPENROAD    := openroad -no_init -no_splash -exit -threads 1
 

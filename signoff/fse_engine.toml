@@ -6,9 +6,11 @@ design   = "design.json"
 patience = 4
 
 [files]
-synth = "build/fse_engine/synth.v"
-odb   = "build/fse_engine/final.odb"
-gds   = "build/fse_engine/final.gds"
+# The layout is the post-route ECO's (flow/fse_engine/eco_final.tcl), and the
+# synthesized netlist is synthesis's with that ECO's register names.
+synth = "build/fse_engine/eco_final_synth.v"
+odb   = "build/fse_engine/eco_final.odb"
+gds   = "build/fse_engine/eco_final.gds"
 
 # ============================================================================
 # Modes

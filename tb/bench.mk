@@ -116,7 +116,7 @@ bench-lanes-selftest:
 # Result lane check on the final netlists
 # ============================================================================
 LANE_NET_DIR    ?= build/lanes_netlist
-LANE_NET_TOP    ?= build/fse_engine/final.v
+LANE_NET_TOP    ?= build/fse_engine/eco_final.v
 LANE_NET_PART   ?= build/fse_subtable/final.v
 LANE_NET_SRAM   ?= rtl/macros/fakeram_256x128.v
 # apb_core_reset is left out on the netlists: its 1.2 million cycles would take
