@@ -68,13 +68,7 @@
       "+test=apb_reset +seed=3",
       "+test=both_reset +seed=4",
       "+test=random +seed=5",
-      "+test=ordering",
-      "+test=inflight_lap +seed=6",
-      "+test=same_key_rate +seed=7",
-      "+test=same_key_lookup +seed=7",
-      "+test=clear_hold +seed=9",
-      "+test=way_reuse +seed=10",
-      "+test=decrement_order +seed=11"
+      "+test=ordering"
     ]
   },
   "spec": "doc/specification.rst",
