@@ -1,21 +1,21 @@
 name,figure,value
-fse_engine,bench_cycles,20767
+fse_engine,bench_cycles,20803
 fse_engine,bench_lookup_interval,2
 fse_engine,bench_lookup_latency,11
 fse_engine,bench_update_interval,4
-fse_engine,cell_area_um2,6140.72
+fse_engine,cell_area_um2,6734.15
 fse_engine,core_area_um2,135002
 fse_engine,die_area_um2,136256
-fse_engine,excepted_endpoints,918
-fse_engine,exceptions,18
-fse_engine,hold_slack_ns,0.004517
+fse_engine,excepted_endpoints,922
+fse_engine,exceptions,19
+fse_engine,hold_slack_ns,0.00232
 fse_engine,max_delays_ns,10.84
 fse_engine,period_ns,0.84
-fse_engine,power_mw,341.998
-fse_engine,setup_slack_ns,0.005153
-fse_engine,synth_cells,35879
-fse_engine,timed_endpoints,29465
-fse_engine,wire_length_um,345930
+fse_engine,power_mw,343.169
+fse_engine,setup_slack_ns,0.003045
+fse_engine,synth_cells,42332
+fse_engine,timed_endpoints,29531
+fse_engine,wire_length_um,398040
 fse_subtable,bench_cycles,20803
 fse_subtable,bench_lookup_interval,2
 fse_subtable,bench_lookup_latency,11
