@@ -192,7 +192,7 @@ BUS_ENGINE_DB   ?= build/fse_engine/eco_final.odb
 BUS_SUBTABLE_DB ?= build/fse_subtable/final.odb
 BUS_OPENROAD    := openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: bus-segments bus-segments-selftest
+.PHONY: bus-segments bus-segments-selftest bus-segments-test-mode-selftest
 
 bus-segments: export BUS_LENGTHS = $(FLAT_DIR)/bus_lengths.txt
 bus-segments:
@@ -217,5 +217,30 @@ bus-segments-selftest:
 	  env $(FLAT_ENV) FLAT_ENGINE=build/signoff/fse_engine/layout/final.v \
 	  FLAT_ENGINE_SPEF=build/signoff/fse_engine/parasitics/SS.spef \
 	  FLAT_SUBTABLE=$(BUS_CASE)/req_in_open.v FLAT_SUBTABLE_SPEF=build/signoff/fse_subtable/parasitics/SS.spef \
+	  FLAT_PARASITICS="self-test" BUS_LENGTHS=$(BUS_CASE)/bus_lengths.txt \
+	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/bus_segments.tcl
+
+# test_mode on a partition pin past the bypass, and a partition's rst_n
+# without its station, each in a copy of the top's netlist
+BUS_TOP_NETLIST ?= build/signoff/fse_engine/layout/final.v
+bus-segments-test-mode-selftest:
+	@mkdir -p $(BUS_CASE)
+	BUS_ENGINE_DB=$(BUS_ENGINE_DB) BUS_SUBTABLE_DB=$(BUS_SUBTABLE_DB) BUS_LENGTHS=$(BUS_CASE)/bus_lengths.txt \
+	  $(BUS_OPENROAD) scripts/bus_lengths.tcl > $(BUS_CASE)/bus_lengths.log 2>&1 \
+	  || { tail -5 $(BUS_CASE)/bus_lengths.log; exit 1; }
+	python3 tests/cases/pin_rewire.py $(BUS_TOP_NETLIST) $(BUS_CASE)/test_mode_scan_en.v u_subtable1 scan_en test_mode
+	@$(EXPECT_FAIL) bus_segments $(BUS_CASE)/test_mode_scan_en.log \
+	  '^FAIL test_mode reaches u_subtable1/scan_en ahead of the core reset bypass' '^bus_segments: FAIL' -- \
+	  env $(FLAT_ENV) FLAT_ENGINE=$(BUS_CASE)/test_mode_scan_en.v \
+	  FLAT_ENGINE_SPEF=build/signoff/fse_engine/parasitics/SS.spef \
+	  FLAT_SUBTABLE=build/signoff/fse_subtable/layout/final.v FLAT_SUBTABLE_SPEF=build/signoff/fse_subtable/parasitics/SS.spef \
+	  FLAT_PARASITICS="self-test" BUS_LENGTHS=$(BUS_CASE)/bus_lengths.txt \
+	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/bus_segments.tcl
+	python3 tests/cases/pin_rewire.py $(BUS_TOP_NETLIST) $(BUS_CASE)/test_mode_no_station.v u_subtable2 rst_n core_rst_n
+	@$(EXPECT_FAIL) bus_segments $(BUS_CASE)/test_mode_no_station.log \
+	  '^FAIL u_subtable2/rst_n from rst_n, test_mode, u_core_reset.stage2_reg$$' '^bus_segments: FAIL' -- \
+	  env $(FLAT_ENV) FLAT_ENGINE=$(BUS_CASE)/test_mode_no_station.v \
+	  FLAT_ENGINE_SPEF=build/signoff/fse_engine/parasitics/SS.spef \
+	  FLAT_SUBTABLE=build/signoff/fse_subtable/layout/final.v FLAT_SUBTABLE_SPEF=build/signoff/fse_subtable/parasitics/SS.spef \
 	  FLAT_PARASITICS="self-test" BUS_LENGTHS=$(BUS_CASE)/bus_lengths.txt \
 	  FLAT_CORNER=slow FLAT_MODE=func $(FLAT_STA) scripts/bus_segments.tcl

@@ -38,11 +38,15 @@ result lanes       4 x 31   each partition's result register                 M4 
 core clock         1        ``clk`` pin, tree and trunk in the south         M4 (84 to 92%)      n/a       channel
                             channel, one tap per partition clock pin
 partition reset    4 x 1    ``part_rst_n[k]_reg`` beside each partition's    M2 to M5            1         channel
-                            pin, to the partition's port registers
+                            pin, ANDed with the core reset
+                            (``core_rst_n``), to the partition's port
+                            registers
 scan enable        1        ``scan_en`` pin, south channel, a buffer tree    M2 to M4            0         channel
                             to every partition's ``scan_en``
-test mode          1        ``test_mode`` pin to the top's clock gates and   n/a                 n/a       none
-                            reset bypasses: it reaches no partition
+test mode          1        ``test_mode`` pin to the top's clock gates and   not measured        0         channel
+                            both reset bypasses, and from the core reset
+                            bypass through each station's AND to every
+                            partition's ``rst_n``
 scan chains 0, 1   2        ``scan_in[0:1]`` through the four partitions     M3 to M6            0         channel
                             west to east, each hop partition to partition
                             over a channel, then the top's own segments
@@ -103,8 +107,13 @@ A length is the routed length of every net on the segment, so a net with
 other loads counts its branches too (the clock's tree and ``scan_en``'s
 buffer tree most of all). The clock's delay counts from the ``clk`` edge
 and includes the pin's driving cell. ``scan_en`` and ``test_mode`` are
-static in both modes and are not timed; ``test_mode`` reaches no
-partition (992 cells in its fanout, all in the top's region).
+static in both modes and are not timed. ``test_mode`` reaches a partition
+only at its ``rst_n``, through the core reset bypass and the station's AND
+(specification section 3.3). ``make bus-segments`` cuts its fanout at the
+bypass and fails where it reaches a partition pin ahead of the cut, where
+the bypass reaches any partition pin but ``rst_n``, or where a partition's
+``rst_n`` has any source but the synchronizer, ``rst_n``, ``test_mode`` and
+its own station.
 
 3. Flat timing
 ==============

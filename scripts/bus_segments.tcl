@@ -359,35 +359,125 @@ foreach partition $partitions {
 # ----------------------------------------------------------------------------
 # test_mode
 # ----------------------------------------------------------------------------
-# Its fanout is followed through every cell but the registers.
+# test_mode selects rst_n past the core reset synchronizer, and each
+# partition's rst_n is that core reset ANDed with its station. The trace
+# below follows test_mode's fanout through every cell but the registers and
+# cuts it at the bypass, the first net where the synchronizer's output and
+# test_mode meet. Past the cut only the partitions' rst_n may be reached,
+# each from the synchronizer and its own station alone.
 set test_port [get_ports -quiet test_mode]
 if {$test_port eq ""} { stop "netlist: no port test_mode" }
 set registers {}
 foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
-set reached {}
-set visited {}
-set stopped 0
-set queue [list [get_nets test_mode]]
-while {[llength $queue]} {
+
+# Breadth-first fanout of the start nets, up to the registers and without
+# expanding the stop nets. Returns {parents ports cells stopped}: parents maps
+# each net reached to the net before it, and ports each partition pin reached
+# to the net at it.
+proc trace_fanout {starts stops} {
+  global registers
+  set parents {}
+  foreach net $starts { dict set parents [get_full_name $net] "" }
+  set ports {}
+  set cells {}
+  set stopped 0
+  set queue $starts
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net_name [get_full_name $net]
+    if {[lsearch -exact $stops $net_name] >= 0} continue
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      set name [get_full_name $pin]
+      if {[owner $name] ne "top"} {
+        if {[$pin is_hierarchical] && [regexp {^u_subtable[0-3]/[^/]+$} $name]} { dict set ports $name $net_name }
+        continue
+      }
+      if {[$pin is_hierarchical] || [$pin is_top_level_port]} continue
+      if {[get_property $pin direction] ne "input"} continue
+      set instance [get_full_name [$pin instance]]
+      if {[dict exists $cells $instance]} continue
+      dict set cells $instance 1
+      if {[dict exists $registers $instance]} {
+        incr stopped
+        continue
+      }
+      foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {$next eq "" || [dict exists $parents [get_full_name $next]]} continue
+        dict set parents [get_full_name $next] $net_name
+        lappend queue $next
+      }
+    }
+    $pins finish
+  }
+  return [list $parents $ports [expr {[dict size $cells] - $stopped}] $stopped]
+}
+
+# Registers and top-level ports in the fan-in of a net
+proc fanin_ends {net} {
+  global registers
+  set ends {}
+  set seen {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      set name [get_full_name $pin]
+      if {[owner $name] ne "top" || [$pin is_hierarchical]} continue
+      if {[$pin is_top_level_port]} {
+        if {[get_property [get_ports $name] direction] eq "input"} { dict set ends $name 1 }
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} continue
+      set instance [get_full_name [$pin instance]]
+      if {[dict exists $seen $instance]} continue
+      dict set seen $instance 1
+      if {[dict exists $registers $instance]} {
+        dict set ends $instance 1
+        continue
+      }
+      foreach input [get_pins -quiet -of_objects [$pin instance] -filter "direction == input"] {
+        set previous [get_nets -quiet -of_objects $input]
+        if {$previous ne ""} { lappend queue $previous }
+      }
+    }
+    $pins finish
+  }
+  return [lsort [dict keys $ends]]
+}
+
+# The bypass: first net downstream of the synchronizer that test_mode reaches
+lassign [trace_fanout [list [get_nets test_mode]] {}] reach
+set sync_reg [get_cells -quiet u_core_reset.stage2_reg]
+if {$sync_reg eq ""} { stop "netlist: no register u_core_reset.stage2_reg" }
+set bypass ""
+set queue {}
+set seen {}
+foreach output [get_pins -of_objects $sync_reg -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $output]
+  if {$net ne ""} { lappend queue $net }
+}
+while {$bypass eq "" && [llength $queue]} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
+  set name [get_full_name $net]
+  if {[dict exists $seen $name]} continue
+  dict set seen $name 1
+  if {[dict exists $reach $name]} {
+    set bypass $name
+    break
+  }
   set pins [$net connected_pin_iterator]
   while {[$pins has_next]} {
     set pin [$pins next]
-    set name [get_full_name $pin]
-    if {[owner $name] ne "top"} {
-      dict set reached $name 1
-      continue
-    }
-    if {[$pin is_hierarchical] || [$pin is_top_level_port]} continue
-    if {[get_property $pin direction] ne "input"} continue
-    set instance [get_full_name [$pin instance]]
-    if {[dict exists $visited $instance]} continue
-    dict set visited $instance 1
-    if {[dict exists $registers $instance]} {
-      incr stopped
-      continue
-    }
+    if {[owner [get_full_name $pin]] ne "top" || [$pin is_hierarchical] || [$pin is_top_level_port]} continue
+    if {[get_property $pin direction] ne "input" || [dict exists $registers [get_full_name [$pin instance]]]} continue
     foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
       set next [get_nets -quiet -of_objects $output]
       if {$next ne ""} { lappend queue $next }
@@ -395,13 +485,63 @@ while {[llength $queue]} {
   }
   $pins finish
 }
-foreach partition $partitions {
-  if {[get_pins -quiet $partition/test_mode] ne ""} { dict set reached $partition/test_mode 1 }
-}
+if {$bypass eq ""} { stop "test_mode: it meets the core reset synchronizer's output nowhere" }
+
+# Up to the bypass, no partition
+lassign [trace_fanout [list [get_nets test_mode]] [list $bypass]] - before cells stopped
 puts ""
-rule [expr {![dict size $reached]}] [format "test_mode reaches %s: %d cells in its fanout, %d registers where it stops" \
-  [expr {[dict size $reached] ? [join [lrange [dict keys $reached] 0 2] {, }] : "no partition"}] \
-  [expr {[dict size $visited] - $stopped}] $stopped]
+rule [expr {![dict size $before]}] [format "test_mode reaches %s ahead of the core reset bypass (%s): %d cells, %d registers where it stops" \
+  [expr {[dict size $before] ? [join [lrange [lsort [dict keys $before]] 0 2] {, }] : "no partition"}] \
+  $bypass $cells $stopped]
+
+# Past the bypass, each partition's rst_n and nothing else
+lassign [trace_fanout [list [get_nets $bypass]] {}] - after cells stopped
+set expected [lmap partition $partitions { string cat $partition/rst_n }]
+set others {}
+foreach port [lsort [dict keys $after]] {
+  if {$port ni $expected} { lappend others $port }
+}
+set missing {}
+foreach port $expected {
+  if {![dict exists $after $port]} { lappend missing $port }
+}
+rule [expr {![llength $others] && ![llength $missing]}] [format "core reset bypass reaches %s%s: %d cells, %d registers where it stops" \
+  [expr {[llength $others] ? "also [join [lrange $others 0 2] {, }]" : "the partitions' rst_n alone"}] \
+  [expr {[llength $missing] ? ", not [join $missing {, }]" : ""}] $cells $stopped]
+
+# Each partition's rst_n from the synchronizer and its own station
+puts [format $table_format bus position segment level length delay layers "from -> to (length um)"]
+foreach partition $partitions {
+  set index [string index $partition end]
+  set net [get_nets -of_objects [get_pins $partition/rst_n]]
+  set ends [lmap end [fanin_ends $net] { string map {\\ {}} $end }]
+  set stations [lsearch -all -inline -regexp $ends {part_rst_n\[[0-9]+\]_reg$}]
+  set sources [lsort [lsearch -all -inline -not -regexp $ends {part_rst_n\[[0-9]+\]_reg$}]]
+  set own [expr {$stations eq [list "part_rst_n\[$index\]_reg"]}]
+  rule [expr {$own && $sources eq [lsort {rst_n test_mode u_core_reset.stage2_reg}]}] \
+    [format "%s/rst_n from %s" $partition [join [concat $stations $sources] {, }]]
+
+  # Routed nets from the pin to the partition's rst_n
+  set path {}
+  set name [get_full_name $net]
+  while {$name ne ""} {
+    set path [linsert $path 0 $name]
+    if {![dict exists $reach $name]} { stop "test_mode: no way to $partition/rst_n" }
+    set name [dict get $reach $name]
+  }
+  if {[lsearch -exact $path $bypass] < 0} { stop "test_mode: the way to $partition/rst_n misses the bypass" }
+  set length 0.0
+  set layers {}
+  foreach name $path {
+    set length [expr {$length + [net_length $name]}]
+    dict for {layer value} [net_layers $name] {
+      if {![dict exists $layers $layer]} { dict set layers $layer 0.0 }
+      dict set layers $layer [expr {[dict get $layers $layer] + $value}]
+    }
+  }
+  row test_mode $partition path top [format %.1f $length] static [layer_mix $layers $length] \
+    "test_mode -> $bypass -> $partition/rst_n, [llength $path] nets"
+}
 
 # ----------------------------------------------------------------------------
 # Scan enable
