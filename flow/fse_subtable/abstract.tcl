@@ -23,18 +23,25 @@ if {![info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
-# Liberty, one corner a session: with several loaded, every view gets the slow
-# clock-to-output. The constraints leave out set_driving_cell, which
-# write_timing_model would count into every arc.
+# Liberty, one corner and one input edge a session: with several corners
+# loaded, every view gets the slow clock-to-output. The constraints leave
+# out set_driving_cell, which write_timing_model would count into every arc.
+# It times each input arc at one input transition, so the stage writes a view
+# at each of VIEW_SLEWS and view_slew.py merges them into tables on the
+# input edge. An ideal edge gave 24.9 ps less than flat timing through
+# u_subtable0's input buffer on run E30d.
 set corner  $::env(VIEW_CORNER)
+set slew    $::env(VIEW_SLEW)
 set process [dict get {slow SS typical TT fast FF SS SS TT TT FF FF} $corner]
 read_platform [list $corner $process]
 read_db [file join $out final.odb]
 set ::sdc_no_driving_cell 1
 read_constraints 1 0
 read_spef [file join $out final.spef]
+set_input_transition $slew [delete_from_list [all_inputs] [get_ports clk]]
 write_timing_model -library_name ${design}_$corner -cell_name $design \
-  [file join $out ${design}_$corner.lib]
+  [file join $out ${design}_${corner}_edge$slew.lib]
+if {$slew != 0} { exit }
 
 # Mean clock latency of the block's registers, from its clock pin. The port
 # budgets count from it, and the block's port registers are held near it;

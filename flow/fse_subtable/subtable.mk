@@ -123,15 +123,31 @@ $(SUB_DIR)/LEF_READY: $(SUB_DIR)/fse_subtable_floorplan.lef
 # ----------------------------------------------------------------------------
 SUB_VIEWS := $(SUB_DIR)/fse_subtable.lef $(foreach corner,slow typical fast,$(SUB_DIR)/fse_subtable_$(corner).lib)
 
-$(SUB_DIR)/abstract.inputs: $(SUB_DIR)/final.odb $(SUB_FLOW)/abstract.tcl $(SUB_COMMON) FORCE
-	$(call input_stamp,$@,$(filter-out FORCE,$^),$(SUB_ENV))
+# Input transitions (ps) of the timing views, from an ideal edge to a slow
+# top driver's (77 ps into u_subtable0 on run E30d)
+SUB_VIEW_SLEWS := 0 40 120
+
+$(SUB_DIR)/abstract.inputs: $(SUB_DIR)/final.odb $(SUB_FLOW)/abstract.tcl $(SUB_FLOW)/view_slew.py $(SUB_COMMON) FORCE
+	$(call input_stamp,$@,$(filter-out FORCE,$^),$(SUB_ENV) $(SUB_VIEW_SLEWS))
 
 $(SUB_DIR)/fse_subtable.lef: $(SUB_DIR)/abstract.inputs $(SUB_DIR)/final.gds
 	$(call run_openroad,$(SUB_FLOW)/abstract.tcl,$(SUB_DIR)/abstract.log)
 	@for corner in slow typical fast; do \
-	  echo "openroad abstract timing view $$corner"; \
-	  VIEW_CORNER=$$corner $(OPENROAD) $(SUB_FLOW)/abstract.tcl > $(SUB_DIR)/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(SUB_DIR)/abstract_$$corner.log; exit 1; }; \
+	  echo "openroad abstract timing views $$corner, input transitions $(SUB_VIEW_SLEWS) ps"; \
+	  rm -f $(SUB_DIR)/fse_subtable_$${corner}_edge*.lib; \
+	  for slew in $(SUB_VIEW_SLEWS); do \
+	    VIEW_CORNER=$$corner VIEW_SLEW=$$slew $(OPENROAD) $(SUB_FLOW)/abstract.tcl \
+	      > $(SUB_DIR)/abstract_$${corner}_$$slew.log 2>&1 & \
+	  done; \
+	  wait; \
+	  for slew in $(SUB_VIEW_SLEWS); do \
+	    grep -q -E '^(Error|\[ERROR)' $(SUB_DIR)/abstract_$${corner}_$$slew.log \
+	      && { tail -20 $(SUB_DIR)/abstract_$${corner}_$$slew.log; exit 1; }; \
+	    test -s $(SUB_DIR)/fse_subtable_$${corner}_edge$$slew.lib \
+	      || { tail -20 $(SUB_DIR)/abstract_$${corner}_$$slew.log; exit 1; }; \
+	  done; \
+	  python3 $(SUB_FLOW)/view_slew.py $(SUB_DIR)/fse_subtable_$$corner.lib \
+	    $(foreach slew,$(SUB_VIEW_SLEWS),$(slew):$(SUB_DIR)/fse_subtable_$${corner}_edge$(slew).lib) || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
