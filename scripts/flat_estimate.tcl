@@ -46,6 +46,9 @@ if {$unplaced} {
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+# Clock wires as both levels' flows estimate them. The platform's clock
+# figure (51 ohm/um) put u_subtable3's tap 200 ps late on the 700 um trunk.
+set_wire_rc -clock -layer M5
 
 file mkdir [file dirname $stem]
 estimate_parasitics -placement -spef_file $stem.spef
