@@ -30,6 +30,21 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The partitions' timing views carry no OCV: write_timing_model gives their
+# setup and hold checks at the pins from nominal delays, while the derates
+# below move the partition's own clock tree (256.7 ps at SS, run S26) and
+# input paths (up to 66 ps) apart by 5% each way. The checks at the
+# partitions' pins take that share as uncertainty at the partition clock
+# pin, 17 ps for setup and 16 ps for hold, so that the top's timing of the
+# request stays within flat timing (run E31, global route: 7.6 ps on the
+# safe side on the far request, 9.4 ps optimistic without it).
+# Flat timing reads the partitions' netlists with their own derates, and
+# keeps the clock's uncertainty alone.
+if {![get_property [get_cells u_subtable0] is_hierarchical]} {
+  set_clock_uncertainty -setup [expr {25 + 17}] [get_pins u_subtable*/clk]
+  set_clock_uncertainty -hold  [expr {8 + 16}]  [get_pins u_subtable*/clk]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
