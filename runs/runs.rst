@@ -70,6 +70,7 @@ S22    fse_subtable  final       -0.6      -0.6        6.1       0         0    
 S23    fse_subtable  final       3.1       0.0         17.6      0         0      1,689.1     11,865   55.5%   ``fse_subtable_23_window.rst``
 S24    fse_subtable  final       3.2       0.0         18.0      0         0      1,688.9     11,864   55.5%   ``fse_subtable_24_rebuild.rst``
 S25    fse_subtable  final       3.1       0.0         17.6      0         0      1,689.1     11,865   55.5%   ``fse_subtable_25_rebuild.rst``
+S26    fse_subtable  final       3.2       0.0         18.0      0         0      1,688.9     11,864   55.5%   ``fse_subtable_26_views.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -136,6 +137,7 @@ E30b   fse_engine    groute      -42.8     -845.4      -9.9      0         n/a  
 E30c   fse_engine    groute      -2.5      -2.5        -15.5     0         n/a    6,970.1     46,936   n/a     ``fse_engine_30_mends.rst``
 E30d   fse_engine    final       0.2       0.0         4.3       n/a       0      6,712.9     47,118   n/a     ``fse_engine_30_mends.rst``
 E30e   fse_engine    final       3.0       0.0         2.3       n/a       0      6,734.2     47,124   n/a     ``fse_engine_30_mends.rst``
+E31a   fse_engine    groute      1.0       0.0         -33.5     0         n/a    6,936.9     46,562   n/a     ``fse_engine_31_views.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -216,11 +218,11 @@ is main's flow with the bus window of S21a and the patch stage of S21d,
 built from an empty folder; its figures are the sign-off's (SIGNOFF PASS).
 S24 is the same flow built from an empty folder on another machine, whose
 detailed route differs from S23's; its figures are the sign-off's (SIGNOFF
-PASS, the partition of record). E29 is the top on S24's views with the reset
+PASS, the partition of E29). E29 is the top on S24's views with the reset
 station RTL, after repair on global routes; it was stopped in its detailed
 route. S25 is main's partition flow built from an empty folder on
-this machine; its figures are the sign-off's (SIGNOFF PASS, the partition of
-record). E30a to E30c are the top on the mended RTL and S25's views at global
+a later machine; its figures are the sign-off's (SIGNOFF PASS, the partition of
+E30e). E30a to E30c are the top on the mended RTL and S25's views at global
 route after repair, E30b and E30c with the RTL changes of commits f26172d and
 ab847eb. E30d is E30c's final stage with the first form of the post-route
 ECO stage (register names and the final route's short), E30e the same with
@@ -228,7 +230,11 @@ its second form (drive and hold at the partitions' ports); their WNS, TNS,
 hold (FF), area and routing markers are the sign-off's (SIGNOFF OPEN on the
 drop's ``tool:`` row alone), and their area is the sign-off's cell area.
 E30e is the top of record; flat timing fails on it (three request endpoints
-of u_subtable3, -19.3 ps at worst).
+of u_subtable3, -19.3 ps at worst). S26 is main's partition flow built from an
+empty folder on another machine, with its timing views on the input edge
+(commit 830d273); its figures are the sign-off's (SIGNOFF PASS, the
+partition of record). E31a is the top on S26's views at global route after
+repair.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that

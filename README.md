@@ -16,10 +16,12 @@ region with its eight filter SRAMs at the west end, the four partitions to
 the east, and the seven M6 bands kept for the chip's descriptor buses.
 
 **The engine is not signed off.** The partition `fse_subtable` gives
-SIGNOFF PASS (run S25, built from an empty folder by main's flow, which
-repeats run S23's figures). The top of record, `fse_engine` run E30e, is the
-present RTL on S25's views, routed, with the post-route ECO stage of commit
-016afe6 (`runs/fse_engine_30_mends.rst`). It gives SIGNOFF OPEN: 28 checks
+SIGNOFF PASS (run S26, built from an empty folder by main's flow, which
+repeats run S24's figures, with its timing views on the input edge). The top
+of record, `fse_engine` run E30e, is the present RTL on the views of the
+partition before it (S25), routed, with the post-route ECO stage of commit
+016afe6 (`runs/fse_engine_30_mends.rst`); no top on S26's views has been
+routed yet. It gives SIGNOFF OPEN: 28 checks
 pass, and its static drop is open as a limit of the command (`tool:`). Of
 the project's own checks across levels on E30e with S25, the drop at the
 top's own cells, scan flush, four-state reset, the SLVT share, the floorplan
@@ -38,19 +40,19 @@ commit that made each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +3.1 ps at SS, hold +17.6 ps at FF, every port budget met in its own sign-off (budgets of specification section 8, rebudgeted from flat timing on S14b, run S15b); flat timing on E30e with S25 runs over three of them, and the rebudget is open | S25 |
+| Core clock, partition | 840 ps at SS, 5% OCV, 25 ps uncertainty | sign-off setup +3.2 ps at SS, hold +18.0 ps at FF, every port budget met in its own sign-off (budgets of specification section 8, rebudgeted from flat timing on S14b, run S15b); flat timing on E30e with S25 runs over three of them, and the rebudget is open | S26 |
 | Core clock, top | as above | sign-off setup +3.0 ps at SS (`g_filter[2].u_bank.g_ram[1].u_ram.u_ram/rd_out[110]` into `g_filter[2].u_bank.write_word[11]_reg`, an estimate on the SRAM's typical view), hold +2.3 ps at FF (`bus_bucket[18]_reg` into `u_update_seq.entry_bucket[18]_reg/SI`), +4.6 ps at TT, +8.8 ps at SS | E30e |
 | Buses across levels (flat) | met, registers at both ends within 20 ps | **not met**: `make flat-timing` fails at SS in func on three request endpoints of `u_subtable3` (`in_key[78]_reg` -19.3 ps, `in_key[73]_reg` -1.5 ps, `in_key[67]_reg` -0.7 ps); every other bus meets at SS and FF in both modes, the result from `u_subtable0` with 13.2 ps of hold at FF. Bus skew 36.8 to 50.6 ps at SS (`make clock-tree`, open) | E30e with S25 |
 | Lookup rate | one every 2 cycles | 2.000 cycles | bench `workload` |
 | Update rate | one every 4 cycles | 4.000 cycles | bench `workload` |
 | Lookup latency | at most 14 cycles, equal for every subtable | 11 cycles for every subtable, on the RTL and on the final netlists of E30e and S25 (every bench run but `apb_core_reset` passes with the lane check, `make -f tb/bench.mk bench-lanes-netlist`) | bench `workload`, lane check |
-| Partition utilization | 54% | 55.5% routed, no fill | S25 (S13 to S24 the same) |
+| Partition utilization | 54% | 55.5% routed, no fill | S26 (S13 to S25 the same) |
 | Top channels | at most 12 um | 10.37 um vertical, 10.18 um south | E05 |
-| SLVT share | at most 25% at each level | partition 3.8%, top 5.1% (`make checks`) | S25, E30e |
-| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.28% VDD (S25; 0.19% VSS on S24); top at its own cells 1.01% VDD and 1.38% VSS, 1.29% and 1.57% with the partition's own drop (`make ir-cells`); the top's sign-off reads 5.35% VDD and 4.91% VSS at the one point where it draws each partition's whole current (pending, `tool:`) | S25, E30e |
+| SLVT share | at most 25% at each level | partition 3.9%, top 5.1% (`make checks`) | S26, E30e |
+| Static IR drop | 3% (0.5% partition, 2.5% top) | partition 0.28% VDD (S26; 0.19% VSS on S24); top at its own cells 1.01% VDD and 1.38% VSS, 1.29% and 1.57% with the partition's own drop (`make ir-cells`); the top's sign-off reads 5.35% VDD and 4.91% VSS at the one point where it draws each partition's whole current (pending, `tool:`) | S26, E30e |
 | Power at the sustained workload, TT | no limit given | engine 343.2 mW, each partition counted at the 66.6 mW of its own run (S25); activity of the bench's `workload` run (sign-off `power`). E27 with S20: 342.0 mW | E30e, S25 |
-| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`; partition 18.2 ps, top 16.2 ps) | S25, E30e |
-| Clock-pin slew | 60 ps at TT | met at every pin of both levels: sign-off `clocks` (partition 52.1 ps, top 38.1 ps) and across levels (`make clock-tree`: top 50.3 ps, each partition 52.1 ps) | S25, E30e with S25 |
+| Port-register skew | 42 ps (5% of the period) of the mean | met at both levels, every corner (sign-off `clocks`; partition 18.0 ps, top 16.2 ps) | S26, E30e |
+| Clock-pin slew | 60 ps at TT | met at every pin of both levels: sign-off `clocks` (partition 49.5 ps, top 38.1 ps) and across levels (`make clock-tree`: top 50.3 ps, each partition 52.1 ps) | S26, E30e with S25 |
 | Strip aspect | about 5:1 | 5.38 (855.79 x 159.22 um) | E05 |
 | Bench coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85%) | sign-off `mutants`, E30e |
@@ -133,12 +135,12 @@ Two leave every output unchanged and stand as survivors:
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all nineteen bench runs pass (commit e0f689b, on the RTL of commit ab847eb); `make model` passes with the update timing of commit b22700c; RTL frozen, with the changes since in the table above |
-| Partition | run S25 (`runs/fse_subtable_25_rebuild.rst`), main's flow built from an empty folder in a clean clone of commit 44f5f8d, 7 threads, on this machine: `signoff run --record` whole, **SIGNOFF PASS**, 28 checks pass; setup +3.1 ps at SS, hold +17.6 ps at FF, drop 0.28%, clock slew 52.1 ps, port-register skew 18.2 ps, 1,689.1 um2 of cells, 55.5%, SLVT 3.8%; the project's own checks of the partition pass. The flow is that of run S23 (`runs/fse_subtable_23_window.rst`): S20's flow with a clock window for the 168 bus registers in the route stage and a patch stage that repairs clock slew with the least change of arrival and trims the bus leaves on the routed extraction. S25 gives S23's figures at every stage and S23's 8,557 violations in the first detailed iteration, where S24, on another machine, had differed from that iteration on (`runs/fse_subtable_24_rebuild.rst`): the flow repeats on one kind of machine and not across kinds. Earlier partitions of record: S24, S23, S20 (`runs/fse_subtable_19_pads.rst`), S14b (`runs/fse_subtable_14_patch.rst`) |
-| Top | run E30e (`runs/fse_engine_30_mends.rst`): the top's flow on the present RTL (commit ab847eb) and S25's views, 14 threads, to its final stage (E30c, 21 detailed route iterations, 2 h 10 min), then the post-route ECO stage `flow/fse_engine/eco_final.tcl` of commit 016afe6: the update sequencer's `same_place` registers take their RTL names, the final route's short is routed again, and the request launch into `u_subtable0` (168 registers to SDFHx2 in SLVT, 225 inverters and buffers resized) and six short holds are mended for flat timing; 0 routing markers. `signoff run --record` whole: **SIGNOFF OPEN**, 28 checks pass (slack, routing, drc, lvs, rtl, equiv, electrical, clocks, levels, gatesim, power among them), open: the drop's `tool:` row alone (see below). Setup +3.0 ps at SS, hold +2.3 ps at FF, port-register skew 16.2 ps, clock slew 38.1 ps, 47,124 cells, SLVT 5.1%. The stage's first form (commit 65d13f7, run E30d: names and the short only) gave the same sign-off result with setup +0.2 ps, and flat timing failed on 21 request endpoints (-53.3 ps) and five result lanes' hold (-0.8 ps). Earlier tops of record: E27 (`runs/fse_engine_27_si.rst`, the flow of commit 84d68e1 on S20's views and the RTL before commits 9893040 and b22700c to ab847eb, SIGNOFF OPEN on the same `tool:` row), E21 (`runs/fse_engine_21_patch.rst`, on S14b's views) |
+| Partition | run S26 (`runs/fse_subtable_26_views.rst`), main's flow built from an empty folder, 7 threads, on this machine, with the timing views of commit 830d273: `signoff run --record` whole, **SIGNOFF PASS**, 28 checks pass; setup +3.2 ps at SS, hold +18.0 ps at FF, drop 0.28%, clock slew 49.5 ps, port-register skew 18.0 ps, 1,688.9 um2 of cells, 55.5%, SLVT 3.9%; the project's floorplan, SLVT, four-state reset and scan flush checks of the partition pass on it. The flow is that of run S23 (`runs/fse_subtable_23_window.rst`): S20's flow with a clock window for the 168 bus registers in the route stage and a patch stage that repairs clock slew with the least change of arrival and trims the bus leaves on the routed extraction. S26 gives S24's figures at every stage and S25 gave S23's: the flow repeats on one kind of machine and not across kinds. Each corner's timing view is written at input transitions of 0, 40 and 120 ps and merged into tables on the input edge (`flow/fse_subtable/view_slew.py`). Earlier partitions of record: S25 (`runs/fse_subtable_25_rebuild.rst`, the views of E30e), S24, S23, S20 (`runs/fse_subtable_19_pads.rst`), S14b (`runs/fse_subtable_14_patch.rst`) |
+| Top | run E30e (`runs/fse_engine_30_mends.rst`): the top's flow on the present RTL (commit ab847eb) and S25's views, 14 threads, to its final stage (E30c, 21 detailed route iterations, 2 h 10 min), then the post-route ECO stage `flow/fse_engine/eco_final.tcl` of commit 016afe6: the update sequencer's `same_place` registers take their RTL names, the final route's short is routed again, and the request launch into `u_subtable0` (168 registers to SDFHx2 in SLVT, 225 inverters and buffers resized) and six short holds are mended for flat timing; 0 routing markers. `signoff run --record` whole: **SIGNOFF OPEN**, 28 checks pass (slack, routing, drc, lvs, rtl, equiv, electrical, clocks, levels, gatesim, power among them), open: the drop's `tool:` row alone (see below). Setup +3.0 ps at SS, hold +2.3 ps at FF, port-register skew 16.2 ps, clock slew 38.1 ps, 47,124 cells, SLVT 5.1%. The stage's first form (commit 65d13f7, run E30d: names and the short only) gave the same sign-off result with setup +0.2 ps, and flat timing failed on 21 request endpoints (-53.3 ps) and five result lanes' hold (-0.8 ps). Earlier tops of record: E27 (`runs/fse_engine_27_si.rst`, the flow of commit 84d68e1 on S20's views and the RTL before commits 9893040 and b22700c to ab847eb, SIGNOFF OPEN on the same `tool:` row), E21 (`runs/fse_engine_21_patch.rst`, on S14b's views). E30e's databases were built on the machine before and are not on this one. Run E31a (`runs/fse_engine_31_views.rst`) is the top on S26's views to global route (setup +1.0 ps, no overflow), before commit 6edd84c; no top on S26's views has been routed |
 | Static drop of the top | the sign-off counts each partition at its own run's power and draws it at one point of the partition's supply pins, where it reads 5.35% VDD and 4.91% VSS on E30e with the bumps as sources (E27 the same; E21: 6.25% and 6.90%). This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis, 1.01% VDD and 1.38% VSS, plus the partition's own drop, 1.29% and 1.57% against 3% (E30e with S25). `make ir-sum`, which adds the two sign-offs' figures, fails on the point figure (5.64% and 5.10%) |
-| Flat timing, clock trees across levels | on E30e with S25 and the sign-offs' extraction: `make flat-timing` fails at SS in func on three request endpoints of `u_subtable3` (`in_key[78]_reg` -19.3 ps, `in_key[73]_reg` -1.5 ps, `in_key[67]_reg` -0.7 ps), and every other bus meets at SS and FF in both modes. The partition's views give each arc for one input edge, so the top's sign-off does not see what the wire and edge into `u_subtable0` cost along the strip: on E30d it read +0.2 ps where flat timing read -53.3 ps. Against the partition's signed-off port budgets (read from `signoff/fse_subtable.toml`) the flat arrivals run over at three ports: each partition's own result lane leaves at 246.0 to 250.0 ps against 240 ps, `u_subtable3`'s request arrives at 679.8 ps against 632 ps, and its unused request outputs leave at 813.8 ps against 792 ps; the script prints these and does not fail on them (rebudget open). `make clock-tree` fails on bus skew alone: 36.8 to 50.6 ps at SS against 20 ps (the top's request launch registers arrive over 30.4 ps, each partition's request capture registers within 15.4 ps; trials S21a and E28a, `runs/fse_subtable_21_window.rst` and `runs/fse_engine_28_window_trial.rst`, give each level's bus registers a window on global routes; the partition's window is main's flow since S23, the top's is not); clock slew at TT is met at every pin (top 50.3 ps, partitions 52.1 ps). `make bus-segments` gives each bus's segments with length, layers and delay (`doc/bus_plan.rst`, whose figures are E27's) and fails on its test_mode rule (pending), and `make scan-hop` proves the func cut on the scan hop from `u_subtable3` |
+| Flat timing, clock trees across levels | on E30e with S25 and the sign-offs' extraction: `make flat-timing` fails at SS in func on three request endpoints of `u_subtable3` (`in_key[78]_reg` -19.3 ps, `in_key[73]_reg` -1.5 ps, `in_key[67]_reg` -0.7 ps), and every other bus meets at SS and FF in both modes. The partition's views give each arc for one input edge, so the top's sign-off does not see what the wire and edge into `u_subtable0` cost along the strip: on E30d it read +0.2 ps where flat timing read -53.3 ps. Since commit 830d273 the partition's views give each arc on the input edge, and since commit 6edd84c the top's constraints add the views' missing OCV as uncertainty at the partition clock pins (17 ps setup, 16 ps hold); on E31a at global route the far request read +49.3 ps in the top's own timing (+32.3 ps with commit 6edd84c) and +39.9 ps flat with estimated parasitics, and neither mend has run on a routed layout. Against the partition's signed-off port budgets (read from `signoff/fse_subtable.toml`) the flat arrivals run over at three ports: each partition's own result lane leaves at 246.0 to 250.0 ps against 240 ps, `u_subtable3`'s request arrives at 679.8 ps against 632 ps, and its unused request outputs leave at 813.8 ps against 792 ps; the script prints these and does not fail on them (rebudget open). `make clock-tree` fails on bus skew alone: 36.8 to 50.6 ps at SS against 20 ps (the top's request launch registers arrive over 30.4 ps, each partition's request capture registers within 15.4 ps; trials S21a and E28a, `runs/fse_subtable_21_window.rst` and `runs/fse_engine_28_window_trial.rst`, give each level's bus registers a window on global routes; the partition's window is main's flow since S23, the top's is not); clock slew at TT is met at every pin (top 50.3 ps, partitions 52.1 ps). `make bus-segments` gives each bus's segments with length, layers and delay (`doc/bus_plan.rst`, whose figures are E27's); on E30e it failed on its test_mode rule, which commit 03b5c90 restates for the core reset bypass and each station's AND and which has run only on the synthesized top (pending; its self-test `make bus-segments-test-mode-selftest` needs a top sign-off's netlist and extraction), and `make scan-hop` proves the func cut on the scan hop from `u_subtable3` |
 | Hand-off views | `make handoff` on E27 with S20 (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. It has not been run on E30e. The engine is not signed off, so these are no release views; the figures of `doc/integration.rst` and `doc/bus_plan.rst` are E27's with S20 |
-| Sign-off | the partition is signed off (S25, SIGNOFF PASS); the top of record (E30e) passes every check of its sign-off but the drop's `tool:` row (SIGNOFF OPEN). Open across levels: flat timing of the far request, bus skew, the IR sum, the bus segment check's test_mode rule and the port rebudget |
+| Sign-off | the partition is signed off (S26, SIGNOFF PASS; S25 for E30e); the top of record (E30e) passes every check of its sign-off but the drop's `tool:` row (SIGNOFF OPEN). Open across levels: flat timing of the far request, bus skew, the IR sum, the bus segment check's test_mode rule and the port rebudget |
 | Scan of the reset stations | since commit 9893040 the reset stations are cleared synchronously (table above) and scanned as the top's other flops. `make checks` on E30e's final database and netlist passes: the top's floorplan and scan check (6,483 scan flops, the five stations among them, 8 chains of 920, 919, 920, 919, 920, 920, 920 and 45 flops, the seven bands clear), scan flush and the four-state reset check. On E27, before the change, the floorplan check failed on the five station flops (DFFASRHQNx1, without scan) |
 
 Each figure above names its run, and each run record names the commit that made it.
