@@ -36,7 +36,7 @@ on the present RTL (commit ab847eb) and S26's views.
 - E31b, commit 6edd84c: E31a's floorplan and grid, then placement, tree
   and global route again with the partition pin uncertainty. It was
   stopped with its machine before its global route ended, and gave no
-  figures; run E32 (``fse_engine_32_routed.rst``) is the same commit's
+  figures; run E32 (``fse_engine_32_views.rst``) is the same commit's
   flow from an empty folder.
 
 E31a's stages read as below (setup WNS / TNS / hold WNS in ps, the flow's

@@ -71,6 +71,7 @@ S23    fse_subtable  final       3.1       0.0         17.6      0         0    
 S24    fse_subtable  final       3.2       0.0         18.0      0         0      1,688.9     11,864   55.5%   ``fse_subtable_24_rebuild.rst``
 S25    fse_subtable  final       3.1       0.0         17.6      0         0      1,689.1     11,865   55.5%   ``fse_subtable_25_rebuild.rst``
 S26    fse_subtable  final       3.2       0.0         18.0      0         0      1,688.9     11,864   55.5%   ``fse_subtable_26_views.rst``
+S27    fse_subtable  final       3.2       0.0         18.0      0         0      1,688.9     11,864   55.5%   ``fse_subtable_27_rebuild.rst``
 E01a   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E01b   fse_engine    floorplan   n/a       n/a         n/a       n/a       n/a    n/a         n/a      n/a     ``fse_engine_01_floorplan.rst``
 E02a   fse_engine    synth       -507.0    -16,888.0   n/a       n/a       n/a    n/a         33,615   n/a     ``fse_engine_02_synthesis.rst``
@@ -138,6 +139,7 @@ E30c   fse_engine    groute      -2.5      -2.5        -15.5     0         n/a  
 E30d   fse_engine    final       0.2       0.0         4.3       n/a       0      6,712.9     47,118   n/a     ``fse_engine_30_mends.rst``
 E30e   fse_engine    final       3.0       0.0         2.3       n/a       0      6,734.2     47,124   n/a     ``fse_engine_30_mends.rst``
 E31a   fse_engine    groute      1.0       0.0         -33.5     0         n/a    6,936.9     46,562   n/a     ``fse_engine_31_views.rst``
+E32    fse_engine    groute      -36.3     -1,808.8    -24.0     0         n/a    7,005.3     47,318   n/a     ``fse_engine_32_views.rst``
 =====  ============  ==========  ========  ==========  ========  ========  =====  ==========  =======  ======  ======================================
 
 The DRC counts of S04d, S05a and S05e are the detailed router's own counts
@@ -234,7 +236,10 @@ of u_subtable3, -19.3 ps at worst). S26 is main's partition flow built from an
 empty folder on another machine, with its timing views on the input edge
 (commit 830d273); its figures are the sign-off's (SIGNOFF PASS, the
 partition of record). E31a is the top on S26's views at global route after
-repair.
+repair. S27 is S26's flow built again from an empty folder on a new machine,
+with S26's figures; its figures are the sign-off's (SIGNOFF PASS). E32 is
+the top on S27's views with the partition pin uncertainty of commit
+6edd84c, at global route after repair.
 
 Area is the standard-cell area without fill, taps or macros. Utilization is
 standard cells, taps and SRAMs over the core area. "n/a" marks a figure that

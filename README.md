@@ -135,8 +135,8 @@ Two leave every output unchanged and stand as survivors:
 |---|---|
 | Specification, interface, design review | written (`doc/`) |
 | RTL, bench, reference model, ordering models | all nineteen bench runs pass (commit e0f689b, on the RTL of commit ab847eb); `make model` passes with the update timing of commit b22700c; RTL frozen, with the changes since in the table above |
-| Partition | run S26 (`runs/fse_subtable_26_views.rst`), main's flow built from an empty folder, 7 threads, on this machine, with the timing views of commit 830d273: `signoff run --record` whole, **SIGNOFF PASS**, 28 checks pass; setup +3.2 ps at SS, hold +18.0 ps at FF, drop 0.28%, clock slew 49.5 ps, port-register skew 18.0 ps, 1,688.9 um2 of cells, 55.5%, SLVT 3.9%; the project's floorplan, SLVT, four-state reset and scan flush checks of the partition pass on it. The flow is that of run S23 (`runs/fse_subtable_23_window.rst`): S20's flow with a clock window for the 168 bus registers in the route stage and a patch stage that repairs clock slew with the least change of arrival and trims the bus leaves on the routed extraction. S26 gives S24's figures at every stage and S25 gave S23's: the flow repeats on one kind of machine and not across kinds. Each corner's timing view is written at input transitions of 0, 40 and 120 ps and merged into tables on the input edge (`flow/fse_subtable/view_slew.py`). Earlier partitions of record: S25 (`runs/fse_subtable_25_rebuild.rst`, the views of E30e), S24, S23, S20 (`runs/fse_subtable_19_pads.rst`), S14b (`runs/fse_subtable_14_patch.rst`) |
-| Top | run E30e (`runs/fse_engine_30_mends.rst`): the top's flow on the present RTL (commit ab847eb) and S25's views, 14 threads, to its final stage (E30c, 21 detailed route iterations, 2 h 10 min), then the post-route ECO stage `flow/fse_engine/eco_final.tcl` of commit 016afe6: the update sequencer's `same_place` registers take their RTL names, the final route's short is routed again, and the request launch into `u_subtable0` (168 registers to SDFHx2 in SLVT, 225 inverters and buffers resized) and six short holds are mended for flat timing; 0 routing markers. `signoff run --record` whole: **SIGNOFF OPEN**, 28 checks pass (slack, routing, drc, lvs, rtl, equiv, electrical, clocks, levels, gatesim, power among them), open: the drop's `tool:` row alone (see below). Setup +3.0 ps at SS, hold +2.3 ps at FF, port-register skew 16.2 ps, clock slew 38.1 ps, 47,124 cells, SLVT 5.1%. The stage's first form (commit 65d13f7, run E30d: names and the short only) gave the same sign-off result with setup +0.2 ps, and flat timing failed on 21 request endpoints (-53.3 ps) and five result lanes' hold (-0.8 ps). Earlier tops of record: E27 (`runs/fse_engine_27_si.rst`, the flow of commit 84d68e1 on S20's views and the RTL before commits 9893040 and b22700c to ab847eb, SIGNOFF OPEN on the same `tool:` row), E21 (`runs/fse_engine_21_patch.rst`, on S14b's views). E30e's databases were built on the machine before and are not on this one. Run E31a (`runs/fse_engine_31_views.rst`) is the top on S26's views to global route (setup +1.0 ps, no overflow), before commit 6edd84c; no top on S26's views has been routed |
+| Partition | run S26 (`runs/fse_subtable_26_views.rst`), main's flow built from an empty folder, 7 threads, on this machine, with the timing views of commit 830d273: `signoff run --record` whole, **SIGNOFF PASS**, 28 checks pass; setup +3.2 ps at SS, hold +18.0 ps at FF, drop 0.28%, clock slew 49.5 ps, port-register skew 18.0 ps, 1,688.9 um2 of cells, 55.5%, SLVT 3.9%; the project's floorplan, SLVT, four-state reset and scan flush checks of the partition pass on it. The flow is that of run S23 (`runs/fse_subtable_23_window.rst`): S20's flow with a clock window for the 168 bus registers in the route stage and a patch stage that repairs clock slew with the least change of arrival and trims the bus leaves on the routed extraction. S26 gives S24's figures at every stage and S25 gave S23's: the flow repeats on one kind of machine and not across kinds. Each corner's timing view is written at input transitions of 0, 40 and 120 ps and merged into tables on the input edge (`flow/fse_subtable/view_slew.py`). S26's flow was built again from an empty folder on the present machine as S27 (`runs/fse_subtable_27_rebuild.rst`, 3 h 49 min), with S26's figures at every stage and in its sign-off (SIGNOFF PASS, 28 checks). Earlier partitions of record: S25 (`runs/fse_subtable_25_rebuild.rst`, the views of E30e), S24, S23, S20 (`runs/fse_subtable_19_pads.rst`), S14b (`runs/fse_subtable_14_patch.rst`) |
+| Top | run E30e (`runs/fse_engine_30_mends.rst`): the top's flow on the present RTL (commit ab847eb) and S25's views, 14 threads, to its final stage (E30c, 21 detailed route iterations, 2 h 10 min), then the post-route ECO stage `flow/fse_engine/eco_final.tcl` of commit 016afe6: the update sequencer's `same_place` registers take their RTL names, the final route's short is routed again, and the request launch into `u_subtable0` (168 registers to SDFHx2 in SLVT, 225 inverters and buffers resized) and six short holds are mended for flat timing; 0 routing markers. `signoff run --record` whole: **SIGNOFF OPEN**, 28 checks pass (slack, routing, drc, lvs, rtl, equiv, electrical, clocks, levels, gatesim, power among them), open: the drop's `tool:` row alone (see below). Setup +3.0 ps at SS, hold +2.3 ps at FF, port-register skew 16.2 ps, clock slew 38.1 ps, 47,124 cells, SLVT 5.1%. The stage's first form (commit 65d13f7, run E30d: names and the short only) gave the same sign-off result with setup +0.2 ps, and flat timing failed on 21 request endpoints (-53.3 ps) and five result lanes' hold (-0.8 ps). Earlier tops of record: E27 (`runs/fse_engine_27_si.rst`, the flow of commit 84d68e1 on S20's views and the RTL before commits 9893040 and b22700c to ab847eb, SIGNOFF OPEN on the same `tool:` row), E21 (`runs/fse_engine_21_patch.rst`, on S14b's views). E30e's databases were built on the machine before and are not on this one. Run E31a (`runs/fse_engine_31_views.rst`) is the top on S26's views to global route (setup +1.0 ps, no overflow), before commit 6edd84c. Run E32 (`runs/fse_engine_32_views.rst`) is the top on S27's views with commit 6edd84c to global route: after repair setup -36.3 ps (the filter bank's SRAM read into `g_filter[2].u_bank.write_word`), hold -24.0 ps at FF, no overflow, the far request -7.5 ps in its own timing; it was not taken further. No top on S26's or S27's views has been routed |
 | Static drop of the top | the sign-off counts each partition at its own run's power and draws it at one point of the partition's supply pins, where it reads 5.35% VDD and 4.91% VSS on E30e with the bumps as sources (E27 the same; E21: 6.25% and 6.90%). This is a limit of the command's model, listed in `signoff/pending` as `tool:`; `make ir-cells` stands in: the top's own cells in the same analysis, 1.01% VDD and 1.38% VSS, plus the partition's own drop, 1.29% and 1.57% against 3% (E30e with S25). `make ir-sum`, which adds the two sign-offs' figures, fails on the point figure (5.64% and 5.10%) |
 | Flat timing, clock trees across levels | on E30e with S25 and the sign-offs' extraction: `make flat-timing` fails at SS in func on three request endpoints of `u_subtable3` (`in_key[78]_reg` -19.3 ps, `in_key[73]_reg` -1.5 ps, `in_key[67]_reg` -0.7 ps), and every other bus meets at SS and FF in both modes. The partition's views give each arc for one input edge, so the top's sign-off does not see what the wire and edge into `u_subtable0` cost along the strip: on E30d it read +0.2 ps where flat timing read -53.3 ps. Since commit 830d273 the partition's views give each arc on the input edge, and since commit 6edd84c the top's constraints add the views' missing OCV as uncertainty at the partition clock pins (17 ps setup, 16 ps hold); on E31a at global route the far request read +49.3 ps in the top's own timing (+32.3 ps with commit 6edd84c) and +39.9 ps flat with estimated parasitics, and neither mend has run on a routed layout. Against the partition's signed-off port budgets (read from `signoff/fse_subtable.toml`) the flat arrivals run over at three ports: each partition's own result lane leaves at 246.0 to 250.0 ps against 240 ps, `u_subtable3`'s request arrives at 679.8 ps against 632 ps, and its unused request outputs leave at 813.8 ps against 792 ps; the script prints these and does not fail on them (rebudget open). `make clock-tree` fails on bus skew alone: 36.8 to 50.6 ps at SS against 20 ps (the top's request launch registers arrive over 30.4 ps, each partition's request capture registers within 15.4 ps; trials S21a and E28a, `runs/fse_subtable_21_window.rst` and `runs/fse_engine_28_window_trial.rst`, give each level's bus registers a window on global routes; the partition's window is main's flow since S23, the top's is not); clock slew at TT is met at every pin (top 50.3 ps, partitions 52.1 ps). `make bus-segments` gives each bus's segments with length, layers and delay (`doc/bus_plan.rst`, whose figures are E27's); on E30e it failed on its test_mode rule, which commit 03b5c90 restates for the core reset bypass and each station's AND and which has run only on the synthesized top (pending; its self-test `make bus-segments-test-mode-selftest` needs a top sign-off's netlist and extraction), and `make scan-hop` proves the func cut on the scan hop from `u_subtable3` |
 | Hand-off views | `make handoff` on E27 with S20 (their sign-offs' netlists and extraction) wrote every view of section 2 of `doc/integration.rst` for both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, and the top's clock files. It has not been run on E30e. The engine is not signed off, so these are no release views; the figures of `doc/integration.rst` and `doc/bus_plan.rst` are E27's with S20 |
@@ -152,15 +152,18 @@ signoff`, from a clean checkout with an empty build folder, this README
 reports, with the sign-off result of each level, the checks across levels
 and the open items with their figures. `make signoff` runs the sign-offs
 with `-j 14`, and with `SIGNOFF_FLAGS=--record` a new build records its
-figures in `runs/signoff.csv`. On the present machine the partition alone
-took 1 h 43 min from an empty folder (S25; S24 took 3 h 55 min on the
-machine before); the top's flow took 50 min to its global route and 3 h 50
-min for its detailed route and final stage (E30c), its post-route ECO stage
-74 min and its sign-off 21 min (E30e).
+figures in `runs/signoff.csv`. On the present machine the partition's flow
+took 3 h 49 min from an empty folder and its sign-off over an hour on one
+core (S27; S26 took 2 h 1 min and S25 1 h 43 min on the machines before);
+the top took over an hour to the repair of its global route (E32), and on
+an earlier machine 3 h 50 min for its detailed route and final stage
+(E30c), its post-route ECO stage 74 min and its sign-off 21 min (E30e). A
+top built from an empty folder together with the partition therefore does
+not fit one working day of this machine.
 
-The builds of this machine are S25 (SIGNOFF PASS) and the top on its views,
-E30e (SIGNOFF OPEN on the drop's `tool:` row alone), whose state is given
-under Status. These items are open (`signoff/pending`): the top's drop as
+The builds of this machine are S27 (S26's layout built again) and the top
+on its views to global route, E32; E30e's databases were built on an earlier
+machine and are not here. Their state is given under Status. These items are open (`signoff/pending`): the top's drop as
 the sign-off measures it (`tool:`, 5.35% and 4.91% on E30e), the IR sum that
 carries that figure, flat timing of the far request (three endpoints of
 `u_subtable3`, -19.3 ps at worst), bus skew (36.8 to 50.6 ps against 20 ps),
